@@ -23,7 +23,7 @@ ci:
 signoff:
 	date +%s > $(BUILD)/signoff.start
 	$(MAKE) platform synth floorplan place scan dpl cts route finish views
-	signoff run signoff/ncf.toml; echo $$? > $(BUILD)/signoff.status
+	signoff run signoff/ncf.toml -j 8; echo $$? > $(BUILD)/signoff.status
 	$(MAKE) -k own-checks; echo $$? > $(BUILD)/own-checks.status
 	echo "make signoff: $$(( $$(date +%s) - $$(cat $(BUILD)/signoff.start) )) s"
 	test "$$(cat $(BUILD)/signoff.status)" = 0 && test "$$(cat $(BUILD)/own-checks.status)" = 0

@@ -26,7 +26,7 @@ export BACKEND_LIBS_FAST    = $(call lib_set,FF) $(BACKEND_SRAM_FAST)
 # Settings by stage
 # ============================================================================
 
-export BACKEND_THREADS = 8
+export BACKEND_THREADS = 12
 
 # Routing layers. The derived kit has the Pad layer right above M7 and no
 # via to it, and the router's track assignment crashes on any M7 wire

@@ -7,6 +7,13 @@ load_stage $::env(PNR_RESULTS)/3_scan.odb
 
 estimate_parasitics -placement
 
+# Port buffers
+# Every port that switches gets a buffer of its own beside its pin, so that
+# the SDC's driver and load see one known cell. It also adds a gate delay to
+# the input hold paths, whose port registers may sit 30 ps off the mean clock
+# arrival. test_mode is under case analysis and is left out by the command.
+buffer_ports -inputs -outputs -buffer_cell $::env(PNR_PORT_BUFFER)
+
 # Slew, capacitance and fanout
 repair_design
 

@@ -61,6 +61,7 @@ export PNR_DONT_USE          = *x1p*_ASAP7* *xp*_ASAP7*
 export PNR_PLACE_DENSITY     ?= 0.60
 export PNR_SETUP_MARGIN      ?= 0
 export PNR_SLVT_MAX           = 0.32
+export PNR_PORT_BUFFER       ?= BUFx2_ASAP7_75t_R
 
 # ============================================================================
 # Stages
@@ -84,7 +85,7 @@ place_SETTINGS     = $(PNR_PLACE_DENSITY) $(PNR_DONT_USE)
 scan_INPUTS        = $(PNR_RESULTS)/3_place.odb $(STAGE_INPUTS) $(PNR_FLOW)/scan_stitch.tcl
 scan_SETTINGS      = $(PNR_DONT_USE)
 dpl_INPUTS         = $(PNR_RESULTS)/3_scan.odb $(STAGE_INPUTS) $(PNR_FLOW)/detail_place.tcl
-dpl_SETTINGS       = $(PNR_DONT_USE) $(PNR_SETUP_MARGIN) $(PNR_SLVT_MAX)
+dpl_SETTINGS       = $(PNR_DONT_USE) $(PNR_SETUP_MARGIN) $(PNR_SLVT_MAX) $(PNR_PORT_BUFFER)
 
 # run_stage SCRIPT LOG
 define run_stage
