@@ -6,7 +6,8 @@ CHECKS      = build/checks
 CHECK_TCL   = openroad -no_init -exit -threads 1
 KLAYOUT_PY ?= $(or $(PYTHON_EXE),python3)
 
-OWN_CHECKS  = check-scan check-reset-x check-slvt check-utilization check-gds-layers check-tracks
+OWN_CHECKS  = check-scan check-reset-x check-tap-latency check-slvt check-utilization check-gds-layers \
+              check-tracks
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 
@@ -36,7 +37,7 @@ DERIVED_LYT  = build/platform/asap7_m7/KLayout/asap7.lyt
 define run_check
 	@mkdir -p $(CHECKS)
 	@$(2) > $(CHECKS)/$(1).log 2>&1; status=$$?; \
-	  grep -E '^(SCAN|RESET X|SLVT|UTILIZATION|GDS LAYERS|TRACKS)[ :]|^(chain|[0-9]+) ' $(CHECKS)/$(1).log \
+	  grep -E '^(SCAN|RESET X|TAP LATENCY|SLVT|UTILIZATION|GDS LAYERS|TRACKS)[ :]|^(chain|[0-9]+) ' $(CHECKS)/$(1).log \
 	    || tail -20 $(CHECKS)/$(1).log; \
 	  exit $$status
 endef
@@ -81,6 +82,18 @@ check-reset-x:
 check-reset-x-bad:
 	$(call expect_failure,reset_x,scripts/check_reset_x.sh $(CHECKS)/bad/reset_x \
 	  tests/cases/reset_x/ctrl_no_reset.patch,RESET X: mod_dither = )
+
+# ============================================================================
+# Tap update latency
+# ============================================================================
+
+check-tap-latency:
+	$(call run_check,tap_latency,scripts/check_tap_latency.sh)
+
+# The load strobe of one slice a cycle late. The script's fault mode passes
+# only when the check reports a latency over the limit.
+check-tap-latency-bad:
+	$(call run_check,tap_latency_bad,scripts/check_tap_latency.sh fault)
 
 # ============================================================================
 # SLVT share
