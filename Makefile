@@ -22,7 +22,7 @@ ci:
 # Every stage to GDS and the views, then the full sign-off and the own checks
 signoff:
 	date +%s > $(BUILD)/signoff.start
-	$(MAKE) platform synth floorplan place scan dpl cts route finish views
+	$(MAKE) platform synth floorplan place scan dpl cts route finish eco views
 	signoff run signoff/ncf.toml -j 8; echo $$? > $(BUILD)/signoff.status
 	$(MAKE) -k own-checks; echo $$? > $(BUILD)/own-checks.status
 	echo "make signoff: $$(( $$(date +%s) - $$(cat $(BUILD)/signoff.start) )) s"

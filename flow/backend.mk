@@ -39,10 +39,13 @@ export BACKEND_CLOCK_LAYERS  ?= M4-M6
 export BACKEND_HOLD_MARGIN ?= 15
 
 # ECO on the routed database: a delay buffer before every endpoint whose hold
-# slack at FF with extracted parasitics is at most this figure, in ps
+# slack at FF with extracted parasitics is at most this figure, in ps, in
+# either mode
 export ECO_HOLD_MARGIN ?= 0
 export ECO_HOLD_CELL   ?= BUFx2_ASAP7_75t_R
-export ECO_PORT_CELL   ?= BUFx2_ASAP7_75t_R
+ECO_MODES               = func shift
+export ECO_LISTS        = $(foreach mode,$(ECO_MODES),$(BACKEND_WORK)/eco_hold_$(mode).txt)
+export ECO_SPEF         = $(BACKEND_WORK)/6_final.spef
 
 # Global route
 export BACKEND_LAYER_ADJUSTMENT  ?= 0.25
@@ -55,6 +58,7 @@ export BACKEND_FILL_CELLS = $(foreach vt,L R SL,$(foreach cell,DECAPx10 DECAPx6 
 # Views
 export BACKEND_VIEWS     = $(PNR_RESULTS)/views
 export BACKEND_VIEW_SDC  = $(BACKEND_WORK)/ncf_views.sdc
+export BACKEND_VIEW_SPEF = $(BACKEND_VIEWS)/ncf.spef
 export BACKEND_RCX_RULES = $(PNR_PLATFORM_DIR)/rcx_patterns.rules
 BACKEND_CORNERS          = slow typical fast
 
@@ -80,10 +84,16 @@ route_SETTINGS  = $(PNR_DONT_USE) $(PNR_SETUP_MARGIN) $(BACKEND_SIGNAL_LAYERS) $
                   $(BACKEND_HOLD_MARGIN) $(BACKEND_LAYER_ADJUSTMENT) $(BACKEND_ROUTE_SETUP_LIMIT)
 finish_INPUTS   = $(PNR_RESULTS)/5_route.odb $(BACKEND_INPUTS) $(PNR_FLOW)/finish.tcl $(BACKEND_GDS)
 finish_SETTINGS = $(BACKEND_FILL_CELLS)
-eco_INPUTS      = $(PNR_RESULTS)/6_final.odb $(BACKEND_INPUTS) $(PNR_FLOW)/eco.tcl
-eco_SETTINGS    = $(BACKEND_FILL_CELLS) $(ECO_HOLD_MARGIN) $(ECO_HOLD_CELL) $(ECO_PORT_CELL)
-views_INPUTS    = $(PNR_RESULTS)/6_final.odb $(PNR_RESULTS)/6_final.gds $(BACKEND_INPUTS) \
-                  $(BACKEND_LIBS_TYPICAL) $(BACKEND_RCX_RULES) $(PNR_FLOW)/views.tcl \
+EXTRACT_INPUTS  = $(PNR_FLOW)/extract.tcl $(BACKEND_RCX_RULES) $(PNR_RC_TCL)
+extract6_INPUTS = $(PNR_RESULTS)/6_final.odb $(EXTRACT_INPUTS)
+extract7_INPUTS = $(PNR_RESULTS)/7_final.odb $(EXTRACT_INPUTS)
+eco_hold_INPUTS = $(PNR_RESULTS)/6_final.odb $(ECO_SPEF) $(BACKEND_INPUTS) $(PNR_FLOW)/eco_hold.tcl \
+                  $(foreach mode,$(ECO_MODES),constraints/ncf_$(mode).sdc)
+eco_hold_SETTINGS = $(ECO_HOLD_MARGIN)
+eco_INPUTS      = $(PNR_RESULTS)/6_final.odb $(BACKEND_INPUTS) $(PNR_FLOW)/eco.tcl $(ECO_LISTS)
+eco_SETTINGS    = $(BACKEND_FILL_CELLS) $(ECO_HOLD_CELL)
+views_INPUTS    = $(PNR_RESULTS)/7_final.odb $(PNR_RESULTS)/7_final.gds $(BACKEND_VIEW_SPEF) $(BACKEND_INPUTS) \
+                  $(BACKEND_LIBS_TYPICAL) $(PNR_FLOW)/views.tcl \
                   constraints/ncf_func.sdc constraints/ncf_shift.sdc
 views_SETTINGS  = $(BACKEND_CORNERS)
 
@@ -105,8 +115,11 @@ views:  $(BACKEND_VIEWS)/views.done
 $(PNR_RESULTS)/cts.inputs.sha:    $(PNR_RESULTS)/3_dpl.odb $(BACKEND_SRAM_FAST)
 $(PNR_RESULTS)/route.inputs.sha:  $(PNR_RESULTS)/4_cts.odb $(BACKEND_SRAM_FAST)
 $(PNR_RESULTS)/finish.inputs.sha: $(PNR_RESULTS)/5_route.odb $(BACKEND_SRAM_FAST)
-$(PNR_RESULTS)/eco.inputs.sha:    $(PNR_RESULTS)/6_final.odb $(BACKEND_SRAM_FAST)
-$(PNR_RESULTS)/views.inputs.sha:  $(PNR_RESULTS)/6_final.gds $(BACKEND_SRAM_FAST)
+$(PNR_RESULTS)/extract6.inputs.sha: $(PNR_RESULTS)/6_final.odb
+$(PNR_RESULTS)/extract7.inputs.sha: $(PNR_RESULTS)/7_final.odb
+$(PNR_RESULTS)/eco_hold.inputs.sha: $(ECO_SPEF) $(BACKEND_SRAM_FAST)
+$(PNR_RESULTS)/eco.inputs.sha:    $(ECO_LISTS) $(BACKEND_SRAM_FAST)
+$(PNR_RESULTS)/views.inputs.sha:  $(PNR_RESULTS)/7_final.gds $(BACKEND_VIEW_SPEF) $(BACKEND_SRAM_FAST)
 
 $(BACKEND_SRAM_FAST): $(BACKEND_SRAM_LIB)
 	@mkdir -p $(BACKEND_WORK)
@@ -119,6 +132,31 @@ $(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/route.inputs.sha
 	$(call backend_stage,route.tcl,5_route)
 $(PNR_RESULTS)/6_final.odb: $(PNR_RESULTS)/finish.inputs.sha
 	$(call backend_stage,finish.tcl,6_final)
+# ============================================================================
+# Extraction and ECO
+# ============================================================================
+
+# extract DATABASE SPEF: parasitics as sign-off extracts them
+define extract
+	@mkdir -p $(dir $(2)) $(PNR_RESULTS)/logs
+	EXTRACT_DB=$(PNR_RESULTS)/$(1).odb EXTRACT_SPEF=$(2) \
+	  $(BACKEND_RUN) $(PNR_FLOW)/extract.tcl > $(PNR_RESULTS)/logs/$(1)_extract.log 2>&1 \
+	  || { tail -20 $(PNR_RESULTS)/logs/$(1)_extract.log; rm -f $(2); exit 1; }
+endef
+
+$(ECO_SPEF): $(PNR_RESULTS)/extract6.inputs.sha
+	$(call extract,6_final,$@)
+$(BACKEND_VIEW_SPEF): $(PNR_RESULTS)/extract7.inputs.sha
+	$(call extract,7_final,$@)
+
+# One session a mode, each with the mode's own constraints
+eco_mode = $(patsubst eco_hold_%.txt,%,$(notdir $@))
+$(ECO_LISTS): $(PNR_RESULTS)/eco_hold.inputs.sha
+	@mkdir -p $(BACKEND_WORK) $(PNR_RESULTS)/logs
+	ECO_MODE=$(eco_mode) ECO_SDC=constraints/ncf_$(eco_mode).sdc ECO_LIST=$@ \
+	  $(BACKEND_RUN) $(PNR_FLOW)/eco_hold.tcl > $(PNR_RESULTS)/logs/7_eco_hold_$(eco_mode).log 2>&1 \
+	  || { tail -40 $(PNR_RESULTS)/logs/7_eco_hold_$(eco_mode).log; rm -f $@; exit 1; }
+
 $(PNR_RESULTS)/7_final.odb: $(PNR_RESULTS)/eco.inputs.sha
 	$(call backend_stage,eco.tcl,7_final)
 
@@ -164,6 +202,6 @@ $(BACKEND_VIEWS)/views.done: $(PNR_RESULTS)/views.inputs.sha $(BACKEND_VIEW_SDC)
 	  BACKEND_VIEW=$$view $(BACKEND_RUN) $(PNR_FLOW)/views.tcl > $(PNR_RESULTS)/logs/7_views_$$view.log 2>&1 \
 	    || { tail -40 $(PNR_RESULTS)/logs/7_views_$$view.log; exit 1; }; \
 	done
-	cp $(PNR_RESULTS)/6_final.gds $(BACKEND_VIEWS)/$(DESIGN).gds
+	cp $(PNR_RESULTS)/7_final.gds $(BACKEND_VIEWS)/$(DESIGN).gds
 	cp constraints/ncf_func.sdc constraints/ncf_shift.sdc $(BACKEND_VIEWS)/
 	touch $@

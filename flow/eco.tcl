@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco.tcl  Port buffers and hold fixes on the routed database
+# eco.tcl  Hold buffers on the routed database
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] corners.tcl]
@@ -8,63 +8,62 @@ set ::clock_tree_built 1
 read_constraints $::env(PNR_SDC)
 
 set block [ord::get_db_block]
-set_routing_layers -signal $::env(BACKEND_SIGNAL_LAYERS) \
-                   -clock  $::env(BACKEND_CLOCK_LAYERS)
+set reports $::env(PNR_REPORTS)
 
 # ============================================================================
-# Port buffers
+# Endpoints
 # ============================================================================
 
-# Every port that switches gets its own buffer, so that its driver and load
-# are the SDC's and not the first gate's. The ports under case analysis
-# (test_mode, scan_en) are left alone.
-remove_fillers
-global_route -start_incremental
-
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# The union of the modes' lists from flow/eco_hold.tcl, each pin once
+set endpoints [dict create]
+foreach list $::env(ECO_LISTS) {
+  set file [open $list]
+  foreach line [split [read $file] \n] {
+    if {$line eq "" || [string match "#*" $line]} continue
+    lassign $line pin slack
+    if {![dict exists $endpoints $pin] || $slack < [dict get $endpoints $pin]} {
+      dict set endpoints $pin $slack
+    }
   }
+  close $file
 }
-buffer_ports -inputs -outputs -buffer_cell $::env(ECO_PORT_CELL)
+puts "ECO: [dict size $endpoints] hold endpoints"
 
-# ============================================================================
-# Hold misses with extracted parasitics
-# ============================================================================
-
-# Sign-off times the routed wires, where hold at FF is a few ps worse than
-# the router's estimate, so the endpoints come from an extraction here.
-extract_parasitics -ext_model_file $::env(BACKEND_RCX_RULES)
-
-set endpoints {}
-foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MARGIN)] {
-  set pin [get_property $path endpoint]
-  if {[get_property $pin is_port]} continue
-  lappend endpoints [get_full_name $pin]
+# With nothing to mend, the routed database passes through unchanged
+if {[dict size $endpoints] == 0} {
+  write_def $::env(PNR_RESULTS)/7_final.def
+  finish_stage $::env(PNR_RESULTS)/7_final.odb
+  exit
 }
-puts "ECO: [llength $endpoints] endpoints with at most $::env(ECO_HOLD_MARGIN) ps of hold slack at FF"
 
 # ============================================================================
 # Delay buffers
 # ============================================================================
 
+remove_fillers
+global_route -start_incremental
+
+set before [dict create]
+set locked {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
 set count 0
-foreach name $endpoints {
+dict for {pin slack} $endpoints {
   incr count
-  insert_buffer -load_pins [get_pins $name] \
+  insert_buffer -load_pins [get_pins $pin] \
     -buffer_cell $::env(ECO_HOLD_CELL) \
     -buffer_name eco_hold_$count \
     -net_name    eco_hold_net_$count
-  puts "ECO: $::env(ECO_HOLD_CELL) eco_hold_$count before $name"
+  puts [format "ECO: %s eco_hold_%d before %s (%.1f ps)" $::env(ECO_HOLD_CELL) $count $pin $slack]
 }
 
-# Placed cells stay where they are, so only the new buffers move
+# Only the new buffers move
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -73,7 +72,9 @@ if {[catch {check_placement -verbose} message]} {
   fail_check "Placement: $message"
 }
 
-# The cut nets and the nets that now end on a new buffer are routed again
+# The cut nets lose their wires and are routed again. Every other net keeps
+# its wires, which the router then takes as its starting point.
+set rerouted 0
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]]} continue
   foreach term [$inst getITerms] {
@@ -83,10 +84,31 @@ foreach inst [$block getInsts] {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+    incr rerouted
   }
 }
+puts "ECO: $rerouted nets to route again"
+
 global_route -end_incremental
-detailed_route -output_drc $::env(PNR_REPORTS)/7_eco_drc.rpt
+detailed_route \
+  -output_drc           $reports/7_eco_drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose              1
+
+set markers 0
+if {[file exists $reports/7_eco_drc.rpt]} {
+  set file [open $reports/7_eco_drc.rpt]
+  foreach line [split [read $file] \n] {
+    if {[string match "violation type*" $line]} {
+      incr markers
+    }
+  }
+  close $file
+}
+puts "Router violations: $markers"
+if {$markers > 0} {
+  fail_check "Detailed routing left $markers violations."
+}
 
 # ============================================================================
 # Fill and database
@@ -98,4 +120,5 @@ check_supplies
 if {[llength $::stage_failures] == 0} {
   write_def $::env(PNR_RESULTS)/7_final.def
 }
+puts [format "Run time %.1f min" [expr {([clock seconds] - $::stage_start) / 60.0}]]
 finish_stage $::env(PNR_RESULTS)/7_final.odb

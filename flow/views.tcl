@@ -27,7 +27,7 @@ proc physical_only_masters {} {
 
 if {$view eq "abstract"} {
   set_thread_count $::env(BACKEND_THREADS)
-  read_db $::env(PNR_RESULTS)/6_final.odb
+  read_db $::env(PNR_RESULTS)/7_final.odb
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   write_verilog -remove_cells [physical_only_masters] $views/$design.v
   write_verilog -include_pwr_gnd -remove_cells [physical_only_masters] $views/${design}_pg.v
@@ -40,14 +40,12 @@ if {$view eq "abstract"} {
 
 # With several corners loaded, a timing model takes the slow corner's
 # clock-to-output for every corner, so each session holds one corner.
-load_corners [list $view] $::env(PNR_RESULTS)/6_final.odb
+load_corners [list $view] $::env(PNR_RESULTS)/7_final.odb
 set ::clock_tree_built 1
 read_constraints $::env(BACKEND_VIEW_SDC)
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(BACKEND_RCX_RULES)
-write_spef $views/${design}_$view.spef
-read_spef $views/${design}_$view.spef
+# One extraction serves every corner, since the rules hold one corner
+read_spef $::env(BACKEND_VIEW_SPEF)
 
 report_corner_timing "extracted, $view corner, constraints without port drivers"
 report_clock_skew -setup

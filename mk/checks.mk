@@ -19,14 +19,14 @@ OWN_CHECKS  = check-scan check-reset-x check-tap-latency check-slvt check-utiliz
 # scan simulation runs on the stitched placement and says so.
 newest = $(firstword $(wildcard $(1)) $(lastword $(1)))
 
-SCAN_DB      ?= $(call newest,$(BUILD)/6_final.odb $(BUILD)/3_dpl.odb)
-SLVT_DB      ?= $(BUILD)/6_final.odb
+SCAN_DB      ?= $(call newest,$(BUILD)/7_final.odb $(BUILD)/3_dpl.odb)
+SLVT_DB      ?= $(BUILD)/7_final.odb
 SYNTH_DB     ?= $(BUILD)/1_synth.odb
 FLOORPLAN_DB ?= $(BUILD)/2_floorplan.odb
-PLACED_DB    ?= $(call newest,$(BUILD)/6_final.odb $(BUILD)/5_route.odb $(BUILD)/4_cts.odb \
+PLACED_DB    ?= $(call newest,$(BUILD)/7_final.odb $(BUILD)/5_route.odb $(BUILD)/4_cts.odb \
                   $(BUILD)/3_dpl.odb $(BUILD)/3_place.odb)
-FINAL_GDS    ?= $(BUILD)/6_final.gds
-TRACKS_DB    ?= $(BUILD)/6_final.odb
+FINAL_GDS    ?= $(BUILD)/7_final.gds
+TRACKS_DB    ?= $(BUILD)/7_final.odb
 TRACK_LAYERS ?= M5 M6 M7
 
 STOCK_LYT    = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt

@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/ncf/1_synth.v"
-odb   = "build/ncf/6_final.odb"
-gds   = "build/ncf/6_final.gds"
+odb   = "build/ncf/7_final.odb"
+gds   = "build/ncf/7_final.gds"
 
 [[macro]]
 name = "fakeram7_256x32"
