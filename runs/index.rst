@@ -12,7 +12,8 @@ specification's uncertainty. WNS, TNS and hold are for ``clk_mod`` in ps,
 with ideal clocks before the clock tree and propagated clocks after it. Hold
 is at the slow corner before the tree and at the fast corner (FF) after it. Area is standard-cell area in um2
 without the SRAMs. A dash marks a figure that the stage does not give. The DRC count is
-the router's marker count at the end of detailed routing.
+the router's marker count at the end of detailed routing, or of its
+first pass for the stopped runs eco-1 and eco-2.
 
 =========  ==============  =====  ===  =====  ========  =====  ======  ==============
 Run        Stage           WNS    TNS  Hold   Overflow  DRC    Area    Record
@@ -26,5 +27,6 @@ cts-t8     clock tree      +20.8  0    +12.3  -         -      10,694  backend.r
 grt-t8     global route    +2.2   0    +12.2  0         -      10,722  backend.rst
 drt-t8     detailed route  -      -    -      0         0      -       backend.rst
 signoff-1  sign-off        +41.6  0    -2.6   -         0      10,627  signoff-1.rst
-eco-1      ECO route       -      -    -      -         674k   -       signoff-1.rst
+eco-1      ECO route       -      -    -      -         674k   -       eco.rst
+eco-2      ECO route       -      -    -      -         128    -       eco.rst
 =========  ==============  =====  ===  =====  ========  =====  ======  ==============
