@@ -95,20 +95,7 @@ detailed_route \
   -drc_report_iter_step 5 \
   -verbose              1
 
-set markers 0
-if {[file exists $reports/7_eco_drc.rpt]} {
-  set file [open $reports/7_eco_drc.rpt]
-  foreach line [split [read $file] \n] {
-    if {[string match "violation type*" $line]} {
-      incr markers
-    }
-  }
-  close $file
-}
-puts "Router violations: $markers"
-if {$markers > 0} {
-  fail_check "Detailed routing left $markers violations."
-}
+check_router_markers $reports/7_eco_drc.rpt
 
 # ============================================================================
 # Fill and database

@@ -63,21 +63,7 @@ detailed_route \
   -drc_report_iter_step 10 \
   -verbose              1
 
-# The drc report holds one "violation type" line per marker
-set markers 0
-if {[file exists $reports/5_route_drc.rpt]} {
-  set file [open $reports/5_route_drc.rpt]
-  foreach line [split [read $file] \n] {
-    if {[string match "violation type*" $line]} {
-      incr markers
-    }
-  }
-  close $file
-}
-puts "Router violations: $markers"
-if {$markers > 0} {
-  fail_check "Detailed routing left $markers violations."
-}
+check_router_markers $reports/5_route_drc.rpt
 
 # ASAP7 has no antenna rules, so this finds nothing by construction
 check_antennas -report_file $reports/5_route_antennas.rpt
