@@ -130,9 +130,9 @@ a testbench run, named as the testbench names it, or a run of the flow.
      - Each SRAM clock is gated by its access enable, and the grid is sized
        for the summed figure with denser M7 over the buffers (the
        specification, section 10).
-     - run signoff-1: sign-off ir check at the workload's power with the
-       SRAM figure added, 0.80% (5.6 mV) on the worst rail, an estimate on
-       the SRAM's typical view (``runs/signoff-1.rst``)
+     - runs signoff-1 and signoff-2: sign-off ir check at the workload's
+       power with the SRAM figure added, 0.80% (5.6 mV) on the worst rail, an
+       estimate on the SRAM's typical view (``runs/signoff-2.rst``)
    * - R11
      - The correlator's 48 products a cycle, 12 accumulators and update logic
        come to about 14,000 cells, not 8,000, so the block has about 55,000
@@ -151,7 +151,7 @@ a testbench run, named as the testbench names it, or a run of the flow.
        row.
      - floorplan check in CI (``make check-floorplan``), placement run
        dpl-t8, hold repair in run cts-t8 (4,273 buffers placed), and run
-       signoff-1, where the only hold miss is a port register
+       signoff-2, where hold is met at every corner with 6.1 ps to spare
    * - R13
      - ``rst_fe_n`` is low for 100 ns. The ``clk_mod`` side leaves link reset
        before the ``clk_fe`` side's detector has restarted. The ``clk_fe``

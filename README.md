@@ -15,25 +15,30 @@ with the metal stack cut to M7.
 
 The following table gives each target of the specification against the
 measured figure and the run that gave it. The figures come from the RTL of
-commit 0481acd (RTL freeze) and the flow of commit ad890cb.
+commit 0481acd (RTL freeze) and the flow of commit 7ed4896, on the routed
+database of run drt-2 and its sign-off, run signoff-2 (`runs/signoff-2.rst`).
+Power, IR drop and the SRAM paths rest on the SRAM's typical-only view and
+are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_mod setup, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, 30 ps uncertainty | +41.6 ps routed and extracted (+50.9 ps placed) | signoff-1 (dpl-t8) |
-| clk_fe setup | 500 MHz, 60 ps uncertainty | met at every corner | signoff-1 |
-| Hold at FF | 8 ps uncertainty | -2.6 ps at one port register, met elsewhere | signoff-1 |
+| clk_mod setup, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, 30 ps uncertainty | +33.4 ps routed and extracted (+54.4 ps placed) | signoff-2 (dpl-2) |
+| clk_fe setup | 500 MHz, 60 ps uncertainty | met at every corner | signoff-2 |
+| Hold, every corner and mode | 8 ps uncertainty | +6.1 ps at FF | signoff-2 |
 | Throughput | at least 999 samples per 1,000 cycles | 1,000 | bench run workload |
-| Tap update latency | at most 6 cycles, all slices on one edge | 5 cycles, one edge | `scripts/check_tap_latency.sh` |
-| Cells | about 50,000 (8 to 16 taps) | 70,051 at 8 taps | synth-t8 |
-| Outline, starting utilization | 4:1, 50% | 320 x 80 um, 49.8% | floorplan of dpl-t8 |
-| SLVT share | at most 32% | 0.2% (145 of 75,714 cells) | check-slvt on drt-t8 |
-| Port registers against mean arrival | within 30 ps | 21.6 ps | signoff-1 |
-| Static IR drop, 1.5 mW added per SRAM | at most 3% per rail | 0.80% (5.6 mV), estimate on the SRAM's typical view | signoff-1 |
-| No shape above M7 | none | none (layers 75 to 95 empty) | check-gds-layers on drt-t8 |
+| Tap update latency | at most 6 cycles, all slices on one edge | 5 cycles, one edge | check-tap-latency |
+| Cells | about 50,000 (8 to 16 taps) | 70,043 synthesized at 8 taps (65,461 without buffers and ties) | synth-t8, signoff-2 |
+| Outline, starting utilization | 4:1, 50% | 320 x 80 um, 49.8% | check-utilization |
+| SLVT share | at most 32% | 0.2% (140 of 75,775 cells) | check-slvt on drt-2 |
+| Port registers against mean arrival | within 30 ps | 24.9 ps (SS), 12.6 ps (FF) | signoff-2 |
+| Ports | a buffer at every digital port | 0 ports without one | signoff-2 |
+| Static IR drop, 1.5 mW added per SRAM | at most 3% per rail | 0.80% (5.6 mV), estimate | signoff-2 |
+| DRC and LVS | no error beyond a stock block's | 0 markers, LVS passes | signoff-2 |
+| No shape above M7 | none | none (layers 75 to 95 empty) | check-gds-layers on drt-2 |
 | Coverage | 90% of lines and branches | 99.0% and 97.7% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutants |
-| Scan | 16 chains, none across a domain | 16 chains, 8,894 flops, shift passes | check-scan |
-| M5 to M7 tracks, power against signals | reported | M5 22.5% / 1.6%, M6 32.0% / 8.4%, M7 60.3% / 0% | check-tracks on drt-t8 |
+| Mutants | 85% of all, 70% in control | 30 of 30, 20 of 20 | sign-off mutants |
+| Scan | 16 chains, none across a domain | 16 chains, 8,894 flops, shift passes on the final netlist | check-scan on drt-2 |
+| M5 to M7 tracks, power against signals | reported | M5 22.5% / 1.5%, M6 32.0% / 8.0%, M7 60.3% / 0% | check-tracks on drt-2 |
 
 ## Status
 
@@ -43,26 +48,26 @@ report, a review or a failing test.
 Closed: the specification, interface and review table; the bit-exact model;
 the full RTL at 8 taps; the testbench with nine runs against the model, with
 coverage and mutants passing in the sign-off command; the kit derivation; the
-two mode constraints; synthesis, floorplan, power grid, placement, scan
-stitching and repair, with placed timing met; clock trees, routing to zero
-router markers, fill and GDS; the own checks. In the sign-off of the routed
-layout every check but slack and electrical passes, DRC, LVS, IR drop and
-the equivalence proofs included (`runs/signoff-1.rst`).
+two mode constraints; synthesis, floorplan, power grid, placement with a
+buffer at every port, scan stitching and repair; clock trees, routing to zero
+router markers, fill and GDS; the hold ECO stage, which found nothing to mend
+on drt-2; the hand-off views; the own checks. Run signoff-2 passed every
+check of the sign-off command except three that failed only on the
+project's own lists (pending rows with nothing under them, since removed, and
+two figures missing from `runs/signoff.csv`, since recorded).
 
-Open, and listed in `signoff/pending` where a check fails:
-- The sign-off of the routed layout (run signoff-1) fails on two items: a
-  hold miss of 2.6 ps at FF on one port register, and 17 ports with no
-  buffer. The ECO stage `make eco` that should mend both failed in its
-  detailed route (run eco-1), and the hand-off views were not built yet.
-  The design is therefore not signed off.
+Open:
+- The full `make signoff` of one clean checkout of the final commit is
+  recorded in run signoff-3 of `runs/index.rst` once it has ended.
 - Signals route on M2 to M6, because the router crashes on M7 wires while
   the derived kit keeps the Pad layer above M7 with no via to it
-  (`runs/backend.rst`).
-- `make signoff` has not been run from a clean checkout.
+  (`runs/backend.rst`). M7 carries the power grid.
+- The incremental detailed route of the ECO stage has been run only through
+  its first pass (run eco-2, `runs/eco.rst`).
 - R17: the LMS update settles near the full-band least-squares taps and
   gains little over taps at 0 (57.4 dB in-band SNR after 200 blocks against
   84.4 dB with ideal taps). It needs a change of the update rule and its own
-  review.
+  review, and stands in `signoff/pending`.
 - Hierarchical synthesis leaves constant Booth rows, which become about
   2,000 tie cells at the floorplan.
 - The SRAM input registers are not kept in the channels next to the SRAMs.
@@ -80,9 +85,10 @@ and the floorplan check, and ends with a line `ci: N passed, N failed`.
 | `make platform` | the ASAP7 kit without M8 and M9 in build/platform |
 | `make synth` | synthesis in OpenROAD-flow-scripts at the slow corner |
 | `make floorplan place scan dpl` | the project's own floorplan, power grid, placement, scan and repair stages |
-| `make cts route finish views` | clock trees, routing, GDS and hand-off views |
+| `make cts route finish` | clock trees, routing, fill and GDS |
+| `make eco views` | the hold ECO on the routed database, and the hand-off views (GDS, LEF, Liberty at each corner, netlist, SPEF, SDC) |
 | `make own-checks` | the project's own checks that sign-off does not make |
-| `make signoff` | every stage from a clean checkout and the full sign-off |
+| `make signoff` | every stage from a clean checkout, the full sign-off and the own checks |
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts, Yosys, Verilator, Icarus Verilog, KLayout and
