@@ -64,8 +64,13 @@ lists::
     FAIL  record       14 of 15 items passed
             fail listed: 2 figures are not in runs/signoff.csv (--record writes them): bench_cycles, bench_out_samples_per_kcycle
 
-The three pending rows were removed (commit 7ed4896), and the record was
-renewed with ``--record`` on the same build. The following table compares
+The three pending rows were removed (commit 7ed4896), and
+``runs/signoff.csv`` was written anew by the command on the same build, with
+the checks that give its figures::
+
+    signoff run signoff/ncf.toml --only bench,slack,size,placement,routing,power,constrained,exceptions,electrical,clocks,parasitics,goals --record -j 4
+
+Every one of those checks passed there, slack and electrical included. The following table compares
 the two sign-offs.
 
 ======================  ==================  ==================
