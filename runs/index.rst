@@ -35,4 +35,5 @@ grt-2      global route    +6.1   0    +12.2  0         -      10,725  signoff-2
 drt-2      detailed route  -      -    -      0         0      -       signoff-2.rst
 eco-3      ECO             -      -    +0.6   -         -      -       signoff-2.rst
 signoff-2  sign-off        +33.4  0    +6.1   -         0      10,630  signoff-2.rst
+signoff-3  make signoff    +33.4  0    +6.1   0         0      10,630  signoff-3.rst
 =========  ==============  =====  ===  =====  ========  =====  ======  ==============

@@ -15,8 +15,10 @@ with the metal stack cut to M7.
 
 The following table gives each target of the specification against the
 measured figure and the run that gave it. The figures come from the RTL of
-commit 0481acd (RTL freeze) and the flow of commit 7ed4896, on the routed
+commit 0481acd (RTL freeze) and the flow of commit dbe783d, on the routed
 database of run drt-2 and its sign-off, run signoff-2 (`runs/signoff-2.rst`).
+`make signoff` of a clean checkout (run signoff-3, `runs/signoff-3.rst`)
+rebuilt the same database and gave the same figures.
 Power, IR drop and the SRAM paths rest on the SRAM's typical-only view and
 are estimates.
 
@@ -51,14 +53,12 @@ coverage and mutants passing in the sign-off command; the kit derivation; the
 two mode constraints; synthesis, floorplan, power grid, placement with a
 buffer at every port, scan stitching and repair; clock trees, routing to zero
 router markers, fill and GDS; the hold ECO stage, which found nothing to mend
-on drt-2; the hand-off views; the own checks. Run signoff-2 passed every
-check of the sign-off command except three that failed only on the
-project's own lists (pending rows with nothing under them, since removed, and
-two figures missing from `runs/signoff.csv`, since recorded).
+on drt-2; the hand-off views; the own checks. `make signoff` of a clean
+checkout gave SIGNOFF PASS (28 checks passed, none failed) and every check
+of `make own-checks` passed (run signoff-3). One miss of the model's own
+convergence report stays listed in `signoff/pending` (R17, below).
 
 Open:
-- The full `make signoff` of one clean checkout of the final commit is
-  recorded in run signoff-3 of `runs/index.rst` once it has ended.
 - Signals route on M2 to M6, because the router crashes on M7 wires while
   the derived kit keeps the Pad layer above M7 with no via to it
   (`runs/backend.rst`). M7 carries the power grid.
