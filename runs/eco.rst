@@ -2,9 +2,9 @@
 .. eco.rst  ECO stage on the routed ncf block
 .. ----------------------------------------------------------------------------
 
-==================================================
+===================================================
 Runs eco-1 and eco-2: hold ECO on the routed layout
-==================================================
+===================================================
 
 Run signoff-1 left one hold miss at FF (-2.6 ps at the register of
 ``mod_s2_data[1]``) and 17 ports without a buffer. Run eco-1 tried to mend
@@ -62,6 +62,18 @@ markers were left to the later passes, which were not run. Run eco-1's
 674,075 violations in its first pass came with 243 new cells, among them
 port buffers on nets that were cut at the port, and were not reproduced
 with one buffer.
+
+Views on the old database (views-1)
+-----------------------------------
+
+``make views`` was run once on the drt-t8 database to try the stage before
+the new layout existed. It wrote the abstract, both netlists and a Liberty
+model and SPEF for each corner in 8 minutes on 3 threads, with no warning.
+Timed without port drivers, as the views are, hold at FF read -13.2 ps on
+``clk_mod`` there (the port register above). Its SPEF came from an
+extraction in a session with the platform's RC script loaded, which the
+table above shows to read about 4 ps pessimistic, so the views stage now
+reads the SPEF of ``flow/extract.tcl``. These views were not kept.
 
 Fix
 ---

@@ -29,11 +29,13 @@ drt-t8     detailed route  -      -    -      0         0      -       backend.r
 signoff-1  sign-off        +41.6  0    -2.6   -         0      10,627  signoff-1.rst
 eco-1      ECO route       -      -    -      -         674k   -       eco.rst
 eco-2      ECO route       -      -    -      -         128    -       eco.rst
+views-1    views           -      -    -13.2  -         -      -       eco.rst
 dpl-2      repair          +54.4  0    +35.2  -         -      10,188  signoff-2.rst
 cts-2      clock tree      +5.0   0    +12.3  -         -      10,699  signoff-2.rst
 grt-2      global route    +6.1   0    +12.2  0         -      10,725  signoff-2.rst
 drt-2      detailed route  -      -    -      0         0      -       signoff-2.rst
 eco-3      ECO             -      -    +0.6   -         -      -       signoff-2.rst
 signoff-2  sign-off        +33.4  0    +6.1   -         0      10,630  signoff-2.rst
+record-2   record          +33.4  0    +6.1   -         -      10,630  signoff-2.rst
 signoff-3  make signoff    +33.4  0    +6.1   0         0      10,630  signoff-3.rst
 =========  ==============  =====  ===  =====  ========  =====  ======  ==============

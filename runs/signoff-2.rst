@@ -2,9 +2,9 @@
 .. signoff-2.rst  Port buffers, second routed layout and its sign-off
 .. ----------------------------------------------------------------------------
 
-===========================================================
+========================================================
 Runs dpl-2 to signoff-2: routed layout with port buffers
-===========================================================
+========================================================
 
 Run signoff-1 failed on a hold miss of 2.6 ps at FF on the register of
 ``mod_s2_data[1]``, whose clock arrives 20 ps after the mean, and on 17 ports
@@ -66,7 +66,7 @@ lists::
 
 The three pending rows were removed (commit 7ed4896), and
 ``runs/signoff.csv`` was written anew by the command on the same build, with
-the checks that give its figures::
+the checks that give its figures (run record-2)::
 
     signoff run signoff/ncf.toml --only bench,slack,size,placement,routing,power,constrained,exceptions,electrical,clocks,parasitics,goals --record -j 4
 

@@ -2,9 +2,9 @@
 .. signoff-3.rst  make signoff from a clean checkout
 .. ----------------------------------------------------------------------------
 
-==============================================
+===============================================
 Run signoff-3: make signoff of a clean checkout
-==============================================
+===============================================
 
 ``make signoff`` was run on a fresh clone of commit dbe783d, with an empty
 home folder, and rebuilt the block from the RTL to the hand-off views:

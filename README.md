@@ -27,18 +27,18 @@ are estimates.
 | clk_mod setup, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, 30 ps uncertainty | +33.4 ps routed and extracted (+54.4 ps placed) | signoff-2 (dpl-2) |
 | clk_fe setup | 500 MHz, 60 ps uncertainty | met at every corner | signoff-2 |
 | Hold, every corner and mode | 8 ps uncertainty | +6.1 ps at FF | signoff-2 |
-| Throughput | at least 999 samples per 1,000 cycles | 1,000 | bench run workload |
-| Tap update latency | at most 6 cycles, all slices on one edge | 5 cycles, one edge | check-tap-latency |
+| Throughput | at least 999 samples per 1,000 cycles | 1,000 | signoff-2 (bench run workload) |
+| Tap update latency | at most 6 cycles, all slices on one edge | 5 cycles, one edge | check-tap-latency in signoff-3 |
 | Cells | about 50,000 (8 to 16 taps) | 70,043 synthesized at 8 taps (65,461 without buffers and ties) | synth-t8, signoff-2 |
-| Outline, starting utilization | 4:1, 50% | 320 x 80 um, 49.8% | check-utilization |
+| Outline, starting utilization | 4:1, 50% | 320 x 80 um, 49.8% | check-utilization in signoff-3 |
 | SLVT share | at most 32% | 0.2% (140 of 75,775 cells) | check-slvt on drt-2 |
 | Port registers against mean arrival | within 30 ps | 24.9 ps (SS), 12.6 ps (FF) | signoff-2 |
 | Ports | a buffer at every digital port | 0 ports without one | signoff-2 |
 | Static IR drop, 1.5 mW added per SRAM | at most 3% per rail | 0.80% (5.6 mV), estimate | signoff-2 |
 | DRC and LVS | no error beyond a stock block's | 0 markers, LVS passes | signoff-2 |
 | No shape above M7 | none | none (layers 75 to 95 empty) | check-gds-layers on drt-2 |
-| Coverage | 90% of lines and branches | 99.0% and 97.7% | sign-off coverage |
-| Mutants | 85% of all, 70% in control | 30 of 30, 20 of 20 | sign-off mutants |
+| Coverage | 90% of lines and branches | 99.0% and 97.7% | signoff-2 (coverage) |
+| Mutants | 85% of all, 70% in control | 30 of 30, 20 of 20 | signoff-2 (mutants) |
 | Scan | 16 chains, none across a domain | 16 chains, 8,894 flops, shift passes on the final netlist | check-scan on drt-2 |
 | M5 to M7 tracks, power against signals | reported | M5 22.5% / 1.5%, M6 32.0% / 8.0%, M7 60.3% / 0% | check-tracks on drt-2 |
 
@@ -53,7 +53,7 @@ coverage and mutants passing in the sign-off command; the kit derivation; the
 two mode constraints; synthesis, floorplan, power grid, placement with a
 buffer at every port, scan stitching and repair; clock trees, routing to zero
 router markers, fill and GDS; the hold ECO stage, which found nothing to mend
-on drt-2; the hand-off views; the own checks. `make signoff` of a clean
+on drt-2 (run eco-3); the hand-off views; the own checks. `make signoff` of a clean
 checkout gave SIGNOFF PASS (28 checks passed, none failed) and every check
 of `make own-checks` passed (run signoff-3). One miss of the model's own
 convergence report stays listed in `signoff/pending` (R17, below).
@@ -64,9 +64,16 @@ Open:
   (`runs/backend.rst`). M7 carries the power grid.
 - The incremental detailed route of the ECO stage has been run only through
   its first pass (run eco-2, `runs/eco.rst`).
+- Skew at the port registers is held by a sign-off goal on the command's own
+  figure (24.9 ps against 30 ps in signoff-2) and printed in every back-end
+  stage report. No separate script of the project measures it, since it
+  would repeat a check that the sign-off command makes.
+- The route and ECO stages count router markers in the router's report and
+  take a missing report as zero markers, where a missing report should fail
+  the stage.
 - R17: the LMS update settles near the full-band least-squares taps and
   gains little over taps at 0 (57.4 dB in-band SNR after 200 blocks against
-  84.4 dB with ideal taps). It needs a change of the update rule and its own
+  84.4 dB with ideal taps, from `model/convergence.py`). It needs a change of the update rule and its own
   review, and stands in `signoff/pending`.
 - Hierarchical synthesis leaves constant Booth rows, which become about
   2,000 tie cells at the floorplan.
@@ -101,7 +108,7 @@ never copied into the repository.
 |---|---|
 | rtl/ | the Verilog of the block, one module per file |
 | sim/ | models of the SRAM and the clock gate for the project's own simulations |
-| tb/ | the self-checking testbench and its pending list |
+| tb/ | the self-checking testbench |
 | model/ | the bit-exact reference model, the half-band design and the vector generator |
 | constraints/ | the SDC of the func and shift modes |
 | flow/ | the kit derivation, the synthesis settings and the Tcl stages |
