@@ -10,9 +10,13 @@ shift 2
 
 mkdir -p "$(dirname "$stamp")"
 
+# Paths under the project's root are stamped relative to it, so that a build
+# folder moved with its checkout keeps its stamps
+root=$(pwd)
+
 {
-    printf '%s  settings\n' "$(printf '%s' "$settings" | sha256sum | cut -d' ' -f1)"
-    sha256sum -- "$@"
+    printf '%s  settings\n' "$(printf '%s' "$settings" | sed "s|$root/|./|g" | sha256sum | cut -d' ' -f1)"
+    sha256sum -- "$@" | sed "s|  $root/|  ./|"
 } > "$stamp.new"
 
 # Same content keeps the old date
