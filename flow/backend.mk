@@ -28,11 +28,9 @@ export BACKEND_LIBS_FAST    = $(call lib_set,FF) $(BACKEND_SRAM_FAST)
 
 export BACKEND_THREADS = 12
 
-# Routing layers. The derived kit has the Pad layer right above M7 and no
-# via to it, and the router's track assignment crashes on any M7 wire
-# (segmentation fault in FlexTAWorker::assignIroute_availTracks). Signals
-# and clocks therefore stop at M6, and M7 carries the grid only.
-export BACKEND_SIGNAL_LAYERS ?= M2-M6
+# Routing layers. Signals may use the M7 tracks between the grid's straps,
+# about 40% of the layer. Clocks stay on M4 to M6.
+export BACKEND_SIGNAL_LAYERS ?= M2-M7
 export BACKEND_CLOCK_LAYERS  ?= M4-M6
 
 # Clock tree and repair

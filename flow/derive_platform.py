@@ -14,9 +14,12 @@ import sys
 # Layers above M7
 # ----------------------------------------------------------------------------
 
-# V7 is the cut up to M8, so it leaves with M8. The Pad layer is neither M8,
-# M9 nor one of their vias and stays, with nothing left that reaches it.
-REMOVED = ("V7", "M8", "V8", "M9", "V9")
+# V7 is the cut up to M8, so it leaves with M8. Pad is reached only through
+# V9 from M9 and has no GDS number in the stock layer map, so it leaves too.
+# Kept, it would lie on M7 with no cut between them, and the detailed router,
+# which numbers the stack as metal and cut in turn, takes it for M7's upper
+# cut and crashes in track assignment on its missing via (run m7-ta).
+REMOVED = ("V7", "M8", "V8", "M9", "V9", "Pad")
 
 NAME = re.compile(r"(?<![A-Za-z0-9])(%s)(?![A-Za-z0-9])" % "|".join(REMOVED))
 

@@ -54,8 +54,7 @@ if {$::env(PNR_SRAM_CHANNEL) != $channel_width} {
 # Routing layers
 # ============================================================================
 
-# The kit keeps its Pad layer above M7, so only a metal layer there fails,
-# and any shape on a layer there.
+# A metal layer above M7 fails, and so does a shape on any other layer there
 set high_layers {}
 foreach layer [$tech getLayers] {
   if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] <= $top_routing_level} continue
