@@ -16,7 +16,10 @@ and mode changes, and the budgets. A fault was accepted only with a failing
 case worked through step by step. Each fault was fixed in the architecture
 before the RTL was written. Findings R13 to R15 were found later in the
 reworked link reset and were fixed in the same way. Findings R16 and R17
-came from the reference model's convergence run before RTL freeze.
+came from the reference model's convergence run before RTL freeze. The new
+update rule that answers R17 was reviewed on its own before its RTL, against
+the Maypop-NCF Statement of Work and the changed specification alone, by a
+read that had no part in the change (section 3).
 
 2. Findings
 ===========
@@ -201,10 +204,154 @@ a testbench run, named as the testbench names it, or a run of the flow.
        near the full-band least-squares taps, which give 59 dB of in-band SNR
        against 57 dB with the taps at 0 and 84 dB with the ideal taps.
      - high
-     - Open. A weighting of the gradient by a pre-filter of the stage-2
-       samples, tried in the model, did not remove the bias. A high-pass
-       weighting with a correction for the known stage-2 noise shaping reached
-       75 dB in a floating-point fit of 400 blocks, but it is not bit exact,
-       not tested as a block update, and depends on stage 2's loop. It changes
-       the architecture and needs its own review.
-     - ``model/convergence.py`` (listed as a miss in ``signoff/pending``)
+     - The bias is removed: the rule of the specification, section 3.3,
+       subtracts a control sum at lag -1 and adds back the known stage-2
+       noise term, and its mean step at the ideal taps is zero within its
+       noise (run lms-4). The convergence target of section 3.5 is still
+       missed, because the step scatters: 72.5 dB from taps at 0 after 4,000
+       updates at -6 dBFS against 81.3 dB. Three other rules do worse (runs
+       lms-1 to lms-3 and lms-5). Open for the target.
+     - ``model/convergence.py`` in ``make own-checks`` (listed as a miss in
+       ``signoff/pending``), runs lms-1 to lms-5
+
+3. Review of the update rule
+============================
+
+The review worked concrete cases through the changed specification:
+widths and overflow of the new sums, the update pipeline against the 6-cycle
+limit, freeze and configuration writes during a block, reset in mid-block,
+and the first block after reset. Its findings are listed in the following
+table, with the fix taken into the specification and the model before the
+RTL. The bench run ``update_rule`` plays the scenarios ``update_taps``,
+``update_steps``, ``update_limits`` and ``update_widths`` (``tests/cases``)
+with a reset in mid-block before each of the last three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The timing section said the slices load at the sixth edge after the
+       last read, while the latency table still showed five edges; the two
+       readings differ by one input cycle. The resolve, a shift of a 36-bit
+       value by 0 to 31 and a 22-bit add with saturation do not fit one
+       stage.
+     - error
+     - Six edges, written out in section 12.4: the control sum is
+       subtracted and resolved at edge 4, the step is shifted, rounded and
+       added to the central register at edge 5, and the slices load at edge
+       6. The correction term is preloaded into the accumulators, so the
+       accumulate loop gets no new operand. No reserve edge is left.
+     - ``check-tap-latency`` (6 cycles, all slices on one edge); every bench
+       run (taps from input cycle M + 780)
+   * - L2
+     - "Update cycle" and "applied in a cycle" had no edge, so a ``CTRL``
+       write that sets ``freeze`` one cycle either side of the update could
+       be read as skipping or not.
+     - error
+     - The update cycle is frame cycle 772 (buffer 0) or 260 (buffer 1),
+       the cycle at whose end ``z_k`` is written; a write is applied in the
+       cycle at whose end its register changes.
+     - run ``update_rule``: ``update_steps`` blocks 8 and 9, with UPDATES read
+       after each decision
+   * - L3
+     - A commit applied a few cycles before a block's first capture cycle
+       filters the block's first input cycles with the old taps, yet the
+       window that skips the update had not started, so the correction term
+       was taken from taps that filtered only part of the block (about 0.2 tap
+       LSB at mu 14, 13 at mu 8).
+     - error
+     - The skip window starts 32 cycles before the block's first capture
+       cycle (frame cycle 992 of the frame before for buffer 0, 480 for
+       buffer 1), which covers the pins-to-correlator latency, the commit
+       broadcast and the stage-1 delay line.
+     - run ``update_rule``: ``update_taps`` block 5 (commit at the block's
+       first input cycles)
+   * - L4
+     - The specification did not say whether buffer 1 has an update and a
+       count in the first frame after reset, so ``UPDATES`` could read 0 or 1.
+     - error
+     - No update and no count for buffer 1 in the first frame; the first
+       update is that of input cycles 0 to 255, with no correction term.
+     - run ``update_rule``: all registers read 400 cycles after each reset,
+       and block 0 of every scenario
+   * - L5
+     - ``acc_k`` had ``2048 - k`` products and ``acc_c`` 2047, so the
+       subtraction removed the mean products only for ``k = 1``: with
+       ``e = 64`` and ``s2 = -1`` throughout, ``g_k = 64 (k - 1)``. The
+       stage-2 correction was off by ``k / 2048``.
+     - warning
+     - Every sum runs over the same samples ``n = T-1`` to 2046, and the
+       correction factor is ``round((2048 - T) / 3) / 1024`` (680 for 8
+       taps, exact).
+     - run ``update_rule`` (every scenario); ``model/convergence.py`` (mean
+       step at the ideal taps, run lms-4)
+   * - L6
+     - The other buffer's update lands between a block's capture and its
+       update, so the taps that filtered the block differ from the central
+       register at the update.
+     - warning
+     - The correction terms are taken from the slices' taps at the start of
+       the block's correlation and held as the accumulators' start values.
+     - run ``update_rule``: ``update_taps`` block 3, ``update_steps`` block 3
+   * - L7
+     - A read of all ``TAP`` words that meets an update can return some old
+       and some new taps; the outcome was not stated.
+     - warning
+     - Section 3.3 states that a multi-word read is not atomic across an
+       update and that taps read with ``freeze`` set are one set.
+     - run ``freeze_commit`` (reads with ``freeze`` set)
+   * - L8
+     - The start of each block's sums was not stated for back-to-back
+       blocks (stage-2 history and accumulators).
+     - warning
+     - The accumulators start from their preload at each block's first
+       correlation cycle, and no stage-2 sample before the block is used.
+     - run ``update_rule``, every scenario
+   * - L9
+     - With the update delayed by one block the loop is stable only for
+       ``mu`` of 6 and more, and above about 22 the fraction bits no longer
+       hold the steps; ``MU`` accepts 0 to 31.
+     - warning
+     - Section 3.3 states the usable range and that ``z_k`` saturates
+       without wrapping.
+     - run ``update_rule``: ``update_steps`` and ``update_widths`` (mu 0),
+       ``update_limits`` (mu 1, 20 and 31)
+   * - L10
+     - The rule table was a placeholder, and the section stated a target
+       that no rule met.
+     - warning
+     - The table holds runs lms-1 to lms-5; the miss stays listed in
+       ``signoff/pending`` with the figures of lms-4.
+     - ``model/convergence.py`` in ``make own-checks``
+   * - L11
+     - The widths of ``q_j``, of the correction term and of ``256 g_k`` were
+       not given.
+     - note
+     - Added to section 3.3 (18, 19 and 18 bits, and 36 bits).
+     - run ``update_rule``: ``update_widths`` (sums near their limits)
+   * - L12
+     - The rounding of the correction and of the step is half up, unlike the
+       convergent rounding of the decimator.
+     - note
+     - Stated in section 3.3.
+     - run ``update_rule``
+   * - L13
+     - The expected step per sample in section 3.5 had a factor ``g`` too
+       many.
+     - note
+     - Corrected.
+     - none (text)
+   * - L14
+     - Writes dropped under section 4.2 were not named among those that do
+       not count, nor was it said whether a skipped update sends a load
+       strobe.
+     - note
+     - Section 3.3 names both kinds of dropped write, and a skipped update
+       sends no strobe.
+     - run ``update_rule``

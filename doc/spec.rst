@@ -188,29 +188,171 @@ where ``s2[n-k]`` is zero when ``n-k`` lies before the block's first sample.
 3.3 Update rule
 ---------------
 
-At the end of a block, with ``mu`` from the ``MU`` register,
+Each sum of the update runs over the same ``N = 2048 - T`` samples of the
+block: with ``n`` counted from the block's first sample, over ``n`` from
+``T-1`` to 2046. So the residuals of the first ``T-1`` samples and of the last
+sample of a block enter no sum, no stage-2 sample before the block is used,
+and
 
-    w_k <- sat_14(w_k + floor((acc_k + 2^(mu-1)) / 2^mu))     for mu >= 1
+    acc_k = sum over n = T-1 to 2046 of e[n] s2[n-k]     for k = 0 to T-1
 
-    w_k <- sat_14(w_k + acc_k)                                 for mu = 0
+    acc_c = sum over n = T-1 to 2046 of e[n] s2[n+1]
 
-The update of a block is skipped when ``freeze`` is set at its update cycle,
-or when a write to ``CTRL``, ``MU``, ``S1_DELAY``, ``S1_COEF0`` to
-``S1_COEF3``, ``TAP_STAGE`` or ``COMMIT`` was applied in a cycle from the first
-capture cycle of the block to its update cycle, inclusive. A write that was
-dropped (section 4.4) is not counted. Every applied and skipped update
-increments its count in the ``UPDATES`` register.
+Both fit 27 bits (at most ``2048 x 2048 x 8 = 2^25`` in magnitude). ``acc_c``
+is the control sum. Let ``v_j`` be the taps that filtered the block's last
+input cycle, with ``v_j = 0`` for ``j`` outside 0 to ``T-1``, and for ``j``
+from -1 to ``T-1``
+
+    q_j = v_(j-2) - 4 v_(j-1) + 6 v_j - 4 v_(j+1) + v_(j+2)
+
+which fits 18 bits, and ``q_k - q_(-1)`` 19 bits. With ``m = round(N / 3)``
+(680 for ``T = 8``), the step of tap ``k`` is
+
+    g_k = acc_k - acc_c + floor((m (q_k - q_(-1)) + 512) / 1024)
+
+The correction term fits 18 bits and ``g_k`` 28 bits. Its rounding is to the
+nearest integer with ties up; a tie costs at most ``2^-11`` of a tap LSB. The
+central tap register keeps each tap with 8 fraction bits more than the
+slices: ``z_k`` has 22 bits with an LSB of ``2^-22`` and holds the tap plus
+half its LSB. Reset sets ``z_k`` to 128, and a commit to ``256 w + 128`` for
+the staged tap ``w``. In the update cycle of a block, with ``mu`` from the
+``MU`` register,
+
+    z_k <- sat_22(z_k + floor((256 g_k + 2^(mu-1)) / 2^mu))     for mu >= 1
+
+    z_k <- sat_22(z_k + 256 g_k)                                 for mu = 0
+
+The shifted value ``256 g_k`` has 36 bits. The tap in effect, which the
+slices use and ``TAP`` reads, is ``w_k = floor(z_k / 256)``, the tap rounded
+to 14 bits; it saturates at 8191 and -8192 without wrapping.
+
+The update cycle of a buffer 0 block is frame cycle 772 and that of a buffer 1
+block frame cycle 260 of the next frame; ``z_k`` is written at its end. A
+write is applied in the cycle at whose end its register changes. The update of
+a block is skipped when ``freeze`` is set in its update cycle, or when a write
+to ``CTRL``, ``MU``, ``S1_DELAY``, ``S1_COEF0`` to ``S1_COEF3``,
+``TAP_STAGE`` or ``COMMIT`` was applied in a cycle from 32 cycles before the
+first capture cycle of the block to its update cycle, inclusive: from frame
+cycle 992 of the frame before for buffer 0, and from frame cycle 480 for
+buffer 1. The 32 cycles cover the 8 cycles from the pins to the correlator,
+the commit broadcast and the stage-1 delay line, so no block is updated from
+samples that an earlier setting or tap set filtered. For the first block after
+reset the window starts at reset. A write that was dropped (sections 4.2 and
+4.4) is not counted. Every applied and skipped update increments its count in
+the ``UPDATES`` register. A skipped update leaves ``z_k`` as it was and sends
+no load strobe to the slices. In the first frame after reset buffer 1 holds no
+block, and it has no update and no count. The first update is that of input
+cycles 0 to 255, with ``v_j = 0`` and so no correction term.
+
+The taps ``v_j`` differ from the central register at the update: the other
+buffer's update lands between a block's capture and its update. The
+correlator takes the correction terms from the slices' taps at the start of
+the block's correlation, before that update, and holds them in the block's
+accumulators as their start values.
+
+The update is delayed by one block: a step computed from a block is in effect
+only from the block after next. With the loop gain of about 44 per tap LSB
+and block, it is stable for ``mu`` of 6 and more; smaller values are legal
+but do not converge. Above about 22 the fraction bits no longer hold the
+steps, and the update stalls. ``TAP`` reads the central register when the
+read is issued, so a read of several taps that meets an update can return
+taps from before and after it; with ``freeze`` set the taps are one set.
 
 3.4 Update timing
 -----------------
 
 The last read of a block is issued at the edge that ends frame cycle 767
 (buffer 0) or frame cycle 255 of the next frame (buffer 1). The new taps load
-into all eight slices at the fifth edge after it, which is within the limit
-of 6 cycles. The taps of the block whose first input cycle is ``M`` apply to
-every sample of input cycles ``m >= M + 779``. A commit (section 4.3) loads
-the central tap register from the staging set and reaches the slices through
-the same broadcast path.
+into all eight slices at the sixth edge after it, which is the limit of 6
+cycles (section 12.4). The taps of the block whose first input cycle is ``M``
+apply to every sample of input cycles ``m >= M + 780``. A commit (section
+4.3) loads the central tap register from the staging set and reaches the
+slices through the same broadcast path.
+
+3.5 Choice of the update rule
+-----------------------------
+
+With ``e1`` the stage-1 quantization error, ``e2`` the stage-2 quantization
+error, ``x`` the input and ``H`` the stage-1 noise transfer function, the
+stage outputs are ``s1 = x + H e1`` and ``s2 = -g e1 + (1 - z^-1)^2 e2``,
+where ``g`` is the stage-2 gain, about 8. The residual is
+``x + (H + g W) e1 - W (1 - z^-1)^2 e2``, and the taps that cancel ``e1``
+are ``w_k = -h_k / g``. The first rule of this block, ``w_k += acc_k / 2^mu``,
+minimizes the full-band power of the residual. Its fixed point is biased by
+two terms of the expected ``acc_k``:
+
+* ``s2`` carries stage 2's own shaped noise, so the residual's term in ``e2``
+  correlates with it. With ``e2`` uniform over one step (variance 1/12) and
+  shaped by ``(1 - z^-1)^2``, whose autocorrelation is 1, -4, 6, -4, 1, this
+  term is ``-(N / 12 / 256) q_k = -(N / 3072) q_k`` over the ``N`` products
+  of a sum, in the units of ``acc_k``. The rule adds back ``m / 1024`` of it;
+  for ``T = 8``, ``m = 680`` is exact.
+* The residual carries the input signal, and the block's sum of ``x[n]
+  s2[n-k]`` does not average to zero over one block. The control sum
+  ``acc_c`` correlates the residual with the next stage-2 sample, which no
+  earlier residual can depend on through ``e1``, so its expected value is
+  only its own stage-2 term ``-(N / 3072) q_(-1)``. For a slowly changing input
+  it holds nearly the same sum of ``x`` as ``acc_k``, and it holds the same
+  products of the means of ``e`` and ``s2`` (the floor of ``e`` and the mean
+  of the dither), so subtracting it removes them from every tap: every sum
+  has the same ``N`` products.
+
+With both terms removed the expected step is ``-64 g sigma1^2 (h_k + g w_k)``
+per sample in the units of ``acc_k``, with ``sigma1^2`` the variance of
+``e1`` and the taps in units of one stage-1 step, zero at the cancelling taps, and the update has no bias
+left from ``e2`` or from the input. Its time constant is about ``2^mu / 44``
+blocks, 370 blocks at the reset value ``mu = 14``.
+
+The fraction bits of the central register keep steps below one tap LSB from
+being lost: without them, steps under half an LSB round to zero and the
+update stalls a few tens of LSBs from the cancelling taps at ``mu = 14``.
+
+The bit-exact model compares four rules in ``model/convergence.py``, which
+runs the specification's target: with the modulator of ``model/modulator.py``,
+dither on and an in-band sine, from taps at 0 the taps after 4,000 updates
+come within 3 dB of the ideal taps' in-band SNR, and from the ideal taps no
+update takes the figure more than 1 dB below it; with ``freeze`` set the taps
+do not move. The rules and their figures are given in the following table
+(runs lms-1 to lms-4 in the runs table).
+
+==========================  ===  =============  =============  =============  =============
+Rule                        mu   -6 dBFS        -6 dBFS        -20 dBFS       -20 dBFS
+                                 from 0         from ideal     from 0         from ideal
+==========================  ===  =============  =============  =============  =============
+target                      -    81.3           83.3           67.7           69.7
+full band, the first rule   14   51.2 (46.9)    41.0 (47.3)    35.5 (35.1)    33.5 (35.1)
+stage-2 correction only     14   53.6 (49.2)    42.4 (49.8)    38.5 (38.5)    35.8 (38.8)
+dither, with control sum    10   61.8 (61.2)    49.7 (62.9)    56.3 (47.9)    38.7 (49.3)
+section 3.3, built          14   72.5 (69.5)    61.9 (71.3)    63.8 (65.2)    48.6 (63.1)
+section 3.3                 16   65.7 (60.0)    67.1 (74.4)    53.0 (49.2)    56.7 (66.2)
+==========================  ===  =============  =============  =============  =============
+
+The figures are in-band SNR in dB. "From 0" gives the figure of the taps
+after 4,000 updates, "from ideal" the lowest figure over 4,000 updates, and
+each gives the median in brackets (of the last 2,000 updates from 0, of all
+4,000 from ideal). The ideal taps give 84.3 dB with the -6 dBFS sine and
+70.7 dB with the -20 dBFS sine, and the target is 3 dB and 1 dB below them.
+The dither rule correlates the residual with the dither bits as +1 and -1
+and subtracts the same sum at lag -1; its loop gain is about a tenth of the
+others', so it runs at ``mu = 10``.
+
+No rule reaches the target. The cause is the variance of the step, not its
+bias. The in-band SNR is set mostly by the sum of the tap errors, which must
+stay within about 2 tap LSBs of the cancelling taps. With the ideal taps held
+(``freeze`` set), the step of the built rule over 599 blocks has a mean
+within its noise on every tap, but the sum of its steps over the taps
+scatters from block to block by about 21,000 at -6 dBFS and 19,000 at -20
+dBFS in the units of ``g``, against a loop gain of about 46 per tap LSB: 460
+and 420 tap LSBs a block. The scatter comes from the input signal's
+correlation with the stage-2 samples, less what the control sum removes, and
+from the residual's stage-2 noise. An update that averages over the 370
+blocks of its time constant keeps about 17 LSBs of it; a longer time
+constant no longer converges within 4,000 updates (the row for ``mu = 16``).
+The first rule's mean step at the ideal taps is 20,183, -23,995 and 17,071
+on taps 0 to 2, its bias. The dither rule has no bias either, but its steps
+scatter by about 8,000 at a loop gain of about 4 per tap LSB, some 2,000 tap
+LSBs a block, since the dither step is 1/8 of a stage-1 step. All figures
+are from runs lms-1 to lms-5.
 
 4. Configuration
 ================
@@ -594,8 +736,9 @@ the straps take no more of them than the drop requires.
 ----------------
 
 The static drop is limited to 3% of the supply on each rail, which is 21 mV
-at the typical corner of 0.7 V. This is the block's share of the SoC's
-budget, counted from the M7 pins. The analysis adds the specification's
+at the typical corner of 0.7 V. The limit covers the whole path from the
+chip's supply bumps to the cell rails, and section 10.3 gives the block's
+share of it. The analysis adds the specification's
 1.5 mW for each SRAM to the power that the SRAM's Liberty charges.
 
 The SRAM's Liberty has a typical view only, and the SRAM figures below are
@@ -637,6 +780,31 @@ about two to five times the M7 share of the centre, and a uniform grid dense
 enough for the buffers would take M7 tracks from the centre's signals for
 nothing. The grid starts from the 50 mW row, and its M7 pitches are corrected
 from the power and drop of the first full sign-off run.
+
+10.3 M7 and the chip's grid
+---------------------------
+
+M7 is a vertical layer, so on the 320 um by 80 um die every M7 wire runs
+north to south across the 80 um height and no further. The long signal paths
+of the block run along the strip, from the lane columns at the south edge to
+the centre and from the centre out to the eight slices, and they use the
+horizontal layers M2, M4 and M6. The short north-south hops are served by M3
+and M5 at a finer pitch than the 64 nm of M7. The supply enters at both ends
+of every M7 strap on the north and south edges, so no point of a strap is
+more than 40 um from a feed point. M7 is therefore given to the grid first.
+Its straps take 60.3% of its tracks (3,014 of 5,000, run drt-2). With signals
+allowed on M7, global routing put 0.06% of the M7 capacity in demand (run
+m7-ta), which shows that the signals lose little by this choice.
+
+The static drop limit of 3% of the supply on each rail (21 mV at 0.7 V)
+applies to the whole path from the chip's supply bumps to the cell rails,
+and the drop in the chip's grid down to the block's M7 pins adds to the drop
+inside the block. The block takes 0.80% (5.6 mV) on its worst rail, counted
+from its M7 pins with the specification's 1.5 mW added to each SRAM (run
+signoff-2). This figure is an estimate, because the SRAM power comes from
+its typical-only view. The remaining 2.2% (15.4 mV) on each rail is left to
+the chip's grid between its bumps and the M7 pins of the four block
+instances.
 
 11. Test
 ========
@@ -744,18 +912,22 @@ Edge   Action
 =====  ==========================================================================
 0      last read issued to the SRAMs
 1      SRAM data registered at the correlator input
-2      four products per tap compressed and registered in carry-save form
+2      four products per tap and of the control sum compressed and registered
+       in carry-save form
 3      accumulators hold the block's final sums in carry-save form
-4      sums resolved, shifted, rounded, added to the taps, saturated and
+4      the control sum subtracted from each tap's sum, resolved and registered
+5      steps shifted, rounded, added to the central register, saturated and
        registered centrally
-5      all eight slice tap registers load on one strobe, and the taps take effect
+6      all eight slice tap registers load on one strobe, and the taps take effect
 =====  ==========================================================================
 
-Edge 6 is the only reserve, for a repeater register between the central
-register and the slices or for a split of the edge-4 step. The load strobe
-travels with the tap bus through the same registers, so all slices switch on
-one edge. The 168 tap bits run from the centre to the farthest slice, about
-160 um, within the stage from edge 4 to edge 5.
+The update rule of section 3.3 takes the reserve edge: the subtraction of the
+control sum and the 22-bit add of the central register do not fit one cycle
+together. No edge is left for a repeater register between the central
+register and the slices. The load strobe travels with the tap bus through the
+same registers, so all slices switch on one edge. The 168 tap bits run from
+the centre to the farthest slice, about 160 um, within the stage from edge 5
+to edge 6.
 
 12.5 Timing modes
 -----------------

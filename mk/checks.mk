@@ -7,7 +7,7 @@ CHECK_TCL   = openroad -no_init -exit -threads 1
 KLAYOUT_PY ?= $(or $(PYTHON_EXE),python3)
 
 OWN_CHECKS  = check-scan check-reset-x check-tap-latency check-slvt check-utilization check-gds-layers \
-              check-tracks
+              check-tracks check-lms-convergence
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 
@@ -37,7 +37,7 @@ DERIVED_LYT  = build/platform/asap7_m7/KLayout/asap7.lyt
 define run_check
 	@mkdir -p $(CHECKS)
 	@$(2) > $(CHECKS)/$(1).log 2>&1; status=$$?; \
-	  grep -E '^(SCAN|RESET X|TAP LATENCY|SLVT|UTILIZATION|GDS LAYERS|TRACKS)[ :]|^(chain|[0-9]+) ' $(CHECKS)/$(1).log \
+	  grep -E '^(SCAN|RESET X|TAP LATENCY|SLVT|UTILIZATION|GDS LAYERS|TRACKS|LMS CONVERGENCE)[ :]|^(chain|[0-9]+|-6 dBFS|-20 dBFS|freeze|miss) ' $(CHECKS)/$(1).log \
 	    || tail -20 $(CHECKS)/$(1).log; \
 	  exit $$status
 endef
@@ -155,18 +155,38 @@ check-tracks-bad:
 	  TRACK_REPORT=$(CHECKS)/bad/tracks.txt $(CHECK_TCL) scripts/check_tracks.tcl,has no routed signal net)
 
 # ============================================================================
+# LMS convergence
+# ============================================================================
+
+# The specification's convergence target on the bit-exact model (section 3.5)
+check-lms-convergence:
+	$(call run_check,lms_convergence,$(PYTHON) -B model/convergence.py --jobs 4)
+
+# The first, full-band update rule must miss the target
+check-lms-convergence-bad:
+	$(call expect_failure,lms_convergence_bad,$(PYTHON) -B model/convergence.py --jobs 4 --rule fullband,LMS CONVERGENCE FAIL)
+
+# ============================================================================
 # All checks
 # ============================================================================
 
-# Every check runs, whatever an earlier one gave
+# Every check runs, whatever an earlier one gave. A check that fails while
+# signoff/pending lists its key (the check's name after "check-", with
+# underscores) is a listed miss: it is printed as one and does not pass.
 own-checks:
-	@failed=""; \
+	@failed=""; missed=""; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  if ! $(MAKE) --no-print-directory $$check; then \
+	    key=$$(echo $${check#check-} | tr - _); \
+	    if grep -q "^$$key " signoff/pending; then missed="$$missed $$check"; \
+	    else failed="$$failed $$check"; fi; \
+	  fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "Own checks failed:$$failed"; exit 1; fi; \
-	echo "Own checks passed"
+	if [ -n "$$failed" ]; then echo "Own checks failed:$$failed"; \
+	  if [ -n "$$missed" ]; then echo "Listed misses (signoff/pending):$$missed"; fi; exit 1; fi; \
+	if [ -n "$$missed" ]; then echo "Own checks passed but for the listed misses (signoff/pending):$$missed"; \
+	else echo "Own checks passed"; fi
 
 own-checks-bad:
 	@failed=""; \

@@ -17,16 +17,33 @@ E_BITS         = 12
 HALFBAND_BITS  = 18
 OUT_BITS       = 16
 ACC_BITS       = 27
+STEP_BITS      = 28
+FRACTION_BITS  = 8
+CENTRAL_BITS   = TAP_BITS + FRACTION_BITS
+
+# Stage-2 noise correction. The stage-2 quantizer error is uniform over one
+# step (variance 1/12) and shaped by (1 - z^-1)^2, whose autocorrelation is
+# 1, -4, 6, -4, 1 at lags -2 to 2. Over the N = 2048 - T products of each sum
+# the error e (2^-6) and the stage-2 sample (1) correlate through that noise
+# by -N / 12 / 256 = -N / 3072 times the taps filtered by the autocorrelation.
+# The block adds back round(N / 3) / 1024 of the filtered taps.
+SHAPING          = (1, -4, 6, -4, 1)
+CORRECTION_SHIFT = 10
+
+# Writes from this many cycles before a block's first capture cycle on skip
+# its update: they cover the 8 cycles from the pins to the correlator, the
+# commit broadcast and the stage-1 delay line.
+SKIP_GUARD       = 32
 
 BLOCK_CYCLES   = 256
 BLOCK_SAMPLES  = BLOCK_CYCLES * LANES
 BUFFER_OFFSET  = 512
 CAPTURE_DELAY  = 8
 LAST_READ      = 767
-CENTRAL_LOAD   = 4
+CENTRAL_LOAD   = 5
 
-# The central taps load at the fourth edge after a block's last read, at the
-# end of clock cycle M + 779, and from there apply to input cycle M + 779 on.
+# The central taps load at the fifth edge after a block's last read, at the
+# end of clock cycle M + 780, and from there apply to input cycle M + 780 on.
 UPDATE_DELAY   = LAST_READ + CENTRAL_LOAD + CAPTURE_DELAY
 
 LFSR_DEGREE    = 23
@@ -237,6 +254,7 @@ class Result:
 
     def __init__(self):
         self.out = None
+        self.residual = None
         self.dither = None
         self.decisions = []
         self.registers = None
@@ -247,7 +265,58 @@ class Result:
 # Model
 # ----------------------------------------------------------------------------
 
-def run(s1, s2, writes=(), taps=8):
+def shaped_taps(weights, lag):
+    # Taps filtered by the autocorrelation of the stage-2 noise shaping
+    total = 0
+    for offset, coefficient in zip(range(-2, 3), SHAPING):
+        k = lag + offset
+        if 0 <= k < len(weights):
+            total += coefficient * int(weights[k])
+    return total
+
+
+def correction_multiplier(taps):
+    return int(round((BLOCK_SAMPLES - taps) / 3.0))
+
+
+def block_step(e_block, s2_block, weights, rule="dual", dither_block=None):
+    # Step of one block before the mu shift, in units of 2^-14 of a tap.
+    # Rules other than "dual" are the alternatives that the specification
+    # compares in section 3.5; only "dual" is built.
+    taps = len(weights)
+    if rule == "dual":
+        # every sum over the same samples n = T-1 to 2046 of the block
+        first = taps - 1
+        last = BLOCK_SAMPLES - 1
+        e_used = e_block[first:last]
+        acc = np.array([np.dot(e_used, s2_block[first - k:last - k]) for k in range(taps)])
+        control = int(np.dot(e_used, s2_block[first + 1:last + 1]))
+        if max(np.abs(acc).max(), abs(control)) >= 1 << (ACC_BITS - 1):
+            raise AssertionError("correlator sum exceeds 27 bits")
+        base = shaped_taps(weights, -1)
+        multiplier = correction_multiplier(taps)
+        correction = np.array([(multiplier * (shaped_taps(weights, k) - base) + (1 << (CORRECTION_SHIFT - 1)))
+                               >> CORRECTION_SHIFT for k in range(taps)], dtype=np.int64)
+        step = acc - control + correction
+        if np.abs(step).max() >= 1 << (STEP_BITS - 1):
+            raise AssertionError("block step exceeds 28 bits")
+        return step
+    if rule == "dither":
+        # correlation with the dither bit as +1 or -1, less its lag -1 value
+        sign = 2 * dither_block - 1
+        acc = np.array([np.dot(e_block[k:], sign[:BLOCK_SAMPLES - k]) for k in range(taps)])
+        return -(acc - int(np.dot(e_block[:BLOCK_SAMPLES - 1], sign[1:])))
+    acc = np.array([np.dot(e_block[k:], s2_block[:BLOCK_SAMPLES - k]) for k in range(taps)])
+    if np.abs(acc).max() >= 1 << (ACC_BITS - 1):
+        raise AssertionError("correlator sum exceeds 27 bits")
+    if rule == "fullband":
+        return acc
+    # stage-2 correction alone, over the sums of the first rule
+    return acc + np.array([(683 * shaped_taps(weights, k) + (1 << (CORRECTION_SHIFT - 1)))
+                           >> CORRECTION_SHIFT for k in range(taps)], dtype=np.int64)
+
+
+def run(s1, s2, writes=(), taps=8, rule="dual"):
     s1 = np.asarray(s1, dtype=np.int64).reshape(-1, LANES)
     s2 = np.asarray(s2, dtype=np.int64).reshape(-1, LANES)
     cycles = s1.shape[0]
@@ -290,6 +359,12 @@ def run(s1, s2, writes=(), taps=8):
     r = np.zeros(samples, dtype=np.int64)
     e = np.zeros(samples, dtype=np.int64)
     current = np.zeros(taps, dtype=np.int64)
+    half = 1 << (FRACTION_BITS - 1)
+    central = np.full(taps, half, dtype=np.int64)
+    history = [(0, current.copy())]
+    # dither bit of each sample: the bits of cycle j go with the samples of cycle j + 1
+    applied_groups = np.concatenate(([0], result.dither[:cycles - 1]))
+    dither_bits = (applied_groups.repeat(LANES) >> (np.arange(samples) % LANES)) & 1
     applied = 0
     skipped = 0
     disturb = np.array(timeline.disturb, dtype=np.int64)
@@ -315,6 +390,8 @@ def run(s1, s2, writes=(), taps=8):
         # commit
         if kind == COMMIT_EVENT:
             current = np.array(payload, dtype=np.int64)
+            central = (current << FRACTION_BITS) + half
+            history.append((cycle, current.copy()))
             continue
 
         # block correlation
@@ -322,23 +399,29 @@ def run(s1, s2, writes=(), taps=8):
         lo = first * LANES
         e_block = e[lo:lo + BLOCK_SAMPLES]
         s2_block = s2_flat[lo:lo + BLOCK_SAMPLES]
-        acc = np.array([np.dot(e_block[k:], s2_block[:BLOCK_SAMPLES - k]) for k in range(taps)])
-        if np.abs(acc).max() >= 1 << (ACC_BITS - 1):
-            raise AssertionError("correlator sum exceeds 27 bits")
+        last_input = first + BLOCK_CYCLES - 1
+        captured = [weights for change, weights in history if change <= last_input][-1]
 
         # update decision
-        window = (disturb >= first + CAPTURE_DELAY) & (disturb <= cycle)
+        window = (disturb >= first + CAPTURE_DELAY - SKIP_GUARD) & (disturb <= cycle)
         frozen = timeline.ctrl[cycle] & FREEZE
         if frozen or window.any():
             skipped += 1
             decided = False
         else:
             mu = int(timeline.mu[cycle])
-            if mu == 0:
-                step = acc
+            widened = block_step(e_block, s2_block, captured, rule, dither_bits[lo:lo + BLOCK_SAMPLES])
+            if rule != "fullband":
+                widened = widened << FRACTION_BITS
+            if mu > 0:
+                widened = (widened + (1 << (mu - 1))) >> mu
+            if rule == "fullband":
+                current = saturate(current + widened, TAP_BITS)
+                central = (current << FRACTION_BITS) + half
             else:
-                step = (acc + (1 << (mu - 1))) >> mu
-            current = saturate(current + step, TAP_BITS)
+                central = saturate(central + widened, CENTRAL_BITS)
+                current = central >> FRACTION_BITS
+            history.append((cycle, current.copy()))
             applied += 1
             decided = True
         result.decisions.append((cycle, first, current.copy(), decided))
@@ -366,5 +449,6 @@ def run(s1, s2, writes=(), taps=8):
         registers[ADDR_TAP + k] = current[k] & 0x3FFF
 
     result.out = o
+    result.residual = e
     result.registers = registers
     return result
