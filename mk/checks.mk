@@ -7,7 +7,7 @@ CHECK_TCL   = openroad -no_init -exit -threads 1
 KLAYOUT_PY ?= $(or $(PYTHON_EXE),python3)
 
 OWN_CHECKS  = check-scan check-reset-x check-tap-latency check-slvt check-utilization check-gds-layers \
-              check-tracks check-lms-convergence
+              check-tracks check-views check-lms-convergence
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 
@@ -37,7 +37,7 @@ DERIVED_LYT  = build/platform/asap7_m7/KLayout/asap7.lyt
 define run_check
 	@mkdir -p $(CHECKS)
 	@$(2) > $(CHECKS)/$(1).log 2>&1; status=$$?; \
-	  grep -E '^(SCAN|RESET X|TAP LATENCY|SLVT|UTILIZATION|GDS LAYERS|TRACKS|LMS CONVERGENCE)[ :]|^(chain|[0-9]+|-6 dBFS|-20 dBFS|freeze|miss) ' $(CHECKS)/$(1).log \
+	  grep -E '^(SCAN|RESET X|TAP LATENCY|SLVT|UTILIZATION|GDS LAYERS|TRACKS|VIEWS|LMS CONVERGENCE)[ :]|^(chain|[0-9]+|-6 dBFS|-20 dBFS|freeze|miss) ' $(CHECKS)/$(1).log \
 	    || tail -20 $(CHECKS)/$(1).log; \
 	  exit $$status
 endef
@@ -153,6 +153,38 @@ check-tracks-bad:
 	  check-tracks TRACKS_DB=$(PLACED_DB) CHECKS=$(CHECKS)/bad/tracks_layer,has no routing layer M8)
 	$(call expect_failure,tracks_unrouted,CHECK_DB=$(BUILD)/3_dpl.odb TRACK_LAYERS="$(TRACK_LAYERS)" \
 	  TRACK_REPORT=$(CHECKS)/bad/tracks.txt $(CHECK_TCL) scripts/check_tracks.tcl,has no routed signal net)
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+check-views:
+	$(call run_check,views,scripts/check_views.sh $(BACKEND_VIEWS) $(BACKEND_VIEW_FILES))
+
+# bad_views CASE: a folder of links to the built views, which the case
+# then spoils
+BAD_VIEWS = $(CHECKS)/bad/views
+define bad_views
+	@rm -rf $(BAD_VIEWS)/$(1) && mkdir -p $(BAD_VIEWS)/$(1)
+	@for view in $(BACKEND_VIEW_FILES); do ln -s $(BACKEND_VIEWS)/$$view $(BAD_VIEWS)/$(1)/$$view; done
+endef
+
+# One timing model emptied, one mode's constraints missing, and the block's
+# own constraints, which source the sign-off tool's procedures, in place of
+# the hand-off ones
+check-views-bad:
+	$(call bad_views,empty)
+	rm $(BAD_VIEWS)/empty/$(DESIGN)_typical.lib && : > $(BAD_VIEWS)/empty/$(DESIGN)_typical.lib
+	$(call expect_failure,views_empty,scripts/check_views.sh $(BAD_VIEWS)/empty $(BACKEND_VIEW_FILES),\
+	  VIEWS FAIL: $(DESIGN)_typical.lib is empty)
+	$(call bad_views,missing)
+	rm $(BAD_VIEWS)/missing/$(DESIGN)_shift.sdc
+	$(call expect_failure,views_missing,scripts/check_views.sh $(BAD_VIEWS)/missing $(BACKEND_VIEW_FILES),\
+	  VIEWS FAIL: $(DESIGN)_shift.sdc is missing)
+	$(call bad_views,sourced)
+	rm $(BAD_VIEWS)/sourced/$(DESIGN)_func.sdc && cp constraints/ncf_func.sdc $(BAD_VIEWS)/sourced/$(DESIGN)_func.sdc
+	$(call expect_failure,views_sourced,scripts/check_views.sh $(BAD_VIEWS)/sourced $(BACKEND_VIEW_FILES),\
+	  VIEWS FAIL: $(DESIGN)_func.sdc is not self-contained)
 
 # ============================================================================
 # LMS convergence

@@ -38,4 +38,5 @@ eco-3      ECO             -      -    +0.6   -         -      -       signoff-2
 signoff-2  sign-off        +33.4  0    +6.1   -         0      10,630  signoff-2.rst
 record-2   record          +33.4  0    +6.1   -         -      10,630  signoff-2.rst
 signoff-3  make signoff    +33.4  0    +6.1   0         0      10,630  signoff-3.rst
+views-2    views           +37.8  0    +0.1   -         -      -       views-2.rst
 =========  ==============  =====  ===  =====  ========  =====  ======  ==============

@@ -114,6 +114,6 @@ never copied into the repository.
 | flow/ | the kit derivation, the synthesis settings and the Tcl stages |
 | scripts/ | the project's own checks |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
-| doc/ | the specification, the interface and the design review |
+| doc/ | the specification, the interface, the design review and the integration notes |
 | runs/ | the runs table, run records and layout pictures |
 | tests/ | scenario files, generated vectors and bad inputs of the checks |
