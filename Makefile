@@ -90,7 +90,7 @@ ORFS_VARIABLES = DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 # The flow reads the functional constraints with scan_en free.
 ORFS = NCF_SCAN_EN_FREE=1 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_VARIABLES)
 
-synth_INPUTS   = $(RTL) flow/config.mk constraints/ncf_func.sdc build/platform/platform.inputs.sha
+synth_INPUTS   = $(RTL) flow/config.mk flow/synth_flatten.tcl constraints/ncf_func.sdc build/platform/platform.inputs.sha
 synth_SETTINGS = $(ORFS_VARIABLES)
 
 synth: $(BUILD)/1_synth.v

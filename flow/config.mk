@@ -34,11 +34,12 @@ export DFF_LIB_FILE  = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_2201
 
 # Keep every module, so that slices and lanes keep their own registers and
 # the wrappers (SRAM, clock gate, synchronizers) keep their instance names.
-# Constants still cross module edges, which takes the Booth rows' fixed bits
-# out of the adder trees.
+# The adder modules are merged into their parents first, because their
+# instances get different constant bits, which no boundary would pass.
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_OPT_HIER          = 1
+export SYNTH_CANONICALIZE_TCL  = $(NCF_ROOT)/flow/synth_flatten.tcl
 
 # The stock adder map (FAx1, HAxp5) gives slow ripple adders at this size.
 export ADDER_MAP_FILE =

@@ -75,8 +75,12 @@ Open:
   gains little over taps at 0 (57.4 dB in-band SNR after 200 blocks against
   84.4 dB with ideal taps, from `model/convergence.py`). It needs a change of the update rule and its own
   review, and stands in `signoff/pending`.
-- Hierarchical synthesis leaves constant Booth rows, which become about
-  2,000 tie cells at the floorplan.
+- Synthesis now merges the adder modules into the modules that use them,
+  which takes the tie cells at the floorplan from 1,987 to 168 (runs
+  synth-ties-2 and fp-ties-2, `runs/synth-ties.rst`). The back end has not
+  been rerun on that netlist, so the figures above come from the earlier
+  synthesis. 112 of the remaining tie cells drive unused buffers on the
+  correlator's `central_taps` port.
 - The SRAM input registers are not kept in the channels next to the SRAMs.
 
 ## Use
