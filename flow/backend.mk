@@ -22,6 +22,14 @@ export BACKEND_LIBS_SLOW    = $(call lib_set,SS) $(BACKEND_SRAM_LIB)
 export BACKEND_LIBS_TYPICAL = $(call lib_set,TT) $(BACKEND_SRAM_LIB)
 export BACKEND_LIBS_FAST    = $(call lib_set,FF) $(BACKEND_SRAM_FAST)
 
+# OpenSTA passes no rising clock edge through an ICG whose SE is held at 1
+# while the library's CLK to GCLK fall arc carries a condition. In shift mode
+# the registers behind every clock gate would go untimed, so the hold ECO
+# reads copies of the sequential libraries without that condition, as
+# sign-off does.
+ECO_SEQ_FAST  = $(foreach vt,$(PNR_VT),$(BACKEND_WORK)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+ECO_LIBS_FAST = $(patsubst $(PNR_LIB_DIR)/asap7sc7p5t_SEQ_%,$(BACKEND_WORK)/asap7sc7p5t_SEQ_%,$(BACKEND_LIBS_FAST))
+
 # ============================================================================
 # Settings by stage
 # ============================================================================
@@ -90,7 +98,7 @@ EXTRACT_INPUTS  = $(PNR_FLOW)/extract.tcl $(BACKEND_RCX_RULES) $(PNR_RC_TCL)
 extract6_INPUTS = $(PNR_RESULTS)/6_final.odb $(EXTRACT_INPUTS)
 extract7_INPUTS = $(PNR_RESULTS)/7_final.odb $(EXTRACT_INPUTS)
 eco_hold_INPUTS = $(PNR_RESULTS)/6_final.odb $(ECO_SPEF) $(BACKEND_INPUTS) $(PNR_FLOW)/eco_hold.tcl \
-                  $(foreach mode,$(ECO_MODES),constraints/ncf_$(mode).sdc)
+                  $(ECO_SEQ_FAST) $(foreach mode,$(ECO_MODES),constraints/ncf_$(mode).sdc)
 eco_hold_SETTINGS = $(ECO_HOLD_MARGIN)
 eco_INPUTS      = $(PNR_RESULTS)/6_final.odb $(BACKEND_INPUTS) $(PNR_FLOW)/eco.tcl $(ECO_LISTS)
 eco_SETTINGS    = $(BACKEND_FILL_CELLS) $(ECO_HOLD_CELL)
@@ -119,7 +127,7 @@ $(PNR_RESULTS)/route.inputs.sha:  $(PNR_RESULTS)/4_cts.odb $(BACKEND_SRAM_FAST)
 $(PNR_RESULTS)/finish.inputs.sha: $(PNR_RESULTS)/5_route.odb $(BACKEND_SRAM_FAST)
 $(PNR_RESULTS)/extract6.inputs.sha: $(PNR_RESULTS)/6_final.odb
 $(PNR_RESULTS)/extract7.inputs.sha: $(PNR_RESULTS)/7_final.odb
-$(PNR_RESULTS)/eco_hold.inputs.sha: $(ECO_SPEF) $(BACKEND_SRAM_FAST)
+$(PNR_RESULTS)/eco_hold.inputs.sha: $(ECO_SPEF) $(BACKEND_SRAM_FAST) $(ECO_SEQ_FAST)
 $(PNR_RESULTS)/eco.inputs.sha:    $(ECO_LISTS) $(BACKEND_SRAM_FAST)
 $(PNR_RESULTS)/views.inputs.sha:  $(PNR_RESULTS)/7_final.gds $(BACKEND_VIEW_SPEF) $(BACKEND_SRAM_FAST)
 
@@ -127,6 +135,13 @@ $(BACKEND_SRAM_FAST): $(BACKEND_SRAM_LIB)
 	@mkdir -p $(BACKEND_WORK)
 	sed 's/^library *( *$(PNR_SRAM_MASTER) *)/library ($(PNR_SRAM_MASTER)_fast)/' $< > $@
 	grep -q '^library ($(PNR_SRAM_MASTER)_fast)' $@
+
+# Every ICG of the library loses exactly that one condition
+$(BACKEND_WORK)/asap7sc7p5t_SEQ_%_FF_nldm_220123.lib: $(PNR_LIB_DIR)/asap7sc7p5t_SEQ_%_FF_nldm_220123.lib
+	@mkdir -p $(BACKEND_WORK)
+	sed '/timing_type : combinational_fall;/{n;/^ *when : "(ENA) + (!ENA \* SE)";$$/d}' $< > $@
+	test $$(grep -c '^ *cell (ICG' $<) -gt 0
+	test $$(( $$(wc -l < $<) - $$(wc -l < $@) )) -eq $$(grep -c '^ *cell (ICG' $<) || { rm -f $@; exit 1; }
 
 $(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/cts.inputs.sha
 	$(call backend_stage,cts.tcl,4_cts)
@@ -155,7 +170,7 @@ $(BACKEND_VIEW_SPEF): $(PNR_RESULTS)/extract7.inputs.sha
 eco_mode = $(patsubst eco_hold_%.txt,%,$(notdir $@))
 $(ECO_LISTS): $(PNR_RESULTS)/eco_hold.inputs.sha
 	@mkdir -p $(BACKEND_WORK) $(PNR_RESULTS)/logs
-	ECO_MODE=$(eco_mode) ECO_SDC=constraints/ncf_$(eco_mode).sdc ECO_LIST=$@ \
+	ECO_MODE=$(eco_mode) ECO_SDC=constraints/ncf_$(eco_mode).sdc ECO_LIST=$@ BACKEND_LIBS_FAST="$(ECO_LIBS_FAST)" \
 	  $(BACKEND_RUN) $(PNR_FLOW)/eco_hold.tcl > $(PNR_RESULTS)/logs/7_eco_hold_$(eco_mode).log 2>&1 \
 	  || { tail -40 $(PNR_RESULTS)/logs/7_eco_hold_$(eco_mode).log; rm -f $@; exit 1; }
 

@@ -105,28 +105,6 @@ proc report_clock_arrivals {} {
 }
 
 # ============================================================================
-# Router markers
-# ============================================================================
-
-# The router's report holds one "violation type" line per marker
-proc check_router_markers {report} {
-  set markers 0
-  if {[file exists $report]} {
-    set file [open $report]
-    foreach line [split [read $file] \n] {
-      if {[string match "violation type*" $line]} {
-        incr markers
-      }
-    }
-    close $file
-  }
-  puts "Router violations: $markers"
-  if {$markers > 0} {
-    fail_check "Detailed routing left $markers violations."
-  }
-}
-
-# ============================================================================
 # Timing summary
 # ============================================================================
 

@@ -14,8 +14,13 @@ set list $::env(ECO_LIST)
 # free as in the other stages.
 load_corners {fast} $::env(PNR_RESULTS)/6_final.odb
 set ::clock_tree_built 1
-read_constraints $::env(ECO_SDC)
 
+# The constraints pick the register nearest the mean clock arrival as the
+# reference of every port budget, so the parasitics are read first. Without
+# them another register is picked, and scan_in hold read 5.5 ps worse than
+# in sign-off. The second read times the ports' set_load.
+read_spef $::env(ECO_SPEF)
+read_constraints $::env(ECO_SDC)
 read_spef $::env(ECO_SPEF)
 
 report_corner_timing "extracted, fast corner, mode $mode"

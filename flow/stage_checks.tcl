@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# stage_checks.tcl  Set-up, checks and reports shared by placement stages
+# stage_checks.tcl  Set-up, checks and reports shared by the stages
 # ----------------------------------------------------------------------------
 
 set ::stage_failures {}
@@ -176,6 +176,56 @@ proc check_slvt_share {} {
   if {$slvt > $::env(PNR_SLVT_MAX) * $cells} {
     fail_check [format "SLVT share %.1f%% is over the limit of %.0f%%." \
       [expr {100.0 * $slvt / $cells}] [expr {100.0 * $::env(PNR_SLVT_MAX)}]]
+  }
+}
+
+# Router markers in the report of -output_drc, against the router's own
+# record in the database. The router writes an empty report after a clean
+# route, so only a missing file means that no report was written.
+proc check_router_markers {report} {
+  if {![file isfile $report]} {
+    fail_check "Router report $report is missing."
+    return
+  }
+  if {[catch {open $report} file]} {
+    fail_check "Router report $report cannot be read: $file"
+    return
+  }
+  set lines [split [read $file] \n]
+  close $file
+
+  # Each marker is a type line, its sources, an optional comment and a box
+  set markers 0
+  set boxes   0
+  set number  0
+  foreach line $lines {
+    incr number
+    if {[regexp {^\s*$} $line]} continue
+    if {[regexp {^\s*violation type:} $line]} {
+      incr markers
+    } elseif {[regexp {^\s*bbox = \(.*\) - \(.*\) on Layer \S+} $line]} {
+      incr boxes
+    } elseif {![regexp {^\s*(srcs|comment|congestion information):} $line]} {
+      fail_check "Router report $report, line $number is not understood: [string trim $line]"
+      return
+    }
+  }
+  if {$boxes != $markers} {
+    fail_check "Router report $report holds $markers markers and $boxes boxes."
+    return
+  }
+
+  set record [[ord::get_db_block] findMarkerCategory DRC]
+  if {$record eq "NULL"} {
+    fail_check "The database holds no marker record (DRC) of the router."
+    return
+  }
+  set recorded [$record getMarkerCount]
+  puts "Router violations: $markers in $report, $recorded in the router's record"
+  if {$recorded != $markers} {
+    fail_check "Router report $report holds $markers markers and the router recorded $recorded."
+  } elseif {$markers > 0} {
+    fail_check "Detailed routing left $markers violations."
   }
 }
 

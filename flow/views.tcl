@@ -262,9 +262,14 @@ if {[string match sdc_* $view]} {
 # clock-to-output for every corner, so each session holds one corner.
 load_corners [list $view] $::env(PNR_RESULTS)/7_final.odb
 set ::clock_tree_built 1
-read_constraints $::env(BACKEND_VIEW_SDC)
 
-# One extraction serves every corner, since the rules hold one corner
+# One extraction serves every corner, since the rules hold one corner. It is
+# read before the constraints, whose port budgets count from the register
+# nearest the mean clock arrival, so that the register is chosen on the
+# extracted clock tree as in sign-off (run eco-4), and again after them, so
+# that the ports' loads from the constraints are timed with it.
+read_spef $::env(BACKEND_VIEW_SPEF)
+read_constraints $::env(BACKEND_VIEW_SDC)
 read_spef $::env(BACKEND_VIEW_SPEF)
 
 utl::teeFileBegin [file join $::env(PNR_REPORTS) 7_views_$view.rpt]

@@ -9,7 +9,11 @@ KLAYOUT_PY ?= $(or $(PYTHON_EXE),python3)
 OWN_CHECKS  = check-scan check-reset-x check-tap-latency check-slvt check-utilization check-gds-layers \
               check-tracks check-views check-lms-convergence
 
-.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
+# Checks of the flow's stages that are seen to fail on bad inputs only
+STAGE_CHECKS_BAD = check-router-markers-bad
+OWN_CHECKS_BAD   = $(addsuffix -bad,$(OWN_CHECKS)) $(STAGE_CHECKS_BAD)
+
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(OWN_CHECKS_BAD)
 
 # ============================================================================
 # Inputs
@@ -28,6 +32,7 @@ PLACED_DB    ?= $(call newest,$(BUILD)/7_final.odb $(BUILD)/5_route.odb $(BUILD)
 FINAL_GDS    ?= $(BUILD)/7_final.gds
 TRACKS_DB    ?= $(BUILD)/7_final.odb
 TRACK_LAYERS ?= M5 M6 M7
+ROUTE_DB     ?= $(BUILD)/5_route.odb
 
 STOCK_LYT    = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 DERIVED_LYT  = build/platform/asap7_m7/KLayout/asap7.lyt
@@ -187,6 +192,24 @@ check-views-bad:
 	  VIEWS FAIL: $(DESIGN)_func.sdc is not self-contained)
 
 # ============================================================================
+# Router markers of the route and ECO stages
+# ============================================================================
+
+# A missing report, a report cut off inside a marker, and an empty report
+# while the router recorded a marker, each judged by the stages' own check
+ROUTER_REPORTS = $(CHECKS)/bad/router_reports
+ROUTER_CHECK   = ROUTE_DB=$(ROUTE_DB) $(CHECK_TCL) tests/cases/router_markers/router_reports.tcl
+
+check-router-markers-bad:
+	@mkdir -p $(ROUTER_REPORTS)
+	$(call expect_failure,router_missing,ROUTER_CASE=missing ROUTER_REPORT=$(ROUTER_REPORTS)/missing.rpt \
+	  $(ROUTER_CHECK),Router report .*/missing.rpt is missing)
+	$(call expect_failure,router_truncated,ROUTER_CASE=truncated ROUTER_REPORT=$(ROUTER_REPORTS)/truncated.rpt \
+	  $(ROUTER_CHECK),line 6 is not understood: bbox = . 58.1$$)
+	$(call expect_failure,router_unrecorded,ROUTER_CASE=unrecorded ROUTER_REPORT=$(ROUTER_REPORTS)/unrecorded.rpt \
+	  $(ROUTER_CHECK),holds 0 markers and the router recorded 1)
+
+# ============================================================================
 # LMS convergence
 # ============================================================================
 
@@ -222,7 +245,7 @@ own-checks:
 
 own-checks-bad:
 	@failed=""; \
-	for check in $(addsuffix -bad,$(OWN_CHECKS)); do \
+	for check in $(OWN_CHECKS_BAD); do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \

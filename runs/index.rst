@@ -70,4 +70,5 @@ fp-ties-2     floorplan       -      -    -      -         -      -       synth-
 synth-ties-3  synthesis       -      -    -      -         -      9,223   synth-ties.rst
 synth-ties-4  synthesis       -      -    -      -         -      9,238   synth-ties.rst
 views-2       views           +37.8  0    +0.1   -         -      -       views-2.rst
+eco-4         ECO hold        -      -    +6.1   -         -      -       eco-4.rst
 ============  ==============  =====  ===  =====  ========  =====  ======  ==============

@@ -68,9 +68,10 @@ Open:
   figure (24.9 ps against 30 ps in signoff-2) and printed in every back-end
   stage report. No separate script of the project measures it, since it
   would repeat a check that the sign-off command makes.
-- The route and ECO stages count router markers in the router's report and
-  take a missing report as zero markers, where a missing report should fail
-  the stage.
+- The clock tree, route and views stages read the constraints before any
+  parasitics, so their port budgets count from a register chosen on clock
+  arrivals without wires. The hold ECO reads the SPEF first and matches
+  sign-off's hold to 0.01 ps (run eco-4, `runs/eco-4.rst`).
 - R17: the LMS update settles near the full-band least-squares taps and
   gains little over taps at 0 (57.4 dB in-band SNR after 200 blocks against
   84.4 dB with ideal taps, from `model/convergence.py`). It needs a change of the update rule and its own
