@@ -246,9 +246,12 @@ cycles 0 to 255, with ``v_j = 0`` and so no correction term.
 
 The taps ``v_j`` differ from the central register at the update: the other
 buffer's update lands between a block's capture and its update. The
-correlator takes the correction terms from the slices' taps at the start of
-the block's correlation, before that update, and holds them in the block's
-accumulators as their start values.
+correlator samples the central register's taps, which the slices hold then,
+in frame cycle 224 (buffer 0) or 736 (buffer 1), inside the block's capture
+and before the other buffer's update, forms the correction terms one tap a
+cycle, and holds them in the block's accumulators as their start values. A
+commit that lands between that sample and the block's last input cycle lies
+in the skip window, so such a block is never applied.
 
 The update is delayed by one block: a step computed from a block is in effect
 only from the block after next. With the loop gain of about 44 per tap LSB
@@ -706,6 +709,9 @@ central tap register            at an update or a commit
 staging tap register            at a write to ``TAP_STAGE``
 configuration registers         at a register write
 correlator accumulators         during correlation
+correlator steps                in the cycle that resolves a block's steps
+correction unit (2 gates)       while it forms a block's correction terms,
+                                and while it stores them
 capture registers               during capture
 ==============================  ===============================================
 
@@ -915,9 +921,10 @@ Edge   Action
 2      four products per tap and of the control sum compressed and registered
        in carry-save form
 3      accumulators hold the block's final sums in carry-save form
-4      the control sum subtracted from each tap's sum, resolved and registered
-5      steps shifted, rounded, added to the central register, saturated and
-       registered centrally
+4      the control sum subtracted from each tap's sum, resolved, shifted by
+       the multiple of 8 in ``mu`` and registered
+5      steps shifted by the rest of ``mu``, rounded, added to the central
+       register, saturated and registered centrally
 6      all eight slice tap registers load on one strobe, and the taps take effect
 =====  ==========================================================================
 

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// ncf_corr_tap.v  Product sum, accumulator and update of one tap
+// ncf_corr_tap.v  Correlation, step and update of one tap
 // ----------------------------------------------------------------------------
 
 module ncf_corr_tap (
@@ -10,229 +10,93 @@ module ncf_corr_tap (
     input  wire [47:0] residual,
     input  wire [23:0] booth,
     input  wire        accumulate_first,
+    input  wire [17:0] correction,
+    input  wire [27:0] control_sum,
+    input  wire [27:0] control_carry,
     input  wire [4:0]  mu,
-    input  wire [13:0] tap,
-    output wire [13:0] updated_tap
+    input  wire [21:0] tap,
+    output wire [21:0] updated_tap
 );
 
     // ------------------------------------------------------------------------
-    // Partial products
+    // Correlation
     // ------------------------------------------------------------------------
 
-    // Each row is made unsigned by inverting its sign bit, and the accumulator
-    // start value removes the offsets of a whole block. The +1 of a negated
-    // low row sits in the gap below its high row, and the +1s of the high rows
-    // are counted into one short row.
-    wire [17:0] low_row  [0:3];
-    wire [17:0] high_row [0:3];
-    wire [3:0]  high_negate;
+    // The stage-2 noise correction of the block starts the accumulator
+    wire [27:0] accumulate_sum;
+    wire [27:0] accumulate_carry;
 
-    genvar lane;
-    generate
-        for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
-            wire [11:0] sample;
-            wire [5:0]  digits;
-            wire [12:0] single;
-            wire [12:0] double;
-            wire [12:0] low_term;
-            wire [12:0] high_term;
-
-            // Lane q pairs with window position 3-q, the sample k places before it
-            assign sample    = residual[12*lane +: 12];
-            assign digits    = booth[6*(3-lane) +: 6];
-            assign single    = {sample[11], sample};
-            assign double    = {sample, 1'b0};
-            assign low_term  = (({13{digits[0]}} & single) | ({13{digits[1]}} & double)) ^ {13{digits[2]}};
-            assign high_term = (({13{digits[3]}} & single) | ({13{digits[4]}} & double)) ^ {13{digits[5]}};
-
-            assign low_row[lane]     = {5'd0, ~low_term[12], low_term[11:0]};
-            assign high_row[lane]    = {3'd0, ~high_term[12], high_term[11:0], 1'b0, digits[2]};
-            assign high_negate[lane] = digits[5];
-        end
-    endgenerate
-
-    wire [2:0]  negate_count;
-    wire [17:0] negate_row;
-
-    assign negate_count = {2'd0, high_negate[0]} + {2'd0, high_negate[1]} + {2'd0, high_negate[2]} + {2'd0, high_negate[3]};
-    assign negate_row   = {13'd0, negate_count, 2'd0};
+    ncf_corr_accumulator u_accumulator (
+        .clk              (clk),
+        .rst              (rst),
+        .accumulate_clk   (accumulate_clk),
+        .residual         (residual),
+        .booth            (booth),
+        .accumulate_first (accumulate_first),
+        .start_offset     ({{10{correction[17]}}, correction}),
+        .accumulate_sum   (accumulate_sum),
+        .accumulate_carry (accumulate_carry)
+    );
 
     // ------------------------------------------------------------------------
-    // Compression of nine rows to two
+    // Step, edge 4
     // ------------------------------------------------------------------------
 
-    // Level 1
-    wire [17:0] level1_sum   [0:2];
-    wire [17:0] level1_carry [0:2];
+    // g = acc + correction - acc_c, with the control sum negated as two
+    // inverted rows plus 2. One +1 fills the empty low bit of a carry row and
+    // the other is the adder's carry in.
+    wire [27:0] negate_sum;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [27:0] negate_carry;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [27:0] step_sum;
+    wire [27:0] step_carry;
 
-    ncf_carry_save_adder #(.WIDTH(18)) u_level1_0 (
-        .a     (low_row[0]),
-        .b     (low_row[1]),
-        .c     (low_row[2]),
-        .sum   (level1_sum[0]),
-        .carry (level1_carry[0])
-    );
-
-    ncf_carry_save_adder #(.WIDTH(18)) u_level1_1 (
-        .a     (low_row[3]),
-        .b     (high_row[0]),
-        .c     (high_row[1]),
-        .sum   (level1_sum[1]),
-        .carry (level1_carry[1])
-    );
-
-    ncf_carry_save_adder #(.WIDTH(18)) u_level1_2 (
-        .a     (high_row[2]),
-        .b     (high_row[3]),
-        .c     (negate_row),
-        .sum   (level1_sum[2]),
-        .carry (level1_carry[2])
-    );
-
-    // Level 2
-    wire [17:0] level2_sum   [0:1];
-    wire [17:0] level2_carry [0:1];
-
-    ncf_carry_save_adder #(.WIDTH(18)) u_level2_0 (
-        .a     (level1_sum[0]),
-        .b     (level1_carry[0]),
-        .c     (level1_sum[1]),
-        .sum   (level2_sum[0]),
-        .carry (level2_carry[0])
-    );
-
-    ncf_carry_save_adder #(.WIDTH(18)) u_level2_1 (
-        .a     (level1_carry[1]),
-        .b     (level1_sum[2]),
-        .c     (level1_carry[2]),
-        .sum   (level2_sum[1]),
-        .carry (level2_carry[1])
-    );
-
-    // Level 3
-    wire [17:0] level3_sum;
-    wire [17:0] level3_carry;
-
-    ncf_carry_save_adder #(.WIDTH(18)) u_level3 (
-        .a     (level2_sum[0]),
-        .b     (level2_carry[0]),
-        .c     (level2_sum[1]),
-        .sum   (level3_sum),
-        .carry (level3_carry)
-    );
-
-    // Level 4
-    wire [17:0] tree_sum;
-    wire [17:0] tree_carry;
-
-    ncf_carry_save_adder #(.WIDTH(18)) u_level4 (
-        .a     (level3_sum),
-        .b     (level3_carry),
-        .c     (level2_carry[1]),
-        .sum   (tree_sum),
-        .carry (tree_carry)
-    );
-
-    // Product register
-    reg [17:0] product_sum;
-    reg [17:0] product_carry;
-
-    always @(posedge clk) begin
-        if (rst) begin
-            product_sum   <= 18'd0;
-            product_carry <= 18'd0;
-        end else begin
-            product_sum   <= tree_sum;
-            product_carry <= tree_carry;
-        end
-    end
-
-    // ------------------------------------------------------------------------
-    // Carry-save accumulator
-    // ------------------------------------------------------------------------
-
-    // Minus 512 cycles times the row offset of 20 x 2^12, modulo 2^27
-    localparam [26:0] ACCUMULATE_START = 27'h5800000;
-
-    reg [26:0] accumulate_sum;
-    reg [26:0] accumulate_carry;
-
-    // Running sum plus this cycle's products
-    wire [26:0] partial_sum;
-    wire [26:0] partial_carry;
-    wire [26:0] total_sum;
-    wire [26:0] total_carry;
-
-    ncf_carry_save_adder #(.WIDTH(27)) u_accumulate_0 (
+    ncf_carry_save_adder #(.WIDTH(28)) u_negate_0 (
         .a     (accumulate_sum),
         .b     (accumulate_carry),
-        .c     ({9'd0, product_sum}),
-        .sum   (partial_sum),
-        .carry (partial_carry)
+        .c     (~control_sum),
+        .sum   (negate_sum),
+        .carry (negate_carry)
     );
 
-    ncf_carry_save_adder #(.WIDTH(27)) u_accumulate_1 (
-        .a     (partial_sum),
-        .b     (partial_carry),
-        .c     ({9'd0, product_carry}),
-        .sum   (total_sum),
-        .carry (total_carry)
+    ncf_carry_save_adder #(.WIDTH(28)) u_negate_1 (
+        .a     (negate_sum),
+        .b     ({negate_carry[27:1], 1'b1}),
+        .c     (~control_carry),
+        .sum   (step_sum),
+        .carry (step_carry)
     );
 
-    // Start value plus the block's first products
-    wire [26:0] start_sum;
-    wire [26:0] start_carry;
+    wire        [27:0] block_step;
+    wire signed [36:0] widened_step;
+    reg         [36:0] coarse_step;
 
-    ncf_carry_save_adder #(.WIDTH(27)) u_accumulate_start (
-        .a     (ACCUMULATE_START),
-        .b     ({9'd0, product_sum}),
-        .c     ({9'd0, product_carry}),
-        .sum   (start_sum),
-        .carry (start_carry)
+    ncf_prefix_adder #(.WIDTH(28)) u_resolve (
+        .a        (step_sum),
+        .b        (step_carry),
+        .carry_in (1'b1),
+        .sum      (block_step)
     );
 
-    always @(posedge accumulate_clk) begin
-        if (rst) begin
-            accumulate_sum   <= 27'd0;
-            accumulate_carry <= 27'd0;
-        end else if (accumulate_first) begin
-            accumulate_sum   <= start_sum;
-            accumulate_carry <= start_carry;
-        end else begin
-            accumulate_sum   <= total_sum;
-            accumulate_carry <= total_carry;
-        end
-    end
-
-    // Final sum, resolved beside the loop on the block's last accumulation.
-    // The multiple of 8 in mu is shifted out here already, which leaves the
-    // update stage only the fine shift, the add and the saturation.
-    wire        [26:0] final_sum;
-    wire signed [27:0] final_fraction;
-    reg         [27:0] correlation;
-
-    ncf_prefix_adder #(.WIDTH(27)) u_resolve (
-        .a        (total_sum),
-        .b        (total_carry),
-        .carry_in (1'b0),
-        .sum      (final_sum)
-    );
-
-    assign final_fraction = {final_sum, 1'b0};
+    // 256 g with one fraction bit for the rounding. The multiple of 8 in mu is
+    // shifted out here already, which leaves edge 5 only the fine shift, the
+    // add and the saturation.
+    assign widened_step = {block_step, 9'd0};
 
     always @(posedge resolve_clk) begin
         if (rst)
-            correlation <= 28'd0;
+            coarse_step <= 37'd0;
         else
-            correlation <= final_fraction >>> {mu[4:3], 3'd0};
+            coarse_step <= widened_step >>> {mu[4:3], 3'd0};
     end
 
     // ------------------------------------------------------------------------
-    // Tap update
+    // Central register update, edge 5
     // ------------------------------------------------------------------------
 
     ncf_tap_update u_update (
-        .correlation (correlation),
+        .coarse_step (coarse_step),
         .fine_shift  (mu[2:0]),
         .tap         (tap),
         .updated_tap (updated_tap)

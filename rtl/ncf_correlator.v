@@ -162,10 +162,17 @@ module ncf_correlator #(
 
     // Buffer 0 is read in frame cycles 256 to 767 and buffer 1 512 cycles
     // later. The strobes are decoded a cycle ahead, so that each leaves a
-    // register before it fans out to every tap.
+    // register before it fans out to every tap. Counted from the edge that
+    // issues a block's last read (edge 0, the end of frame cycle 767 or 255):
+    //   edge 1  read word registered
+    //   edge 2  four products per tap and for the control sum, carry-save
+    //   edge 3  accumulators hold the block's sums, carry-save
+    //   edge 4  step g = acc - acc_c resolved and coarsely shifted
+    //   edge 5  central register updated, in frame cycle 772 or 260
+    //   edge 6  slice tap registers loaded
     reg  buffer0_accumulating;
-    reg  history_clear;
     reg  accumulate_first;
+    reg  correction_sample;
     reg  resolve_enable;
     reg  decision;
     wire block_valid;
@@ -174,19 +181,26 @@ module ncf_correlator #(
     assign block_valid       = frame[9] | buffer1_ready;
     assign accumulate_enable = buffer0_accumulating | buffer1_ready;
 
+    // The correction takes the central taps in frame cycle 224 or 736. That
+    // lies in the block's capture and before the other buffer's update loads
+    // the central register (frame cycle 260 or 772), so it sees the taps that
+    // filtered the block's last input cycle. A commit that moves them in
+    // between falls within the block's skip window. The last tap's term is in
+    // place at the end of frame cycle 227 + TAPS, before the block's first
+    // accumulation in frame cycle 259 or 771.
     always @(posedge clk) begin
         if (rst) begin
             buffer0_accumulating <= 1'b0;
-            history_clear        <= 1'b0;
             accumulate_first     <= 1'b0;
+            correction_sample    <= 1'b0;
             resolve_enable       <= 1'b0;
             decision             <= 1'b0;
         end else begin
             buffer0_accumulating <= (frame == 10'd258) | (buffer0_accumulating & (frame != 10'd770));
-            history_clear        <= (frame[8:0] == 9'd256);
             accumulate_first     <= (frame[8:0] == 9'd258);
-            resolve_enable       <= (frame[8:0] == 9'd257) & block_valid;
-            decision             <= (frame[8:0] == 9'd258) & block_valid;
+            correction_sample    <= (frame[8:0] == 9'd223);
+            resolve_enable       <= (frame[8:0] == 9'd258) & block_valid;
+            decision             <= (frame[8:0] == 9'd259) & block_valid;
         end
     end
 
@@ -221,19 +235,59 @@ module ncf_correlator #(
     assign residual_lanes = {read_word[55:44], read_word[43:32], read_word[23:12], read_word[11:0]};
     assign newest_s2      = {read_word[27:24], read_word[31:28], read_word[59:56], read_word[63:60]};
 
-    // Window position j holds the sample j places before lane 3
+    // Every sum runs over block samples T-1 to 2046, so the residuals of
+    // samples 0 to T-2 and 2047 are replaced by 0. The stage-2 samples before
+    // a block then meet only these zeros, and the window needs no clear. Read
+    // word w of a block (samples 4w to 4w+3) is here in frame cycle 258 + w,
+    // and the mask is decoded a cycle ahead.
+    localparam [10:0] FIRST_USED = TAPS - 1;
+
+    wire [8:0]  next_word;
+    reg  [3:0]  lane_unused;
+    wire [47:0] used_residual;
+
+    assign next_word = frame[8:0] - 9'd257;
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane_mask
+            localparam [1:0] LANE = lane;
+
+            wire [10:0] next_sample;
+
+            assign next_sample = {next_word, LANE};
+
+            always @(posedge clk) begin
+                if (rst)
+                    lane_unused[lane] <= 1'b1;
+                else
+                    lane_unused[lane] <= (next_sample < FIRST_USED) | (next_sample == 11'd2047);
+            end
+
+            assign used_residual[12*lane +: 12] = lane_unused[lane] ? 12'd0 : residual_lanes[12*lane +: 12];
+        end
+    endgenerate
+
+    // Window position j holds the sample j places before lane 3. The control
+    // sum pairs each stage-2 sample with the residual one sample earlier,
+    // which for lane 0 is lane 3 of the previous read word. At a block's
+    // first word that is sample 2047 of the word before, already masked.
     reg  [4*(TAPS-1)-1:0] history;
     wire [4*(TAPS+3)-1:0] window;
+    reg  [11:0]           previous_residual;
+    wire [47:0]           control_residual;
 
-    assign window = {history, newest_s2};
+    assign window           = {history, newest_s2};
+    assign control_residual = {used_residual[35:0], previous_residual};
 
     always @(posedge clk) begin
-        if (rst)
-            history <= {4*(TAPS-1){1'b0}};
-        else if (history_clear)
-            history <= {4*(TAPS-1){1'b0}};
-        else
-            history <= window[4*(TAPS-1)-1:0];
+        if (rst) begin
+            history           <= {4*(TAPS-1){1'b0}};
+            previous_residual <= 12'd0;
+        end else begin
+            history           <= window[4*(TAPS-1)-1:0];
+            previous_residual <= used_residual[47:36];
+        end
     end
 
     wire [6*(TAPS+3)-1:0] booth;
@@ -264,8 +318,51 @@ module ncf_correlator #(
             tap_mu <= {tap_mu[5*TAPS-6:0], mu};
     end
 
-    reg  [TAPS*14-1:0] central;
-    wire [TAPS*14-1:0] updated;
+    // ------------------------------------------------------------------------
+    // Control sum
+    // ------------------------------------------------------------------------
+
+    // acc_c = sum of e[n] s2[n+1], built like a tap on window positions 0
+    // to 3 with the residual one sample late
+    wire [27:0] control_sum;
+    wire [27:0] control_carry;
+
+    ncf_corr_accumulator u_control (
+        .clk              (clk),
+        .rst              (rst),
+        .accumulate_clk   (accumulate_clk),
+        .residual         (control_residual),
+        .booth            (booth[0 +: 24]),
+        .accumulate_first (accumulate_first),
+        .start_offset     (28'd0),
+        .accumulate_sum   (control_sum),
+        .accumulate_carry (control_carry)
+    );
+
+    // ------------------------------------------------------------------------
+    // Stage-2 noise correction
+    // ------------------------------------------------------------------------
+
+    reg  [TAPS*22-1:0] central;
+    wire [TAPS*14-1:0] central_rounded;
+    wire [TAPS*18-1:0] correction;
+
+    ncf_corr_correction #(
+        .TAPS (TAPS)
+    ) u_correction (
+        .clk        (clk),
+        .rst        (rst),
+        .scan_en    (scan_en),
+        .sample     (correction_sample),
+        .taps       (central_rounded),
+        .correction (correction)
+    );
+
+    // ------------------------------------------------------------------------
+    // Taps
+    // ------------------------------------------------------------------------
+
+    wire [TAPS*22-1:0] updated;
 
     genvar tap;
     generate
@@ -275,12 +372,15 @@ module ncf_correlator #(
                 .rst              (rst),
                 .accumulate_clk   (accumulate_clk),
                 .resolve_clk      (resolve_clk),
-                .residual         (residual_lanes),
+                .residual         (used_residual),
                 .booth            (booth[6*tap +: 24]),
                 .accumulate_first (accumulate_first),
+                .correction       (correction[18*tap +: 18]),
+                .control_sum      (control_sum),
+                .control_carry    (control_carry),
                 .mu               (tap_mu[5*tap +: 5]),
-                .tap              (central[14*tap +: 14]),
-                .updated_tap      (updated[14*tap +: 14])
+                .tap              (central[22*tap +: 22]),
+                .updated_tap      (updated[22*tap +: 22])
             );
         end
     endgenerate
@@ -289,7 +389,10 @@ module ncf_correlator #(
     // Update decision
     // ------------------------------------------------------------------------
 
-    // Disturbances from each buffer's first capture cycle on
+    // Disturbances from 32 cycles before each buffer's first capture cycle
+    // on, which covers the pins-to-correlator delay, the commit broadcast and
+    // the stage-1 delay line. Before the first clear after reset the window
+    // starts at reset.
     reg buffer0_disturbed;
     reg buffer1_disturbed;
 
@@ -298,12 +401,12 @@ module ncf_correlator #(
             buffer0_disturbed <= 1'b0;
             buffer1_disturbed <= 1'b0;
         end else begin
-            buffer0_disturbed <= disturb | (buffer0_disturbed & (frame != 10'd0));
-            buffer1_disturbed <= disturb | (buffer1_disturbed & (frame != 10'd512));
+            buffer0_disturbed <= disturb | (buffer0_disturbed & (frame != 10'd992));
+            buffer1_disturbed <= disturb | (buffer1_disturbed & (frame != 10'd480));
         end
     end
 
-    // The decision in frame cycle 771 is buffer 0's, in 259 buffer 1's
+    // The decision in frame cycle 772 is buffer 0's, in 260 buffer 1's
     wire disturbed;
     wire apply;
     wire skip;
@@ -328,11 +431,25 @@ module ncf_correlator #(
         .gated_clk   (central_clk)
     );
 
+    // The central register keeps 8 fraction bits below each tap and holds the
+    // tap plus half its LSB, so its top 14 bits are the tap rounded. Reset and
+    // a commit set the fraction to that half.
+    wire [TAPS*22-1:0] reset_central;
+    wire [TAPS*22-1:0] committed;
+
+    generate
+        for (tap = 0; tap < TAPS; tap = tap + 1) begin : g_central
+            assign reset_central[22*tap +: 22]   = {14'd0, 8'h80};
+            assign committed[22*tap +: 22]       = {stage_taps[14*tap +: 14], 8'h80};
+            assign central_rounded[14*tap +: 14] = central[22*tap+8 +: 14];
+        end
+    endgenerate
+
     always @(posedge central_clk) begin
         if (rst)
-            central <= {TAPS*14{1'b0}};
+            central <= reset_central;
         else if (commit)
-            central <= stage_taps;
+            central <= committed;
         else
             central <= updated;
     end
@@ -349,7 +466,7 @@ module ncf_correlator #(
         end
     end
 
-    assign tap_bus      = central;
-    assign central_taps = central;
+    assign tap_bus      = central_rounded;
+    assign central_taps = central_rounded;
 
 endmodule
