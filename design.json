@@ -43,6 +43,7 @@
       "+test=workload",
       "+test=config",
       "+test=freeze_commit",
+      "+test=update_rule",
       "+test=reset_mod",
       "+test=reset_fe",
       "+test=reset_pulse",

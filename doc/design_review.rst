@@ -271,7 +271,9 @@ with a reset in mid-block before each of the last three.
        buffer 1), which covers the pins-to-correlator latency, the commit
        broadcast and the stage-1 delay line.
      - run ``update_rule``: ``update_taps`` block 5 (commit at the block's
-       first input cycles)
+       first input cycles, skipped), ``update_steps`` blocks 6 (writes just
+       after the window opens, skipped) and 10 (a write just before it,
+       applied)
    * - L4
      - The specification did not say whether buffer 1 has an update and a
        count in the first frame after reset, so ``UPDATES`` could read 0 or 1.
@@ -289,15 +291,18 @@ with a reset in mid-block before each of the last three.
      - Every sum runs over the same samples ``n = T-1`` to 2046, and the
        correction factor is ``round((2048 - T) / 3) / 1024`` (680 for 8
        taps, exact).
-     - run ``update_rule`` (every scenario); ``model/convergence.py`` (mean
-       step at the ideal taps, run lms-4)
+     - run ``update_rule``: ``update_widths`` block 2 (large residuals in
+       samples 0 to 6 and 2047 leave the taps, those in 7 and 2046 move
+       them) and block 4; ``model/convergence.py`` (mean step at the ideal
+       taps, run lms-4)
    * - L6
      - The other buffer's update lands between a block's capture and its
        update, so the taps that filtered the block differ from the central
        register at the update.
      - warning
-     - The correction terms are taken from the slices' taps at the start of
-       the block's correlation and held as the accumulators' start values.
+     - The correction terms are taken from the taps sampled in frame cycle
+       224 or 736, inside the block's capture and before the other buffer's
+       update, and held as the accumulators' start values.
      - run ``update_rule``: ``update_taps`` block 3, ``update_steps`` block 3
    * - L7
      - A read of all ``TAP`` words that meets an update can return some old

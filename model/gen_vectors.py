@@ -32,6 +32,7 @@ class Scenario:
         self.cycles = None
         self.taps = 12
         self.stimulus = None
+        self.holds = []
         self.writes = []
 
 
@@ -65,6 +66,9 @@ def parse(path):
         elif directive == "stimulus" and fields[:1] == ["random"]:
             seed, = keyword_values(fields[1:], ("seed",), where)
             scenario.stimulus = ("random", int(seed))
+        elif directive == "hold" and len(fields) in (4, 2 + ncf_model.LANES):
+            values = [int(field) for field in fields[2:]]
+            scenario.holds.append((int(fields[0]), int(fields[1]), values * (ncf_model.LANES // len(values))))
         elif directive == "write" and len(fields) == 3:
             scenario.writes.append((int(fields[0]), hex_field(fields[1], where), hex_field(fields[2], where)))
         else:
@@ -73,6 +77,11 @@ def parse(path):
         raise ValueError("%s: no cycles directive" % path)
     if scenario.stimulus is None:
         raise ValueError("%s: no stimulus directive" % path)
+    for first, last, values in scenario.holds:
+        if not 0 <= first <= last < scenario.cycles:
+            raise ValueError("%s: hold %d %d lies outside the run of %d cycles" % (path, first, last, scenario.cycles))
+        if not -8 <= min(values) <= max(values) <= 7:
+            raise ValueError("%s: hold values %s exceed 4 bits" % (path, " ".join(str(value) for value in values)))
     return scenario
 
 
@@ -88,10 +97,18 @@ def random_streams(cycles, seed):
 
 def stimulus(scenario):
     if scenario.stimulus[0] == "random":
-        return random_streams(scenario.cycles, scenario.stimulus[1])
-    _, amplitude, frequency, seed = scenario.stimulus
-    dither = ncf_model.dither_stream(scenario.cycles, scenario.writes, scenario.taps)
-    return modulator.modulate(scenario.cycles, amplitude, frequency, seed, dither)
+        s1, s2 = random_streams(scenario.cycles, scenario.stimulus[1])
+    else:
+        _, amplitude, frequency, seed = scenario.stimulus
+        dither = ncf_model.dither_stream(scenario.cycles, scenario.writes, scenario.taps)
+        s1, s2 = modulator.modulate(scenario.cycles, amplitude, frequency, seed, dither)
+
+    # Held input cycles, one value on the even lanes and one on the odd, or
+    # one value for each lane, on both stages
+    for first, last, values in scenario.holds:
+        for stream in (s1, s2):
+            stream[first:last + 1, :] = values
+    return s1, s2
 
 
 # ----------------------------------------------------------------------------
