@@ -589,45 +589,58 @@ phases (run ``fifo_phase``) and the flag under an offset (run
 --------
 
 The die is a 4:1 rectangle sized for a starting utilization of 50%, counted
-as synthesized cell area plus SRAM area over the core. The estimate of 55,000
-cells (section 12.6) at about 0.13 um2 per cell gives 7,150 um2 of cells. The
-eight SRAMs take 8 x 8.36 x 42 um = 2,809 um2. The sum of 9,959 um2 asks for
-a core of about 19,900 um2. The first floorplan is 280 um by 70 um (19,600
-um2), which starts at about 51%. The outline is resized at RTL freeze from the
-area that synthesis measures.
+as synthesized cell area plus SRAM area over the core. The eight SRAMs take
+8 x 8.36 x 42 um = 2,809 um2. At RTL freeze the synthesis at 8 taps (run
+synth-t8) gave 9,442 um2 of cells, and the sum of 12,251 um2 asks for a core
+of 24,502 um2. The floorplan script rounds the die height up to whole
+micrometres, which gives a die of 320 um by 80 um.
+
+The core is inset by 0.54 um from the west, south and east die edges. Its
+top is at y = 77.76 um, the highest row boundary on the M4 track grid,
+because the SRAM pins reach the M4 tracks only when the macro origin lies on
+that grid. The core of 318.87 um by 77.22 um (24,623 um2) starts at 49.8%.
+The first floorplan, 280 um by 70 um, came from the plan's estimate of 55,000
+cells and was replaced by this outline.
 
 8.2 Regions
 -----------
 
 The regions follow the data flow. The 64 input bits enter along the south
-edge, and the pins of lane ``p`` lie in the 35 um column above which slice
+edge, and the pins of lane ``p`` lie in the 40 um column above which slice
 ``p`` sits, and each lane runs straight up into its slice. The eight residuals
 converge on the decimator at the centre, and the output leaves on the north
 edge at the centre. The SRAMs stand at the two ends of the strip, above the
 south band, where they leave the centre free for the decimator and the
 correlator. The following table gives the regions in die coordinates, with
-the origin at the south-west corner.
+the origin at the south-west corner. The south band ends at the SRAMs' lower
+edge, and each buffer ends at the inner edge of its innermost SRAM.
 
-==========  ==========  ========  ============================================
-Region      x (um)      y (um)    Contents
-==========  ==========  ========  ============================================
-South band  0 to 280    0 to 28   port registers, aligner, stage-1 path, and
-                                  cancellation slice ``p`` in column ``p``
-Buffer 0    0 to 52     28 to 70  four SRAMs against the north and west core
-                                  edges, with their channel logic
-Buffer 1    228 to 280  28 to 70  four SRAMs against the north and east core
-                                  edges, with their channel logic
-Centre      52 to 228   28 to 70  decimator over columns 3 and 4, correlator,
-                                  tap registers, FIFOs and configuration
-                                  under the ``fe_`` pins
-==========  ==========  ========  ============================================
+==========  ================  =============  ====================================
+Region      x (um)            y (um)         Contents
+==========  ================  =============  ====================================
+South band  0 to 320          0 to 35.76     port registers, aligner, stage-1
+                                             path, and cancellation slice ``p``
+                                             in column ``p`` (x = 40p to 40p + 40)
+Buffer 0    0 to 49.98        35.76 to 80    four SRAMs against the north and
+                                             west core edges, with their channel
+                                             logic
+Buffer 1    269.97 to 320     35.76 to 80    four SRAMs against the north and
+                                             east core edges, with their channel
+                                             logic
+Centre      49.98 to 269.97   35.76 to 80    decimator over columns 3 and 4,
+                                             correlator, tap registers, FIFOs and
+                                             configuration under the ``fe_`` pins
+==========  ================  =============  ====================================
 
-The south band's 7,840 um2 take the aligner, the stage-1 path and the slices,
-27,500 cells or about 3,580 um2, which is 46%. The centre's 7,390 um2 take the
-decimator, the correlator and the configuration unit, again about 27,500
-cells, which is 48%. The SRAMs fill 64% of each buffer region. When the
-outline is resized, the buffers keep their size in the north corners and the
-south band takes the height below them.
+The cell areas below are those of the floorplan database of run signoff-3,
+with scan flops and tie cells. The south band's 11,231 um2 of rows take the
+aligner, the stage-1 path and the slices, 29,724 cells or 4,374 um2, which
+is 39%. The centre's 9,240 um2 of rows take the decimator, the correlator and
+the configuration unit, 42,068 cells or 5,792 um2, which is 63%. This is
+above the placement density of 60%, so part of these units must lie in the
+south band. The SRAMs fill 68% of the rows' width in each buffer, and the
+channels the rest. When the outline is resized, the buffers keep their size
+in the north corners and the south band takes the height below them.
 
 8.3 SRAMs
 ---------
@@ -638,8 +651,9 @@ signal pins of an SRAM lie on its left edge on M4. In each buffer the four
 SRAMs form two pairs, and the two SRAMs of a pair face each other across a
 channel of 8 um, so every pin faces logic. The channel holds the SRAM input
 registers and their hold buffers. The following table gives the positions in
-buffer 0, from the west core edge. Buffer 1 has the same arrangement and ends
-at the east core edge.
+buffer 0, from the west core edge at x = 0.54 um. Buffer 1 has the same
+arrangement from x = 269.97 um and ends at the east core edge. Every SRAM
+spans y = 35.76 to 77.76 um.
 
 =========  ===============  =============  ====================
 Position   x (um)           Orientation    Pins face
@@ -670,10 +684,12 @@ pin groups are given in the following table.
 Edge   Layer  Pins   Placement
 =====  =====  =====  ===========================================================
 South  M5     73     ``mod_s1_data``, ``mod_s2_data`` and ``mod_dither`` bits
-                     of lane ``p`` between x = 35p and 35p + 35 um, ``clk_mod``
-                     at x = 140 um
-North  M5     102    ``fe_`` ports over the centre, ``clk_fe`` at x = 140 um
+                     of lane ``p`` between x = 40p and 40p + 40 um, ``clk_mod``
+                     at x = 160 um
+North  M5     102    ``fe_`` ports over the centre, spread over 120 um from
+                     x = 80 to 199 um so that ``clk_fe`` lies at x = 160 um
 West   M4     36     resets, test controls and scan ports, below buffer 0
+                     (y = 1.0 to 34.3 um)
 =====  =====  =====  ===========================================================
 
 The supply pins are the ends of the M7 straps on the north and south edges
@@ -758,16 +774,16 @@ cycle of capture, on every other cycle of correlation and not at all when
 idle.
 
 M7 is about 0.4 ohm per square (12.5 ohm/um at the 32 nm minimum width). A
-simple estimate treats the M7 straps over a buffer as one sheet 52 um wide
+simple estimate treats the M7 straps over a buffer as one sheet 50 um wide
 that covers a fraction ``c`` of the width for each net, fed at both ends of
-the 70 um height. The SRAM current enters evenly over the top 42 um, from
-y = 28 to 70 um. The current in the sheet then changes direction 12.6 um above
-the SRAMs' lower edge, and the drop there is
+the 80 um height. The SRAM current enters evenly from y = 35.76 to 77.76 um,
+2.24 um below the north edge. The current in the sheet then changes
+direction 12.2 um above the SRAMs' lower edge, and the drop there is
 
-    V = (0.4 / (52 c)) x 24.7 mA x 10.3 um = 1.95 mV / c
+    V = (0.4 / (50 c)) x 24.7 mA x 12.2 um = 2.40 mV / c
 
 For M7 to take no more than 14 mV (2%), leaving 7 mV for M6 down to the macro
-pins and cell rails, ``c`` must be at least 0.14 for the SRAMs alone. The
+pins and cell rails, ``c`` must be at least 0.17 for the SRAMs alone. The
 standard cells add to this. Their power is not known before the first
 workload run, and the estimate is given for three assumed totals, spread
 evenly over the die, in the following table.
@@ -775,14 +791,14 @@ evenly over the die, in the following table.
 =====================  ===========================  ===========================
 Standard-cell power    M7 per net, over the centre  M7 per net, over a buffer
 =====================  ===========================  ===========================
-25 mW (assumed)        3%                           17%
-50 mW (assumed)        6%                           20%
-100 mW (assumed)       13%                          27%
+25 mW (assumed)        3%                           20%
+50 mW (assumed)        6%                           24%
+100 mW (assumed)       13%                          30%
 =====================  ===========================  ===========================
 
-Over a buffer the SRAMs draw 0.48 mA per um of width, against 0.26 mA per um
+Over a buffer the SRAMs draw 0.49 mA per um of width, against 0.22 mA per um
 for 50 mW of standard cells over the whole die. The buffers therefore need
-about two to five times the M7 share of the centre, and a uniform grid dense
+about two to seven times the M7 share of the centre, and a uniform grid dense
 enough for the buffers would take M7 tracks from the centre's signals for
 nothing. The grid starts from the 50 mW row, and its M7 pitches are corrected
 from the power and drop of the first full sign-off run.
@@ -932,8 +948,8 @@ The update rule of section 3.3 takes the reserve edge: the subtraction of the
 control sum and the 22-bit add of the central register do not fit one cycle
 together. No edge is left for a repeater register between the central
 register and the slices. The load strobe travels with the tap bus through the
-same registers, so all slices switch on one edge. The 168 tap bits run from
-the centre to the farthest slice, about 160 um, within the stage from edge 5
+same registers, so all slices switch on one edge. The 14 T tap bits (112 at 8 taps) run from
+the centre to the farthest slice, about 180 um, within the stage from edge 5
 to edge 6.
 
 12.5 Timing modes

@@ -135,3 +135,25 @@ check-floorplan-bad: $(PNR_CHECK_DB)
 	grep "u_sram_b0_1.*facing no channel" $(PNR_BAD)/turned_sram.log
 	! FLOORPLAN_DB=$(PNR_CHECK_DB) PNR_MAX_ROUTING_LAYER=M8 $(PNR_CHECK) > $(PNR_BAD)/layer_m8.log 2>&1
 	grep "PNR_MAX_ROUTING_LAYER = M8" $(PNR_BAD)/layer_m8.log
+
+# ============================================================================
+# Unit picture
+# ============================================================================
+
+# Cells of each unit against the floorplan regions, measured and drawn
+UNITS_DB      ?= $(BUILD)/3_dpl.odb
+UNITS_BOXES    = $(PNR_REPORTS)/units_boxes.txt
+UNITS_PICTURE ?= runs/units.png
+UNITS_TITLE   ?= $(notdir $(UNITS_DB))
+UNITS_PY      ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: unit-picture
+
+# The database is read as built, never rebuilt for the picture
+unit-picture:
+	@mkdir -p $(PNR_REPORTS)
+	UNIT_DB=$(UNITS_DB) UNIT_BOXES=$(UNITS_BOXES) \
+	  $(OPENROAD) -no_init -exit -threads 1 $(PNR_ROOT)/scripts/unit_boxes.tcl > $(PNR_REPORTS)/units.rpt 2>&1 \
+	  || { tail -20 $(PNR_REPORTS)/units.rpt; exit 1; }
+	grep -E '^(REGION|UNIT|SLICE) ' $(PNR_REPORTS)/units.rpt
+	$(UNITS_PY) $(PNR_ROOT)/scripts/unit_picture.py $(UNITS_BOXES) $(UNITS_PICTURE) --title "$(UNITS_TITLE)"

@@ -132,3 +132,105 @@ again from synthesis. The crash was not repeated on the scratch DEF with Pad
 kept. Run m7-ta had no timing constraints, so the global router found no
 clock nets and routed them with the signals, and the clock tree's M7 rules
 were not exercised.
+
+=============================================
+Run m7-drt: detailed route with signals on M7
+=============================================
+
+Run m7-drt routed the block to the end with the routing layers of the fix,
+on a scratch copy, before a full build uses them. It started from the inputs
+of run m7-ta: the technology LEF without Pad (byte for byte the one that the
+fixed ``flow/derive_platform.py`` writes), the derived kit's cell and SRAM
+LEFs, and the DEF of ``build/ncf/5_grt.odb`` (run grt-2) without its Pad
+track lines and the Pad lines of ``CTS_NDR_0`` to ``CTS_NDR_29``. Unlike
+m7-ta, it read the slow and fast Liberty sets of ``flow/backend.mk``,
+``build/ncf/1_synth.sdc`` with propagated clocks and ``NCF_SCAN_EN_FREE``
+set, and the kit's RC values with the clock wire model on M5, as
+``flow/route.tcl`` does. The global router found the 641 clock nets and kept
+them on M4 to M6. The router settings are those of the route stage, on 10
+threads::
+
+    /usr/bin/time -v openroad -no_init -exit -threads 10 m7_drt.tcl
+
+    set_routing_layers -signal M2-M7 -clock M4-M6
+    set_global_routing_layer_adjustment M2-M7 0.25
+    global_route -verbose -congestion_report_file grt_overflow.rpt
+    detailed_route -output_drc drt.rpt -drc_report_iter_step 10 -verbose 1
+    check_antennas -report_file antennas.rpt
+
+The repair between global and detailed routing was not repeated, because
+the input database is the repaired one. Global routing left no overflow and
+put 130 of the 228,238 M7 resources in demand (0.06%).
+
+Result
+------
+
+Detailed routing ended with no marker. The router's report is empty, and
+its last lines are::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length on LAYER M7 = 75 um.
+    [INFO DRT-0267] cpu time = 04:49:50, elapsed time = 00:36:20, memory = 11262.39 (MB), peak = 12322.09 (MB)
+    Router violations: 0
+    [INFO ANT-0002] Found 0 net violations.
+
+The following table gives the markers after each pass against run drt-2,
+which routed signals on M2 to M6. The minutes of drt-2's own passes were
+not recorded. The rebuild of run signoff-3 gave the same marker counts on
+12 threads, with another sign-off running on the machine, and its minutes
+are given instead.
+
+====  ===========  ==========  ===============  =================
+Pass  drt-2        m7-drt      m7-drt minutes   signoff-3 minutes
+====  ===========  ==========  ===============  =================
+0     16,926       16,989      14.5             27.3
+1     2,246        2,145       11.1             33.3
+2     1,280        1,391       7.1              18.3
+3     36           32          2.7              9.8
+4     0            5           0.2              2.4
+5     -            5           0.0              -
+6     -            0           0.7              -
+====  ===========  ==========  ===============  =================
+
+The markers of passes 1 to 5 lie on M1 to M5, as in drt-2, mostly
+end-of-line keep-out and corner spacing on M2 and M3. The last five (passes
+4 and 5) were on M2, three end-of-line keep-out, one end-of-line and one
+corner spacing, and the final pass cleared them. Pass 0 had 77 markers on
+M6 (59 shorts) and 3 cut spacing markers on V6, against 48 and none in
+drt-2, and none on M7. None was left on these layers after pass 0.
+
+M7 carries 75.7 um of signal wire on 20 nets, with 44 vias from M6, read
+from the routed DEF. No clock net has M7 wire. The M7 wires are short
+north-south hops, 0.1 to 9.5 um long. Of the 22 segments, 19 lie in
+buffer 0 (x from 15.8 to 42.8 um), 2 in the first channel of buffer 1
+(x = 278.5 um) and one just east of buffer 0 (x = 55.8 um). Sixteen of the
+20 nets are SRAM write-data nets, one an address and one a read-data net.
+The total wire length is 355,357 um against 354,636 um in drt-2.
+
+The following table gives the time and memory of the run.
+
+==============================  =============  =======================
+Item                            m7-drt         signoff-3 (12 threads)
+==============================  =============  =======================
+Pin access                      9.6 min        7.1 min
+Detailed routing passes         36.3 min       91.1 min
+Router CPU time in the passes   4.8 h          13.2 h
+Router's peak memory            12,322 MB      25,873 MB
+Maximum resident set (time -v)  12,617,820 kB  -
+Whole run, wall time            48.4 min       107.9 min (route stage)
+==============================  =============  =======================
+
+The whole run of m7-drt included no repair and no timing report, so it is
+not the route stage's time. The router itself used about half the CPU time
+and memory of signoff-3 in pass 0 at nearly the same marker count. The
+cause was not found. The flow's database still holds the Pad lines of the
+clock tree's rules, 4 um of spacing that the router reads in M7's place,
+but no run has shown that this sets the router's work.
+
+Not run
+-------
+
+No timing, extraction, fill, GDS or sign-off ran on the routed database,
+which stays in the scratch folder. The route stage itself, with its repair
+and reports, has not run with the fix, and the platform was not derived
+again in the build.

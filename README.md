@@ -82,7 +82,13 @@ Open:
   been rerun on that netlist, so the figures above come from the earlier
   synthesis. 112 of the remaining tie cells drive unused buffers on the
   correlator's `central_taps` port.
-- The SRAM input registers are not kept in the channels next to the SRAMs.
+- The SRAM input registers are not kept in the channels next to the SRAMs
+  (6% of the channel logic lies in its channel, `runs/floorplan.rst`).
+- The placement does not follow the specification's regions: the slices lie
+  as stripes in the middle of the strip, the correlator in the west and the
+  decimator in the east (`runs/units.png`). Fencing each slice into its lane
+  column (run region-1) lost 27.6 ps of setup slack and added 23% of wire
+  length at global route, and was not kept.
 
 ## Use
 
@@ -99,6 +105,7 @@ and the floorplan check, and ends with a line `ci: N passed, N failed`.
 | `make floorplan place scan dpl` | the project's own floorplan, power grid, placement, scan and repair stages |
 | `make cts route finish` | clock trees, routing, fill and GDS |
 | `make eco views` | the hold ECO on the routed database, and the hand-off views (GDS, LEF, Liberty at each corner, netlist, SPEF, SDC) |
+| `make unit-picture` | the placement picture with each unit in its colour, and each unit's share of its region (`runs/units.png`) |
 | `make own-checks` | the project's own checks that sign-off does not make |
 | `make signoff` | every stage from a clean checkout, the full sign-off and the own checks |
 
