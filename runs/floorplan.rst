@@ -207,7 +207,11 @@ What was not run
 
 No detailed route was run for region-1, and no sign-off. The signed-off
 build's clock tree and routing stages ran on 12 threads, region-1's on 4.
-The placement stages ran on 4 threads in both. The congestion map of each
-run comes from a second global route without timing, not from the stage's
-own route. Regions for the decimator, the correlator or the channel logic,
+To rule the thread count out, run grt-3 repeated the signed-off clock tree
+and global route on 4 threads from the same ``3_dpl.odb``. Its stage
+reports ``4_cts``, ``5_grt_initial`` and ``5_grt`` equal those of cts-2 and
+grt-2 in every line but the run time, with the same 4,157 hold buffers and
+461,269 um of wire. The placement stages ran on 4 threads in both. The
+congestion map of each run comes from a second global route without timing,
+not from the stage's own route. Regions for the decimator, the correlator or the channel logic,
 and slice regions of other shapes, were not tried.
