@@ -591,22 +591,25 @@ phases (run ``fifo_phase``) and the flag under an offset (run
 The die is a 4:1 rectangle sized for a starting utilization of 50%, counted
 as synthesized cell area plus SRAM area over the core. The eight SRAMs take
 8 x 8.36 x 42 um = 2,809 um2. At RTL freeze the synthesis at 8 taps (run
-synth-t8) gave 9,442 um2 of cells, and the sum of 12,251 um2 asks for a core
-of 24,502 um2. The floorplan script rounds the die height up to whole
-micrometres, which gives a die of 320 um by 80 um.
+synth-t8) gave 9,442 um2 of cells, and the floorplan script, which rounds the
+die height up to whole micrometres, gave a die of 320 um by 80 um, whose core
+of 24,623 um2 started at 49.8%. The first floorplan, 280 um by 70 um, came
+from the plan's estimate of 55,000 cells and was replaced by that outline.
 
-The core is inset by 0.54 um from the west, south and east die edges. Its
-top is at y = 77.76 um, the highest row boundary on the M4 track grid,
-because the SRAM pins reach the M4 tracks only when the macro origin lies on
-that grid. The core of 318.87 um by 77.22 um (24,623 um2) starts at 49.8%.
-The first floorplan, 280 um by 70 um, came from the plan's estimate of 55,000
-cells and was replaced by this outline.
+The update rule of section 3.3 and the merge of the adder modules at
+synthesis give 10,187.5 um2 of cells, which would start at 52.8% on that die
+(run fp-r17-1), outside 50% +- 2.5%. The die is therefore 328 um by 82 um
+(26,896 um2, run fp-r17-2). The core is inset by 0.54 um from the west, south
+and east die edges. Its top is at y = 79.92 um, the highest row boundary on
+the M4 track grid, because the SRAM pins reach the M4 tracks only when the
+macro origin lies on that grid. The core of 326.92 um by 79.38 um starts at
+50.1%.
 
 8.2 Regions
 -----------
 
 The regions follow the data flow. The 64 input bits enter along the south
-edge, and the pins of lane ``p`` lie in the 40 um column above which slice
+edge, and the pins of lane ``p`` lie in the 41 um column above which slice
 ``p`` sits, and each lane runs straight up into its slice. The eight residuals
 converge on the decimator at the centre, and the output leaves on the north
 edge at the centre. The SRAMs stand at the two ends of the strip, above the
@@ -618,22 +621,24 @@ edge, and each buffer ends at the inner edge of its innermost SRAM.
 ==========  ================  =============  ====================================
 Region      x (um)            y (um)         Contents
 ==========  ================  =============  ====================================
-South band  0 to 320          0 to 35.76     port registers, aligner, stage-1
+South band  0 to 328          0 to 37.92     port registers, aligner, stage-1
                                              path, and cancellation slice ``p``
-                                             in column ``p`` (x = 40p to 40p + 40)
-Buffer 0    0 to 49.98        35.76 to 80    four SRAMs against the north and
+                                             in column ``p`` (x = 41p to 41p + 41)
+Buffer 0    0 to 49.98        37.92 to 82    four SRAMs against the north and
                                              west core edges, with their channel
                                              logic
-Buffer 1    269.97 to 320     35.76 to 80    four SRAMs against the north and
+Buffer 1    278.02 to 328     37.92 to 82    four SRAMs against the north and
                                              east core edges, with their channel
                                              logic
-Centre      49.98 to 269.97   35.76 to 80    decimator over columns 3 and 4,
+Centre      49.98 to 278.02   37.92 to 82    decimator over columns 3 and 4,
                                              correlator, tap registers, FIFOs and
                                              configuration under the ``fe_`` pins
 ==========  ================  =============  ====================================
 
-The cell areas below are those of the floorplan database of run signoff-3,
-with scan flops and tie cells. The south band's 11,231 um2 of rows take the
+The regions are those of the floorplan database of run fp-r17-2, found from
+the placed SRAMs by ``scripts/unit_boxes.tcl``. The cell areas below are those of the floorplan
+database of run signoff-3, on the 320 um by 80 um die, with scan flops and
+tie cells. The south band's 11,231 um2 of rows take the
 aligner, the stage-1 path and the slices, 29,724 cells or 4,374 um2, which
 is 39%. The centre's 9,240 um2 of rows take the decimator, the correlator and
 the configuration unit, 42,068 cells or 5,792 um2, which is 63%. This is
@@ -652,8 +657,8 @@ SRAMs form two pairs, and the two SRAMs of a pair face each other across a
 channel of 8 um, so every pin faces logic. The channel holds the SRAM input
 registers and their hold buffers. The following table gives the positions in
 buffer 0, from the west core edge at x = 0.54 um. Buffer 1 has the same
-arrangement from x = 269.97 um and ends at the east core edge. Every SRAM
-spans y = 35.76 to 77.76 um.
+arrangement from x = 278.02 um and ends at the east core edge. Every SRAM
+spans y = 37.92 to 79.92 um.
 
 =========  ===============  =============  ====================
 Position   x (um)           Orientation    Pins face
@@ -684,12 +689,11 @@ pin groups are given in the following table.
 Edge   Layer  Pins   Placement
 =====  =====  =====  ===========================================================
 South  M5     73     ``mod_s1_data``, ``mod_s2_data`` and ``mod_dither`` bits
-                     of lane ``p`` between x = 40p and 40p + 40 um, ``clk_mod``
-                     at x = 160 um
-North  M5     102    ``fe_`` ports over the centre, spread over 120 um from
-                     x = 80 to 199 um so that ``clk_fe`` lies at x = 160 um
+                     of lane ``p`` between x = 41p and 41p + 41 um, ``clk_mod``
+                     at the centre, x = 164 um
+North  M5     102    ``fe_`` ports over the centre, spread over about 120 um
+                     so that ``clk_fe`` lies at the centre, x = 164 um
 West   M4     36     resets, test controls and scan ports, below buffer 0
-                     (y = 1.0 to 34.3 um)
 =====  =====  =====  ===========================================================
 
 The supply pins are the ends of the M7 straps on the north and south edges
@@ -776,7 +780,7 @@ idle.
 M7 is about 0.4 ohm per square (12.5 ohm/um at the 32 nm minimum width). A
 simple estimate treats the M7 straps over a buffer as one sheet 50 um wide
 that covers a fraction ``c`` of the width for each net, fed at both ends of
-the 80 um height. The SRAM current enters evenly from y = 35.76 to 77.76 um,
+the 80 um height of the first pass. The SRAM current enters evenly from y = 35.76 to 77.76 um,
 2.24 um below the north edge. The current in the sheet then changes
 direction 12.2 um above the SRAMs' lower edge, and the drop there is
 
@@ -806,8 +810,8 @@ from the power and drop of the first full sign-off run.
 10.3 M7 and the chip's grid
 ---------------------------
 
-M7 is a vertical layer, so on the 320 um by 80 um die every M7 wire runs
-north to south across the 80 um height and no further. The long signal paths
+M7 is a vertical layer, so on the 328 um by 82 um die every M7 wire runs
+north to south across the 82 um height and no further. The long signal paths
 of the block run along the strip, from the lane columns at the south edge to
 the centre and from the centre out to the eight slices, and they use the
 horizontal layers M2, M4 and M6. The short north-south hops are served by M3

@@ -55,4 +55,6 @@ lms-2         model             -      -     -      -         -     -       lms.
 lms-3         model             -      -     -      -         -     -       lms.rst
 lms-4         model             -      -     -      -         -     -       lms.rst
 lms-5         model             -      -     -      -         -     -       lms.rst
+fp-r17-1      floorplan         -      -     -      -         -     10,188  release-1.rst
+fp-r17-2      floorplan         -      -     -      -         -     10,188  release-1.rst
 ============  ================  =====  ====  =====  ========  ====  ======  ==============
