@@ -21,6 +21,7 @@ ci:
 
 # Every stage to GDS and the views, then the full sign-off and the own checks
 signoff:
+	mkdir -p $(BUILD)
 	date +%s > $(BUILD)/signoff.start
 	$(MAKE) platform synth floorplan place scan dpl cts route finish eco views
 	signoff run signoff/ncf.toml -j 8; echo $$? > $(BUILD)/signoff.status
