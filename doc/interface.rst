@@ -295,9 +295,11 @@ value from the next cycle on. A read samples its register in one ``clk_mod``
 cycle and returns the value held in that cycle. ``COMMIT`` reads as 0.
 Writes to ``TAP_STAGE`` and ``COMMIT`` are applied only while ``freeze`` is
 set. With ``freeze`` clear such a word is still taken, the write is dropped
-and ``tap_write_dropped`` is set. ``TAP`` reads the central tap register,
-which takes a new set one ``clk_mod`` cycle before the slice tap registers
-load it. The update rule and the rule that skips an update are those of the
+and ``tap_write_dropped`` is set. ``TAP`` reads the tap of the central tap
+register, ``floor(z_k / 256)`` without its 8 fraction bits, which takes a new
+set one ``clk_mod`` cycle before the slice tap registers load it. A commit
+sets the fraction bits to half a tap LSB, so ``TAP`` then reads the
+committed tap. The update rule and the rule that skips an update are those of the
 specification, section 3.3.
 
 6. Concurrent requests
@@ -327,7 +329,8 @@ given in the following table. Where the order is free, the table says so.
      - They never meet in one cycle. A commit copies the staging set as it
        stands at the end of the commit's cycle.
    * - A counted write (``CTRL``, ``MU``, ``S1_DELAY``, ``S1_COEF0`` to
-       ``S1_COEF3``, ``TAP_STAGE``, ``COMMIT``) in the cycle of an update
+       ``S1_COEF3``, ``TAP_STAGE``, ``COMMIT``) in the cycle of an update,
+       or from 32 cycles before the block's first capture cycle on
      - The write is applied and the update is skipped (the specification,
        section 3.3).
    * - A flag set and cleared (``STATUS`` written with 1) in one cycle
