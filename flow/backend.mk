@@ -44,6 +44,15 @@ export BACKEND_CLOCK_LAYERS  ?= M4-M6
 # Clock tree and repair
 export BACKEND_HOLD_MARGIN ?= 15
 
+# Slew and capacitance margins of the route stage's repair, in percent. The
+# repair sees global-route parasitics, and the detailed route adds wire to
+# long nets: in run release-1 a 93-load net of a slice, driven by a BUFx10,
+# met the 320 ps limit on its estimate but reached 353 ps at SS and 389 ps at
+# FF on the extracted routing. A margin of 25% splits such nets before the
+# detailed route.
+export BACKEND_SLEW_MARGIN ?= 25
+export BACKEND_CAP_MARGIN  ?= 25
+
 # ECO on the routed database: a delay buffer before every endpoint whose hold
 # slack at FF with extracted parasitics is at most this figure, in ps, in
 # either mode
@@ -91,7 +100,8 @@ cts_SETTINGS    = $(PNR_DONT_USE) $(PNR_SETUP_MARGIN) $(PNR_SLVT_MAX) $(BACKEND_
                   $(BACKEND_CLOCK_LAYERS) $(BACKEND_HOLD_MARGIN)
 route_INPUTS    = $(PNR_RESULTS)/4_cts.odb $(BACKEND_INPUTS) $(PNR_FLOW)/route.tcl
 route_SETTINGS  = $(PNR_DONT_USE) $(PNR_SETUP_MARGIN) $(BACKEND_SIGNAL_LAYERS) $(BACKEND_CLOCK_LAYERS) \
-                  $(BACKEND_HOLD_MARGIN) $(BACKEND_LAYER_ADJUSTMENT) $(BACKEND_ROUTE_SETUP_LIMIT)
+                  $(BACKEND_HOLD_MARGIN) $(BACKEND_LAYER_ADJUSTMENT) $(BACKEND_ROUTE_SETUP_LIMIT) \
+                  $(BACKEND_SLEW_MARGIN) $(BACKEND_CAP_MARGIN)
 finish_INPUTS   = $(PNR_RESULTS)/5_route.odb $(BACKEND_INPUTS) $(PNR_FLOW)/finish.tcl $(BACKEND_GDS)
 finish_SETTINGS = $(BACKEND_FILL_CELLS)
 EXTRACT_INPUTS  = $(PNR_FLOW)/extract.tcl $(BACKEND_RCX_RULES) $(PNR_RC_TCL)
