@@ -15,20 +15,43 @@ only through its views (section 8) and the rules below. The ports, links,
 registers and resets are those of the Maypop-NCF interface. The budgets come
 from the specification, section 12.
 
-Every figure below names the run that made it. All come from one build, the
-``make signoff`` of a clean checkout of commit dbe783d (RTL of commit
-0481acd), and from two runs on its final database ``7_final``:
+Every figure below names the run that made it. The layout figures come from
+one build, run release-1, the ``make signoff`` of a clean checkout of commit
+3b973df, which built the block from synthesis to its views and then ran the
+sign-off command on it. The files of release-1 that the figures were read
+from are given in the following table, with the two model runs and the one
+earlier run whose figures are still quoted.
 
-=========  ==================================================  =====================================
-Run        What it gave                                        Where a rebuild renews it
-=========  ==================================================  =====================================
-signoff-3  sign-off of ``7_final``: timing with port drivers,  ``build/signoff/ncf/report.json``
-           power, static IR drop, the own checks
-views-2    ``make views`` on the same database: the views,     ``build/ncf/reports/7_views_*.rpt``,
-           pins, clock arrivals and port timing per corner     ``build/ncf/logs/7_views_abstract.log``
-=========  ==================================================  =====================================
+====================  =============================================  ==========================================
+Run                   What it gave                                   Where a rebuild renews it
+====================  =============================================  ==========================================
+release-1, stages     outline, scan chains, wire and tracks on M7,   ``build/ncf/logs/2_floorplan.log``,
+                      hold of the ECO stage                          ``build/ncf/reports/scan_chains.rpt``,
+                                                                     ``build/ncf/logs/5_route.log``,
+                                                                     ``build/ncf/logs/7_eco_hold_*.log``,
+                                                                     ``build/checks/scan.log``,
+                                                                     ``build/checks/tracks.txt``
+release-1, views      the views, pins, supply pins, clock            ``build/ncf/reports/7_views_*.rpt``,
+                      arrivals and port timing per corner            ``build/ncf/logs/7_views_abstract.log``,
+                                                                     ``build/ncf/views``
+release-1, sign-off   timing with port drivers, skew at the port     ``build/signoff/ncf/report.json``
+                      registers, power, static IR drop
+release-1, checks     convergence of the LMS update on the           ``build/checks/lms_convergence.log``
+                      bit-exact model (section 6.4)
+lms-4, lms-5          the same at ``mu`` = 14 and 16                 ``model/convergence.py``
+eco-1                 hold of one layout with two extractions        not renewed, an earlier layout
+                      (section 5.3)
+====================  =============================================  ==========================================
 
-After a rebuild, ``make views`` and the sign-off write the same reports
+The sign-off of release-1 did not pass, and the block is not signed off.
+Its electrical check found 50 pins over the slew limit of 0.32 ns at the
+slow and typical corners and 61 at the fast corner, the worst 0.353 ns at
+the slow corner, on inputs in slice 6 of the cancellation FIR. The goal of
+the die area stays open (section 2.1). The other 26 checks passed, among
+them setup and hold in both modes at every corner, the static IR drop, DRC
+and LVS.
+
+After a rebuild, ``make views`` and the sign-off write the same files
 again, and each table below is renewed from the file named in its run's row.
 Figures that rest on the SRAM's typical-only view are estimates and are
 marked so.
@@ -39,32 +62,36 @@ marked so.
 2.1 Outline
 -----------
 
-The block is a rectangle of 320 um by 80 um (25,600 um2), with its origin at
-the south-west corner. The core is 318.87 um by 77.22 um inside a margin of
-0.54 um (signoff-3).
+The block is a rectangle of 328 um by 82 um (26,896 um2), with its origin at
+the south-west corner. The core is 326.916 um by 79.38 um, from (0.540,
+0.540) to (327.456, 79.920) um, so its top lies 2.08 um below the north edge
+(release-1, floorplan log). The outline is larger than the 320 um by 80 um
+of earlier builds, because the LMS update rule of this release needs more
+logic (the specification, section 8.1). The block's own goal of 25,600 um2
+is therefore missed and stands in its list of pending items.
 
 2.2 Signal pins
 ---------------
 
 Every signal pin is a rectangle on the die edge, 0.024 um wide and 0.192 um
-deep. The pin groups are given in the following table (views-2, abstract log
-and LEF).
+deep. The pin groups are given in the following table (release-1, views,
+abstract log and LEF).
 
 =====  =====  =====  =========================================================
 Edge   Layer  Pins   Ports and position
 =====  =====  =====  =========================================================
-South  M5     73     ``clk_mod`` at x = 160.0 um. ``mod_s1_data``,
+South  M5     73     ``clk_mod`` at x = 164.0 um. ``mod_s1_data``,
                      ``mod_s2_data`` and ``mod_dither`` of lane ``p`` in the
-                     column above which slice ``p`` sits, from x = 2.2 to
-                     317.8 um
-North  M5     102    ``clk_fe`` at x = 160.0 um. ``fe_cfg_data`` from x = 80.0
-                     to 116.5 um, ``fe_rsp_data`` from 117.7 to 154.1 um,
+                     41 um column above which slice ``p`` sits
+                     (x = 41p to 41p + 41 um), from x = 2.3 to 325.7 um
+North  M5     102    ``clk_fe`` at x = 164.0 um. ``fe_cfg_data`` from x = 84.0
+                     to 120.4 um, ``fe_rsp_data`` from 121.6 to 158.1 um,
                      ``fe_cfg_valid``, ``fe_cfg_ready``, ``fe_rsp_valid``,
-                     ``fe_rsp_ready`` from 155.3 to 158.8 um, ``fe_out_valid``
-                     and ``fe_out_data`` from 161.2 to 198.8 um
-West   M4     36     ``scan_in`` and ``scan_out`` from y = 1.0 to 30.5 um,
+                     ``fe_rsp_ready`` from 159.3 to 162.8 um, ``fe_out_valid``
+                     and ``fe_out_data`` from 165.2 to 202.8 um
+West   M4     36     ``scan_in`` and ``scan_out`` from y = 1.1 to 32.4 um,
                      ``scan_en``, ``test_mode``, ``rst_mod_n`` and
-                     ``rst_fe_n`` from 31.5 to 34.3 um
+                     ``rst_fe_n`` from 33.4 to 36.4 um
 East   -      0      none
 =====  =====  =====  =========================================================
 
@@ -74,16 +101,23 @@ The abstract holds each pin on the layer and edge of this table, and
 2.3 Layers
 ----------
 
-The block uses M1 to M7 and holds no shape above M7 (views-2, the check of
-the copied GDS, and check-gds-layers in signoff-3). Signals and clock trees
-are routed on M2 to M6. M7 carries only the power grid, because the router
-fails on M7 wires in the derived kit (the runs record of the back end).
+The block uses M1 to M7 and holds no shape above M7 (release-1, the check of
+the copied GDS in ``make views``). Signals are routed on M2 to M7, and clock
+trees on M4 to M6. M7 carries the power grid and, in the gaps between its
+straps, 131 um of the block's wire (release-1, route log). This wire lies on
+20 nets, with 44 vias from M6. One of the nets is a gated clock,
+``clknet_0_u_correlator/central_clk`` with 3.9 um on M7, although the clock
+trees were given M4 to M6 (release-1, ``7_final`` read by a report script).
 
-The block leaves no layer free over itself. Its LEF abstract blocks M1 to M7
-over the whole outline, to the edge on all four sides. The M7 gaps between
-the straps are 0.42 um wide over the SRAM buffers and 0.74 um over the
-centre, and chip wires there would couple into the block's M6 signals and
-clock wires, which its sign-off did not see.
+No layer is free over the block. Its LEF abstract blocks M1 to M7 over the
+whole outline, to the edge on all four sides, so the chip must route around
+the block. Inside the block the M7 straps take 60.1% of the M7 tracks and
+its signals the length of 1.6 tracks, which leaves 39.9% unused (release-1,
+the track check). These tracks lie in the gaps between the straps, 0.42 um
+wide over the SRAM buffers and 0.74 um over the centre, next to the block's
+own M7 wires and over its M6 signal and clock wires. Chip wires there would
+couple into them, which the block's sign-off did not see, so the gaps are
+not offered to the chip.
 
 The block needs no placement keep-out of its own. At the north and south
 edges the chip's supply connections of section 3.2 take M6 and M7 outside
@@ -98,24 +132,26 @@ the M5 pins there underneath them.
 
 ``VDD`` and ``VSS`` are the ends of the block's vertical M7 straps on the
 north and south edges. Each strap runs over the whole height and is a pin at
-both ends, 1.0 um deep. The straps are given in the following table
-(views-2, abstract log, and the power grid script).
+both ends. The straps are given in the following table (release-1, views,
+abstract log and LEF).
 
 ========================  ===========================================
 Item                      Value
 ========================  ===========================================
-Straps per net            137, each with a pin at the north and the
+Straps per net            140, each with a pin at the north and the
                           south edge
 Width                     0.544 um
 Pitch of one net          1.920 um over the SRAM buffers at both
-                          ends, 2.560 um over the centre
+                          ends (26 straps each), 2.560 um over the
+                          centre (88 straps)
 First strap               ``VSS`` at x = 0.716 um, ``VDD`` at 1.676 um
-Last strap                ``VSS`` at x = 317.186 um, ``VDD`` at 318.146 um
+Last strap                ``VSS`` at x = 325.232 um, ``VDD`` at 326.192 um
+Pin depth                 1.0 um from the die edge
 ========================  ===========================================
 
-``VDD`` and ``VSS`` straps alternate. The LEF lists each strap end twice,
-as two equal rectangles, because the grid writes a pin for each M7 wire
-segment of a strap.
+``VDD`` and ``VSS`` straps alternate. The database and the LEF hold each
+strap end as two pin rectangles at the same x, one 1.0 um and one 0.032 um
+deep, so each net has 560 pin shapes.
 
 3.2 Connection of the chip's grid
 ---------------------------------
@@ -126,33 +162,33 @@ south of each copy. The chip extends every strap across the edge with an M7
 wire of the same x and width and joins these extensions to its own M6
 horizontal supply wires in the channel, one per net on each side. Every
 strap end of both edges must be connected, because the block's IR analysis
-took all 548 pin shapes of each net at the supply voltage (signoff-3). A
-strap that is fed at one end only, or not at all, raises the drop inside the
-block above the figures of section 3.3.
+took all 560 pin shapes of each net at the supply voltage (release-1,
+sign-off). A strap that is fed at one end only, or not at all, raises the
+drop inside the block above the figures of section 3.3.
 
 3.3 Static IR drop and power
 ----------------------------
 
 The static drop and the power of one copy are given in the following table
-(signoff-3). Both rest on the SRAM's typical-only view and the
+(release-1, sign-off). Both rest on the SRAM's typical-only view and the
 specification's added 1.5 mW for each SRAM, and are estimates. Power is that
 of the testbench's workload run in func mode at the typical corner.
 
 ====================================  =======================================
 Item                                  Value (estimate)
 ====================================  =======================================
-Drop on ``VSS``                       5.59 mV, 0.80% of 0.7 V
-Drop on ``VDD``                       5.25 mV, 0.75% of 0.7 V
-Total power                           61.47 mW
+Drop on ``VDD``                       5.98 mV, 0.85% of 0.7 V
+Drop on ``VSS``                       5.45 mV, 0.78% of 0.7 V
+Total power                           62.44 mW
   of which SRAMs                      23.75 mW, with the 8 x 1.5 mW added
-  of which clock network              6.76 mW
+  of which clock network              6.78 mW
   of which leakage                    1.09 mW
 ====================================  =======================================
 
 The limit of 3% (21 mV) holds from the chip's supply to every cell, and the
-drops of the two levels add. The block takes 0.80%, so 2.20% (15.4 mV) of
+drops of the two levels add. The block takes 0.85%, so 2.15% (15.0 mV) of
 each rail remains for the chip's grid between its supply and the strap ends
-of each copy. The four copies draw about 246 mW together.
+of each copy. The four copies draw about 250 mW together.
 
 4. Clocks
 =========
@@ -174,24 +210,25 @@ The insertion delay is the clock arrival at the block's registers, counted
 from the clock pin with an ideal edge there. The following table gives the
 mean, least and greatest arrival over the registers (SRAMs aside) at each
 corner, with the late derate of 1.05, each from a session with one corner
-loaded (views-2, ``7_views_slow.rpt``, ``7_views_typical.rpt`` and
+loaded (release-1, views, ``7_views_slow.rpt``, ``7_views_typical.rpt`` and
 ``7_views_fast.rpt``).
 
 ========  ========  =========  =========  ==========  =======
 Clock     Corner    Mean (ps)  Least      Greatest    Spread
 ========  ========  =========  =========  ==========  =======
-clk_mod   slow      282.8      248.5      308.9       60.4
-clk_mod   typical   211.4      184.9      232.1       47.2
-clk_mod   fast      171.1      149.3      189.1       39.8
-clk_fe    slow      128.9      117.9      145.7       27.8
-clk_fe    typical   98.7       89.0       111.6       22.6
-clk_fe    fast      82.9       73.1       93.5        20.4
+clk_mod   slow      309.0      281.5      349.3       67.8
+clk_mod   typical   231.0      210.6      261.0       50.4
+clk_mod   fast      187.0      169.1      211.3       42.2
+clk_fe    slow      118.0      105.2      134.1       28.9
+clk_fe    typical   89.3       77.8       102.2       24.4
+clk_fe    fast      74.0       63.1       85.0        21.9
 ========  ========  =========  =========  ==========  =======
 
-``clk_mod`` reaches 8,481 registers and the eight SRAMs, ``clk_fe`` 417
-registers. The port registers lie within 24.9 ps of the mean arrival at the
-slow corner and 12.6 ps at the fast corner, against the specification's
-30 ps (signoff-3).
+``clk_mod`` reaches 8,951 registers and the eight SRAMs, ``clk_fe`` 353
+registers (release-1, views). The port registers lie within 15.2 ps of the
+mean arrival of ``clk_mod`` at the slow corner and 10.0 ps at the fast
+corner, and within 14.9 ps and 10.0 ps of that of ``clk_fe``, against the
+specification's 30 ps (release-1, sign-off).
 
 4.3 What the chip's clock trees must give
 -----------------------------------------
@@ -199,7 +236,7 @@ slow corner and 12.6 ps at the fast corner, against the specification's
 The port budgets count from the mean clock arrival at the block's registers.
 The chip's tree must therefore deliver each clock to the block's pin earlier
 than to the chip's own registers on the other side of a port, by the mean
-insertion delay of section 4.2 (282.8 ps for ``clk_mod`` at the slow
+insertion delay of section 4.2 (309.0 ps for ``clk_mod`` at the slow
 corner). In clock tree synthesis the clock pin is a sink with that
 insertion delay. The Liberty models of section 8 state it as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin.
@@ -241,46 +278,50 @@ maximum delay of one period of their domain to the reset synchronizers.
 
 The budgets assume a BUFx4 (LVT) driving each input and a load of 10 fF on
 each output, which is the receiving cell and about 50 um of chip wire. The
-input capacitance that the driver sees is under 1 fF on every data pin
-except ``mod_s1_data[4:0]``, which carry 14.6 fF to 23.9 fF of wire to their
-port buffers, and ``scan_en`` and ``test_mode``, which carry 25.3 fF and
-15.5 fF (views-2, ``ncf_slow.lib``).
+input capacitance that the driver sees is under 1 fF on every data pin (at
+most 0.83 fF), and 27.7 fF on ``scan_en`` and 17.7 fF on ``test_mode``
+(release-1, views, ``ncf_slow.lib``).
 
 5.2 Slack at the ports
 ----------------------
 
 The following table gives the worst slack of each port group against the
 budgets at each corner, without port drivers, as the timing models see the
-ports (views-2). Setup and hold are from the block's own constraints at the
-mean arrival, each corner in a session of its own.
+ports (release-1, views). Setup and hold are from the block's own
+constraints at the mean arrival, each corner in a session of its own. Each
+session reads the extracted parasitics before the constraints, so the
+register at the mean arrival, from which the budgets count, is chosen on the
+extracted clock tree, as in sign-off.
 
 =============  ===============  ===============  ===============
 Group          Slow, setup      Typical, setup   Fast, hold
                and hold (ps)    and hold (ps)    (ps)
 =============  ===============  ===============  ===============
-mod inputs     354.8, 46.1      442.1, 24.1      2.5
-mod outputs    292.3, 103.1     383.1, 67.5      56.7
-fe inputs      444.5, 45.8      631.8, 24.7      11.7
-fe outputs     714.5, 124.5     826.2, 83.5      59.9
-scan inputs    267.3, 26.3      329.5, 17.1      0.1
-scan outputs   233.3, 105.7     309.3, 69.2      58.4
+mod inputs     361.1, 41.9      442.6, 22.2      11.5
+mod outputs    403.9, 103.3     477.1, 68.6      49.0
+fe inputs      449.5, 49.8      630.6, 29.4      16.4
+fe outputs     778.4, 130.6     868.8, 85.7      59.6
+scan inputs    254.0, 23.9      324.5, 10.8      1.3
+scan outputs   210.1, 145.1     293.4, 99.2      73.2
 =============  ===============  ===============  ===============
 
-With a BUFx4 on each input, the worst hold of the block is +6.1 ps at the
-fast corner, at ``scan_in[11]``, and the worst setup +33.4 ps at the slow
-corner, inside the block (signoff-3).
+With a BUFx4 on each input, the worst hold of the block is +2.6 ps at the
+fast corner, at ``scan_in[14]``, and the worst setup +108.0 ps at the slow
+corner, inside the block (release-1, sign-off). The hold ECO stage, which
+times hold at the fast corner as sign-off does, read the same +2.6 ps in
+both modes and found no endpoint to mend (release-1, ECO logs).
 
 5.3 Hold margin at the top
 --------------------------
 
 The block meets hold at its inputs with only a few ps of its own at the fast
-corner. An input edge faster than that of the assumed BUFx4 takes 6.0 ps
-from it (views-2 against signoff-3), and two extractions of one layout have
-differed by 4.2 ps in hold (the runs record of the ECO stage). Timed flat in
-the chip, a block's hold therefore reads a few ps worse than in its own
-sign-off. The chip must keep at least 11 ps of hold slack on every path that
-ends at a block input, in its own timing with the block's models, which
-covers both effects.
+corner. An input edge faster than that of the assumed BUFx4 takes 1.3 ps
+from it (release-1, views against sign-off, at ``scan_in[14]``), and two
+extractions of one earlier layout have differed by 4.2 ps in hold (run
+eco-1, the runs record of the ECO stage). Timed flat in the chip, a block's
+hold therefore reads a few ps worse than in its own sign-off. The chip must
+keep at least 6 ps of hold slack on every path that ends at a block input,
+in its own timing with the block's models, which covers both effects.
 
 6. Resets, test and configuration
 =================================
@@ -311,19 +352,22 @@ directly. ``scan_en`` is 0 in operation and 1 while the chains shift, which
 also opens every clock gate. In shift both clocks run at 100 MHz, and the
 reset pins are held high.
 
-The 16 chains are given in the following table (check-scan in signoff-3, on
-``7_final``). No chain crosses a clock domain. Only the four flip-flops of
-the two reset synchronizers are outside the chains.
+The 16 chains are given in the following table (release-1, the chain
+report of the scan stage, ``scan_chains.rpt``). The scan check of release-1
+traced the same chains in ``7_final``, holding 9,300 of 9,300 scan
+flip-flops, and shifted a pattern through each without error. No chain
+crosses a clock domain. Only the four flip-flops of the two reset
+synchronizers are outside the chains.
 
 =========  ========  ================  ====================================
 Chains     Clock     Flip-flops each   Total
 =========  ========  ================  ====================================
-0 to 14    clk_mod   563 to 568        8,479
-15         clk_fe    415               415
+0 to 14    clk_mod   595 to 598        8,949
+15         clk_fe    351               351
 =========  ========  ================  ====================================
 
-The longest chain has 568 flip-flops, so one load takes 568 shift cycles,
-5.68 us at 100 MHz. ASAP7's scan flip-flop has only an inverted output, so
+The longest chain has 598 flip-flops, so one load takes 598 shift cycles,
+5.98 us at 100 MHz. ASAP7's scan flip-flop has only an inverted output, so
 the data inverts at each flip-flop along a chain. The chain order of each
 copy is in ``build/ncf/reports/scan_chains.rpt`` of the build.
 
@@ -337,21 +381,71 @@ section 5). The following sequence sets up a copy after both resets.
 #. Read ``ID`` (0x004E4346) and ``PARAMS`` (8 taps) to check the copy.
 #. Write ``CTRL`` with ``freeze`` set (0x1).
 #. Write the eight taps to ``TAP_STAGE`` (0x10 to 0x17), then any word to
-   ``COMMIT`` (0x0A).
+   ``COMMIT`` (0x0A). ``TAP`` (0x20 to 0x27) then reads the committed taps.
 #. Write ``S1_DELAY`` and ``S1_COEF0`` to ``S1_COEF3``, and ``MU`` if
    the LMS update will run.
 #. Write ``CTRL`` with ``dither_en`` set, and with ``freeze`` cleared only
-   if the LMS update is to run.
+   if the LMS update is to run (0x2), or kept set (0x3).
 #. Clear ``STATUS`` by writing 0xF, and take the output stream from the
    first word with ``fe_out_valid`` high.
 
 Tap writes are dropped with ``freeze`` clear, so ``CTRL`` must be written
-in an earlier packet or an earlier word than the taps. The LMS update in
-this release settles near the full-band least-squares taps and gains little
-over taps at 0 (57.4 dB of in-band SNR after 200 blocks, against 84.4 dB
-with the ideal taps, from the model's convergence report). Until the update
-rule is revised, ``freeze`` should stay set with taps loaded by the front
-end.
+in an earlier packet or an earlier word than the taps. ``freeze`` is clear
+after reset, so the LMS update may change the taps before step 3, and the
+commit of step 4 replaces them. Every write of steps 3 to 6 skips the
+updates of the blocks that it overlaps (section 6.4).
+
+6.4 LMS update
+--------------
+
+While ``freeze`` is clear, the correlator updates all taps once per
+captured block, two blocks per frame of 1,024 ``clk_mod`` cycles. The taps
+of a block whose first input cycle is ``M`` apply from input cycle
+``M + 780`` on, in all eight slices at once (the specification, section
+3.4). An update is skipped when ``freeze`` is set in its update cycle, or
+when a write to ``CTRL``, ``MU``, ``S1_DELAY``, ``S1_COEF0`` to
+``S1_COEF3``, ``TAP_STAGE`` or ``COMMIT`` was applied from 32 cycles before
+the block's first capture cycle to its update cycle. For the first block
+after reset the window starts at reset. ``UPDATES`` counts the applied
+updates in bits [15:0] and the skipped ones in bits [30:16], so the front
+end can see when the update runs.
+
+``TAP`` reads the central tap register without its 8 fraction bits,
+``floor(z_k / 256)`` in the terms of the specification, section 3.3, one
+``clk_mod`` cycle before the slices load it. A read of several ``TAP`` words
+can straddle an update and return words of both sets, so ``freeze`` must be
+set first to read a consistent set.
+
+The update of this release is unbiased but slow, and it does not reach the
+specification's target. Its time constant is about ``2^mu / 44`` blocks,
+370 blocks at the reset value ``mu = 14`` (the specification, section 3.5).
+The bit-exact model gives the in-band SNR of the following table over
+4,000 updates, which take about 2 ms, with dither on and an in-band sine of
+-6 dBFS or -20 dBFS (release-1, the convergence check, which repeats the
+figures of run lms-4). The miss stands in the block's list of pending items
+as ``lms_convergence``.
+
+=====================================  ============  ============
+Case                                   -6 dBFS sine  -20 dBFS sine
+=====================================  ============  ============
+taps at 0, after 4,000 updates         72.5 dB       63.8 dB
+ideal taps, lowest over 4,000 updates  61.9 dB       48.6 dB
+target from taps at 0                  81.3 dB       67.7 dB
+target from the ideal taps             83.3 dB       69.7 dB
+ideal taps, ``freeze`` set             84.3 dB       70.7 dB
+=====================================  ============  ============
+
+Against a known good tap set, the update therefore costs up to 22.4 dB. The
+front end should load the taps that cancel the modulator's first stage
+(``w_k = -h_k / g``, the specification, section 3.5) and keep ``freeze`` set
+(``CTRL`` = 0x3). The update is of use only where no tap set is known, and
+from taps at 0 it ends 11.8 dB (-6 dBFS) and 6.9 dB (-20 dBFS) below the
+ideal taps. It first comes within 3 dB of them at update 1,733 (-6 dBFS) or
+1,553 (-20 dBFS), but the taps scatter and do not stay there. It is stable
+for ``mu`` of 6 and more and stalls above about 22. A larger ``mu`` holds
+the taps closer but converges more slowly. At ``mu = 16`` the ideal taps
+fall no lower than 67.1 dB at -6 dBFS, but from taps at 0 the figure is only
+65.7 dB after 4,000 updates (run lms-5).
 
 7. Timing model limits
 ======================
@@ -381,24 +475,24 @@ limits are listed below.
 database ``7_final`` and its extraction, and fails when any view is missing
 or empty, when a hand-off constraint file sources a file or names an inner
 pin, or when the GDS holds a shape above M7. No view is committed. The views
-are given in the following table, with their sizes in views-2. The SPEF
+are given in the following table, with their sizes in release-1. The SPEF
 gives the same total capacitance as the sign-off's own extraction to each of
-the 75,225 nets that both files name alike, of 75,431, and the same sum of
-57.29 pF (views-2 against signoff-3).
+the 79,827 nets that both files name alike, of 80,086, and the same sum of
+61.03 pF (release-1, views against sign-off, compared by a report script).
 
 ===================  ============  =================================================
 File                 Size (bytes)  Content
 ===================  ============  =================================================
-``ncf.gds``          105,984,360   layout, streamed from ``7_final``; the SRAMs are
+``ncf.gds``          114,917,068   layout, streamed from ``7_final``; the SRAMs are
                                    empty cells of their abstract's name
-``ncf.lef``          93,898        abstract with pins and supply pins, every layer
+``ncf.lef``          95,413        abstract with pins and supply pins, every layer
                                    blocked over the outline
-``ncf_slow.lib``     168,711       timing model, SS 0.63 V 100 C
-``ncf_typical.lib``  168,526       timing model, TT
-``ncf_fast.lib``     168,282       timing model, FF
-``ncf.v``            17,769,505    netlist without supply pins, fill and taps removed
-``ncf_pg.v``         20,043,037    netlist with supply pins
-``ncf.spef``         101,601,387   parasitics of ``7_final``, extracted as sign-off
+``ncf_slow.lib``     168,746       timing model, SS 0.63 V 100 C
+``ncf_typical.lib``  168,584       timing model, TT
+``ncf_fast.lib``     168,320       timing model, FF
+``ncf.v``            18,228,585    netlist without supply pins, fill and taps removed
+``ncf_pg.v``         20,638,047    netlist with supply pins
+``ncf.spef``         112,417,469   parasitics of ``7_final``, extracted as sign-off
                                    extracts them
 ``ncf_func.sdc``     5,727         constraints of func mode
 ``ncf_shift.sdc``    5,219         constraints of shift mode

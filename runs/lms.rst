@@ -2,9 +2,9 @@
 .. lms.rst  Convergence runs of the LMS update rules
 .. ----------------------------------------------------------------------------
 
-=================================================
+==================================================
 Runs lms-1 to lms-5: the update rules on the model
-=================================================
+==================================================
 
 The runs judge four update rules against the convergence target of the
 specification, section 3.5, on the bit-exact model. Each is one call of the
