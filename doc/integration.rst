@@ -15,41 +15,51 @@ only through its views (section 8) and the rules below. The ports, links,
 registers and resets are those of the Maypop-NCF interface. The budgets come
 from the specification, section 12.
 
-Every figure below names the run that made it. The layout figures come from
-one build, run release-1, the ``make signoff`` of a clean checkout of commit
-3b973df, which built the block from synthesis to its views and then ran the
-sign-off command on it. The files of release-1 that the figures were read
-from are given in the following table, with the two model runs and the one
-earlier run whose figures are still quoted.
+Every figure below names the run that made it. Run release-1, the
+``make signoff`` of a clean checkout of commit 3b973df, failed sign-off only
+on slew, at the inputs that one net of 93 loads drives in slice 6 (0.353 ns
+against the limit of 0.32 ns at the slow corner), and commit fa4eb8b then
+gave the repair of the route stage a margin of 25% on slew and capacitance. The layout figures come
+from run release-2, the ``make signoff`` of commit fa4eb8b in that build's
+folder. The stamps of the build are content-based, so release-2 kept the
+synthesis, floorplan, placement, scan and clock tree stages, and ran the
+route, finish, ECO and views stages, the sign-off command and the own checks
+again. Release-2 is therefore not a build from a clean checkout. The files of
+release-2 that the figures were read from are given in the following table,
+with the two model runs and the one earlier run whose figures are still
+quoted.
 
 ====================  =============================================  ==========================================
 Run                   What it gave                                   Where a rebuild renews it
 ====================  =============================================  ==========================================
-release-1, stages     outline, scan chains, wire and tracks on M7,   ``build/ncf/logs/2_floorplan.log``,
+release-2, stages     outline, scan chains, wire and tracks on M7,   ``build/ncf/logs/2_floorplan.log``,
                       hold of the ECO stage                          ``build/ncf/reports/scan_chains.rpt``,
                                                                      ``build/ncf/logs/5_route.log``,
                                                                      ``build/ncf/logs/7_eco_hold_*.log``,
                                                                      ``build/checks/scan.log``,
                                                                      ``build/checks/tracks.txt``
-release-1, views      the views, pins, supply pins, clock            ``build/ncf/reports/7_views_*.rpt``,
+release-2, views      the views, pins, supply pins, clock            ``build/ncf/reports/7_views_*.rpt``,
                       arrivals and port timing per corner            ``build/ncf/logs/7_views_abstract.log``,
                                                                      ``build/ncf/views``
-release-1, sign-off   timing with port drivers, skew at the port     ``build/signoff/ncf/report.json``
+release-2, sign-off   timing with port drivers, skew at the port     ``build/signoff/ncf/report.json``
                       registers, power, static IR drop
-release-1, checks     convergence of the LMS update on the           ``build/checks/lms_convergence.log``
+release-2, checks     convergence of the LMS update on the           ``build/checks/lms_convergence.log``
                       bit-exact model (section 6.4)
 lms-4, lms-5          the same at ``mu`` = 14 and 16                 ``model/convergence.py``
 eco-1                 hold of one layout with two extractions        not renewed, an earlier layout
                       (section 5.3)
 ====================  =============================================  ==========================================
 
-The sign-off of release-1 did not pass, and the block is not signed off.
-Its electrical check found 50 pins over the slew limit of 0.32 ns at the
-slow and typical corners and 61 at the fast corner, the worst 0.353 ns at
-the slow corner, on inputs in slice 6 of the cancellation FIR. The goal of
-the die area stays open (section 2.1). The other 26 checks passed, among
-them setup and hold in both modes at every corner, the static IR drop, DRC
-and LVS.
+The sign-off command of release-2 ended with the following line::
+
+    SIGNOFF OPEN ncf (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The 27 checks that passed include the electrical check, with no pin over
+the slew limit of 0.32 ns and the worst slew 0.312 ns at the slow corner,
+and setup and hold in both modes at every corner, the static IR drop, DRC
+and LVS. The goal of the die area stays open (section 2.1), so the block is
+not signed off. Every own check passed except the convergence check of the
+LMS update (section 6.4), which the block's list of pending items holds.
 
 After a rebuild, ``make views`` and the sign-off write the same files
 again, and each table below is renewed from the file named in its run's row.
@@ -65,7 +75,7 @@ marked so.
 The block is a rectangle of 328 um by 82 um (26,896 um2), with its origin at
 the south-west corner. The core is 326.916 um by 79.38 um, from (0.540,
 0.540) to (327.456, 79.920) um, so its top lies 2.08 um below the north edge
-(release-1, floorplan log). The outline is larger than the 320 um by 80 um
+(release-2, floorplan log). The outline is larger than the 320 um by 80 um
 of earlier builds, because the LMS update rule of this release needs more
 logic (the specification, section 8.1). The block's own goal of 25,600 um2
 is therefore missed and stands in its list of pending items.
@@ -74,7 +84,7 @@ is therefore missed and stands in its list of pending items.
 ---------------
 
 Every signal pin is a rectangle on the die edge, 0.024 um wide and 0.192 um
-deep. The pin groups are given in the following table (release-1, views,
+deep. The pin groups are given in the following table (release-2, views,
 abstract log and LEF).
 
 =====  =====  =====  =========================================================
@@ -101,18 +111,18 @@ The abstract holds each pin on the layer and edge of this table, and
 2.3 Layers
 ----------
 
-The block uses M1 to M7 and holds no shape above M7 (release-1, the check of
+The block uses M1 to M7 and holds no shape above M7 (release-2, the check of
 the copied GDS in ``make views``). Signals are routed on M2 to M7, and clock
 trees on M4 to M6. M7 carries the power grid and, in the gaps between its
-straps, 131 um of the block's wire (release-1, route log). This wire lies on
-20 nets, with 44 vias from M6. One of the nets is a gated clock,
+straps, 132 um of the block's wire (release-2, route log). This wire lies on
+22 nets, with 48 vias from M6. One of the nets is a gated clock,
 ``clknet_0_u_correlator/central_clk`` with 3.9 um on M7, although the clock
-trees were given M4 to M6 (release-1, ``7_final`` read by a report script).
+trees were given M4 to M6 (release-2, ``7_final`` read by a report script).
 
 No layer is free over the block. Its LEF abstract blocks M1 to M7 over the
 whole outline, to the edge on all four sides, so the chip must route around
 the block. Inside the block the M7 straps take 60.1% of the M7 tracks and
-its signals the length of 1.6 tracks, which leaves 39.9% unused (release-1,
+its signals the length of 1.6 tracks, which leaves 39.9% unused (release-2,
 the track check). These tracks lie in the gaps between the straps, 0.42 um
 wide over the SRAM buffers and 0.74 um over the centre, next to the block's
 own M7 wires and over its M6 signal and clock wires. Chip wires there would
@@ -132,7 +142,7 @@ the M5 pins there underneath them.
 
 ``VDD`` and ``VSS`` are the ends of the block's vertical M7 straps on the
 north and south edges. Each strap runs over the whole height and is a pin at
-both ends. The straps are given in the following table (release-1, views,
+both ends. The straps are given in the following table (release-2, views,
 abstract log and LEF).
 
 ========================  ===========================================
@@ -162,7 +172,7 @@ south of each copy. The chip extends every strap across the edge with an M7
 wire of the same x and width and joins these extensions to its own M6
 horizontal supply wires in the channel, one per net on each side. Every
 strap end of both edges must be connected, because the block's IR analysis
-took all 560 pin shapes of each net at the supply voltage (release-1,
+took all 560 pin shapes of each net at the supply voltage (release-2,
 sign-off). A strap that is fed at one end only, or not at all, raises the
 drop inside the block above the figures of section 3.3.
 
@@ -170,15 +180,15 @@ drop inside the block above the figures of section 3.3.
 ----------------------------
 
 The static drop and the power of one copy are given in the following table
-(release-1, sign-off). Both rest on the SRAM's typical-only view and the
+(release-2, sign-off). Both rest on the SRAM's typical-only view and the
 specification's added 1.5 mW for each SRAM, and are estimates. Power is that
 of the testbench's workload run in func mode at the typical corner.
 
 ====================================  =======================================
 Item                                  Value (estimate)
 ====================================  =======================================
-Drop on ``VDD``                       5.98 mV, 0.85% of 0.7 V
-Drop on ``VSS``                       5.45 mV, 0.78% of 0.7 V
+Drop on ``VDD``                       5.97 mV, 0.85% of 0.7 V
+Drop on ``VSS``                       5.49 mV, 0.78% of 0.7 V
 Total power                           62.44 mW
   of which SRAMs                      23.75 mW, with the 8 x 1.5 mW added
   of which clock network              6.78 mW
@@ -210,25 +220,25 @@ The insertion delay is the clock arrival at the block's registers, counted
 from the clock pin with an ideal edge there. The following table gives the
 mean, least and greatest arrival over the registers (SRAMs aside) at each
 corner, with the late derate of 1.05, each from a session with one corner
-loaded (release-1, views, ``7_views_slow.rpt``, ``7_views_typical.rpt`` and
+loaded (release-2, views, ``7_views_slow.rpt``, ``7_views_typical.rpt`` and
 ``7_views_fast.rpt``).
 
 ========  ========  =========  =========  ==========  =======
 Clock     Corner    Mean (ps)  Least      Greatest    Spread
 ========  ========  =========  =========  ==========  =======
-clk_mod   slow      309.0      281.5      349.3       67.8
-clk_mod   typical   231.0      210.6      261.0       50.4
-clk_mod   fast      187.0      169.1      211.3       42.2
-clk_fe    slow      118.0      105.2      134.1       28.9
-clk_fe    typical   89.3       77.8       102.2       24.4
-clk_fe    fast      74.0       63.1       85.0        21.9
+clk_mod   slow      308.4      281.4      346.6       65.2
+clk_mod   typical   230.4      210.6      258.0       47.4
+clk_mod   fast      186.4      169.1      208.2       39.1
+clk_fe    slow      119.7      105.1      135.1       30.0
+clk_fe    typical   91.1       78.1       102.9       24.8
+clk_fe    fast      75.9       63.8       85.5        21.7
 ========  ========  =========  =========  ==========  =======
 
 ``clk_mod`` reaches 8,951 registers and the eight SRAMs, ``clk_fe`` 353
-registers (release-1, views). The port registers lie within 15.2 ps of the
-mean arrival of ``clk_mod`` at the slow corner and 10.0 ps at the fast
-corner, and within 14.9 ps and 10.0 ps of that of ``clk_fe``, against the
-specification's 30 ps (release-1, sign-off).
+registers (release-2, views). The port registers lie within 14.6 ps of the
+mean arrival of ``clk_mod`` at the slow corner and 9.3 ps at the fast
+corner, and within 14.3 ps and 10.9 ps of that of ``clk_fe``, against the
+specification's 30 ps (release-2, sign-off).
 
 4.3 What the chip's clock trees must give
 -----------------------------------------
@@ -236,7 +246,7 @@ specification's 30 ps (release-1, sign-off).
 The port budgets count from the mean clock arrival at the block's registers.
 The chip's tree must therefore deliver each clock to the block's pin earlier
 than to the chip's own registers on the other side of a port, by the mean
-insertion delay of section 4.2 (309.0 ps for ``clk_mod`` at the slow
+insertion delay of section 4.2 (308.4 ps for ``clk_mod`` at the slow
 corner). In clock tree synthesis the clock pin is a sink with that
 insertion delay. The Liberty models of section 8 state it as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin.
@@ -279,15 +289,15 @@ maximum delay of one period of their domain to the reset synchronizers.
 The budgets assume a BUFx4 (LVT) driving each input and a load of 10 fF on
 each output, which is the receiving cell and about 50 um of chip wire. The
 input capacitance that the driver sees is under 1 fF on every data pin (at
-most 0.83 fF), and 27.7 fF on ``scan_en`` and 17.7 fF on ``test_mode``
-(release-1, views, ``ncf_slow.lib``).
+most 0.83 fF), and 27.3 fF on ``scan_en`` and 17.7 fF on ``test_mode``
+(release-2, views, ``ncf_slow.lib``).
 
 5.2 Slack at the ports
 ----------------------
 
 The following table gives the worst slack of each port group against the
 budgets at each corner, without port drivers, as the timing models see the
-ports (release-1, views). Setup and hold are from the block's own
+ports (release-2, views). Setup and hold are from the block's own
 constraints at the mean arrival, each corner in a session of its own. Each
 session reads the extracted parasitics before the constraints, so the
 register at the mean arrival, from which the budgets count, is chosen on the
@@ -297,26 +307,26 @@ extracted clock tree, as in sign-off.
 Group          Slow, setup      Typical, setup   Fast, hold
                and hold (ps)    and hold (ps)    (ps)
 =============  ===============  ===============  ===============
-mod inputs     361.1, 41.9      442.6, 22.2      11.5
-mod outputs    403.9, 103.3     477.1, 68.6      49.0
-fe inputs      449.5, 49.8      630.6, 29.4      16.4
-fe outputs     778.4, 130.6     868.8, 85.7      59.6
-scan inputs    254.0, 23.9      324.5, 10.8      1.3
-scan outputs   210.1, 145.1     293.4, 99.2      73.2
+mod inputs     361.8, 41.7      443.0, 21.7      11.3
+mod outputs    403.4, 103.7     476.6, 69.2      49.5
+fe inputs      455.3, 47.9      635.5, 28.8      14.4
+fe outputs     767.7, 130.7     862.9, 85.2      58.9
+scan inputs    258.5, 24.2      328.1, 11.6      2.7
+scan outputs   213.3, 145.1     294.5, 99.3      73.1
 =============  ===============  ===============  ===============
 
-With a BUFx4 on each input, the worst hold of the block is +2.6 ps at the
-fast corner, at ``scan_in[14]``, and the worst setup +108.0 ps at the slow
-corner, inside the block (release-1, sign-off). The hold ECO stage, which
-times hold at the fast corner as sign-off does, read the same +2.6 ps in
-both modes and found no endpoint to mend (release-1, ECO logs).
+With a BUFx4 on each input, the worst hold of the block is +3.7 ps at the
+fast corner, at ``scan_in[14]``, and the worst setup +98.6 ps at the slow
+corner, inside the block (release-2, sign-off). The hold ECO stage, which
+times hold at the fast corner as sign-off does, read the same +3.7 ps in
+both modes and found no endpoint to mend (release-2, ECO logs).
 
 5.3 Hold margin at the top
 --------------------------
 
 The block meets hold at its inputs with only a few ps of its own at the fast
-corner. An input edge faster than that of the assumed BUFx4 takes 1.3 ps
-from it (release-1, views against sign-off, at ``scan_in[14]``), and two
+corner. An input edge faster than that of the assumed BUFx4 takes 1.0 ps
+from it (release-2, views against sign-off, at ``scan_in[14]``), and two
 extractions of one earlier layout have differed by 4.2 ps in hold (run
 eco-1, the runs record of the ECO stage). Timed flat in the chip, a block's
 hold therefore reads a few ps worse than in its own sign-off. The chip must
@@ -352,8 +362,8 @@ directly. ``scan_en`` is 0 in operation and 1 while the chains shift, which
 also opens every clock gate. In shift both clocks run at 100 MHz, and the
 reset pins are held high.
 
-The 16 chains are given in the following table (release-1, the chain
-report of the scan stage, ``scan_chains.rpt``). The scan check of release-1
+The 16 chains are given in the following table (release-2, the chain
+report of the scan stage, ``scan_chains.rpt``). The scan check of release-2
 traced the same chains in ``7_final``, holding 9,300 of 9,300 scan
 flip-flops, and shifted a pattern through each without error. No chain
 crosses a clock domain. Only the four flip-flops of the two reset
@@ -421,7 +431,7 @@ specification's target. Its time constant is about ``2^mu / 44`` blocks,
 370 blocks at the reset value ``mu = 14`` (the specification, section 3.5).
 The bit-exact model gives the in-band SNR of the following table over
 4,000 updates, which take about 2 ms, with dither on and an in-band sine of
--6 dBFS or -20 dBFS (release-1, the convergence check, which repeats the
+-6 dBFS or -20 dBFS (release-2, the convergence check, which repeats the
 figures of run lms-4). The miss stands in the block's list of pending items
 as ``lms_convergence``.
 
@@ -475,24 +485,24 @@ limits are listed below.
 database ``7_final`` and its extraction, and fails when any view is missing
 or empty, when a hand-off constraint file sources a file or names an inner
 pin, or when the GDS holds a shape above M7. No view is committed. The views
-are given in the following table, with their sizes in release-1. The SPEF
+are given in the following table, with their sizes in release-2. The SPEF
 gives the same total capacitance as the sign-off's own extraction to each of
-the 79,827 nets that both files name alike, of 80,086, and the same sum of
-61.03 pF (release-1, views against sign-off, compared by a report script).
+the 79,847 nets that both files name alike, of 80,106, and the same sum of
+61.02 pF (release-2, views against sign-off, compared by a report script).
 
 ===================  ============  =================================================
 File                 Size (bytes)  Content
 ===================  ============  =================================================
-``ncf.gds``          114,917,068   layout, streamed from ``7_final``; the SRAMs are
+``ncf.gds``          115,049,288   layout, streamed from ``7_final``; the SRAMs are
                                    empty cells of their abstract's name
 ``ncf.lef``          95,413        abstract with pins and supply pins, every layer
                                    blocked over the outline
-``ncf_slow.lib``     168,746       timing model, SS 0.63 V 100 C
-``ncf_typical.lib``  168,584       timing model, TT
-``ncf_fast.lib``     168,320       timing model, FF
-``ncf.v``            18,228,585    netlist without supply pins, fill and taps removed
-``ncf_pg.v``         20,638,047    netlist with supply pins
-``ncf.spef``         112,417,469   parasitics of ``7_final``, extracted as sign-off
+``ncf_slow.lib``     168,745       timing model, SS 0.63 V 100 C
+``ncf_typical.lib``  168,590       timing model, TT
+``ncf_fast.lib``     168,325       timing model, FF
+``ncf.v``            18,230,628    netlist without supply pins, fill and taps removed
+``ncf_pg.v``         20,640,690    netlist with supply pins
+``ncf.spef``         112,561,364   parasitics of ``7_final``, extracted as sign-off
                                    extracts them
 ``ncf_func.sdc``     5,727         constraints of func mode
 ``ncf_shift.sdc``    5,219         constraints of shift mode

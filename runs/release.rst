@@ -106,7 +106,7 @@ finish             45           fill and GDS
 ECO                53           0 hold endpoints in func and shift (+3.7 ps at FF)
 views              65           10 views, no shape above M7
 sign-off           98           27 passed, goals open
-own checks         @OWNMIN@     @OWNRESULT@
+own checks         109     all pass but the listed miss check-lms-convergence
 =================  ===========  ====================================================
 
 The sign-off result::
@@ -131,7 +131,20 @@ mutants 100%, 100% in control; wire 389,252 um, 132 um of it on M7.
 
 Own checks::
 
-@OWNLINES@
+    SCAN PASS: 16 chains, 2064 shift cycles each        (9,300 of 9,300 scan flops of 7_final)
+    RESET X PASS
+    TAP LATENCY PASS: 4 updates, worst 6 cycles, limit 6
+    SLVT: 156 of 80326 standard cells (0.2%) in build/ncf/7_final.odb, limit 32%
+    UTILIZATION start: 76803 synthesized cells 10187.5 um2 + SRAM 2809.0 um2 over core 25950.6 um2 = 50.1%
+    UTILIZATION placed: 7_final.odb, 80326 cells 11288.4 um2 + taps 101.2 um2 + SRAM 2809.0 um2 = 54.7%
+    GDS LAYERS PASS: no shape above M7
+    TRACKS PASS: 80106 routed signal nets
+    VIEWS PASS: 10 views
+    LMS CONVERGENCE FAIL                                 (the figures of run lms-4)
+    Own checks passed but for the listed misses (signoff/pending): check-lms-convergence
+
+``make signoff`` printed ``make signoff: 6595 s`` (from the route stage on)
+and ended with status 0.
 
 Tracks of M5 to M7 taken by power and by signals (``check-tracks`` on
 ``7_final``)::
