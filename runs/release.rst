@@ -157,7 +157,27 @@ Tracks of M5 to M7 taken by power and by signals (``check-tracks`` on
 Release run
 ===========
 
-@RELEASERUN@
+After the docs of commit 1f1f594 were pulled into the release-2 clone (they
+change no stage input), the release bars were run on the same build::
+
+    signoff run signoff/ncf.toml --release -j 8 --out build/signoff_release
+
+It printed::
+
+    FAIL  goals        2 of 3 items passed, 0 s
+            fail die_area_um2: 26896 (at most 25600) [open: 26,896 um2 (328 x 82 um) against the goal ...]
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL ncf (not signed off): 27 passed; failed: goals; not applicable: lock, frozen, antenna,
+             rebuilt, levels, faults
+
+With nothing allowed open, the die area goal fails; every other check passes
+as in release-2. The release is not signed off on the die area goal and on
+the LMS convergence target, the project's own check that stays a listed
+miss.
+
+Continuous integration (``.ci/run``, which calls ``make ci``) on a clean
+clone of commit 1f1f594 with an empty home folder: ``ci: 12 passed, 0
+failed`` in 1,788 s, beside the release run.
 
 What was not run or not met
 ===========================

@@ -46,8 +46,12 @@ are estimates.
 ## Release 1.0
 
 Release 1.0 is the build of run release-2 from commit fa4eb8b. The sign-off
-command gives `SIGNOFF OPEN ncf (not signed off): 27 passed; open: goals`, and every own check passes but the listed miss `check-lms-convergence`; the block is **not signed off** on two items, which
-stay open in `signoff/pending` with their figures and causes:
+command gives `SIGNOFF OPEN ncf (not signed off): 27 passed; open: goals`,
+and every own check passes but the listed miss `check-lms-convergence`.
+The release run, `signoff run signoff/ncf.toml --release`, gives `SIGNOFF
+FAIL ncf (not signed off): 27 passed; failed: goals`: with nothing allowed
+open, the die area goal fails. The block is **not signed off** on two items, which stay open
+in `signoff/pending` with their figures and causes:
 
 - The LMS update does not reach the convergence target of the
   specification, section 3.5. The rule of section 3.3 removes the bias of
@@ -103,8 +107,9 @@ notes (`doc/integration.rst`).
 - The ECO stage has found nothing to mend on any routed database since the
   port buffers, so its incremental detailed route has run only through its
   first pass (run eco-2, `runs/eco.rst`).
-- Hold at FF is +3.7 ps; the integration notes give the margin that a top
-  should keep.
+- Hold at FF is +3.7 ps, and the worst slew is 0.312 ns at an SRAM clock
+  gate's output against the 0.32 ns limit (release-2); the integration notes
+  give the hold margin that a top should keep.
 - The clock tree, route and views stages' repair and reports before the
   SPEF read take the port budgets from a register chosen on clock arrivals
   without wires; the hold ECO and the Liberty sessions read the SPEF first
