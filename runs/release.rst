@@ -106,7 +106,7 @@ finish             45           fill and GDS
 ECO                53           0 hold endpoints in func and shift (+3.7 ps at FF)
 views              65           10 views, no shape above M7
 sign-off           98           27 passed, goals open
-own checks         109     all pass but the listed miss check-lms-convergence
+own checks         109          all pass but the listed miss check-lms-convergence
 =================  ===========  ====================================================
 
 The sign-off result::
