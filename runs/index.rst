@@ -59,4 +59,6 @@ fp-r17-1      floorplan         -       -     -      -         -     10,188  rel
 fp-r17-2      floorplan         -       -     -      -         -     10,188  release.rst
 release-1     make signoff      +108.0  0     +2.6   0         0     11,284  release.rst
 release-2     make signoff      +98.6   0     +3.7   0         0     11,288  release.rst
+record-3      record            +98.6   0     +3.7   -         -     11,288  release.rst
+release-bars  sign-off          +98.6   0     +3.7   -         0     11,288  release.rst
 ============  ================  ======  ====  =====  ========  ====  ======  ==============

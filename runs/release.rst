@@ -89,7 +89,8 @@ an empty home folder. The stamps are content-based and relative to the
 project root, so only the stages whose inputs changed were redone: route,
 finish, ECO, views, then the full sign-off and the own checks. The stages up
 to the clock tree are those of release-1. A sign-off ``--record`` run of the
-figure checks ran beside the sign-off and renewed ``runs/signoff.csv``::
+figure checks ran beside the sign-off and renewed ``runs/signoff.csv`` (run
+record-3)::
 
     signoff run signoff/ncf.toml --record --only bench,slack,size,placement,routing,power,constrained,
         exceptions,electrical,clocks,parasitics,goals -j 6 --out build/so_record
@@ -158,7 +159,8 @@ Release run
 ===========
 
 After the docs of commit 1f1f594 were pulled into the release-2 clone (they
-change no stage input), the release bars were run on the same build::
+change no stage input), the release bars were run on the same build (run
+release-bars)::
 
     signoff run signoff/ncf.toml --release -j 8 --out build/signoff_release
 

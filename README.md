@@ -48,7 +48,8 @@ are estimates.
 Release 1.0 is the build of run release-2 from commit fa4eb8b. The sign-off
 command gives `SIGNOFF OPEN ncf (not signed off): 27 passed; open: goals`,
 and every own check passes but the listed miss `check-lms-convergence`.
-The release run, `signoff run signoff/ncf.toml --release`, gives `SIGNOFF
+The release run, `signoff run signoff/ncf.toml --release` (run
+release-bars), gives `SIGNOFF
 FAIL ncf (not signed off): 27 passed; failed: goals`: with nothing allowed
 open, the die area goal fails. The block is **not signed off** on two items, which stay open
 in `signoff/pending` with their figures and causes:
@@ -105,8 +106,9 @@ notes (`doc/integration.rst`).
   (7.6% of the channel logic lies in its own channel in the placement of
   release-1, which release-2 keeps).
 - The ECO stage has found nothing to mend on any routed database since the
-  port buffers, so its incremental detailed route has run only through its
-  first pass (run eco-2, `runs/eco.rst`).
+  port buffers (runs eco-3, release-1 and release-2), so its incremental
+  detailed route has run only through its first pass (run eco-2,
+  `runs/eco.rst`).
 - Hold at FF is +3.7 ps, and the worst slew is 0.312 ns at an SRAM clock
   gate's output against the 0.32 ns limit (release-2); the integration notes
   give the hold margin that a top should keep.
@@ -114,9 +116,12 @@ notes (`doc/integration.rst`).
   SPEF read take the port budgets from a register chosen on clock arrivals
   without wires; the hold ECO and the Liberty sessions read the SPEF first
   (run eco-4).
-- 112 tie cells drive unused buffers on the correlator's `central_taps`
-  port, and the correction unit of the update rule takes 2,635 cells, most
-  of them registers for a computation made once a block.
+- The floorplan of release-1 inserted 236 tie cells. Before the update
+  rule, 112 of the 168 in run fp-ties-2 drove unused buffers on the
+  correlator's `central_taps` port; the release netlist was not traced
+  again. The correction unit of the update rule takes 2,319 cells of the
+  release synthesis (release-1), many of them registers for a computation
+  made once a block.
 - Skew at the port registers is held by a sign-off goal on the command's own
   figure (14.6 ps against 30 ps in release-2); no separate script of the
   project measures it, since it would repeat a check that the sign-off
