@@ -191,73 +191,96 @@ where ``s2[n-k]`` is zero when ``n-k`` lies before the block's first sample.
 Each sum of the update runs over the same ``N = 2048 - T`` samples of the
 block: with ``n`` counted from the block's first sample, over ``n`` from
 ``T-1`` to 2046. So the residuals of the first ``T-1`` samples and of the last
-sample of a block enter no sum, no stage-2 sample before the block is used,
-and
-
-    acc_k = sum over n = T-1 to 2046 of e[n] s2[n-k]     for k = 0 to T-1
-
-    acc_c = sum over n = T-1 to 2046 of e[n] s2[n+1]
-
-Both fit 27 bits (at most ``2048 x 2048 x 8 = 2^25`` in magnitude). ``acc_c``
-is the control sum. Let ``v_j`` be the taps that filtered the block's last
-input cycle, with ``v_j = 0`` for ``j`` outside 0 to ``T-1``, and for ``j``
-from -1 to ``T-1``
+sample of a block enter no sum, and no stage-2 sample before the block is
+used. Let ``v_j`` be the taps that filtered the block's last input cycle,
+with ``v_j = 0`` for ``j`` outside 0 to ``T-1``, and for ``j`` from 0 to
+``T-1``
 
     q_j = v_(j-2) - 4 v_(j-1) + 6 v_j - 4 v_(j+1) + v_(j+2)
 
-which fits 18 bits, and ``q_k - q_(-1)`` 19 bits. With ``m = round(N / 3)``
-(680 for ``T = 8``), the step of tap ``k`` is
+which fits 18 bits. With ``m = round(N / 3)`` (680 for ``T = 8``) the
+correction term of tap ``k`` is ``c_k = floor((m q_k + 512) / 1024)``, which
+fits 18 bits (rounding to the nearest integer, ties up). The correlator forms
+the tap sums and three shared sums, each started from its share of the
+correction terms:
 
-    g_k = acc_k - acc_c + floor((m (q_k - q_(-1)) + 512) / 1024)
+    a_k = c_k + sum over n of e[n] s2[n-k]                       for k = 0 to T-1
 
-The correction term fits 18 bits and ``g_k`` 28 bits. Its rounding is to the
-nearest integer with ties up; a tie costs at most ``2^-11`` of a tap LSB. The
-central tap register keeps each tap with 8 fraction bits more than the
+    S = (c_0 + ... + c_(T-1)) + sum over n of e[n] (s2[n] + ... + s2[n-T+1])
+
+    S6 = (c_0 + ... + c_5) + sum over n of e[n] (s2[n] + ... + s2[n-5])
+
+    G = (c_0 - 2 c_1 + c_2) + sum over n of e[n] (s2[n] - 2 s2[n-1] + s2[n-2])
+
+``a_k`` fits 27 bits, and ``S``, ``S6`` and ``G`` fit 31 bits. Since the
+regressor of each shared sum is a sum of the lag regressors, the correlator
+adds the lag products of a cycle into the shared sums and needs no further
+multiplier. The step of tap ``k`` is
+
+    h_k = T a_k - S + [k <= 5] (6 a_k - S6) + 16 d_k G
+
+with ``d = (1, -2, 1)`` on taps 0 to 2 and 0 elsewhere, and ``[k <= 5]`` one
+for taps 0 to 5 and zero otherwise. ``h_k`` fits 34 bits. The sum of ``h_k``
+over the taps is zero exactly, so the update never changes the sum of the
+taps, which a commit sets. The three terms are the three rates of the rule
+(section 3.5): the fastest along the stage-2 gain direction ``d``, a middle
+one over the zero-sum vectors of taps 0 to 5, and the slowest over the other
+zero-sum vectors.
+
+The stage-2 power of the block is ``P = sum over n of s2[n]^2`` over the same
+samples (17 bits). A block with ``P < 4096`` is held: about 0.6 a sample is
+seen with an idle input, about 6 with any signal, and the loop gain of the
+update falls with ``P``.
+
+The central tap register keeps each tap with 8 fraction bits more than the
 slices: ``z_k`` has 22 bits with an LSB of ``2^-22`` and holds the tap plus
 half its LSB. Reset sets ``z_k`` to 128, and a commit to ``256 w + 128`` for
 the staged tap ``w``. In the update cycle of a block, with ``mu`` from the
 ``MU`` register,
 
-    z_k <- sat_22(z_k + floor((256 g_k + 2^(mu-1)) / 2^mu))     for mu >= 1
+    z_k <- sat_22(z_k + floor((2 h_k + 2^(mu-1)) / 2^mu))     for mu >= 1
 
-    z_k <- sat_22(z_k + 256 g_k)                                 for mu = 0
+    z_k <- sat_22(z_k + 2 h_k)                                 for mu = 0
 
-The shifted value ``256 g_k`` has 36 bits. The tap in effect, which the
-slices use and ``TAP`` reads, is ``w_k = floor(z_k / 256)``, the tap rounded
-to 14 bits; it saturates at 8191 and -8192 without wrapping.
+The doubled value ``2 h_k`` has 35 bits. The tap in effect, which the slices
+use and ``TAP`` reads, is ``w_k = floor(z_k / 256)``, the tap rounded to 14
+bits; it saturates at 8191 and -8192 without wrapping.
 
 The update cycle of a buffer 0 block is frame cycle 772 and that of a buffer 1
 block frame cycle 260 of the next frame; ``z_k`` is written at its end. A
 write is applied in the cycle at whose end its register changes. The update of
-a block is skipped when ``freeze`` is set in its update cycle, or when a write
-to ``CTRL``, ``MU``, ``S1_DELAY``, ``S1_COEF0`` to ``S1_COEF3``,
-``TAP_STAGE`` or ``COMMIT`` was applied in a cycle from 32 cycles before the
-first capture cycle of the block to its update cycle, inclusive: from frame
-cycle 992 of the frame before for buffer 0, and from frame cycle 480 for
-buffer 1. The 32 cycles cover the 8 cycles from the pins to the correlator,
-the commit broadcast and the stage-1 delay line, so no block is updated from
-samples that an earlier setting or tap set filtered. For the first block after
-reset the window starts at reset. A write that was dropped (sections 4.2 and
-4.4) is not counted. Every applied and skipped update increments its count in
-the ``UPDATES`` register. A skipped update leaves ``z_k`` as it was and sends
-no load strobe to the slices. In the first frame after reset buffer 1 holds no
-block, and it has no update and no count. The first update is that of input
-cycles 0 to 255, with ``v_j = 0`` and so no correction term.
+a block is skipped when ``freeze`` is set in its update cycle, when the block
+is held, or when a write to ``CTRL``, ``MU``, ``S1_DELAY``, ``S1_COEF0`` to
+``S1_COEF3``, ``TAP_STAGE`` or ``COMMIT`` was applied in a cycle from 32
+cycles before the first capture cycle of the block to its update cycle,
+inclusive: from frame cycle 992 of the frame before for buffer 0, and from
+frame cycle 480 for buffer 1. The 32 cycles cover the 8 cycles from the pins
+to the correlator, the commit broadcast and the stage-1 delay line, so no
+block is updated from samples that an earlier setting or tap set filtered. For
+the first block after reset the window starts at reset. A write that was
+dropped (sections 4.2 and 4.4) is not counted. Every applied and skipped
+update increments its count in the ``UPDATES`` register; a held block counts
+as skipped. A skipped update leaves ``z_k`` as it was and sends no load strobe
+to the slices. In the first frame after reset buffer 1 holds no block, and it
+has no update and no count. The first update is that of input cycles 0 to
+255, with ``v_j = 0`` and so no correction term.
 
 The taps ``v_j`` differ from the central register at the update: the other
 buffer's update lands between a block's capture and its update. The
 correlator samples the central register's taps, which the slices hold then,
 in frame cycle 224 (buffer 0) or 736 (buffer 1), inside the block's capture
 and before the other buffer's update, forms the correction terms one tap a
-cycle, and holds them in the block's accumulators as their start values. A
+cycle, and holds them and their shares of ``S``, ``S6`` and ``G`` in the
+block's accumulators as their start values. A
 commit that lands between that sample and the block's last input cycle lies
 in the skip window, so such a block is never applied.
 
 The update is delayed by one block: a step computed from a block is in effect
-only from the block after next. With the loop gain of about 44 per tap LSB
-and block, it is stable for ``mu`` of 6 and more; smaller values are legal
-but do not converge. Above about 22 the fraction bits no longer hold the
-steps, and the update stalls. ``TAP`` reads the central register when the
+only from the block after next. The loop gain along the gain direction is
+about 44 x 0.75 per tap LSB and block in units of ``2^mu`` (section 3.5), so
+the update is stable for ``mu`` of 6 and more; smaller values are legal but do
+not converge. Above about 22 the fraction bits no longer hold the steps, and
+the update stalls. ``TAP`` reads the central register when the
 read is issued, so a read of several taps that meets an update can return
 taps from before and after it; with ``freeze`` set the taps are one set.
 
@@ -939,19 +962,24 @@ Edge   Action
 =====  ==========================================================================
 0      last read issued to the SRAMs
 1      SRAM data registered at the correlator input
-2      four products per tap and of the control sum compressed and registered
-       in carry-save form
-3      accumulators hold the block's final sums in carry-save form
-4      the control sum subtracted from each tap's sum, resolved, shifted by
-       the multiple of 8 in ``mu`` and registered
+2      four products per tap compressed and registered in carry-save form,
+       and the four squares of the stage-2 samples added
+3      accumulators hold the block's final sums in carry-save form: the tap
+       sums, and the shared sums, each of which adds the lag products of
+       its lags in the same cycle; the power sum resolved
+4      each tap's ``h_k`` formed from its own sum (twice, at two shifts) and
+       the shared sums, resolved, shifted by the multiple of 8 in ``mu`` and
+       registered; the hold decision registered
 5      steps shifted by the rest of ``mu``, rounded, added to the central
        register, saturated and registered centrally
 6      all eight slice tap registers load on one strobe, and the taps take effect
 =====  ==========================================================================
 
-The update rule of section 3.3 takes the reserve edge: the subtraction of the
-control sum and the 22-bit add of the central register do not fit one cycle
-together. No edge is left for a repeater register between the central
+The update rule of section 3.3 takes the reserve edge: forming ``h_k`` and
+the 22-bit add of the central register do not fit one cycle together. The
+shared sums add their lag products at edge 3 rather than from a summed
+regressor, because a regressor sum would need an adder ahead of the products
+and move the load to edge 7. No edge is left for a repeater register between the central
 register and the slices. The load strobe travels with the tap bus through the
 same registers, so all slices switch on one edge. The 14 T tap bits (112 at 8 taps) run from
 the centre to the farthest slice, about 180 um, within the stage from edge 5

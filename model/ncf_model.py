@@ -30,6 +30,15 @@ CENTRAL_BITS   = TAP_BITS + FRACTION_BITS
 SHAPING          = (1, -4, 6, -4, 1)
 CORRECTION_SHIFT = 10
 
+# Update rule of section 3.3. The step stays in the zero-sum vectors of the
+# taps, with three rates, and a block whose stage-2 power is below
+# HOLD_POWER is held: about 0.6 a sample on an idle input, 6 with a signal.
+RULES              = ("subspace", "dual", "shaping", "dither", "fullband")
+GAIN_DIRECTION     = (1, -2, 1)
+SHARED_BITS        = 31
+SUBSPACE_STEP_BITS = 34
+HOLD_POWER         = 4096
+
 # Writes from this many cycles before a block's first capture cycle on skip
 # its update: they cover the 8 cycles from the pins to the correlator, the
 # commit broadcast and the stage-1 delay line.
@@ -279,11 +288,50 @@ def correction_multiplier(taps):
     return int(round((BLOCK_SAMPLES - taps) / 3.0))
 
 
-def block_step(e_block, s2_block, weights, rule="dual", dither_block=None):
-    # Step of one block before the mu shift, in units of 2^-14 of a tap.
-    # Rules other than "dual" are the alternatives that the specification
-    # compares in section 3.5; only "dual" is built.
+def subspace_step(acc, shared):
+    # Three rates: the gain direction (1, -2, 1), the zero-sum vectors of
+    # taps 0 to 5, and the other zero-sum vectors. The sum of the step over
+    # the taps is zero exactly, so the tap sum keeps its committed value.
+    total, total6, gain = shared
+    step = len(acc) * acc - total
+    step[:6] += 6 * acc[:6] - total6
+    step[:3] += 16 * np.array(GAIN_DIRECTION) * gain
+    return step
+
+
+def block_power(s2_block, taps):
+    s2_used = s2_block[taps - 1:BLOCK_SAMPLES - 1]
+    return int(np.dot(s2_used, s2_used))
+
+
+def block_step(e_block, s2_block, weights, rule="subspace", dither_block=None):
+    # Step of one block before the mu shift. For "subspace" it is in units
+    # of 2^-15 of a tap, for the others 2^-14. Rules other than "subspace"
+    # are the alternatives that the specification compares in section 3.5;
+    # only "subspace" is built.
     taps = len(weights)
+    if rule == "subspace":
+        first = taps - 1
+        last = BLOCK_SAMPLES - 1
+        e_used = e_block[first:last]
+        lagged = np.array([s2_block[first - k:last - k] for k in range(taps)])
+        acc = lagged @ e_used
+        multiplier = correction_multiplier(taps)
+        correction = np.array([(multiplier * shaped_taps(weights, k) + (1 << (CORRECTION_SHIFT - 1)))
+                               >> CORRECTION_SHIFT for k in range(taps)], dtype=np.int64)
+        total = int(np.dot(e_used, lagged.sum(axis=0))) + int(correction.sum())
+        total6 = int(np.dot(e_used, lagged[:6].sum(axis=0))) + int(correction[:6].sum())
+        gain = int(np.dot(e_used, lagged[0] - 2 * lagged[1] + lagged[2])) + \
+            int(correction[0] - 2 * correction[1] + correction[2])
+        acc = acc + correction
+        if np.abs(acc).max() >= 1 << (ACC_BITS - 1):
+            raise AssertionError("correlator sum exceeds 27 bits")
+        if max(abs(total), abs(total6), abs(gain)) >= 1 << (SHARED_BITS - 1):
+            raise AssertionError("shared sum exceeds %d bits" % SHARED_BITS)
+        step = subspace_step(acc, (total, total6, gain))
+        if np.abs(step).max() >= 1 << (SUBSPACE_STEP_BITS - 1):
+            raise AssertionError("block step exceeds %d bits" % SUBSPACE_STEP_BITS)
+        return step
     if rule == "dual":
         # every sum over the same samples n = T-1 to 2046 of the block
         first = taps - 1
@@ -316,7 +364,7 @@ def block_step(e_block, s2_block, weights, rule="dual", dither_block=None):
                            >> CORRECTION_SHIFT for k in range(taps)], dtype=np.int64)
 
 
-def run(s1, s2, writes=(), taps=8, rule="dual"):
+def run(s1, s2, writes=(), taps=8, rule="subspace"):
     s1 = np.asarray(s1, dtype=np.int64).reshape(-1, LANES)
     s2 = np.asarray(s2, dtype=np.int64).reshape(-1, LANES)
     cycles = s1.shape[0]
@@ -405,13 +453,16 @@ def run(s1, s2, writes=(), taps=8, rule="dual"):
         # update decision
         window = (disturb >= first + CAPTURE_DELAY - SKIP_GUARD) & (disturb <= cycle)
         frozen = timeline.ctrl[cycle] & FREEZE
-        if frozen or window.any():
+        held = rule == "subspace" and block_power(s2_block, taps) < HOLD_POWER
+        if frozen or window.any() or held:
             skipped += 1
             decided = False
         else:
             mu = int(timeline.mu[cycle])
             widened = block_step(e_block, s2_block, captured, rule, dither_bits[lo:lo + BLOCK_SAMPLES])
-            if rule != "fullband":
+            if rule == "subspace":
+                widened = widened << 1
+            elif rule != "fullband":
                 widened = widened << FRACTION_BITS
             if mu > 0:
                 widened = (widened + (1 << (mu - 1))) >> mu
