@@ -46,10 +46,7 @@ export BACKEND_HOLD_MARGIN ?= 15
 
 # Slew and capacitance margins of the route stage's repair, in percent. The
 # repair sees global-route parasitics, and the detailed route adds wire to
-# long nets: in run release-1 a 93-load net of a slice, driven by a BUFx10,
-# met the 320 ps limit on its estimate but reached 353 ps at SS and 389 ps at
-# FF on the extracted routing. A margin of 25% splits such nets before the
-# detailed route.
+# long nets, so the margin of the placement repair is kept here too.
 export BACKEND_SLEW_MARGIN ?= 25
 export BACKEND_CAP_MARGIN  ?= 25
 

@@ -15,7 +15,10 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $::env(PNR_PORT_BUFFER)
 
 # Slew, capacitance and fanout
-repair_design
+# The margins split long nets here, where they are made, because the routed
+# wire of a net that only just meets the limit on its placement estimate can
+# exceed it after the detailed route.
+repair_design -slew_margin $::env(PNR_SLEW_MARGIN) -cap_margin $::env(PNR_CAP_MARGIN)
 
 # Setup at the slow corner, ahead of the clock tree
 repair_timing -setup -setup_margin $::env(PNR_SETUP_MARGIN)

@@ -66,6 +66,13 @@ export PNR_SETUP_MARGIN      ?= 0
 export PNR_SLVT_MAX           = 0.32
 export PNR_PORT_BUFFER       ?= BUFx2_ASAP7_75t_R
 
+# Slew and capacitance margins of the placement repair, in percent. In run
+# release-1 the placement repair made a 93-load net of a slice, driven by a
+# BUFx10, that met the 320 ps limit on its estimate and reached 353 ps at SS
+# and 389 ps at FF on the extracted routing.
+export PNR_SLEW_MARGIN       ?= 25
+export PNR_CAP_MARGIN        ?= 25
+
 # ============================================================================
 # Stages
 # ============================================================================
@@ -88,7 +95,8 @@ place_SETTINGS     = $(PNR_PLACE_DENSITY) $(PNR_DONT_USE)
 scan_INPUTS        = $(PNR_RESULTS)/3_place.odb $(STAGE_INPUTS) $(PNR_FLOW)/scan_stitch.tcl
 scan_SETTINGS      = $(PNR_DONT_USE)
 dpl_INPUTS         = $(PNR_RESULTS)/3_scan.odb $(STAGE_INPUTS) $(PNR_FLOW)/detail_place.tcl
-dpl_SETTINGS       = $(PNR_DONT_USE) $(PNR_SETUP_MARGIN) $(PNR_SLVT_MAX) $(PNR_PORT_BUFFER)
+dpl_SETTINGS       = $(PNR_DONT_USE) $(PNR_SETUP_MARGIN) $(PNR_SLVT_MAX) $(PNR_PORT_BUFFER) \
+                     $(PNR_SLEW_MARGIN) $(PNR_CAP_MARGIN)
 
 # run_stage SCRIPT LOG
 define run_stage
