@@ -360,3 +360,189 @@ with a reset in mid-block before each of the last three.
      - Section 3.3 names both kinds of dropped write, and a skipped update
        sends no strobe.
      - run ``update_rule``
+
+4. Review of the zero-sum update rule
+=====================================
+
+The update rule of section 3.3 was rewritten to step only in the zero-sum
+vectors of the taps, with three rates and a hold on low stage-2 power, and
+the latency table of section 12.4 was changed for it. Both were reviewed
+against the Maypop-NCF Statement of Work and sections 3.1 to 3.4, 4 and 12.4
+of the specification, without the RTL. Cases were worked by hand and on the
+bit-exact model with the modulator stimulus (at most four processes, 8 taps
+unless stated, at most 400 blocks a case). The full convergence check was not
+run. The widths of every sum, of ``h_k``, ``2 h_k`` and ``z_k`` hold at the
+extremes of ``e`` and ``s2`` for 8 and 16 taps (``a_k`` needs 26 bits, ``S``
+29 and 30, ``h_k`` 34 as stated). The correction terms have the right sign and
+are exact for 8 taps. The skip window, ``freeze`` and the writes at its edges,
+a reset in mid-block, the first block after reset, the hold and the
+``UPDATES`` count gave no failing case. The hold separates an idle input
+(0.56 a sample for set A, 0.88 for set C, with or without dither) from any
+sine from -60 dBFS up (5.6 to 6.6 a sample). The findings are listed in the
+following table, followed by the rows that carry the architecture's items
+R18 to R22 into this rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The sum of ``h_k`` is zero, but the sum of the rounded steps
+       ``floor((2 h_k + 2^(mu-1)) / 2^mu)`` is not, and nothing pulls the
+       tap sum back. At the ideal taps held, -6 dBFS, ``mu`` 14, it is
+       nonzero in 199 of 399 blocks (-2 to +3 LSB of ``z``, variance 0.69),
+       and the same at -20 dBFS, without dither and for set C. Ties round
+       up, which adds ``T 2^-mu`` LSB of ``z`` an update: the measured mean
+       is +0.10 at ``mu`` 6 and +0.5 at ``mu`` 4. At 1.95 million updates a
+       second the sum drifts by 2 tap LSBs in about 3 ms at ``mu`` 6, and
+       walks by 3 tap LSBs (3.5 dB of in-band SNR, see U2) in about 0.4 s at
+       ``mu`` 14. The convergence check's 4,000 updates move it by only
+       about 0.2 tap LSB.
+     - error
+     - Keep the tap sum exact: the integer sum of an update's rounded steps
+       (-T/2 to T/2) is held and subtracted from the step of tap ``T-1`` at
+       the next applied update, one more operand of the edge-5 add. A commit
+       clears it. Saturation of ``z_k`` still changes the sum and is stated.
+       Specification section 3.3, the model and the RTL change.
+     - open. A bench check that the sum of ``z_k`` stays within T/2 of its
+       committed value through every update of the bench run
+       ``update_rule`` would cover it.
+   * - U2
+     - The rule never changes the tap sum, so the reset (sum 0) or a commit
+       sets the DC gain of the cancellation for good. The best sum is minus
+       the stage-1 noise transfer function at DC times ``2^14 / g``, which
+       is near 0 only for a small integrator leak. Set A with its leak moved
+       from 0.985 to 0.95 (finite amplifier gain) needs a sum of -4: the
+       truncated response with that sum gives 86.0 dB at -6 dBFS, and with
+       sum 0, all the rule can reach from reset, 80.5 dB, below the 83.0 dB
+       target. At leak 0.96 the loss is 3.5 dB, at 0.97 1.2 dB. A commit
+       with a wrong sum is kept too. The set C taps that the convergence
+       check commits as ideal have a sum of 30 and give 66.5 dB, and the
+       rule can never raise that to the 81.6 dB of the same taps with sum 0.
+     - error
+     - The specification must state the limit that the rule puts on the
+       modulator (stage-1 noise transfer function at DC within about
+       ``g 2^-14`` of zero, an integrator leak factor of at least about
+       0.975 at set A's coefficients) and that a commit must carry the right sum. A mismatch
+       set at that limit is added to the convergence check. A slow rate for
+       the sum from a measure free of the input's bias is left open.
+     - ``check-lms-convergence`` (cases ``set-b``, ``set-c``), open for a
+       set at the limit
+   * - U3
+     - The convergence check takes as ideal taps the stage-1 response
+       truncated to ``T`` taps, whose sums are -3 (set A), 2 (B) and 30 (C).
+       They are not the best ``T``-tap sets: with tap 7 taking the sum to 0
+       they give 86.1 dB (A) and 81.6 dB (C) against 84.3 and 66.5 dB. The
+       targets of set C are therefore 15 dB too low and those of set A 1.8
+       dB, and every run from the ideal taps starts on a sum that U2 says
+       the rule cannot leave.
+     - warning
+     - The reference is the best ``T``-tap set (the truncated response with
+       its sum set to that of the full response, or a least-squares fit of
+       the in-band residual). The targets and the table of section 3.5 are
+       recomputed with it. Specification and check change, RTL does not.
+     - ``check-lms-convergence`` (all cases)
+   * - U4
+     - Edge 4 does not fit the stage budget of section 12.1. For taps 0 to
+       2 it compresses two shifted copies of ``a_k``, ``S``, ``S6`` and
+       ``G``, ten carry-save vectors, in five levels of 3:2 counters
+       (about 475 ps of the 770 ps), and must then resolve 34 bits and shift
+       them. Section 12.1 gives a whole stage to one 27-bit carry-propagate
+       add. For 13, 15 and 16 taps ``T + 6`` has three signed digits (19,
+       21, 22), so "twice, at two shifts" becomes three copies.
+     - error
+     - Edge 4 keeps ``h_k`` in carry-save form and applies the coarse shift.
+       Edge 5 shifts both vectors by the rest of ``mu``, takes the carry out
+       of the dropped bits beside the shift, and resolves them in the add
+       to ``z_k`` with saturation. The path is to be synthesized at the slow
+       corner before the RTL. Specification section 12.4 and the RTL
+       change.
+     - ``check-tap-latency`` (cycle count only), open for the timing of
+       edges 4 and 5
+   * - U5
+     - Edge 4 shifts by the multiple of 8 in ``mu`` and edge 5 rounds. For
+       ``mu`` of 8, 16 or 24 edge 5 shifts by 0, and the bit that the
+       rounding needs was dropped at edge 4: with ``mu`` 8 and
+       ``2 h_k = 128`` the specification adds 1 to ``z_k``, a truncating edge 4 gives 0.
+       With ``mu`` 0 the step has 35 bits, so the "22-bit add" of edge 5
+       must saturate on the full sum: with ``z_k = 0`` and ``2 h_k = 2^22``
+       the specification gives ``2^21 - 1``, a 22-bit add 0.
+     - warning
+     - Edge 4 shifts by ``8 floor((mu - 1) / 8)`` for ``mu`` of 1 or more,
+       so that edge 5 always shifts by 1 to 8 and rounds. The edge-5 add
+       takes the step at its full width before saturation. Specification
+       section 12.4 and the RTL change.
+     - bench run ``update_rule`` with ``mu`` 8, 16 and 0 added to
+       ``update_limits``, open until then
+   * - U6
+     - No block is held on overload. At -0.9 dBFS the model's stage 1
+       latches with ``s2`` at 7 (``P`` = 99,960, 49 a sample), and every
+       block steps taps 0 to 2 by -0.77, +1.46 and -0.75 tap LSB at ``mu``
+       14, the same each block, so 0.25 ms of overload moves tap 1 by about
+       700 LSBs. The loop gain rises with ``P``, and at 8 times the usual
+       power the delayed loop is unstable below ``mu`` of about 9.
+     - warning
+     - A block is also held when ``P`` reaches an upper threshold, for
+       example 32,768 (16 a sample, against 5.6 to 6.6 with any sine up to
+       -6 dBFS). Specification section 3.3, the model and the RTL change.
+     - ``check-lms-convergence`` (case ``blocker``), open for overload
+   * - U7
+     - Section 3.3 cites section 3.5 for the three rates and the loop gain,
+       but section 3.5 still describes the control-sum rule (``acc_c``),
+       and its rows "section 3.3" are that rule's figures. No figure of the
+       new rule is given.
+     - warning
+     - Section 3.5 is rewritten for this rule with its runs. Specification
+       change.
+     - ``check-lms-convergence``, open until its figures are recorded
+   * - U8
+     - The gain factor along ``d`` is ``(T + 102) / 128``, 0.86 for 8 taps
+       and 0.92 for 16, not 0.75, which counts the ``G`` term alone
+       (96 / 128). The loop is still stable from ``mu`` 6 (0.59 and 0.63 of
+       the limit) and unstable at ``mu`` 5 (1.18).
+     - note
+     - Text corrected in section 3.3.
+     - none (text)
+   * - R18
+     - Budget of the step noise by source.
+     - warning
+     - The rule confines the step to the zero-sum vectors, which removes
+       the scatter of the tap sum (about 460 tap LSBs a block under the
+       control-sum rule). The remaining directions have no budget by source.
+     - open (budget table, specification section 3.5, not yet written)
+   * - R19
+     - No high-pass on the residual alone.
+     - warning
+     - None is used. A term common to every ``a_k`` (the means of ``e`` and
+       ``s2``) cancels exactly in every ``h_k``, since ``T c - T c``,
+       ``6 c - 6 c`` and ``c - 2 c + c`` are zero.
+     - bench run ``update_rule``, ``check-lms-convergence`` (cases
+       ``inband-6``, ``inband-20``)
+   * - R20
+     - Convergence cases near the band edge, with a blocker, after an idle
+       input, with dither off, with the hold.
+     - warning
+     - The hold on ``P < 4096`` keeps idle blocks out of the update, so the
+       idle case also exercises the hold.
+     - ``check-lms-convergence`` (cases ``edge``, ``blocker``, ``idle``,
+       ``no-dither``), not run in this review
+   * - R21
+     - Every new operation in the edge table.
+     - warning
+     - The shared sums, the power sum, the hold decision and the forming of
+       ``h_k`` are placed on edges 2 to 4. U4, U5 and the operand of U1
+       change the table.
+     - ``check-tap-latency``, open for U4
+   * - R22
+     - Model-based update judged on several mismatch sets.
+     - warning
+     - Sets A, B and C are judged. Their integrator leak keeps the best tap
+       sum within 0.5 tap LSB of 0, so they cannot show U2, and their
+       reference taps are not the best sets (U3).
+     - ``check-lms-convergence`` (cases ``set-b``, ``set-c``), open for a set
+       at the limit of U2
