@@ -31,13 +31,24 @@ SHAPING          = (1, -4, 6, -4, 1)
 CORRECTION_SHIFT = 10
 
 # Update rule of section 3.3. The step stays in the zero-sum vectors of the
-# taps, with three rates, and a block whose stage-2 power is below
-# HOLD_POWER is held: about 0.6 a sample on an idle input, 6 with a signal.
-RULES              = ("subspace", "dual", "shaping", "dither", "fullband")
-GAIN_DIRECTION     = (1, -2, 1)
-SHARED_BITS        = 31
-SUBSPACE_STEP_BITS = 34
-HOLD_POWER         = 4096
+# taps with three rates, the central register holds the running sums of the
+# taps, and a block whose stage-2 power lies outside HOLD_LOW to HOLD_HIGH
+# is held: about 0.6 a sample is seen on an idle input, 6 with a signal, and
+# above 16 the stage-1 loop is overloaded.
+RULES          = ("subspace", "dual", "fullband")
+GAIN_DIRECTION = (1, -2, 1)
+GAIN_WEIGHT    = 64
+MODEL_WEIGHT   = 4
+MODEL_TAPS     = 6
+SHARED_BITS    = 31
+STEP_SUM_BITS  = 37
+RUNNING_BITS   = 26
+HOLD_LOW       = 4096
+HOLD_HIGH      = 32768
+
+# The first updates after reset use a larger step
+ACQUIRE_UPDATES = 2048
+ACQUIRE_SHIFT   = 3
 
 # Writes from this many cycles before a block's first capture cycle on skip
 # its update: they cover the 8 cycles from the pins to the correlator, the
@@ -94,7 +105,7 @@ ADDR_TAP       = 0x20
 REGISTER_COUNT = 0x30
 
 ID_VALUE       = 0x004E4346
-MU_RESET       = 14
+MU_RESET       = 18
 COEF_RESET     = (64, 0, 0, 0)
 
 FREEZE         = 0x1
@@ -290,13 +301,32 @@ def correction_multiplier(taps):
 
 def subspace_step(acc, shared):
     # Three rates: the gain direction (1, -2, 1), the zero-sum vectors of
-    # taps 0 to 5, and the other zero-sum vectors. The sum of the step over
-    # the taps is zero exactly, so the tap sum keeps its committed value.
+    # taps 0 to 5, and the other zero-sum vectors. The step sums to zero
+    # over the taps.
     total, total6, gain = shared
     step = len(acc) * acc - total
-    step[:6] += 6 * acc[:6] - total6
-    step[:3] += 16 * np.array(GAIN_DIRECTION) * gain
+    step[:MODEL_TAPS] += MODEL_WEIGHT * (MODEL_TAPS * acc[:MODEL_TAPS] - total6)
+    step[:3] += GAIN_WEIGHT * np.array(GAIN_DIRECTION) * gain
     return step
+
+
+def running_step(step):
+    # Steps of the running sums of the taps, the last always zero
+    running = np.cumsum(step)
+    if running[-1] != 0:
+        raise AssertionError("step does not sum to zero")
+    if np.abs(running).max() >= 1 << (STEP_SUM_BITS - 1):
+        raise AssertionError("running step exceeds %d bits" % STEP_SUM_BITS)
+    return running
+
+
+def taps_of(running):
+    whole = running >> FRACTION_BITS
+    return saturate(np.diff(np.concatenate(([0], whole))), TAP_BITS)
+
+
+def running_of(taps):
+    return np.cumsum(np.asarray(taps, dtype=np.int64) << FRACTION_BITS) + (1 << (FRACTION_BITS - 1))
 
 
 def block_power(s2_block, taps):
@@ -305,10 +335,9 @@ def block_power(s2_block, taps):
 
 
 def block_step(e_block, s2_block, weights, rule="subspace", dither_block=None):
-    # Step of one block before the mu shift. For "subspace" it is in units
-    # of 2^-15 of a tap, for the others 2^-14. Rules other than "subspace"
-    # are the alternatives that the specification compares in section 3.5;
-    # only "subspace" is built.
+    # Step of one block before the mu shift. "subspace" is the built rule,
+    # "dual" the rule of release 1.0 and "fullband" the first rule, both kept
+    # for the comparison of section 3.5.
     taps = len(weights)
     if rule == "subspace":
         first = taps - 1
@@ -320,7 +349,7 @@ def block_step(e_block, s2_block, weights, rule="subspace", dither_block=None):
         correction = np.array([(multiplier * shaped_taps(weights, k) + (1 << (CORRECTION_SHIFT - 1)))
                                >> CORRECTION_SHIFT for k in range(taps)], dtype=np.int64)
         total = int(np.dot(e_used, lagged.sum(axis=0))) + int(correction.sum())
-        total6 = int(np.dot(e_used, lagged[:6].sum(axis=0))) + int(correction[:6].sum())
+        total6 = int(np.dot(e_used, lagged[:MODEL_TAPS].sum(axis=0))) + int(correction[:MODEL_TAPS].sum())
         gain = int(np.dot(e_used, lagged[0] - 2 * lagged[1] + lagged[2])) + \
             int(correction[0] - 2 * correction[1] + correction[2])
         acc = acc + correction
@@ -328,10 +357,7 @@ def block_step(e_block, s2_block, weights, rule="subspace", dither_block=None):
             raise AssertionError("correlator sum exceeds 27 bits")
         if max(abs(total), abs(total6), abs(gain)) >= 1 << (SHARED_BITS - 1):
             raise AssertionError("shared sum exceeds %d bits" % SHARED_BITS)
-        step = subspace_step(acc, (total, total6, gain))
-        if np.abs(step).max() >= 1 << (SUBSPACE_STEP_BITS - 1):
-            raise AssertionError("block step exceeds %d bits" % SUBSPACE_STEP_BITS)
-        return step
+        return subspace_step(acc, (total, total6, gain))
     if rule == "dual":
         # every sum over the same samples n = T-1 to 2046 of the block
         first = taps - 1
@@ -349,19 +375,10 @@ def block_step(e_block, s2_block, weights, rule="subspace", dither_block=None):
         if np.abs(step).max() >= 1 << (STEP_BITS - 1):
             raise AssertionError("block step exceeds 28 bits")
         return step
-    if rule == "dither":
-        # correlation with the dither bit as +1 or -1, less its lag -1 value
-        sign = 2 * dither_block - 1
-        acc = np.array([np.dot(e_block[k:], sign[:BLOCK_SAMPLES - k]) for k in range(taps)])
-        return -(acc - int(np.dot(e_block[:BLOCK_SAMPLES - 1], sign[1:])))
     acc = np.array([np.dot(e_block[k:], s2_block[:BLOCK_SAMPLES - k]) for k in range(taps)])
     if np.abs(acc).max() >= 1 << (ACC_BITS - 1):
         raise AssertionError("correlator sum exceeds 27 bits")
-    if rule == "fullband":
-        return acc
-    # stage-2 correction alone, over the sums of the first rule
-    return acc + np.array([(683 * shaped_taps(weights, k) + (1 << (CORRECTION_SHIFT - 1)))
-                           >> CORRECTION_SHIFT for k in range(taps)], dtype=np.int64)
+    return acc
 
 
 def run(s1, s2, writes=(), taps=8, rule="subspace"):
@@ -409,6 +426,8 @@ def run(s1, s2, writes=(), taps=8, rule="subspace"):
     current = np.zeros(taps, dtype=np.int64)
     half = 1 << (FRACTION_BITS - 1)
     central = np.full(taps, half, dtype=np.int64)
+    running = running_of(current)
+    acquiring = ACQUIRE_UPDATES
     history = [(0, current.copy())]
     # dither bit of each sample: the bits of cycle j go with the samples of cycle j + 1
     applied_groups = np.concatenate(([0], result.dither[:cycles - 1]))
@@ -439,6 +458,8 @@ def run(s1, s2, writes=(), taps=8, rule="subspace"):
         if kind == COMMIT_EVENT:
             current = np.array(payload, dtype=np.int64)
             central = (current << FRACTION_BITS) + half
+            running = running_of(current)
+            acquiring = 0
             history.append((cycle, current.copy()))
             continue
 
@@ -453,7 +474,8 @@ def run(s1, s2, writes=(), taps=8, rule="subspace"):
         # update decision
         window = (disturb >= first + CAPTURE_DELAY - SKIP_GUARD) & (disturb <= cycle)
         frozen = timeline.ctrl[cycle] & FREEZE
-        held = rule == "subspace" and block_power(s2_block, taps) < HOLD_POWER
+        power = block_power(s2_block, taps)
+        held = rule == "subspace" and not HOLD_LOW <= power < HOLD_HIGH
         if frozen or window.any() or held:
             skipped += 1
             decided = False
@@ -461,12 +483,18 @@ def run(s1, s2, writes=(), taps=8, rule="subspace"):
             mu = int(timeline.mu[cycle])
             widened = block_step(e_block, s2_block, captured, rule, dither_bits[lo:lo + BLOCK_SAMPLES])
             if rule == "subspace":
-                widened = widened << 1
-            elif rule != "fullband":
+                if acquiring > 0:
+                    mu = max(mu - ACQUIRE_SHIFT, 0)
+                    acquiring -= 1
+                widened = running_step(widened) << 1
+            elif rule == "dual":
                 widened = widened << FRACTION_BITS
             if mu > 0:
                 widened = (widened + (1 << (mu - 1))) >> mu
-            if rule == "fullband":
+            if rule == "subspace":
+                running = saturate(running + widened, RUNNING_BITS)
+                current = taps_of(running)
+            elif rule == "fullband":
                 current = saturate(current + widened, TAP_BITS)
                 central = (current << FRACTION_BITS) + half
             else:
