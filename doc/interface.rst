@@ -278,7 +278,7 @@ Addr     Name        Access  Reset       Fields
 =======  ==========  ======  ==========  ==============================================
 0x00     ID          RO      0x004E4346  block identifier
 0x01     CTRL        RW      0           [0] freeze, [1] dither_en
-0x02     MU          RW      14          [4:0] update shift mu
+0x02     MU          RW      18          [4:0] update shift mu
 0x03     S1_DELAY    RW      0           [4:0] stage-1 delay D in samples
 0x04-07  S1_COEF0-3  RW      64, 0,0,0   [7:0] stage-1 coefficient c_i
 0x08     STATUS      RW1C    0           [0] tap_write_dropped, [1] out_overflow,
@@ -295,11 +295,11 @@ value from the next cycle on. A read samples its register in one ``clk_mod``
 cycle and returns the value held in that cycle. ``COMMIT`` reads as 0.
 Writes to ``TAP_STAGE`` and ``COMMIT`` are applied only while ``freeze`` is
 set. With ``freeze`` clear such a word is still taken, the write is dropped
-and ``tap_write_dropped`` is set. ``TAP`` reads the tap of the central tap
-register, ``floor(z_k / 256)`` without its 8 fraction bits, which takes a new
-set one ``clk_mod`` cycle before the slice tap registers load it. A commit
-sets the fraction bits to half a tap LSB, so ``TAP`` then reads the
-committed tap. The update rule and the rule that skips an update are those of the
+and ``tap_write_dropped`` is set. ``TAP`` reads the tap in effect formed from
+the central tap register, the difference of the whole parts of two adjacent
+running sums (``floor(R_k / 256) - floor(R_(k-1) / 256)``, saturated to 14
+bits), which takes a new set one ``clk_mod`` cycle before the slice tap
+registers load it. After a commit ``TAP`` reads the committed taps. The update rule and the rule that skips an update are those of the
 specification, section 3.3.
 
 6. Concurrent requests

@@ -217,37 +217,60 @@ regressor of each shared sum is a sum of the lag regressors, the correlator
 adds the lag products of a cycle into the shared sums and needs no further
 multiplier. The step of tap ``k`` is
 
-    h_k = T a_k - S + [k <= 5] (6 a_k - S6) + 16 d_k G
+    h_k = (T a_k - S) + 4 [k <= 5] (6 a_k - S6) + 64 d_k G
 
 with ``d = (1, -2, 1)`` on taps 0 to 2 and 0 elsewhere, and ``[k <= 5]`` one
-for taps 0 to 5 and zero otherwise. ``h_k`` fits 34 bits. The sum of ``h_k``
-over the taps is zero exactly, so the update never changes the sum of the
-taps, which a commit sets. The three terms are the three rates of the rule
-(section 3.5): the fastest along the stage-2 gain direction ``d``, a middle
-one over the zero-sum vectors of taps 0 to 5, and the slowest over the other
-zero-sum vectors.
+for taps 0 to 5 and zero otherwise. The three terms are the three rates of the
+rule (section 3.5): the fastest along the stage-2 gain direction ``d``, a
+middle one over the zero-sum vectors of taps 0 to 5, and the slowest over the
+other zero-sum vectors. The steps sum to zero over the taps, so the update
+never changes the sum of the taps, which reset (0) or a commit sets.
+
+The central tap register holds the running sums of the taps with 8 fraction
+bits: ``R_k`` has 26 bits with an LSB of ``2^-8`` of a tap, and after reset or
+a commit of the taps ``w_j``
+
+    R_k = 256 (w_0 + ... + w_k) + 128
+
+so reset sets every ``R_k`` to 128. The update adds the running sums of the
+steps,
+
+    H_k = h_0 + ... + h_k
+
+which fit 37 bits, and ``H_(T-1)`` is zero. Because ``S`` is ``a_0 + ... +
+a_(T-1)`` and ``S6`` is ``a_0 + ... + a_5``, the correlator can form ``H_k``
+directly from running sums of the tap sums (``H_k = 32 A_k - (k + 1) (S + 4
+S6) + 64 D_k G`` for ``k <= 5``, with ``A_k = a_0 + ... + a_k`` and ``D = (1,
+-1, 0, ...)``, ``H_k = 8 A_k - (k + 1) S`` above, for ``T = 8``). In the update
+cycle of a block, with ``s`` the shift of the update,
+
+    R_k <- sat_26(R_k + floor((2 H_k + 2^(s-1)) / 2^s))     for s >= 1
+
+    R_k <- sat_26(R_k + 2 H_k)                               for s = 0
+
+The tap in effect, which the slices use and ``TAP`` reads, is the difference
+of the whole parts of adjacent running sums,
+
+    w_k = sat_14(floor(R_k / 256) - floor(R_(k-1) / 256))     with floor(R_(-1) / 256) = 0
+
+so each tap is rounded with the rounding error of the taps before it carried
+into it. The sum of the taps is ``floor(R_(T-1) / 256)`` and changes only by
+a commit or by saturation. The rounding errors of the taps form a first
+difference over the taps, whose in-band share is small.
+
+The shift ``s`` is ``mu`` from the ``MU`` register (reset value 18), except
+for the first 2,048 applied updates after reset, which use ``mu - 3`` (0 if
+``mu`` is below 3) to acquire the taps quickly. A commit ends the
+acquisition, since the committed taps are taken as good.
 
 The stage-2 power of the block is ``P = sum over n of s2[n]^2`` over the same
-samples (17 bits). A block with ``P < 4096`` is held: about 0.6 a sample is
-seen with an idle input, about 6 with any signal, and the loop gain of the
-update falls with ``P``.
-
-The central tap register keeps each tap with 8 fraction bits more than the
-slices: ``z_k`` has 22 bits with an LSB of ``2^-22`` and holds the tap plus
-half its LSB. Reset sets ``z_k`` to 128, and a commit to ``256 w + 128`` for
-the staged tap ``w``. In the update cycle of a block, with ``mu`` from the
-``MU`` register,
-
-    z_k <- sat_22(z_k + floor((2 h_k + 2^(mu-1)) / 2^mu))     for mu >= 1
-
-    z_k <- sat_22(z_k + 2 h_k)                                 for mu = 0
-
-The doubled value ``2 h_k`` has 35 bits. The tap in effect, which the slices
-use and ``TAP`` reads, is ``w_k = floor(z_k / 256)``, the tap rounded to 14
-bits; it saturates at 8191 and -8192 without wrapping.
+samples (17 bits). A block is held when ``P < 4096`` or ``P >= 32768``. About
+0.6 a sample is seen with an idle input, whose loop gain is too small for an
+update, about 6 with any signal, and above 16 the stage-1 loop is overloaded
+and its steps are biased.
 
 The update cycle of a buffer 0 block is frame cycle 772 and that of a buffer 1
-block frame cycle 260 of the next frame; ``z_k`` is written at its end. A
+block frame cycle 260 of the next frame; ``R_k`` is written at its end. A
 write is applied in the cycle at whose end its register changes. The update of
 a block is skipped when ``freeze`` is set in its update cycle, when the block
 is held, or when a write to ``CTRL``, ``MU``, ``S1_DELAY``, ``S1_COEF0`` to
@@ -260,7 +283,7 @@ block is updated from samples that an earlier setting or tap set filtered. For
 the first block after reset the window starts at reset. A write that was
 dropped (sections 4.2 and 4.4) is not counted. Every applied and skipped
 update increments its count in the ``UPDATES`` register; a held block counts
-as skipped. A skipped update leaves ``z_k`` as it was and sends no load strobe
+as skipped. A skipped update leaves ``R_k`` as it was and sends no load strobe
 to the slices. In the first frame after reset buffer 1 holds no block, and it
 has no update and no count. The first update is that of input cycles 0 to
 255, with ``v_j = 0`` and so no correction term.
@@ -431,7 +454,7 @@ Addr     Name        Access  Reset       Fields
 =======  ==========  ======  ==========  ==============================================
 0x00     ID          RO      0x004E4346  block identifier
 0x01     CTRL        RW      0           [0] freeze, [1] dither_en
-0x02     MU          RW      14          [4:0] update shift mu
+0x02     MU          RW      18          [4:0] update shift mu
 0x03     S1_DELAY    RW      0           [4:0] stage-1 delay D in samples
 0x04-07  S1_COEF0-3  RW      64, 0,0,0   [7:0] stage-1 coefficient c_i
 0x08     STATUS      RW1C    0           [0] tap_write_dropped, [1] out_overflow,
@@ -967,23 +990,26 @@ Edge   Action
 3      accumulators hold the block's final sums in carry-save form: the tap
        sums, and the shared sums, each of which adds the lag products of
        its lags in the same cycle; the power sum resolved
-4      each tap's ``h_k`` formed from its own sum (twice, at two shifts) and
-       the shared sums, resolved, shifted by the multiple of 8 in ``mu`` and
-       registered; the hold decision registered
-5      steps shifted by the rest of ``mu``, rounded, added to the central
-       register, saturated and registered centrally
-6      all eight slice tap registers load on one strobe, and the taps take effect
+4      each running step ``H_k`` formed from the sums, resolved, shifted by
+       the multiple of 8 in the shift and registered; the hold decision
+       registered
+5      steps shifted by the rest of the shift, rounded, added to the running
+       sums of the central register, saturated and registered centrally
+6      the taps formed as differences of the running sums' whole parts and
+       saturated on the way to the slices; all eight slice tap registers
+       load on one strobe, and the taps take effect
 =====  ==========================================================================
 
-The update rule of section 3.3 takes the reserve edge: forming ``h_k`` and
-the 22-bit add of the central register do not fit one cycle together. The
+The update rule of section 3.3 takes the reserve edge: forming ``H_k`` and
+the 26-bit add of the central register do not fit one cycle together. The
 shared sums add their lag products at edge 3 rather than from a summed
 regressor, because a regressor sum would need an adder ahead of the products
 and move the load to edge 7. No edge is left for a repeater register between the central
 register and the slices. The load strobe travels with the tap bus through the
-same registers, so all slices switch on one edge. The 14 T tap bits (112 at 8 taps) run from
-the centre to the farthest slice, about 180 um, within the stage from edge 5
-to edge 6.
+same registers, so all slices switch on one edge. The subtraction that forms
+each tap (18 bits) and the 14 T tap bits (112 at 8 taps), which run from the
+centre to the farthest slice, about 180 um, share the stage from edge 5 to
+edge 6.
 
 12.5 Timing modes
 -----------------
