@@ -299,11 +299,15 @@ commit that lands between that sample and the block's last input cycle lies
 in the skip window, so such a block is never applied.
 
 The update is delayed by one block: a step computed from a block is in effect
-only from the block after next. The loop gain along the gain direction is
-about 44 x 0.75 per tap LSB and block in units of ``2^mu`` (section 3.5), so
-the update is stable for ``mu`` of 6 and more; smaller values are legal but do
-not converge. Above about 22 the fraction bits no longer hold the steps, and
-the update stalls. ``TAP`` reads the central register when the
+only from the block after next. The loop gain is about 46 tap LSBs of step
+per LSB of tap error and block, times ``2 e / 256 / 2^s`` for a direction of
+the rule's weight ``e``: 416 along ``d``, 32 over the zero-sum vectors of
+taps 0 to 5 and 8 over the others. Along ``d`` that is about ``150 / 2^s``,
+so the update is stable for shifts of 8 and more, ``mu`` of 11 and more with
+the acquisition; smaller values are legal but do not converge. At the reset
+value the time constant along ``d`` is about 1,750 blocks, and 220 blocks in
+the acquisition. Above a shift of about 24 the fraction bits no longer hold
+the steps, and the update stalls. ``TAP`` reads the central register when the
 read is issued, so a read of several taps that meets an update can return
 taps from before and after it; with ``freeze`` set the taps are one set.
 
@@ -321,87 +325,164 @@ slices through the same broadcast path.
 3.5 Choice of the update rule
 -----------------------------
 
-With ``e1`` the stage-1 quantization error, ``e2`` the stage-2 quantization
-error, ``x`` the input and ``H`` the stage-1 noise transfer function, the
-stage outputs are ``s1 = x + H e1`` and ``s2 = -g e1 + (1 - z^-1)^2 e2``,
-where ``g`` is the stage-2 gain, about 8. The residual is
-``x + (H + g W) e1 - W (1 - z^-1)^2 e2``, and the taps that cancel ``e1``
-are ``w_k = -h_k / g``. The first rule of this block, ``w_k += acc_k / 2^mu``,
-minimizes the full-band power of the residual. Its fixed point is biased by
-two terms of the expected ``acc_k``:
+With ``e1`` the stage-1 quantization error (with the dither), ``e2`` the
+stage-2 quantization error, ``x`` the input and ``H`` the stage-1 noise
+transfer function, the stage outputs are ``s1 = x + H e1`` and ``s2 = -g e1 +
+(1 - z^-1)^2 e2``, where ``g`` is the stage-2 gain, about 8. The residual is
+``x + (H + g W) e1 - W (1 - z^-1)^2 e2``, and the taps that cancel ``e1`` are
+``w_k = -h_k / g``, the ideal taps. The tap sum ``a_k`` of a block estimates
+the gradient of the residual's full-band power. Its expected value holds the
+stage-2 noise term ``-(N / 3072) q_k`` (``e2`` uniform over one step, shaped
+by ``(1 - z^-1)^2`` with autocorrelation 1, -4, 6, -4, 1), which the
+correction term ``c_k`` adds back exactly for ``T = 8``. The first rule of
+this block stepped every tap by its own sum without that term and settled at
+the full-band least-squares taps (51.2 dB of in-band SNR against 84.3 dB,
+run lms-1). The rule of release 1.0 added the correction and subtracted a
+control sum at lag -1 to remove the input's share, and was unbiased, but its
+step scattered too much (72.5 dB after 4,000 updates, run lms-4).
 
-* ``s2`` carries stage 2's own shaped noise, so the residual's term in ``e2``
-  correlates with it. With ``e2`` uniform over one step (variance 1/12) and
-  shaped by ``(1 - z^-1)^2``, whose autocorrelation is 1, -4, 6, -4, 1, this
-  term is ``-(N / 12 / 256) q_k = -(N / 3072) q_k`` over the ``N`` products
-  of a sum, in the units of ``acc_k``. The rule adds back ``m / 1024`` of it;
-  for ``T = 8``, ``m = 680`` is exact.
-* The residual carries the input signal, and the block's sum of ``x[n]
-  s2[n-k]`` does not average to zero over one block. The control sum
-  ``acc_c`` correlates the residual with the next stage-2 sample, which no
-  earlier residual can depend on through ``e1``, so its expected value is
-  only its own stage-2 term ``-(N / 3072) q_(-1)``. For a slowly changing input
-  it holds nearly the same sum of ``x`` as ``acc_k``, and it holds the same
-  products of the means of ``e`` and ``s2`` (the floor of ``e`` and the mean
-  of the dither), so subtracting it removes them from every tap: every sum
-  has the same ``N`` products.
+**Budget of the step noise.** The noise of one block's step is measured as
+an in-band tap error: the step, less its mean, is taken through the inverse
+of the loop's Jacobian into a tap error, whose frequency response is averaged
+in power over the pass band (to 0.05 of the input rate), in tap LSBs. The
+model holds the ideal taps and splits the residual into its shares: the
+input ``64 x``, the stage-2 noise ``-W (1 - z^-1)^2 e2 / 256``, the leakage of
+``e1`` beyond the taps, and the rounding of ``r`` and ``e``. The correction
+term follows the held taps and does not scatter. The following table gives
+the budget of the rule of release 1.0 and of the built rule (run budget-1,
+399 blocks a case, ``model/step_budget.py``). The steady state is the root
+mean square of the in-band tap error of an update at ``mu`` 14 (release 1.0)
+and 18 (built rule) with the noise of the table.
 
-With both terms removed the expected step is ``-64 g sigma1^2 (h_k + g w_k)``
-per sample in the units of ``acc_k``, with ``sigma1^2`` the variance of
-``e1`` and the taps in units of one stage-1 step, zero at the cancelling taps, and the update has no bias
-left from ``e2`` or from the input. Its time constant is about ``2^mu / 44``
-blocks, 370 blocks at the reset value ``mu = 14``.
+=========  ============  =====  ========  =======  ========  =======  =====  ============
+Case       Rule          Input  Stage-2   Leakage  Rounding  Control  All    Steady state
+                                noise                        sum
+=========  ============  =====  ========  =======  ========  =======  =====  ============
+-6 dBFS    release 1.0   259    348       0.3      5.5       3,015    425    15.9
+-6 dBFS    built         53     23        0.0      0.8       -        57     0.18
+-20 dBFS   release 1.0   95     364       0.3      5.5       760      389    14.6
+-20 dBFS   built         20     24        0.0      0.8       -        30     0.10
+Band edge  release 1.0   3,613  351       0.3      5.7       3,373    3,670  137
+Band edge  built         747    23        0.0      0.8       -        746    2.2
+Blocker    release 1.0   2,935  334       0.3      5.7       3,135    2,945  110
+Blocker    built         492    21        0.0      0.8       -        491    2.2
+=========  ============  =====  ========  =======  ========  =======  =====  ============
 
-The fraction bits of the central register keep steps below one tap LSB from
-being lost: without them, steps under half an LSB round to zero and the
-update stalls a few tens of LSBs from the cancelling taps at ``mu = 14``.
+The columns of the sources do not add in power, because the input's share
+and the control sum's share cancel in part. About 1.9 tap LSBs rms of
+in-band tap error cost 1 dB of in-band SNR, so the target "never more than 1
+dB below the ideal taps" allows 0.63 LSB rms at a margin of three standard
+deviations. An update that converges from taps at 0 within 4,000 updates
+needs a loop gain of at least about 0.001 a block along the directions that
+carry the taps, which keeps about ``sqrt(0.001 / 2)`` of the noise a block:
+the noise must fall from about 425 to 17 LSBs a block at -6 dBFS, 28 dB.
+Most of the rule of release 1.0's noise lies along the tap sum: the control
+sum adds one full-band product sum to every tap, and without it the input
+adds its own.
 
-The bit-exact model compares four rules in ``model/convergence.py``, which
-runs the specification's target: with the modulator of ``model/modulator.py``,
-dither on and an in-band sine, from taps at 0 the taps after 4,000 updates
-come within 3 dB of the ideal taps' in-band SNR, and from the ideal taps no
-update takes the figure more than 1 dB below it; with ``freeze`` set the taps
-do not move. The rules and their figures are given in the following table
-(runs lms-1 to lms-4 in the runs table).
+**Zero-sum update.** The input and the means of ``e`` and ``s2`` add nearly
+the same product sum to every tap, along the all-ones vector. The analog
+errors of the stage-1 loop do not move the taps along it. At the nominal
+loop the derivatives of the ideal taps are the following vectors, in units of
+2048 tap LSBs per unit of each error (``model/modulator.py``), each of which
+sums to zero.
 
-==========================  ===  =============  =============  =============  =============
-Rule                        mu   -6 dBFS        -6 dBFS        -20 dBFS       -20 dBFS
-                                 from 0         from ideal     from 0         from ideal
-==========================  ===  =============  =============  =============  =============
-target                      -    81.3           83.3           67.7           69.7
-full band, the first rule   14   51.2 (46.9)    41.0 (47.3)    35.5 (35.1)    33.5 (35.1)
-stage-2 correction only     14   53.6 (49.2)    42.4 (49.8)    38.5 (38.5)    35.8 (38.8)
-dither, with control sum    10   61.8 (61.2)    49.7 (62.9)    56.3 (47.9)    38.7 (49.3)
-section 3.3, built          14   72.5 (69.5)    61.9 (71.3)    63.8 (65.2)    48.6 (63.1)
-section 3.3                 16   65.7 (60.0)    67.1 (74.4)    53.0 (49.2)    56.7 (66.2)
-==========================  ===  =============  =============  =============  =============
+=========================  =====================================
+Error                      Derivative of taps 0 to 7
+=========================  =====================================
+stage-2 gain               1, -2, 1, 0, 0, 0, 0, 0
+integrator leak            0, 0, 2, -2, 0, 0, 0, 0
+feedback coefficient a1    0, 1, -3, 3, -1, 0, 0, 0
+feedback coefficient a2    0, 0, 1, -2, 1, 0, 0, 0
+excess loop delay          0, -2, 7, -9, 5, -1, 0, 0
+DAC pulse error            0, 0, 2, -7, 9, -5, 1, 0
+=========================  =====================================
 
-The figures are in-band SNR in dB. "From 0" gives the figure of the taps
-after 4,000 updates, "from ideal" the lowest figure over 4,000 updates, and
-each gives the median in brackets (of the last 2,000 updates from 0, of all
-4,000 from ideal). The ideal taps give 84.3 dB with the -6 dBFS sine and
-70.7 dB with the -20 dBFS sine, and the target is 3 dB and 1 dB below them.
-The dither rule correlates the residual with the dither bits as +1 and -1
-and subtracts the same sum at lag -1; its loop gain is about a tenth of the
-others', so it runs at ``mu = 10``.
+The first five span exactly the zero-sum vectors of taps 0 to 5, so the rule
+adapts those at a middle rate, the stage-2 gain direction, which carries the
+taps from 0, at the fastest, and the other zero-sum vectors (the tails that
+leak and a DAC pulse error put on taps 6 and 7) at the slowest. No step has a
+share along the all-ones vector, which removes the input's and the means'
+share without a control sum. The tap sum is then set by reset or a commit
+and not adapted. The best sum is ``-H(1) 2^14 / g``, near 0 for a small
+integrator leak: set D of the check (leak 0.975) starts from a sum of 0 and
+loses about 2 dB against its ideal taps (run lms-11), and a larger leak needs
+the right sum committed.
 
-No rule reaches the target. The cause is the variance of the step, not its
-bias. The in-band SNR is set mostly by the sum of the tap errors, which must
-stay within about 2 tap LSBs of the cancelling taps. With the ideal taps held
-(``freeze`` set), the step of the built rule over 599 blocks has a mean
-within its noise on every tap, but the sum of its steps over the taps
-scatters from block to block by about 21,000 at -6 dBFS and 19,000 at -20
-dBFS in the units of ``g``, against a loop gain of about 46 per tap LSB: 460
-and 420 tap LSBs a block. The scatter comes from the input signal's
-correlation with the stage-2 samples, less what the control sum removes, and
-from the residual's stage-2 noise. An update that averages over the 370
-blocks of its time constant keeps about 17 LSBs of it; a longer time
-constant no longer converges within 4,000 updates (the row for ``mu = 16``).
-The first rule's mean step at the ideal taps is 20,183, -23,995 and 17,071
-on taps 0 to 2, its bias. The dither rule has no bias either, but its steps
-scatter by about 8,000 at a loop gain of about 4 per tap LSB, some 2,000 tap
-LSBs a block, since the dither step is 1/8 of a stage-1 step. All figures
-are from runs lms-1 to lms-5.
+**Rounding of the taps.** Near the ideal taps the in-band SNR changes
+linearly, not quadratically, with a tap error, because the truncated response
+is not the taps' in-band optimum. The model gives the following changes at
+-6 dBFS (run budget-1).
+
+====================  =================  ==========
+Offset from ideal     In-band tap error  SNR change
+====================  =================  ==========
+tap 7 +1              1.00               +1.22 dB
+tap 7 -1              1.00               -1.38 dB
+taps 0 and 7 -1       1.65               -2.41 dB
+tap 0 +1, tap 7 -1    1.13               -1.02 dB
+tap 3 +1, tap 4 -1    0.18               -0.02 dB
+gain direction x 3    0.13               -0.02 dB
+====================  =================  ==========
+
+One LSB moved from tap 0 to tap 7 by rounding costs 1 dB, so each tap
+rounded on its own moves the figure by about 1 dB as the fraction bits walk.
+The running-sum register rounds each tap with the error of the taps before
+it, so the rounding error is a first difference over the taps (the row "tap
+3 +1, tap 4 -1") and the tap sum is exact.
+
+**Rates and acquisition.** The weights 1, 4 and 64 of the three terms, the
+shift of 18 and the acquisition at ``mu - 3`` for 2,048 updates were chosen
+on the two in-band cases of the check (runs lms-7 to lms-10) and then run on
+every case (run lms-11). A slower rest rate would not learn the tails of set
+C, and a faster one takes more of the blocker's and the band edge's noise
+(run lms-12, rest weights 2, 3, 4 and 8).
+
+**Hold.** An idle input gives a stage-2 power of about 0.56 a sample (0.88
+with a DAC pulse error, with or without dither) against 5.6 to 6.6 for any
+sine from -60 dBFS up, and its loop gain falls from about 46 to 0.2 to 10 a
+tap LSB while the step noise stays. The hold below 4,096 keeps the taps
+still on an idle input. Above a power of 32,768 (16 a sample) the stage-1
+loop is overloaded, and its steps are held too.
+
+**Dither.** The rule uses no dither bit, and the means that the dither adds
+lie along the all-ones vector. With dither off the update converges as with
+it (case no-dither). The dither is still needed to decorrelate the stage-1
+quantization error for small and idle inputs.
+
+**Results.** ``model/convergence.py`` runs the specification's target on nine
+cases, each from taps at 0 and from the ideal taps of its own mismatch set:
+with the taps after 4,000 updates from 0 within 3 dB of the ideal taps'
+in-band SNR, and no update from the ideal taps more than 1 dB below it, and
+with ``freeze`` set no tap moves. The following table gives the built rule's
+figures (run lms-11) against the targets, in dB.
+
+==================  =====  ==============  ==============
+Case                Ideal  From 0          From ideal
+                           (target)        (target)
+==================  =====  ==============  ==============
+-6 dBFS             84.3   84.0 (81.3)     83.9 (83.3)
+-20 dBFS            70.7   69.9 (67.7)     70.4 (69.7)
+-6 dBFS band edge   84.2   74.1 (81.2)     80.3 (83.2)
+-20 dBFS, blocker   70.6   71.1 (67.6)     69.3 (69.6)
+-6 dBFS after idle  84.2   83.3 (81.2)     84.2 (83.2)
+-6 dBFS no dither   84.5   83.2 (81.5)     84.4 (83.5)
+-6 dBFS set B       84.6   81.7 (81.6)     84.2 (83.6)
+-6 dBFS set C       85.3   78.7 (82.3)     85.3 (84.3)
+-6 dBFS set D       85.2   83.2 (82.2)     85.0 (84.2)
+==================  =====  ==============  ==============
+
+Set A is the modulator of the first cases, set B has other leak, feedback,
+gain errors and an excess loop delay of 0.03, set C adds a DAC pulse error of
+0.02 to set A, and set D is set A with an integrator leak of 0.975. The
+blocker is a -6 dBFS tone at 0.15 of the input rate, whose image (about 75
+dB down after the decimator) is left out of the noise. Three targets are
+missed. At the band edge the input's share of the step, 746 LSBs a block,
+lies along taps with a large in-band response, so the update keeps about 2.2
+LSBs rms of it (budget-1). The blocker costs 1.3 dB from the ideal taps for
+the same reason. Set C's DAC pulse error puts a tail on taps 6 and 7 that the
+slowest rate does not learn within 4,000 updates. The rule of release 1.0
+misses 15 of the 16 targets of the first eight cases (run lms-6).
 
 4. Configuration
 ================

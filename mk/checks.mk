@@ -213,13 +213,21 @@ check-router-markers-bad:
 # LMS convergence
 # ============================================================================
 
+.PHONY: check-lms-convergence-short
+
 # The specification's convergence target on the bit-exact model (section 3.5)
 check-lms-convergence:
-	$(call run_check,lms_convergence,$(PYTHON) -B model/convergence.py --jobs 4)
+	$(call run_check,lms_convergence,$(PYTHON) -B model/convergence.py --jobs 6)
 
-# The first, full-band update rule must miss the target
+# A few cases over 1,000 updates, from the ideal taps and on freeze only
+check-lms-convergence-short:
+	$(call run_check,lms_convergence_short,$(PYTHON) -B model/convergence.py --jobs 6 --subset short)
+
+# The rule of release 1.0, at its shift of 14, must miss the target on a
+# judged figure, not on a crash
 check-lms-convergence-bad:
-	$(call expect_failure,lms_convergence_bad,$(PYTHON) -B model/convergence.py --jobs 4 --rule fullband,LMS CONVERGENCE FAIL)
+	$(call expect_failure,lms_convergence_bad,$(PYTHON) -B model/convergence.py --jobs 2 --rule dual --mu 14 \
+	  --cases inband-6,^miss +-6 dBFS from ideal: lowest)
 
 # ============================================================================
 # All checks

@@ -39,6 +39,7 @@ RULES          = ("subspace", "dual", "fullband")
 GAIN_DIRECTION = (1, -2, 1)
 GAIN_WEIGHT    = 64
 MODEL_WEIGHT   = 4
+REST_WEIGHT    = 1
 MODEL_TAPS     = 6
 SHARED_BITS    = 31
 STEP_SUM_BITS  = 37
@@ -304,7 +305,7 @@ def subspace_step(acc, shared):
     # taps 0 to 5, and the other zero-sum vectors. The step sums to zero
     # over the taps.
     total, total6, gain = shared
-    step = len(acc) * acc - total
+    step = REST_WEIGHT * (len(acc) * acc - total)
     step[:MODEL_TAPS] += MODEL_WEIGHT * (MODEL_TAPS * acc[:MODEL_TAPS] - total6)
     step[:3] += GAIN_WEIGHT * np.array(GAIN_DIRECTION) * gain
     return step

@@ -28,6 +28,7 @@ step signoff-function  signoff run signoff/ncf.toml --only lock,design,bench,cov
 step halfband-design   python3 -B model/halfband_design.py
 step halfband-bad      bash -c '! python3 -B model/halfband_design.py --spec tests/cases/halfband_bad/spec_table.rst'
 step vectors           python3 -B model/gen_vectors.py --check
+step lms-short         make check-lms-convergence-short
 step tap-latency       scripts/check_tap_latency.sh
 step tap-latency-bad   scripts/check_tap_latency.sh fault
 
