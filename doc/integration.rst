@@ -415,47 +415,70 @@ of a block whose first input cycle is ``M`` apply from input cycle
 3.4). An update is skipped when ``freeze`` is set in its update cycle, or
 when a write to ``CTRL``, ``MU``, ``S1_DELAY``, ``S1_COEF0`` to
 ``S1_COEF3``, ``TAP_STAGE`` or ``COMMIT`` was applied from 32 cycles before
-the block's first capture cycle to its update cycle. For the first block
-after reset the window starts at reset. ``UPDATES`` counts the applied
+the block's first capture cycle to its update cycle, or when the block is
+held (below). For the first block after reset the window starts at reset. ``UPDATES`` counts the applied
 updates in bits [15:0] and the skipped ones in bits [30:16], so the front
 end can see when the update runs.
 
-``TAP`` reads the central tap register without its 8 fraction bits,
-``floor(z_k / 256)`` in the terms of the specification, section 3.3, one
-``clk_mod`` cycle before the slices load it. A read of several ``TAP`` words
-can straddle an update and return words of both sets, so ``freeze`` must be
-set first to read a consistent set.
+``TAP`` reads the taps in effect, formed from the central tap register's
+running sums one ``clk_mod`` cycle before the slices load them. A read of
+several ``TAP`` words can straddle an update and return words of both sets,
+so ``freeze`` must be set first to read a consistent set.
 
-The update of this release is unbiased but slow, and it does not reach the
-specification's target. Its time constant is about ``2^mu / 44`` blocks,
-370 blocks at the reset value ``mu = 14`` (the specification, section 3.5).
-The bit-exact model gives the in-band SNR of the following table over
-4,000 updates, which take about 2 ms, with dither on and an in-band sine of
--6 dBFS or -20 dBFS (release-2, the convergence check, which repeats the
-figures of run lms-4). The miss stands in the block's list of pending items
-as ``lms_convergence``.
+The update adapts the taps in the zero-sum vectors only, so it never changes
+the sum of the taps: reset sets it to 0 and a commit to the committed taps'
+sum (the specification, section 3.3). For a stage-1 loop whose integrator
+leak factor is at least about 0.975, 0 is close enough to the best sum. A
+modulator with more leak needs its sum, ``-H(1) 2^14 / g``, committed once
+from a calibration of the stage-1 loop, after which the update adapts the
+rest.
 
-=====================================  ============  ============
-Case                                   -6 dBFS sine  -20 dBFS sine
-=====================================  ============  ============
-taps at 0, after 4,000 updates         72.5 dB       63.8 dB
-ideal taps, lowest over 4,000 updates  61.9 dB       48.6 dB
-target from taps at 0                  81.3 dB       67.7 dB
-target from the ideal taps             83.3 dB       69.7 dB
-ideal taps, ``freeze`` set             84.3 dB       70.7 dB
-=====================================  ============  ============
+The update has two phases. After reset, the first 2,048 applied updates use
+the shift ``mu - 3`` to acquire the taps, about 1.05 ms at two updates per
+1,024 ``clk_mod`` cycles. After that, and from a commit on, every update uses
+``mu``. The reset value ``mu = 18`` suits the target. The update is stable
+for ``mu`` of 11 and more (8 without the acquisition) and stalls above about
+24. A smaller ``mu`` follows a drifting modulator faster but keeps more of
+the step's noise in the taps. The following table gives the in-band SNR that
+the bit-exact model gives with the reset settings (run lms-13 of the
+convergence check). Figures rest on the model's modulator, not on a measured
+one.
 
-Against a known good tap set, the update therefore costs up to 22.4 dB. The
-front end should load the taps that cancel the modulator's first stage
-(``w_k = -h_k / g``, the specification, section 3.5) and keep ``freeze`` set
-(``CTRL`` = 0x3). The update is of use only where no tap set is known, and
-from taps at 0 it ends 11.8 dB (-6 dBFS) and 6.9 dB (-20 dBFS) below the
-ideal taps. It first comes within 3 dB of them at update 1,733 (-6 dBFS) or
-1,553 (-20 dBFS), but the taps scatter and do not stay there. It is stable
-for ``mu`` of 6 and more and stalls above about 22. A larger ``mu`` holds
-the taps closer but converges more slowly. At ``mu = 16`` the ideal taps
-fall no lower than 67.1 dB at -6 dBFS, but from taps at 0 the figure is only
-65.7 dB after 4,000 updates (run lms-5).
+=================================  =========  ============  ============  ============
+Case                               Ideal      From reset,   From reset,   From a commit
+                                   taps       first within  after 4,000   of the ideal
+                                              3 dB          updates       taps, lowest
+=================================  =========  ============  ============  ============
+-6 dBFS in-band sine               84.3 dB    update 937    84.0 dB       83.9 dB
+-20 dBFS in-band sine              70.7 dB    update 1,300  69.9 dB       70.4 dB
+-6 dBFS at 0.8 of the band edge    84.2 dB    update 953    74.1 dB       80.3 dB
+-20 dBFS sine, -6 dBFS blocker     70.6 dB    update 1,466  71.1 dB       69.3 dB
+1,000 idle blocks, then -6 dBFS    84.2 dB    update 874    83.3 dB       84.2 dB
+-6 dBFS, dither off                84.5 dB    update 931    83.2 dB       84.4 dB
+=================================  =========  ============  ============  ============
+
+From reset, the taps settle within 3 dB of the ideal taps after about 1,000
+updates (0.5 ms) and stay there. From a commit of good taps the update keeps
+them within 1 dB, except near the band edge and with a strong blocker (the
+specification, section 3.5, and the block's list of pending items). With a
+signal that stays near the band edge for milliseconds, the taps should be
+committed and ``freeze`` set, or the update run only while the signal lies
+lower in the band.
+
+``freeze`` must be set while taps are written and committed, to read a
+consistent tap set, and whenever the front end wants the taps held. Writes to
+the settings skip the updates of the blocks that they overlap, so the
+configuration need not freeze the update for them.
+
+The dither must stay on (``dither_en`` set). The update itself does not use
+it, and with dither off it converges as with it, but the dither decorrelates
+the stage-1 quantization error for small and idle inputs. On an idle input
+the update holds: a block whose stage-2 power is below 4,096 (about 2 a
+sample, against about 6 with any signal) is counted as skipped and leaves
+the taps as they are, so the taps do not wander while no signal is present.
+A block above 32,768 (an overloaded stage-1 loop) is held too. A -6 dBFS
+blocker out of the band does not stop the update; from good taps it costs up
+to 1.3 dB (the table above).
 
 7. Timing model limits
 ======================

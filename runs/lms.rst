@@ -92,3 +92,94 @@ converges within 4,000 updates. The dither rule is unbiased too but four
 times noisier in tap LSBs.
 
 The pending row ``lms_convergence`` stays with the figures of lms-4.
+
+==================================================================
+Runs lms-6 to lms-13 and budget-1: the zero-sum rule of release 1.1
+==================================================================
+
+The check was extended to nine cases (specification, section 3.5): the two
+in-band sines of lms-1 to lms-5, a -6 dBFS sine at 0.8 of the band edge
+(output bin 2617), the -20 dBFS sine with a -6 dBFS blocker at 0.15 of the
+input rate, 1,000 updates of idle input then the -6 dBFS sine, dither off,
+and the mismatch sets B, C (a DAC pulse error of 0.02 on set A) and D (set A
+with an integrator leak of 0.975). The full set takes 255 s to 560 s at
+``--jobs 6`` on a loaded machine.
+
+Budget
+------
+
+Run budget-1 (``python3 -B model/step_budget.py --jobs 4`` and its
+``--sensitivity`` part) holds the ideal taps over 399 blocks a case and
+splits each block's step by source into an in-band tap error. Its lines for
+the rule of release 1.0 and the built rule::
+
+    case       rule   input  stage-2 noise  leakage  rounding  control sum  all     steady
+    -6 dBFS    dual   258.9  348.4          0.3      5.5       3014.7       425.4   15.93
+    -6 dBFS    subsp   53.0   23.1          0.0      0.8       -             56.5    0.18
+    band edge  dual  3613.1  350.6          0.3      5.7       3372.5      3670.1  137.11
+    band edge  subsp  746.6   22.7          0.0      0.8       -            746.0    2.24
+
+The sensitivity part found that the in-band SNR near the ideal taps moves
+linearly with a tap error (tap 7 +1: +1.22 dB, -1: -1.38 dB; one LSB moved
+from tap 0 to tap 7: -1.02 dB), because the truncated response is not the
+in-band optimum. A tap rounded on its own therefore costs up to a decibel,
+which led to the running-sum register (lms-8).
+
+Rules
+-----
+
+Runs lms-7 to lms-10 were made on the two in-band cases while the rule was
+chosen, with the model at the settings given (the settings that are not the
+built ones were set in a copy of the model and are not kept). Run lms-11 is
+the built rule on every case, lms-12 the rest weight varied on six cases, and
+lms-13 the built rule on the committed check.
+
+======  =========================================  ======================  ======================
+Run     Rule                                       -6 dBFS from 0 / ideal  -20 dBFS from 0 / ideal
+======  =========================================  ======================  ======================
+lms-6   release 1.0, mu 14, eight cases            72.5 / 61.9             63.8 / 48.6
+lms-7   zero-sum, weights 1, 1, 16, taps rounded   85.0 / 79.9             69.7 / 66.5
+        one by one, mu 14
+lms-8   as lms-7, running-sum register, mu 14      85.8 / 82.2             70.9 / 69.5
+lms-9   running sums, weights 1, 3, 64, mu 16      83.6 / 83.3             68.8 / 70.0
+lms-10  running sums, weights 1, 4, 64, mu 18,     84.0 / 83.9             69.9 / 70.4
+        2,048 updates at mu 15 after reset
+lms-11  lms-10 with the hold, nine cases           84.0 / 83.9             69.9 / 70.4
+target                                             81.3 / 83.3             67.7 / 69.7
+======  =========================================  ======================  ======================
+
+A zero-sum rule at one rate (``T a_k - S`` alone, mu 15, taps rounded one by
+one) gave 86.2 / 78.0 and 70.6 / 66.7 dB. Run lms-6 missed 15 of the 16
+targets of its eight cases (its set C was then set B with the pulse error),
+which shows the check failing on the rule of release 1.0.
+
+Run lms-11 met the in-band, idle, no-dither, B and D targets and missed
+three: the band edge (74.1 dB from 0 against 81.2, 80.3 from ideal against
+83.2), the blocker from the ideal taps (69.3 against 69.6) and set C from 0
+(78.7 against 82.3). Its idle case was then judged on 5,000 applied updates,
+which the hold does not give (it holds the 1,000 idle blocks); the check now
+asks for 4,000 applied updates after the idle ones. The rest weight of lms-12
+traded the misses against each other and left three or more in every run:
+
+=====  ==================  ==================  ==================
+Rest   Band edge           Blocker             Set C from 0
+       from 0 / ideal      from 0 / ideal      (target 82.3)
+=====  ==================  ==================  ==================
+1      74.1 / 80.3         71.1 / 69.3         78.7
+2      70.9 / 78.6         70.8 / 69.4         80.1
+3      68.6 / 76.9         69.6 / 69.2         81.3
+4      67.0 / 75.6         67.5 / 69.2         82.1
+8      63.5 / 71.9         62.9 / 68.7         85.0
+=====  ==================  ==================  ==================
+
+The targets are 81.2 / 83.2 at the band edge and 67.6 / 69.6 with the
+blocker. Weight 1 was kept: it has the fewest misses with the largest
+margins on the rest and the simplest step (``32 A_k`` for taps 0 to 5).
+
+Run lms-13 is the committed check (``python3 -B model/convergence.py --jobs
+6``, 242 s) on the built rule. It gives the figures of lms-11 and passes the
+idle case (83.3 dB after the 4,000 signal updates from 0 against 81.2, and
+never below 84.2 dB from the ideal taps), so it misses three targets of the
+nine cases, which stay in ``signoff/pending``. The short subset (four cases
+from the ideal taps over 1,000 updates) passes, and
+``check-lms-convergence-bad`` fails on the rule of release 1.0 as it should.
