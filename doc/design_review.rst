@@ -546,3 +546,80 @@ R18 to R22 into this rule.
        reference taps are not the best sets (U3).
      - ``check-lms-convergence`` (cases ``set-b``, ``set-c``), open for a set
        at the limit of U2
+
+The findings were closed in the specification of release 1.1 as given in the
+following table. The rule itself changed after the review: the central
+register holds running sums of the taps, the weights became 1, 4 and 64, the
+first 2,048 updates after reset acquire at ``mu - 3``, and ``mu`` resets to
+18 (section 3.3). The bench run ``update_rule`` of release 1.1 plays seven
+scenarios (``update_taps``, ``update_limits``, ``update_steps``,
+``update_widths``, ``update_shift``, ``update_hold``, ``update_terms``),
+rewritten for this rule, so the block numbers that section 3 gives belong to
+the scenarios of release 1.0. The end of the acquisition after 2,048 applied
+updates is not reached by any bench run (about 1.05 million cycles), and only
+its end by a commit is shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Id
+     - Resolution
+     - Covered by
+   * - U1
+     - The central register holds the running sums of the taps. The steps of
+       the running sums end in ``H_(T-1) = 0``, so the last running sum, and
+       with it the tap sum, never moves in an update, whatever the rounding.
+     - bench run ``update_rule`` (scenarios ``update_terms`` and
+       ``update_shift``)
+   * - U2
+     - Section 3.5 states that reset or a commit sets the tap sum and what
+       the best sum is, and the integration notes (section 6.4) say when it
+       must be committed. Set D (leak 0.975) is in the convergence check and
+       passes (83.2 dB from 0 against 82.2).
+     - ``check-lms-convergence`` (case ``set-d``), run lms-13
+   * - U3
+     - The ideal taps stay the truncated response, as the target defines
+       them. Set C is set A with the pulse error, whose truncated response
+       gives 85.3 dB, so its targets are no longer loose.
+     - ``check-lms-convergence`` (case ``set-c``)
+   * - U4
+     - The edge table of section 12.4 was rebuilt with the RTL: the step
+       tree and its adder at edge 4, the shift, rounding and add at edge 5.
+     - ``check-tap-latency``; slack of the update stages in the release run
+   * - U5
+     - The RTL is bit-exact to the model at every shift.
+     - bench run ``update_rule``: rounding at shift 8 (``update_limits``
+       block 7), 16 (``update_widths`` block 6) and 24 (``update_shift``
+       block 12), the full-width step at shift 0 (``update_widths`` block
+       12)
+   * - U6
+     - A block is held when ``P >= 32768``.
+     - bench run ``update_rule`` (scenario ``update_hold``)
+   * - U7
+     - Section 3.5 is rewritten with the budget, the rules and the figures
+       of runs budget-1 and lms-6 to lms-13.
+     - ``check-lms-convergence``
+   * - U8
+     - Section 3.3 gives the loop gain of each rate and the stable shifts.
+     - none (text)
+   * - R18
+     - Section 3.5 gives the budget by source for the rule of release 1.0
+       and the built rule, and the reduction that the target needs.
+     - run budget-1
+   * - R19
+     - No filter is used; the zero-sum step removes the input's share along
+       the tap sum.
+     - ``check-lms-convergence`` (cases ``inband-6``, ``inband-20``)
+   * - R20
+     - The nine cases run in ``make signoff``; the band edge, the blocker
+       from the ideal taps and set C from 0 miss and stay in the list of
+       pending items.
+     - ``check-lms-convergence``, run lms-13
+   * - R21
+     - Every operation of the rule is placed in section 12.4, and the taps
+       still load at edge 6.
+     - ``check-tap-latency``
+   * - R22
+     - Sets A to D are judged, C with an error outside the model directions.
+     - ``check-lms-convergence`` (cases ``set-b``, ``set-c``, ``set-d``)

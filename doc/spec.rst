@@ -723,14 +723,16 @@ die height up to whole micrometres, gave a die of 320 um by 80 um, whose core
 of 24,623 um2 started at 49.8%. The first floorplan, 280 um by 70 um, came
 from the plan's estimate of 55,000 cells and was replaced by that outline.
 
-The update rule of section 3.3 and the merge of the adder modules at
-synthesis give 10,187.5 um2 of cells, which would start at 52.8% on that die
-(run fp-r17-1), outside 50% +- 2.5%. The die is therefore 328 um by 82 um
-(26,896 um2, run fp-r17-2). The core is inset by 0.54 um from the west, south
-and east die edges. Its top is at y = 79.92 um, the highest row boundary on
+The update rule of release 1.0 and the merge of the adder modules at
+synthesis gave 10,187.5 um2 of cells, and the die of release 1.0 was 328 um by
+82 um (26,896 um2, run fp-r17-2). The zero-sum update of section 3.3, with its
+running-sum register, acquisition and hold, gives 10,987 um2 of cells, which
+would start at 52.9% on that die. The die is therefore 332 um by 83 um
+(27,556 um2, run fp-11). The core is inset by 0.54 um from the west, south
+and east die edges. Its top is at y = 82.08 um, the highest row boundary on
 the M4 track grid, because the SRAM pins reach the M4 tracks only when the
-macro origin lies on that grid. The core of 326.92 um by 79.38 um starts at
-50.1%.
+macro origin lies on that grid. The core of 330.91 um by 81.54 um starts at
+51.1%.
 
 8.2 Regions
 -----------
@@ -1068,9 +1070,11 @@ Edge   Action
 1      SRAM data registered at the correlator input
 2      four products per tap compressed and registered in carry-save form,
        and the four squares of the stage-2 samples added
-3      accumulators hold the block's final sums in carry-save form: the tap
-       sums, and the shared sums, each of which adds the lag products of
-       its lags in the same cycle; the power sum resolved
+3      accumulators hold the block's final sums in carry-save form: the
+       running sums ``A_k`` of the tap sums for taps 0 to 5 and the sums of
+       the taps above ``k`` for the others, ``S + 4 S6`` and ``G``, each of
+       which adds the lag products of its lags in the same cycle; the power
+       sum in carry-save form with a flag for any carry out of bit 11
 4      each running step ``H_k`` formed from the sums, resolved, shifted by
        the multiple of 8 in the shift and registered; the hold decision
        registered

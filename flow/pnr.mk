@@ -35,12 +35,12 @@ export PNR_TRACKS_TCL = $(PNR_PLATFORM_DIR)/openRoad/make_tracks.tcl
 export PNR_THREADS            = 4
 
 # Floorplan
-# Fixed from the synthesis of the rebuilt block: the unbiased LMS update and
-# the adder merge give 12,996.5 um2 of cells and SRAMs, 52.8% of the core of
-# the 320 um by 80 um die of the first pass (run fp-r17-1), outside 50% +-
-# 2.5%. The die follows the specification's 4:1 at 50%: 328 um by 82 um
-# gives 50.1% (run fp-r17-2). "auto" sizes it from the netlist.
-export PNR_DIE_HEIGHT        ?= 82
+# Fixed from the synthesis of the block with the zero-sum update: 10,987 um2
+# of cells and 2,809 um2 of SRAMs would start at 52.9% on the 328 um by 82
+# um die of release 1.0, outside 50% +- 2.5%. The die follows the
+# specification's 4:1 near 50%: 332 um by 83 um starts at 51.1% (run fp-11).
+# "auto" sizes it from the netlist.
+export PNR_DIE_HEIGHT        ?= 83
 export PNR_CORE_MARGIN       ?= 0.54
 export PNR_UTILIZATION       ?= 0.50
 export PNR_SITE               = asap7sc7p5t

@@ -64,11 +64,20 @@ def parse(path):
             amplitude, frequency, seed = keyword_values(fields[1:], ("amplitude", "frequency", "seed"), where)
             scenario.stimulus = ("modulator", float(amplitude), float(frequency), int(seed))
         elif directive == "stimulus" and fields[:1] == ["random"]:
-            seed, = keyword_values(fields[1:], ("seed",), where)
-            scenario.stimulus = ("random", int(seed))
+            names = ("seed",) if len(fields) == 3 else ("seed", "levels")
+            values = [int(value) for value in keyword_values(fields[1:], names, where)]
+            levels = values[1] if len(values) > 1 else 16
+            if levels not in range(2, 17, 2):
+                raise ValueError("%s: levels %d must be even, from 2 to 16" % (where, levels))
+            scenario.stimulus = ("random", values[0], levels)
+        elif directive == "hold" and fields[:1] in (["s1"], ["s2"]) and len(fields) in (5, 3 + ncf_model.LANES):
+            values = [int(field) for field in fields[3:]]
+            scenario.holds.append((int(fields[1]), int(fields[2]), values * (ncf_model.LANES // len(values)),
+                                   (fields[0],)))
         elif directive == "hold" and len(fields) in (4, 2 + ncf_model.LANES):
             values = [int(field) for field in fields[2:]]
-            scenario.holds.append((int(fields[0]), int(fields[1]), values * (ncf_model.LANES // len(values))))
+            scenario.holds.append((int(fields[0]), int(fields[1]), values * (ncf_model.LANES // len(values)),
+                                   ("s1", "s2")))
         elif directive == "write" and len(fields) == 3:
             scenario.writes.append((int(fields[0]), hex_field(fields[1], where), hex_field(fields[2], where)))
         else:
@@ -77,7 +86,7 @@ def parse(path):
         raise ValueError("%s: no cycles directive" % path)
     if scenario.stimulus is None:
         raise ValueError("%s: no stimulus directive" % path)
-    for first, last, values in scenario.holds:
+    for first, last, values, _ in scenario.holds:
         if not 0 <= first <= last < scenario.cycles:
             raise ValueError("%s: hold %d %d lies outside the run of %d cycles" % (path, first, last, scenario.cycles))
         if not -8 <= min(values) <= max(values) <= 7:
@@ -89,25 +98,30 @@ def parse(path):
 # Stimulus
 # ----------------------------------------------------------------------------
 
-def random_streams(cycles, seed):
+# Stage 2 may take fewer levels than stage 1, so that the stage-2 power of
+# a random block lies in the range that is updated
+def random_streams(cycles, seed, levels=16):
     draws = modulator.uniform(seed, 16 * cycles).reshape(cycles, 16)
     samples = np.floor(draws * 16).astype(np.int64) - 8
-    return samples[:, :8], samples[:, 8:]
+    stage2 = np.floor(draws[:, 8:] * levels).astype(np.int64) - levels // 2
+    return samples[:, :8], stage2
 
 
 def stimulus(scenario):
     if scenario.stimulus[0] == "random":
-        s1, s2 = random_streams(scenario.cycles, scenario.stimulus[1])
+        s1, s2 = random_streams(scenario.cycles, scenario.stimulus[1], scenario.stimulus[2])
     else:
         _, amplitude, frequency, seed = scenario.stimulus
         dither = ncf_model.dither_stream(scenario.cycles, scenario.writes, scenario.taps)
         s1, s2 = modulator.modulate(scenario.cycles, amplitude, frequency, seed, dither)
 
     # Held input cycles, one value on the even lanes and one on the odd, or
-    # one value for each lane, on both stages
-    for first, last, values in scenario.holds:
-        for stream in (s1, s2):
-            stream[first:last + 1, :] = values
+    # one value for each lane, on both stages or on the one named. Later
+    # holds overwrite earlier ones.
+    for first, last, values, stages in scenario.holds:
+        for name, stream in (("s1", s1), ("s2", s2)):
+            if name in stages:
+                stream[first:last + 1, :] = values
     return s1, s2
 
 

@@ -245,7 +245,7 @@ module ncf_config #(
 
     always @(posedge mu_clk) begin
         if (rst)
-            mu_value <= 5'd14;
+            mu_value <= 5'd18;
         else
             mu_value <= op_data[4:0];
     end

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// ncf_corr_correction.v  Stage-2 noise correction of each tap's step
+// ncf_corr_correction.v  Stage-2 noise correction term of each tap
 // ----------------------------------------------------------------------------
 
 module ncf_corr_correction #(
@@ -10,46 +10,47 @@ module ncf_corr_correction #(
     input  wire               scan_en,
     input  wire               sample,
     input  wire [TAPS*14-1:0] taps,
-    output reg  [TAPS*18-1:0] correction
+    output wire [TAPS*18-1:0] correction
 );
 
-    // The term floor((m (q_k - q_-1) + 512) / 1024) is constant through a
-    // block, so one serial unit forms it for tap 0 to TAPS-1 in turn, a tap a
-    // cycle through four register stages.
+    // The term floor((m q_k + 512) / 1024) is constant through a block, so
+    // one serial unit forms it for tap 0 to TAPS-1 in turn, a tap a cycle
+    // through four register stages.
 
     // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
 
-    localparam [4:0] TAP_COUNT = TAPS;
+    // Tap read_index of the taps in effect is read in each cycle from the
+    // sample on, and indices TAPS to TAPS+2 read zero. The taps cannot change
+    // before the last read (frame cycle 223 + TAPS at most), because the
+    // other buffer's update lands in frame cycle 260 or 772 and a commit in
+    // between lies in the block's skip window.
+    localparam integer LAST_INDEX = TAPS + 2;
+    localparam [4:0]   LAST_READ  = LAST_INDEX[4:0];
 
-    reg  [4:0] remaining;
-    reg        window_valid;
+    reg  [4:0] read_index;
     reg        pair_valid;
     reg        difference_valid;
-    reg        product_valid;
+    wire       reading;
     wire       busy;
+
+    assign reading = sample | (read_index != 5'd0);
 
     always @(posedge clk) begin
         if (rst) begin
-            remaining        <= 5'd0;
-            window_valid     <= 1'b0;
+            read_index       <= 5'd0;
             pair_valid       <= 1'b0;
             difference_valid <= 1'b0;
-            product_valid    <= 1'b0;
         end else begin
-            if (sample)
-                remaining <= TAP_COUNT;
-            else if (remaining != 5'd0)
-                remaining <= remaining - 5'd1;
-            window_valid     <= sample | (remaining > 5'd1);
-            pair_valid       <= window_valid;
+            if (reading)
+                read_index <= (read_index == LAST_READ) ? 5'd0 : read_index + 5'd1;
+            pair_valid       <= (read_index > 5'd2);
             difference_valid <= pair_valid;
-            product_valid    <= difference_valid;
         end
     end
 
-    assign busy = sample | window_valid | pair_valid | difference_valid;
+    assign busy = reading | pair_valid;
 
     wire unit_clk;
     wire result_clk;
@@ -65,7 +66,7 @@ module ncf_corr_correction #(
     ncf_clock_gate u_result_gate (
         .clk         (clk),
         .rst         (rst),
-        .enable      (product_valid),
+        .enable      (difference_valid),
         .test_enable (scan_en),
         .gated_clk   (result_clk)
     );
@@ -74,38 +75,34 @@ module ncf_corr_correction #(
     // Tap window
     // ------------------------------------------------------------------------
 
-    // Position i holds v_(i-2), with v_j = 0 outside 0 to TAPS-1. Each cycle
-    // the window moves one tap, so positions 0 to 4 hold v_(k-2) to v_(k+2).
-    reg  [(TAPS+4)*14-1:0] window;
-    wire [(TAPS+4)*14-1:0] loaded;
+    // The read tap is registered, since it comes through the tap
+    // differences, and then enters a four-deep window, cleared at the
+    // sample. With j = k + 3 the fetched tap and the window hold v_(k+2)
+    // down to v_(k-2), and taps outside 0 to TAPS-1 are zero.
+    reg  [13:0] read_tap;
+    reg  [13:0] fetched;
+    reg  [55:0] window;
+    integer     tap_index;
 
-    assign loaded = {28'd0, taps, 28'd0};
-
-    always @(posedge unit_clk) begin
-        if (rst)
-            window <= {(TAPS+4)*14{1'b0}};
-        else if (sample)
-            window <= loaded;
-        else
-            window <= {14'd0, window[(TAPS+4)*14-1:14]};
+    always @* begin
+        read_tap = 14'd0;
+        for (tap_index = 0; tap_index < TAPS; tap_index = tap_index + 1) begin
+            if (read_index == tap_index[4:0])
+                read_tap = taps[14*tap_index +: 14];
+        end
     end
 
-    // q_-1 = -4 v_0 + v_1, the same for every tap
-    wire [16:0] base_next;
-    reg  [16:0] base;
-
-    ncf_prefix_adder #(.WIDTH(17)) u_base (
-        .a        ({{3{taps[27]}}, taps[27:14]}),
-        .b        (~{{1{taps[13]}}, taps[13:0], 2'd0}),
-        .carry_in (1'b1),
-        .sum      (base_next)
-    );
-
     always @(posedge unit_clk) begin
-        if (rst)
-            base <= 17'd0;
-        else if (sample)
-            base <= base_next;
+        if (rst) begin
+            fetched <= 14'd0;
+            window  <= 56'd0;
+        end else begin
+            fetched <= read_tap;
+            if (sample)
+                window <= 56'd0;
+            else
+                window <= {window[41:0], fetched};
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -120,11 +117,11 @@ module ncf_corr_correction #(
     wire [14:0] outer_next;
     wire [14:0] inner_next;
 
-    assign far_before  = window[0 +: 14];
-    assign near_before = window[14 +: 14];
-    assign centre_next = window[28 +: 14];
-    assign near_after  = window[42 +: 14];
-    assign far_after   = window[56 +: 14];
+    assign far_before  = window[42 +: 14];
+    assign near_before = window[28 +: 14];
+    assign centre_next = window[14 +: 14];
+    assign near_after  = window[0 +: 14];
+    assign far_after   = fetched;
 
     ncf_prefix_adder #(.WIDTH(15)) u_outer (
         .a        ({far_before[13], far_before}),
@@ -157,57 +154,52 @@ module ncf_corr_correction #(
     end
 
     // ------------------------------------------------------------------------
-    // Stage 2: d_k = q_k - q_-1
+    // Stage 2: q_k
     // ------------------------------------------------------------------------
 
-    // q_k = outer - 4 inner + 6 centre, and d_k stays within 21 x 2^13, so 19
-    // bits hold it. Each negated row is inverted, and the constant row adds
-    // their two +1s.
-    wire [18:0] outer_row;
-    wire [18:0] centre4_row;
-    wire [18:0] centre2_row;
-    wire [18:0] inner_row;
-    wire [18:0] base_row;
-    wire [18:0] ones_row;
+    // q_k = outer - 4 inner + 6 centre fits 18 bits. The negated row is
+    // inverted, and its +1 is the adder's carry in.
+    wire [17:0] outer_row;
+    wire [17:0] centre4_row;
+    wire [17:0] centre2_row;
+    wire [17:0] inner_row;
 
-    assign outer_row   = {{4{outer[14]}}, outer};
-    assign centre4_row = {{3{centre[13]}}, centre, 2'd0};
-    assign centre2_row = {{4{centre[13]}}, centre, 1'd0};
-    assign inner_row   = ~{{2{inner[14]}}, inner, 2'd0};
-    assign base_row    = ~{{2{base[16]}}, base};
-    assign ones_row    = 19'd2;
+    assign outer_row   = {{3{outer[14]}}, outer};
+    assign centre4_row = {{2{centre[13]}}, centre, 2'd0};
+    assign centre2_row = {{3{centre[13]}}, centre, 1'd0};
+    assign inner_row   = ~{{1{inner[14]}}, inner, 2'd0};
 
-    wire [2*19-1:0] difference_rows;
-    wire [18:0]     difference_next;
+    wire [2*18-1:0] difference_rows;
+    wire [17:0]     difference_next;
 
-    ncf_csa_tree #(.WIDTH(19), .ROWS(6), .OUT_ROWS(2)) u_difference_tree (
-        .rows_in  ({ones_row, base_row, inner_row, centre2_row, centre4_row, outer_row}),
+    ncf_csa_tree #(.WIDTH(18), .ROWS(4), .OUT_ROWS(2)) u_difference_tree (
+        .rows_in  ({inner_row, centre2_row, centre4_row, outer_row}),
         .rows_out (difference_rows)
     );
 
-    ncf_prefix_adder #(.WIDTH(19)) u_difference (
-        .a        (difference_rows[0 +: 19]),
-        .b        (difference_rows[19 +: 19]),
-        .carry_in (1'b0),
+    ncf_prefix_adder #(.WIDTH(18)) u_difference (
+        .a        (difference_rows[0 +: 18]),
+        .b        (difference_rows[18 +: 18]),
+        .carry_in (1'b1),
         .sum      (difference_next)
     );
 
-    reg [18:0] difference;
+    reg [17:0] difference;
 
     always @(posedge unit_clk) begin
         if (rst)
-            difference <= 19'd0;
+            difference <= 18'd0;
         else
             difference <= difference_next;
     end
 
     // ------------------------------------------------------------------------
-    // Stage 3: m d_k + 512 in carry-save form
+    // Stage 3: floor((m q_k + 512) / 1024) into the taps' start values
     // ------------------------------------------------------------------------
 
     // m = round((2048 - TAPS) / 3), 680 at 8 taps, is added as one shifted
-    // row of d_k for each of its set bits, at most six from 8 to 16 taps.
-    // m d_k + 512 stays within 2^27.
+    // row of q_k for each of its set bits, at most six from 8 to 16 taps.
+    // m q_k + 512 stays within 2^27.
     localparam MULTIPLIER = (2 * (2048 - TAPS) + 3) / 6;
 
     function integer set_bits;
@@ -247,7 +239,7 @@ module ncf_corr_correction #(
     wire [ROWS*28-1:0] multiple_rows;
     wire [2*28-1:0]    product_rows;
 
-    assign extended               = {{9{difference[18]}}, difference};
+    assign extended               = {{10{difference[17]}}, difference};
     assign multiple_rows[0 +: 28] = 28'd512;
 
     genvar row;
@@ -262,23 +254,6 @@ module ncf_corr_correction #(
         .rows_out (product_rows)
     );
 
-    reg [27:0] product_sum;
-    reg [27:0] product_carry;
-
-    always @(posedge unit_clk) begin
-        if (rst) begin
-            product_sum   <= 28'd0;
-            product_carry <= 28'd0;
-        end else begin
-            product_sum   <= product_rows[0 +: 28];
-            product_carry <= product_rows[28 +: 28];
-        end
-    end
-
-    // ------------------------------------------------------------------------
-    // Stage 4: divide by 1024 and shift into the taps' start values
-    // ------------------------------------------------------------------------
-
     // Tap 0's term arrives first and ends in the lowest place. The ten low
     // bits only pass their carry to the floor.
     /* verilator lint_off UNUSEDSIGNAL */
@@ -286,17 +261,23 @@ module ncf_corr_correction #(
     /* verilator lint_on UNUSEDSIGNAL */
 
     ncf_prefix_adder #(.WIDTH(28)) u_product (
-        .a        (product_sum),
-        .b        (product_carry),
+        .a        (product_rows[0 +: 28]),
+        .b        (product_rows[28 +: 28]),
         .carry_in (1'b0),
         .sum      (product)
     );
 
+    // The terms are held inverted, so that the flip-flops' inverted outputs
+    // drive the ports
+    reg [TAPS*18-1:0] correction_n;
+
     always @(posedge result_clk) begin
         if (rst)
-            correction <= {TAPS*18{1'b0}};
+            correction_n <= {TAPS*18{1'b1}};
         else
-            correction <= {product[27:10], correction[TAPS*18-1:18]};
+            correction_n <= {~product[27:10], correction_n[TAPS*18-1:18]};
     end
+
+    assign correction = ~correction_n;
 
 endmodule

@@ -165,12 +165,13 @@ module ncf_correlator #(
     // register before it fans out to every tap. Counted from the edge that
     // issues a block's last read (edge 0, the end of frame cycle 767 or 255):
     //   edge 1  read word registered
-    //   edge 2  four products per tap and for the control sum, carry-save
-    //   edge 3  accumulators hold the block's sums, carry-save
-    //   edge 4  step g = acc - acc_c resolved and coarsely shifted
-    //   edge 5  central register updated, in frame cycle 772 or 260
-    //   edge 6  slice tap registers loaded
+    //   edge 2  four products per tap, carry-save, and the four squares
+    //   edge 3  partial sums, S + 4 S6 and G, carry-save
+    //   edge 4  running step H_k resolved and coarsely shifted, hold decided
+    //   edge 5  running sums stepped, in frame cycle 772 or 260
+    //   edge 6  taps formed on the way to the slices and loaded
     reg  buffer0_accumulating;
+    reg  product_first;
     reg  accumulate_first;
     reg  correction_sample;
     reg  resolve_enable;
@@ -181,22 +182,24 @@ module ncf_correlator #(
     assign block_valid       = frame[9] | buffer1_ready;
     assign accumulate_enable = buffer0_accumulating | buffer1_ready;
 
-    // The correction takes the central taps in frame cycle 224 or 736. That
-    // lies in the block's capture and before the other buffer's update loads
-    // the central register (frame cycle 260 or 772), so it sees the taps that
-    // filtered the block's last input cycle. A commit that moves them in
-    // between falls within the block's skip window. The last tap's term is in
-    // place at the end of frame cycle 227 + TAPS, before the block's first
-    // accumulation in frame cycle 259 or 771.
+    // The correction reads the taps in effect from frame cycle 224 or 736 on.
+    // That lies in the block's capture and before the other buffer's update
+    // loads the central register (frame cycle 260 or 772), so it sees the
+    // taps that filtered the block's last input cycle. A commit that moves
+    // them in between falls within the block's skip window. The last term is
+    // in place at the end of frame cycle 228 + TAPS, before it takes the place
+    // of the block's first products in frame cycle 258 or 770.
     always @(posedge clk) begin
         if (rst) begin
             buffer0_accumulating <= 1'b0;
+            product_first        <= 1'b0;
             accumulate_first     <= 1'b0;
             correction_sample    <= 1'b0;
             resolve_enable       <= 1'b0;
             decision             <= 1'b0;
         end else begin
             buffer0_accumulating <= (frame == 10'd258) | (buffer0_accumulating & (frame != 10'd770));
+            product_first        <= (frame[8:0] == 9'd257);
             accumulate_first     <= (frame[8:0] == 9'd258);
             correction_sample    <= (frame[8:0] == 9'd223);
             resolve_enable       <= (frame[8:0] == 9'd258) & block_valid;
@@ -240,7 +243,8 @@ module ncf_correlator #(
     // a block then meet only these zeros, and the window needs no clear. Read
     // word w of a block (samples 4w to 4w+3) is here in frame cycle 258 + w,
     // and the mask is decoded a cycle ahead.
-    localparam [10:0] FIRST_USED = TAPS - 1;
+    localparam integer FIRST_INDEX = TAPS - 1;
+    localparam [10:0]  FIRST_USED  = FIRST_INDEX[10:0];
 
     wire [8:0]  next_word;
     reg  [3:0]  lane_unused;
@@ -268,26 +272,17 @@ module ncf_correlator #(
         end
     endgenerate
 
-    // Window position j holds the sample j places before lane 3. The control
-    // sum pairs each stage-2 sample with the residual one sample earlier,
-    // which for lane 0 is lane 3 of the previous read word. At a block's
-    // first word that is sample 2047 of the word before, already masked.
+    // Window position j holds the sample j places before lane 3
     reg  [4*(TAPS-1)-1:0] history;
     wire [4*(TAPS+3)-1:0] window;
-    reg  [11:0]           previous_residual;
-    wire [47:0]           control_residual;
 
-    assign window           = {history, newest_s2};
-    assign control_residual = {used_residual[35:0], previous_residual};
+    assign window = {history, newest_s2};
 
     always @(posedge clk) begin
-        if (rst) begin
-            history           <= {4*(TAPS-1){1'b0}};
-            previous_residual <= 12'd0;
-        end else begin
-            history           <= window[4*(TAPS-1)-1:0];
-            previous_residual <= used_residual[47:36];
-        end
+        if (rst)
+            history <= {4*(TAPS-1){1'b0}};
+        else
+            history <= window[4*(TAPS-1)-1:0];
     end
 
     wire [6*(TAPS+3)-1:0] booth;
@@ -303,48 +298,10 @@ module ncf_correlator #(
     endgenerate
 
     // ------------------------------------------------------------------------
-    // Taps
-    // ------------------------------------------------------------------------
-
-    // Each tap holds a copy of mu taken from the tap before it, so that no
-    // register drives all shifters. A new mu reaches the last tap TAPS cycles
-    // late, which only an update already skipped for that change could see.
-    reg [5*TAPS-1:0] tap_mu;
-
-    always @(posedge clk) begin
-        if (rst)
-            tap_mu <= {5*TAPS{1'b0}};
-        else
-            tap_mu <= {tap_mu[5*TAPS-6:0], mu};
-    end
-
-    // ------------------------------------------------------------------------
-    // Control sum
-    // ------------------------------------------------------------------------
-
-    // acc_c = sum of e[n] s2[n+1], built like a tap on window positions 0
-    // to 3 with the residual one sample late
-    wire [27:0] control_sum;
-    wire [27:0] control_carry;
-
-    ncf_corr_accumulator u_control (
-        .clk              (clk),
-        .rst              (rst),
-        .accumulate_clk   (accumulate_clk),
-        .residual         (control_residual),
-        .booth            (booth[0 +: 24]),
-        .accumulate_first (accumulate_first),
-        .start_offset     (28'd0),
-        .accumulate_sum   (control_sum),
-        .accumulate_carry (control_carry)
-    );
-
-    // ------------------------------------------------------------------------
     // Stage-2 noise correction
     // ------------------------------------------------------------------------
 
-    reg  [TAPS*22-1:0] central;
-    wire [TAPS*14-1:0] central_rounded;
+    wire [TAPS*14-1:0] taps_in_effect;
     wire [TAPS*18-1:0] correction;
 
     ncf_corr_correction #(
@@ -354,36 +311,76 @@ module ncf_correlator #(
         .rst        (rst),
         .scan_en    (scan_en),
         .sample     (correction_sample),
-        .taps       (central_rounded),
+        .taps       (taps_in_effect),
         .correction (correction)
     );
 
     // ------------------------------------------------------------------------
-    // Taps
+    // Lag products
     // ------------------------------------------------------------------------
 
-    wire [TAPS*22-1:0] updated;
+    wire [TAPS*18-1:0] product_sum;
+    wire [TAPS*18-1:0] product_carry;
 
     genvar tap;
     generate
-        for (tap = 0; tap < TAPS; tap = tap + 1) begin : g_tap
-            ncf_corr_tap u_tap (
-                .clk              (clk),
-                .rst              (rst),
-                .accumulate_clk   (accumulate_clk),
-                .resolve_clk      (resolve_clk),
-                .residual         (used_residual),
-                .booth            (booth[6*tap +: 24]),
-                .accumulate_first (accumulate_first),
-                .correction       (correction[18*tap +: 18]),
-                .control_sum      (control_sum),
-                .control_carry    (control_carry),
-                .mu               (tap_mu[5*tap +: 5]),
-                .tap              (central[22*tap +: 22]),
-                .updated_tap      (updated[22*tap +: 22])
+        for (tap = 0; tap < TAPS; tap = tap + 1) begin : g_product
+            ncf_corr_product u_product (
+                .clk           (clk),
+                .rst           (rst),
+                .residual      (used_residual),
+                .booth         (booth[6*tap +: 24]),
+                .product_first (product_first),
+                .start_offset  (correction[18*tap +: 18]),
+                .product_sum   (product_sum[18*tap +: 18]),
+                .product_carry (product_carry[18*tap +: 18])
             );
         end
     endgenerate
+
+    // ------------------------------------------------------------------------
+    // Block sums
+    // ------------------------------------------------------------------------
+
+    wire [(TAPS-1)*37-1:0] partial_sum;
+    wire [(TAPS-1)*37-1:0] partial_carry;
+    wire [2*37-1:0]        shared_sum;
+    wire [2*37-1:0]        shared_carry;
+    wire [2*37-1:0]        gain_sum;
+    wire [2*37-1:0]        gain_carry;
+
+    ncf_corr_sums #(
+        .TAPS (TAPS)
+    ) u_sums (
+        .rst              (rst),
+        .accumulate_clk   (accumulate_clk),
+        .accumulate_first (accumulate_first),
+        .product_sum      (product_sum),
+        .product_carry    (product_carry),
+        .partial_sum      (partial_sum),
+        .partial_carry    (partial_carry),
+        .shared_sum       (shared_sum),
+        .shared_carry     (shared_carry),
+        .gain_sum         (gain_sum),
+        .gain_carry       (gain_carry)
+    );
+
+    // ------------------------------------------------------------------------
+    // Stage-2 power
+    // ------------------------------------------------------------------------
+
+    wire held;
+
+    ncf_corr_power u_power (
+        .clk              (clk),
+        .rst              (rst),
+        .accumulate_clk   (accumulate_clk),
+        .resolve_clk      (resolve_clk),
+        .samples          ({newest_s2[3:0], newest_s2[7:4], newest_s2[11:8], newest_s2[15:12]}),
+        .used             (~lane_unused),
+        .accumulate_first (accumulate_first),
+        .held             (held)
+    );
 
     // ------------------------------------------------------------------------
     // Update decision
@@ -406,53 +403,203 @@ module ncf_correlator #(
         end
     end
 
-    // The decision in frame cycle 772 is buffer 0's, in 260 buffer 1's
+    // The decision in frame cycle 772 is buffer 0's, in 260 buffer 1's. A
+    // held block counts as skipped.
     wire disturbed;
     wire apply;
     wire skip;
     wire central_load;
 
     assign disturbed    = disturb | (frame[9] ? buffer0_disturbed : buffer1_disturbed);
-    assign apply        = decision & ~freeze & ~disturbed;
-    assign skip         = decision & (freeze | disturbed);
+    assign apply        = decision & ~freeze & ~disturbed & ~held;
+    assign skip         = decision & (freeze | disturbed | held);
     assign central_load = apply | commit;
 
     // ------------------------------------------------------------------------
-    // Central tap register and broadcast
+    // Shift
     // ------------------------------------------------------------------------
 
-    wire central_clk;
+    // Acquisition after reset
+    reg  [11:0] acquire_count;
+    wire        acquiring;
+    wire [4:0]  acquire_shift;
+    wire [4:0]  shift;
 
-    ncf_clock_gate u_central_gate (
-        .clk         (clk),
-        .rst         (rst),
-        .enable      (central_load),
-        .test_enable (scan_en),
-        .gated_clk   (central_clk)
-    );
+    assign acquiring     = acquire_count != 12'd0;
+    assign acquire_shift = (mu > 5'd3) ? mu - 5'd3 : 5'd0;
+    assign shift         = acquiring ? acquire_shift : mu;
 
-    // The central register keeps 8 fraction bits below each tap and holds the
-    // tap plus half its LSB, so its top 14 bits are the tap rounded. Reset and
-    // a commit set the fraction to that half.
-    wire [TAPS*22-1:0] reset_central;
-    wire [TAPS*22-1:0] committed;
+    always @(posedge clk) begin
+        if (rst)
+            acquire_count <= 12'd2048;
+        else if (commit)
+            acquire_count <= 12'd0;
+        else if (apply & acquiring)
+            acquire_count <= acquire_count - 12'd1;
+    end
+
+    // Each tap holds a copy of the shift taken from the tap before it, so
+    // that no register drives all shifters. A new shift reaches the last
+    // tap TAPS-1 cycles late, which no update can see: the shift changes
+    // with a write to MU, a commit or an applied update, and the next update
+    // is then skipped or at least 512 cycles away. The copies are held
+    // inverted, so that the flip-flops' inverted outputs drive the steps.
+    reg  [5*(TAPS-1)-1:0] tap_shift_n;
+    wire [5*(TAPS-1)-1:0] tap_shift;
+
+    always @(posedge clk) begin
+        if (rst)
+            tap_shift_n <= {5*(TAPS-1){1'b1}};
+        else
+            tap_shift_n <= {tap_shift_n[5*(TAPS-2)-1:0], ~shift};
+    end
+
+    assign tap_shift = ~tap_shift_n;
+
+    // ------------------------------------------------------------------------
+    // Running steps
+    // ------------------------------------------------------------------------
+
+    // H_(T-1) is zero, so the last running sum has no step
+    wire [(TAPS-1)*39-1:0] coarse_step;
 
     generate
-        for (tap = 0; tap < TAPS; tap = tap + 1) begin : g_central
-            assign reset_central[22*tap +: 22]   = {14'd0, 8'h80};
-            assign committed[22*tap +: 22]       = {stage_taps[14*tap +: 14], 8'h80};
-            assign central_rounded[14*tap +: 14] = central[22*tap+8 +: 14];
+        for (tap = 0; tap < TAPS - 1; tap = tap + 1) begin : g_step
+            ncf_corr_tap #(
+                .TAP  (tap),
+                .TAPS (TAPS)
+            ) u_tap (
+                .rst                   (rst),
+                .resolve_clk           (resolve_clk),
+                .partial_sum           (partial_sum[37*tap +: 37]),
+                .partial_carry         (partial_carry[37*tap +: 37]),
+                .shared_sum            (shared_sum[0 +: 37]),
+                .shared_carry          (shared_carry[0 +: 37]),
+                .shared_inverted_sum   (shared_sum[37 +: 37]),
+                .shared_inverted_carry (shared_carry[37 +: 37]),
+                .front_sum             (partial_sum[37*5 +: 37]),
+                .front_carry           (partial_carry[37*5 +: 37]),
+                .gain_sum              (gain_sum[0 +: 37]),
+                .gain_carry            (gain_carry[0 +: 37]),
+                .gain_inverted_sum     (gain_sum[37 +: 37]),
+                .gain_inverted_carry   (gain_carry[37 +: 37]),
+                .coarse_shift          (tap_shift[5*tap+3 +: 2]),
+                .coarse_step           (coarse_step[39*tap +: 39])
+            );
         end
     endgenerate
 
-    always @(posedge central_clk) begin
+    // ------------------------------------------------------------------------
+    // Central register of running sums
+    // ------------------------------------------------------------------------
+
+    // A commit loads every R_k with its own tap, 256 w_k + 128, and the
+    // running sums are then formed one a cycle from the bottom, R_k adding
+    // the whole part of R_(k-1) in its update adder. That keeps an adder
+    // chain off the staging registers. While R_k is pending, tap k is its
+    // whole part alone, so the committed taps are in effect at once. An
+    // update in those cycles is always skipped, since the commit lies in its
+    // window.
+    reg  [TAPS-1:1]        pending;
+    wire [TAPS-1:1]        forming;
+    wire [(TAPS-1)*18-1:0] lower_whole;
+
+    assign forming = pending & ~{pending[TAPS-2:1], 1'b0};
+
+    always @(posedge clk) begin
         if (rst)
-            central <= reset_central;
+            pending <= {(TAPS-1){1'b0}};
         else if (commit)
-            central <= committed;
+            pending <= {(TAPS-1){1'b1}};
         else
-            central <= updated;
+            pending <= pending & {pending[TAPS-2:1], 1'b0};
     end
+
+    generate
+        for (tap = 0; tap < TAPS; tap = tap + 1) begin : g_running
+            wire [17:0] whole;
+            wire [17:0] previous_whole;
+            wire [17:0] subtrahend_inverted;
+            wire [17:0] committed_whole;
+            wire        own_forming;
+            wire        load;
+            wire        running_clk;
+
+            assign committed_whole = {{4{stage_taps[14*tap+13]}}, stage_taps[14*tap +: 14]};
+
+            if (tap == 0) begin : g_first
+                assign own_forming         = 1'b0;
+                assign previous_whole      = 18'd0;
+                assign subtrahend_inverted = 18'h3FFFF;
+            end else begin : g_above
+                assign own_forming         = forming[tap];
+                assign previous_whole      = lower_whole[18*(tap-1) +: 18];
+                assign subtrahend_inverted = ~previous_whole | {18{pending[tap]}};
+            end
+
+            ncf_clock_gate u_gate (
+                .clk         (clk),
+                .rst         (rst),
+                .enable      (load),
+                .test_enable (scan_en),
+                .gated_clk   (running_clk)
+            );
+
+            // Last running sum, without a step and with its fraction at 128
+            if (tap == TAPS - 1) begin : g_last
+                reg [17:0] last_whole;
+
+                assign load  = commit | own_forming;
+                assign whole = last_whole;
+
+                always @(posedge running_clk) begin
+                    if (rst)
+                        last_whole <= 18'd0;
+                    else if (commit)
+                        last_whole <= committed_whole;
+                    else
+                        last_whole <= last_whole + previous_whole;
+                end
+            end else begin : g_stepped
+                wire [25:0] next_running;
+                reg  [25:0] value;
+
+                assign load  = central_load | own_forming;
+                assign whole = value[25:8];
+
+                ncf_tap_update #(
+                    .FORMING ((tap == 0) ? 0 : 1)
+                ) u_update (
+                    .coarse_step    (coarse_step[39*tap +: 39]),
+                    .fine_shift     (tap_shift[5*tap +: 3]),
+                    .running        (value),
+                    .forming        (own_forming),
+                    .previous_whole (previous_whole),
+                    .updated        (next_running)
+                );
+
+                always @(posedge running_clk) begin
+                    if (rst)
+                        value <= 26'h80;
+                    else if (commit)
+                        value <= {committed_whole, 8'h80};
+                    else
+                        value <= next_running;
+                end
+
+                assign lower_whole[18*tap +: 18] = whole;
+            end
+
+            // Tap in effect, on the way to the slices
+            ncf_tap_difference #(
+                .FIRST ((tap == 0) ? 1 : 0)
+            ) u_difference (
+                .whole                   (whole),
+                .previous_whole_inverted (subtrahend_inverted),
+                .tap                     (taps_in_effect[14*tap +: 14])
+            );
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (rst) begin
@@ -466,7 +613,7 @@ module ncf_correlator #(
         end
     end
 
-    assign tap_bus      = central_rounded;
-    assign central_taps = central_rounded;
+    assign tap_bus      = taps_in_effect;
+    assign central_taps = taps_in_effect;
 
 endmodule

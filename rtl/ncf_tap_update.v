@@ -1,60 +1,87 @@
 // ----------------------------------------------------------------------------
-// ncf_tap_update.v  Rounded, saturated LMS step of one central tap
+// ncf_tap_update.v  Rounded, saturated step of one running sum
 // ----------------------------------------------------------------------------
 
-module ncf_tap_update (
-    input  wire [36:0] coarse_step,
+module ncf_tap_update #(
+    parameter FORMING = 1
+) (
+    input  wire [38:0] coarse_step,
     input  wire [2:0]  fine_shift,
-    input  wire [21:0] tap,
-    output wire [21:0] updated_tap
+    input  wire [25:0] running,
+    input  wire        forming,
+    input  wire [17:0] previous_whole,
+    output wire [25:0] updated
 );
 
-    localparam [21:0] TAP_MAX = 22'h1FFFFF;
-    localparam [21:0] TAP_MIN = 22'h200000;
+    localparam [25:0] RUNNING_MAX = 26'h1FFFFFF;
+    localparam [25:0] RUNNING_MIN = 26'h2000000;
 
-    // The input is 256 g with one fraction bit, already shifted by the
-    // multiple of 8 in mu. Bit 0 of the result is the last bit shifted out,
-    // and adding it equals adding 2^(mu-1) before the shift. For mu up to 8
-    // that bit is 0, as the low byte of 256 g is.
-    wire [23:0] shifted;
-    wire [22:0] step;
+    // The input is 2 H with one fraction bit, already shifted by the
+    // multiple of 8 in the shift. Bit 0 of the window is the last bit shifted
+    // out, and adding it equals adding 2^(s-1) before the shift. For a shift
+    // up to 1 that bit is 0.
+    wire [27:0] shifted;
+    wire [26:0] step;
     wire        round_up;
 
-    assign shifted  = coarse_step[{3'd0, fine_shift} +: 24];
-    assign step     = shifted[23:1];
+    assign shifted  = coarse_step[{3'd0, fine_shift} +: 28];
+    assign step     = shifted[27:1];
     assign round_up = shifted[0];
 
-    // The step fits 23 bits when bits fine_shift+23 to 36 all equal the sign
-    wire [36:23] sign_run;
+    // The step fits 27 bits when bits fine_shift+27 to 38 all equal the sign
+    wire [38:27] sign_run;
     wire         step_in_range;
 
-    assign sign_run[36] = 1'b1;
+    assign sign_run[38] = 1'b1;
 
     genvar bit_index;
     generate
-        for (bit_index = 23; bit_index < 36; bit_index = bit_index + 1) begin : g_sign_run
-            assign sign_run[bit_index] = sign_run[bit_index+1] & (coarse_step[bit_index] == coarse_step[36]);
+        for (bit_index = 27; bit_index < 38; bit_index = bit_index + 1) begin : g_sign_run
+            assign sign_run[bit_index] = sign_run[bit_index+1] & (coarse_step[bit_index] == coarse_step[38]);
         end
     endgenerate
 
-    assign step_in_range = sign_run[6'd23 + {3'd0, fine_shift}];
+    assign step_in_range = sign_run[6'd27 + {3'd0, fine_shift}];
 
-    // Add and saturate to the 22 bits of the central register. A step beyond
-    // 23 bits saturates whatever the tap, since the tap is below 2^21.
-    wire [23:0] total;
+    // After a commit the running sum is formed by adding the whole part of
+    // the one below, 256 floor(R_(k-1) / 256), which never saturates
+    wire [27:0] addend;
+    wire        carry_in;
+    wire        stepping;
+
+    generate
+        if (FORMING != 0) begin : g_forming
+            assign addend   = forming ? {{2{previous_whole[17]}}, previous_whole, 8'd0} : {step[26], step};
+            assign carry_in = round_up & ~forming;
+            assign stepping = ~forming;
+        end else begin : g_stepping
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [18:0] unused_forming;
+            /* verilator lint_on UNUSEDSIGNAL */
+
+            assign unused_forming = {forming, previous_whole};
+            assign addend         = {step[26], step};
+            assign carry_in       = round_up;
+            assign stepping       = 1'b1;
+        end
+    endgenerate
+
+    // Add and saturate to 26 bits. A step beyond 27 bits saturates whatever
+    // the running sum, since that is below 2^25.
+    wire [27:0] total;
     wire        total_in_range;
 
-    ncf_prefix_adder #(.WIDTH(24)) u_add (
-        .a        ({{2{tap[21]}}, tap}),
-        .b        ({step[22], step}),
-        .carry_in (round_up),
+    ncf_prefix_adder #(.WIDTH(28)) u_add (
+        .a        ({{2{running[25]}}, running}),
+        .b        (addend),
+        .carry_in (carry_in),
         .sum      (total)
     );
 
-    assign total_in_range = (total[23:21] == {3{total[21]}});
+    assign total_in_range = (total[27:25] == {3{total[25]}});
 
-    assign updated_tap = !step_in_range  ? (coarse_step[36] ? TAP_MIN : TAP_MAX) :
-                         !total_in_range ? (total[23] ? TAP_MIN : TAP_MAX) :
-                         total[21:0];
+    assign updated = (stepping && !step_in_range) ? (coarse_step[38] ? RUNNING_MIN : RUNNING_MAX) :
+                     !total_in_range              ? (total[27] ? RUNNING_MIN : RUNNING_MAX) :
+                     total[25:0];
 
 endmodule

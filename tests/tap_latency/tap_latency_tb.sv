@@ -69,6 +69,8 @@ module tap_latency_tb;
         rst_fe_n  = 1'b1;
     end
 
+    // Stage-2 samples stay within -4 to 3, about 5.5 a sample in power, so
+    // that no block is held by the update's power limits.
     int unsigned random_state = 32'h1F2E3D4C;
 
     always @(negedge clk_mod) begin
@@ -79,7 +81,9 @@ module tap_latency_tb;
         random_state ^= random_state << 13;
         random_state ^= random_state >> 17;
         random_state ^= random_state << 5;
-        mod_s2_data = random_state;
+        for (int lane = 0; lane < 8; lane++) begin
+            mod_s2_data[4*lane +: 4] = {random_state[4*lane+2], random_state[4*lane +: 3]};
+        end
     end
 
     // ------------------------------------------------------------------------
