@@ -61,4 +61,15 @@ release-1     make signoff      +108.0  0     +2.6   0         0     11,284  rel
 release-2     make signoff      +98.6   0     +3.7   0         0     11,288  release.rst
 record-3      record            +98.6   0     +3.7   -         -     11,288  release.rst
 release-bars  sign-off          +98.6   0     +3.7   -         0     11,288  release.rst
+dpl-3         repair            +124.3  0     +35.2  -         -     10,853  release-1.1.rst
+fp-11         floorplan         -       -     -      -         -     10,987  release-1.1.rst
+lms-6         model             -       -     -      -         -     -       lms.rst
+lms-7         model             -       -     -      -         -     -       lms.rst
+lms-8         model             -       -     -      -         -     -       lms.rst
+lms-9         model             -       -     -      -         -     -       lms.rst
+lms-10        model             -       -     -      -         -     -       lms.rst
+lms-11        model             -       -     -      -         -     -       lms.rst
+lms-12        model             -       -     -      -         -     -       lms.rst
+lms-13        model             -       -     -      -         -     -       lms.rst
+budget-1      model             -       -     -      -         -     -       lms.rst
 ============  ================  ======  ====  =====  ========  ====  ======  ==============
