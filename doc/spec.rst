@@ -232,8 +232,10 @@ a commit of the taps ``w_j``
 
     R_k = 256 (w_0 + ... + w_k) + 128
 
-so reset sets every ``R_k`` to 128. The update adds the running sums of the
-steps,
+so reset sets every ``R_k`` to 128. A commit loads ``256 w_k + 128`` and
+forms the running sums one tap a cycle over the next ``T - 1`` cycles, with
+the committed taps in effect from the first cycle, while the update after it
+is skipped in any case. The update adds the running sums of the steps,
 
     H_k = h_0 + ... + h_k
 
@@ -1074,7 +1076,8 @@ Edge   Action
        running sums ``A_k`` of the tap sums for taps 0 to 5 and the sums of
        the taps above ``k`` for the others, ``S + 4 S6`` and ``G``, each of
        which adds the lag products of its lags in the same cycle; the power
-       sum in carry-save form with a flag for any carry out of bit 11
+       sum, 15 bits in carry-save form with a flag for any carry out of bit
+       14
 4      each running step ``H_k`` formed from the sums, resolved, shifted by
        the multiple of 8 in the shift and registered; the hold decision
        registered
@@ -1092,7 +1095,7 @@ regressor, because a regressor sum would need an adder ahead of the products
 and move the load to edge 7. No edge is left for a repeater register between the central
 register and the slices. The load strobe travels with the tap bus through the
 same registers, so all slices switch on one edge. The subtraction that forms
-each tap (18 bits) and the 14 T tap bits (112 at 8 taps), which run from the
+each tap (19 bits before the saturation) and the 14 T tap bits (112 at 8 taps), which run from the
 centre to the farthest slice, about 180 um, share the stage from edge 5 to
 edge 6.
 
