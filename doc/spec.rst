@@ -736,47 +736,58 @@ the M4 track grid, because the SRAM pins reach the M4 tracks only when the
 macro origin lies on that grid. The core of 330.91 um by 81.54 um starts at
 51.1%.
 
-8.2 Regions
------------
+8.2 Arrangement
+---------------
 
-The regions follow the data flow. The 64 input bits enter along the south
-edge, and the pins of lane ``p`` lie in the 41 um column above which slice
-``p`` sits, and each lane runs straight up into its slice. The eight residuals
-converge on the decimator at the centre, and the output leaves on the north
-edge at the centre. The SRAMs stand at the two ends of the strip, above the
-south band, where they leave the centre free for the decimator and the
-correlator. The following table gives the regions in die coordinates, with
-the origin at the south-west corner. The south band ends at the SRAMs' lower
-edge, and each buffer ends at the inner edge of its innermost SRAM.
+The SRAMs stand in the two north corners (section 8.3), the 64 input bits
+enter along the south edge and the output and the packet links leave on the
+north edge over the centre. Between them the units lie as the following table
+gives. The figures are those of the placed database of run release-3, as
+``make unit-picture`` measures them (the span of the middle 90% of each unit's
+cell centres, and its cell area), and ``runs/units_release.png`` draws them.
 
-==========  ================  =============  ====================================
-Region      x (um)            y (um)         Contents
-==========  ================  =============  ====================================
-South band  0 to 328          0 to 37.92     port registers, aligner, stage-1
-                                             path, and cancellation slice ``p``
-                                             in column ``p`` (x = 41p to 41p + 41)
-Buffer 0    0 to 49.98        37.92 to 82    four SRAMs against the north and
-                                             west core edges, with their channel
-                                             logic
-Buffer 1    278.02 to 328     37.92 to 82    four SRAMs against the north and
-                                             east core edges, with their channel
-                                             logic
-Centre      49.98 to 278.02   37.92 to 82    decimator over columns 3 and 4,
-                                             correlator, tap registers, FIFOs and
-                                             configuration under the ``fe_`` pins
-==========  ================  =============  ====================================
+=====================  ============  ==========  ======  ==============================================
+Unit                   x (um)        y (um)      Area    Place
+=====================  ============  ==========  ======  ==============================================
+LMS correlator         34 to 142     6 to 71     4,035   west, under and beside buffer 0
+Cancellation slices    150 to 250    3 to 81     3,083   middle, as horizontal bands, slice 7 at the
+                                                         south edge and slice 2 at the north
+Input aligner          136 to 263    1 to 15     80      south edge, behind the ``mod_`` pins
+Stage-1 path           188 to 249    5 to 41     1,070   south middle, above the aligner
+Decimator              253 to 324    9 to 61     1,958   east, under buffer 1
+Configuration and      90 to 294     37 to 81    1,296   north band under the ``fe_`` pins
+crossings
+SRAM input registers,  72 to 281     58 to 80    55      north centre, between the correlator and the
+clock gates, buffers                                     configuration unit
+=====================  ============  ==========  ======  ==============================================
 
-The regions are those of the floorplan database of run fp-r17-2, found from
-the placed SRAMs by ``scripts/unit_boxes.tcl``. The cell areas below are those of the floorplan
-database of run signoff-3, on the 320 um by 80 um die, with scan flops and
-tie cells. The south band's 11,231 um2 of rows take the
-aligner, the stage-1 path and the slices, 29,724 cells or 4,374 um2, which
-is 39%. The centre's 9,240 um2 of rows take the decimator, the correlator and
-the configuration unit, 42,068 cells or 5,792 um2, which is 63%. This is
-above the placement density of 60%, so part of these units must lie in the
-south band. The SRAMs fill 68% of the rows' width in each buffer, and the
-channels the rest. When the outline is resized, the buffers keep their size
-in the north corners and the south band takes the height below them.
+The arrangement follows the data flow, not the lanes. Each slice forms one
+output phase from the stage-2 samples of all eight lanes and from the whole
+tap set, so no slice has a lane of its own, and the slices gather where the
+stage-2 registers and the tap bus meet. Fencing each slice into a 41 um lane
+column lost 21.5 ps of setup slack and added 23% of wire at global route
+(run region-1). The decimator takes the slices' outputs and sends one word a
+cycle to the output crossing, so it lies east of the slices, next to the
+crossing in the north band. The correlator, the largest unit, takes the SRAM
+read data and the residuals and sends the tap bus to the slices; it lies
+west of them. The SRAM input registers take the residuals and stage-2
+samples from the slices and the addresses from the correlator, so they sit
+in the north centre between those units and reach the SRAM pins over the
+corners, with 6.2% of their cells in the channel next to their SRAM. The
+channels hold the hold buffers and the pin stubs.
+
+The regions that ``scripts/unit_boxes.tcl`` finds from the placed SRAMs are
+given in the following table, in die coordinates with the origin at the
+south-west corner. The picture draws the units against them.
+
+==========  ================  =============
+Region      x (um)            y (um)
+==========  ================  =============
+South band  0 to 332          0 to 40.08
+Buffer 0    0 to 49.98        40.08 to 83
+Buffer 1    282.01 to 332     40.08 to 83
+Centre      49.98 to 282.01   40.08 to 83
+==========  ================  =============
 
 8.3 SRAMs
 ---------
@@ -788,8 +799,8 @@ SRAMs form two pairs, and the two SRAMs of a pair face each other across a
 channel of 8 um, so every pin faces logic. The channel holds the SRAM input
 registers and their hold buffers. The following table gives the positions in
 buffer 0, from the west core edge at x = 0.54 um. Buffer 1 has the same
-arrangement from x = 278.02 um and ends at the east core edge. Every SRAM
-spans y = 37.92 to 79.92 um.
+arrangement from x = 282.01 um and ends at the east core edge. Every SRAM
+spans y = 40.08 to 82.08 um.
 
 =========  ===============  =============  ====================
 Position   x (um)           Orientation    Pins face
@@ -806,9 +817,10 @@ The row halo beside the SRAMs is at most 1 um, which leaves rows 6 um long
 in each channel. Each channel row needs a tap cell of its own, because the
 SRAMs cut these rows off from the rest of the core and a cell must lie within
 30 um of a tap. The floorplan script adds a tap to any channel row that the
-tap command leaves without one. A channel serves two SRAMs.
-It holds 84 input registers (about 31 um2) and about 420 hold buffers (about
-25 um2), which fill about 22% of its 252 um2 of rows.
+tap command leaves without one. A channel serves two SRAMs. It has room for their 84 input registers
+(about 31 um2) and about 420 hold buffers (about 25 um2), 22% of its 252 um2
+of rows, but the placement keeps the input registers near their sources in
+the north centre (section 8.2), so the channel holds buffers and pin stubs.
 
 8.4 Pins
 --------
