@@ -15,7 +15,14 @@ only through its views (section 8) and the rules below. The ports, links,
 registers and resets are those of the Maypop-NCF interface. The budgets come
 from the specification, section 12.
 
-Every figure below names the run that made it. Run release-1, the
+Every figure below names the run that made it. Release 1.1 (run release-3,
+commit 552fce4) changed the LMS update and the outline (section 2.1). The
+figures of sections 2.2 to 5 and 8 that name release-2 are those of release
+1.0 on its 328 um by 82 um outline and were not renewed for release 1.1:
+pin positions along the north and south edges, supply straps, clock
+insertion delays, port slacks and the timing model's figures all move with
+the wider outline and the new placement, and must be read from the views of
+release-3 (section 8) until they are renewed here. Run release-1, the
 ``make signoff`` of a clean checkout of commit 3b973df, failed sign-off only
 on slew, at the inputs that one net of 93 loads drives in slice 6 (0.353 ns
 against the limit of 0.32 ns at the slow corner), and commit fa4eb8b then
@@ -72,13 +79,13 @@ marked so.
 2.1 Outline
 -----------
 
-The block is a rectangle of 328 um by 82 um (26,896 um2), with its origin at
-the south-west corner. The core is 326.916 um by 79.38 um, from (0.540,
-0.540) to (327.456, 79.920) um, so its top lies 2.08 um below the north edge
-(release-2, floorplan log). The outline is larger than the 320 um by 80 um
-of earlier builds, because the LMS update rule of this release needs more
-logic (the specification, section 8.1). The block's own goal of 25,600 um2
-is therefore missed and stands in its list of pending items.
+The block is a rectangle of 332 um by 83 um (27,556 um2), with its origin at
+the south-west corner. The core is 330.912 um by 81.54 um, from (0.540,
+0.540) to (331.452, 82.080) um, so its top lies 0.92 um below the north edge
+(release-3, floorplan log). The outline is larger than the 328 um by 82 um
+of release 1.0, because the LMS update of release 1.1 needs more logic (the
+specification, section 8.1). The block's own goal of 26,896 um2 is therefore
+missed and stands in its list of pending items.
 
 2.2 Signal pins
 ---------------

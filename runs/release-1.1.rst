@@ -35,3 +35,45 @@ grows to the next 4:1 outline in whole micrometres, 332 um by 83 um::
 
 The die area of 27,556 um2 is over the goal of 26,896 um2, which stays in
 ``signoff/pending``.
+
+Run release-3: make signoff of commit 552fce4
+---------------------------------------------
+
+Run release-3 is ``make signoff`` of a clean clone of commit 552fce4 with an
+empty HOME, started at 17:32. Every stage ran from the RTL, none was reused.
+The stage times and figures are given in the following table.
+
+==============  ==========  ===============================================
+Stage           Minutes     Figures
+==============  ==========  ===============================================
+synthesis       5           82,529 cells, 13,764 um2 with the SRAMs
+floorplan       0.3         332 x 83 um, start 51.2%
+placement       14
+scan            1           16 chains
+repair          5.5         setup +39.4 ps, hold +36.1 ps (SS, estimate);
+                            11 buffers in 6 nets for 8 slew violations
+clock tree      9           setup +1.9 ps, hold +11.9 ps at FF
+route           49          global route setup -4.3 ps (4 endpoints),
+                            hold +10.4 ps at FF; detailed route 0 markers
+finish          3           fill and GDS
+ECO             see below   6 hold endpoints at FF, -3.1 ps, buffered
+==============  ==========  ===============================================
+
+The detailed route converged in eight passes (15,267, 2,553, 1,597, 83, 10,
+5, 5 and 0 markers), with 430,180 um of wire, of which 452 um on M7. The four
+setup misses at global route were the response register of the
+configuration unit (-4.3 ps), the running step of tap 4 (-3.5 ps) and two
+read registers of the correction unit (-2.0 and -0.6 ps), all paths of the
+new update or next to it.
+
+The ECO stage found six hold endpoints at FF on the extracted routing, all
+at SRAM inputs of buffer 1 (addresses and write data), whose registers sit
+in the north centre (specification, section 8.2)::
+
+    ECO: BUFx2_ASAP7_75t_R eco_hold_1 before u_correlator/u_sram_b1_2/u_macro/addr_in[7] (-3.1 ps)
+    ECO: BUFx2_ASAP7_75t_R eco_hold_6 before u_correlator/u_sram_b1_1/u_macro/wd_in[24] (-0.9 ps)
+    ECO: 12 nets to route again
+
+This is the first routed database since the port buffers on which the ECO
+stage had work, so its incremental detailed route ran here for the first
+time past its first pass.
