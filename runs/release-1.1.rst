@@ -77,3 +77,11 @@ in the north centre (specification, section 8.2)::
 This is the first routed database since the port buffers on which the ECO
 stage had work, so its incremental detailed route ran here for the first
 time past its first pass.
+
+The incremental route of the 12 cut nets converged in five passes (171, 146,
+146, 1 and 0 markers) in 22.4 min on 12 threads, and the router's report and
+record agree::
+
+    Router violations: 0 in .../reports/7_eco_drc.rpt, 0 in the router's record
+    Run time 22.4 min
+    Stage passed: .../build/ncf/7_final.odb
