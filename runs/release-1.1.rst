@@ -85,3 +85,70 @@ record agree::
     Router violations: 0 in .../reports/7_eco_drc.rpt, 0 in the router's record
     Run time 22.4 min
     Stage passed: .../build/ncf/7_final.odb
+
+Run signoff-4: the sign-off command on release-3
+------------------------------------------------
+
+``make signoff`` went on to the views after the ECO. So that the release's
+figures were in hand within the session, the sign-off command and the own
+checks were run by hand on the same database in the same checkout, beside
+the views (``signoff run signoff/ncf.toml --record -j 8``, 1,685 s, and the
+own checks one by one). The sign-off lines::
+
+    PASS  slack        39 of 39 items passed
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst u_correlator/u_sram_b0_3/u_clock_gate/u_icg/GCLK 0.3374 ns (at most 0.32)
+            fail slew/shift/SS: 1 pins over; worst u_correlator/u_sram_b0_3/u_clock_gate/u_icg/GCLK 0.3374 ns (at most 0.32)
+    PASS  mutants      2 of 2 items passed
+            note: survivor 10 (all): rtl/ncf_corr_accumulator.v:80: u_correlator.u_sums.g_partial[6].g_suffix.u_accumulator.held_carry_n[33] inverted
+    OPEN  goals        2 of 3 items passed
+            fail die_area_um2: 27556 (at most 26896)
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL ncf (not signed off): 25 passed; failed: electrical; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The figures of the run, as the following table gives them against release-2
+(release 1.0).
+
+==========================  ==============  ==============
+Figure                      release-2       release-3
+==========================  ==============  ==============
+Setup slack, SS             +98.6 ps        +25.1 ps
+Hold slack, FF              +3.7 ps         +0.5 ps
+Port register skew          14.6 ps         21.1 ps
+Worst slew, SS              0.312 ns        0.337 ns
+Static IR drop              0.85%           0.80%
+Power                       62.4 mW         64.9 mW
+Synthesized cells           76,803          82,521
+Wire                        -               430,192 um
+Coverage, lines / branches  99.1 / 98.6%    99.2 / 98.8%
+Mutants, all / control      100 / 100%      96.7 / 100%
+==========================  ==============  ==============
+
+The slew miss is the gated clock of one SRAM, a net that neither the data
+repair nor the clock tree buffers; the fix belongs in the clock tree stage
+(a buffer or a larger gate after each SRAM clock gate), which needs the
+route again, and was not made in this session. The hold slack of +0.5 ps is
+what the ECO's margin of 0 ps leaves. The power and IR drop rest on the
+SRAM's typical-only view and are estimates.
+
+The own checks on release-3, run by hand in its checkout::
+
+    LMS CONVERGENCE FAIL   (the listed miss: band edge, blocker from ideal, set C from 0; figures of lms-13)
+    RESET X PASS
+    TAP LATENCY PASS: 4 updates, worst 6 cycles, limit 6
+    SCAN PASS: 16 chains, 2064 shift cycles each
+    SLVT: 179 of 86639 standard cells (0.2%), SLVT PASS
+    UTILIZATION start 51.2% (target 50% +- 2.5), placed 55.9% (limit 65%), UTILIZATION PASS
+    GDS LAYERS PASS: no shape above M7
+    TRACKS PASS: M5 22.6 / 2.2%, M6 32.7 / 7.4%, M7 59.8 / 0.1% power / signal
+
+Not run: ``check-views`` (the views were still being built), the release run
+with ``--release``, and the end of ``make signoff`` itself, which the end of
+the session stopped.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of commit e500569 (after the release commit,
+documents only), with an empty HOME and beside the release build: ``ci: 13
+passed, 0 failed`` in 1,617 s, with the new short convergence subset.

@@ -15,33 +15,103 @@ with the metal stack cut to M7.
 
 The following table gives each target of the specification against the
 measured figure and the run that gave it. The figures come from commit
-fa4eb8b (RTL of commit 7083813): `make signoff` rebuilt the block from the
-RTL to the hand-off views and signed it off (runs release-1 and release-2,
-`runs/release.rst`).
-Power, IR drop and the SRAM paths rest on the SRAM's typical-only view and
-are estimates.
+552fce4 (release 1.1): run release-3 rebuilt the block from the RTL in a
+clean checkout (`runs/release-1.1.rst`), and the sign-off command and the own checks were run on its database. Power, IR
+drop and the SRAM paths rest on the SRAM's typical-only view and are
+estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_mod setup, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, 30 ps uncertainty | +98.6 ps routed and extracted (+124.3 ps placed) | release-2 (dpl of release-1) |
-| clk_fe setup | 500 MHz, 60 ps uncertainty | met at every corner and mode | release-2 |
-| Hold, every corner and mode | 8 ps uncertainty | +3.7 ps at FF | release-2 |
-| Throughput | at least 999 samples per 1,000 cycles | 1,000 in every bench run | release-2 (bench) |
-| Tap update latency | at most 6 cycles, all slices on one edge | 6 cycles, one edge | check-tap-latency in release-2 |
-| LMS convergence (specification, section 3.5) | within 3 dB of the ideal taps after 4,000 updates, within 1 dB from them | **missed**: 72.5 dB against 81.3 dB at -6 dBFS, 63.8 against 67.7 dB at -20 dBFS; from the ideal taps down to 61.9 and 48.6 dB | lms-4, check-lms-convergence in release-2 |
-| Cells | about 50,000 (8 to 16 taps) | 76,803 synthesized at 8 taps (72,085 logic cells) | release-2 |
-| Outline, starting utilization | 4:1, 50%; die area goal at most 26,896 um2 | 328 x 82 um, 50.1%; 26,896 um2, meets the goal | fp-r17-2, release-2 |
-| SLVT share | at most 32% | 0.2% (156 of 80,326 cells) | check-slvt in release-2 |
-| Port registers against mean arrival | within 30 ps | 14.6 ps | release-2 |
-| Ports | a buffer at every digital port | 0 ports without one; slew, capacitance and fanout within limits | release-2 (electrical) |
-| Static IR drop, 1.5 mW added per SRAM | at most 3% per rail | 0.85% (5.97 mV), estimate | release-2 |
-| Power | reported | 62.4 mW, of which SRAMs 23.7 mW, estimate | release-2 |
-| DRC and LVS | no error beyond a stock block's | 0 violations, LVS passes | release-2 |
-| No shape above M7 | none | none | check-gds-layers in release-2 |
-| Coverage | 90% of lines and branches | 99.1% and 98.6% | release-2 |
-| Mutants | 85% of all, 70% in control | 100% and 100% | release-2 |
-| Scan | 16 chains, none across a domain | 16 chains, 9,300 scan flops, shift passes on the final netlist | check-scan in release-2 |
-| M5 to M7 tracks, power against signals | reported | M5 22.4% / 1.7%, M6 32.5% / 7.9%, M7 60.1% / 0.0% (1.6 tracks) | check-tracks in release-2 |
+| clk_mod setup, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, 30 ps uncertainty | +25.1 ps routed and extracted (+39.4 ps placed, -4.3 ps at global route) | release-3 |
+| clk_fe setup | 500 MHz, 60 ps uncertainty | met at every corner and mode (+572 ps in shift at SS) | release-3 |
+| Hold, every corner and mode | 8 ps uncertainty | +0.5 ps at FF, after six ECO buffers | release-3 |
+| Throughput | at least 999 samples per 1,000 cycles | 1,000 in every bench run | release-3 (bench) |
+| Tap update latency | at most 6 cycles, all slices on one edge | 6 cycles, one edge | check-tap-latency on release-3 |
+| LMS convergence (specification, section 3.5) | within 3 dB of the ideal taps after 4,000 updates, within 1 dB from them | **met on six of nine cases, missed on three**: near the band edge 74.1 dB against 81.2 (from 0) and 80.3 against 83.2 (from ideal), with a blocker 69.3 against 69.6 (from ideal), set C 78.7 against 82.3 (from 0) | lms-13, check-lms-convergence on release-3 |
+| Cells | about 50,000 (8 to 16 taps) | 82,529 synthesized at 8 taps | release-3 |
+| Outline, starting utilization | 4:1, 50%; die area goal at most 26,896 um2 | 332 x 83 um, 51.2%; **27,556 um2, over the goal** | fp-11, release-3 |
+| SLVT share | at most 32% | 0.2% (179 of 86,639 cells) | check-slvt on release-3 |
+| Port registers against mean arrival | within 30 ps | 21.1 ps | release-3 |
+| Ports | a buffer at every digital port | 0 ports without one; capacitance and fanout within limits; **slew over the limit at one SRAM clock gate output, 0.337 ns against 0.32 ns** | release-3 (electrical) |
+| Static IR drop, 1.5 mW added per SRAM | at most 3% per rail | 0.80% (5.58 mV), estimate | release-3 |
+| Power | reported | 64.9 mW, of which SRAMs 23.7 mW, estimate | release-3 |
+| DRC and LVS | no error beyond a stock block's | 0 violations, LVS passes | release-3 |
+| No shape above M7 | none | none | check-gds-layers on release-3 |
+| Coverage | 90% of lines and branches | 99.2% of lines and 98.8% of branches | release-3 |
+| Mutants | 85% of all, 70% in control | 96.7% of all and 100% in control | release-3 |
+| Scan | 16 chains, none across a domain | 16 chains, shift passes on the final netlist (2,064 shift cycles each) | check-scan on release-3 |
+| M5 to M7 tracks, power against signals | reported | M5 22.6% / 2.2%, M6 32.7% / 7.4%, M7 59.8% / 0.1% (456 um of signal wire) | check-tracks on release-3 |
+
+## Release 1.1
+
+Release 1.1 is the build of run release-3 from commit 552fce4: `make signoff`
+of one clean checkout with an empty HOME, started at 17:32, every stage from
+the RTL rebuilt, none reused. It had built the routed and ECO database (7_final)
+after 116 min, and was in its views stage when these figures were taken;
+the end of the session stopped it, so its own final line is not recorded. The
+sign-off command (`signoff run signoff/ncf.toml --record -j 8`) and every own
+check but `check-views` were run on that database in the same checkout, and
+give `SIGNOFF FAIL ncf (not signed off): 25 passed; failed: electrical; open:
+goals`. Every own check run passes but the listed miss `check-lms-convergence`.
+The release run with `--release` was not run; with three items open it would
+fail. The block is **not signed off** on three items, which stay open in
+`signoff/pending` with their figures and causes:
+
+- Slew at the slow corner: the output of the clock gate of SRAM 3 of buffer
+  0 reaches 0.337 ns against the limit of 0.32 ns in both modes. The gated
+  SRAM clocks are not repaired as data nets and are not buffered by the clock
+  tree; release 1.0 had 0.312 ns on the same kind of net.
+- The LMS convergence target of the specification, section 3.5, is met on
+  six of the nine cases of the convergence check and missed on three (run
+  lms-13, and `check-lms-convergence` in release-3): a -6 dBFS sine at 0.8
+  of the band edge (74.1 dB after 4,000 updates from taps at 0 against 81.2,
+  down to 80.3 dB from the ideal taps against 83.2), the -20 dBFS sine with a
+  -6 dBFS blocker from the ideal taps (69.3 against 69.6 dB) and the DAC
+  pulse error of mismatch set C from taps at 0 (78.7 against 82.3 dB). Near
+  the band edge the input's share of the step lies along taps with a large
+  in-band response (746 tap LSBs a block, run budget-1), and a rest rate that
+  would learn set C's tail takes more of the blocker's noise (run lms-12).
+- The die is 332 um by 83 um (27,556 um2) against the locked goal of 26,896
+  um2: the update of release 1.1 synthesizes to 82,529 cells (11,013 um2),
+  which would start at 52.9% on 328 um by 82 um, so the outline follows the
+  specification's 4:1 and starts at 51.2% (runs fp-11 and release-3).
+
+Closed in this release:
+
+- The update rule (specification, sections 3.3 to 3.5): the step stays in
+  the zero-sum vectors of the taps, which the stage-1 loop's analog errors
+  span, at three rates (the stage-2 gain direction, the zero-sum vectors of
+  taps 0 to 5, the rest); the central register holds running sums of the
+  taps, so the taps are rounded with the error carried and the tap sum is
+  exact; 2,048 updates after reset acquire at `mu - 3`; blocks with a
+  stage-2 power outside 4,096 to 32,768 are held; `MU` resets to 18. The two
+  in-band cases of release 1.0 now pass: 84.0 and 69.9 dB from taps at 0,
+  never below 83.9 and 70.4 dB from the ideal taps (lms-13), against 72.5,
+  63.8, 61.9 and 48.6 dB for release 1.0.
+- The budget of the step noise by source, in the specification (section 3.5)
+  and `runs/lms.rst` (run budget-1, `model/step_budget.py`).
+- The convergence check on nine cases from taps at 0 and from the ideal
+  taps, with mismatch sets B to D in `model/modulator.py` (excess loop delay,
+  DAC pulse error, a larger integrator leak); it fails on the rule of release
+  1.0 (run lms-6, `check-lms-convergence-bad`), runs in full in `make
+  signoff`, and a short subset runs in `make ci`.
+- The design review of the rule before its RTL (`doc/design_review.rst`,
+  section 4: U1 to U8 and R18 to R22 with their resolutions).
+- RTL, bench scenarios `update_shift`, `update_hold`, `update_terms` and the
+  reworked update scenarios, vectors from the model; coverage 99.2% of lines
+  and 98.8% of branches, mutants 96.7% and 100% in control (release-3). The correction unit reads the central
+  register through a multiplexer instead of holding a window of the taps
+  (2,315 to 1,731 cells).
+- The floorplan section describes the arrangement that closes, with the
+  SRAM input registers in the north centre (specification, section 8.2,
+  `runs/units_release.png`).
+- The placement repair has the 25% slew and capacitance margins where long
+  nets are made (run dpl-3); the data nets meet
+  the slew limit (release-3), but an SRAM clock gate does not (above).
+- The integration notes give the calibration's use (section 6.4).
+- The ECO stage's incremental route ran to the end for the first time: six
+  hold buffers at SRAM inputs, 12 nets routed again in five passes to 0
+  markers (release-3).
 
 ## Release 1.0
 
@@ -98,40 +168,38 @@ notes (`doc/integration.rst`).
 
 ## Open
 
-- The LMS convergence target (Release 1.0, above), in `signoff/pending`.
-- The placement does not follow the specification's regions: the slices lie
-  as stripes in the middle of the strip, the correlator in the west and the
-  decimator in the east (`runs/units_release.png`). Fencing each slice into
-  its lane column (run region-1) lost 27.6 ps of setup slack and added 23%
-  of wire length at global route, and was not kept (`runs/floorplan.rst`).
-- The SRAM input registers are not kept in the channels next to the SRAMs
-  (7.6% of the channel logic lies in its own channel in the placement of
-  release-1, which release-2 keeps).
-- The ECO stage has found nothing to mend on any routed database since the
-  port buffers (runs eco-3, release-1 and release-2), so its incremental
-  detailed route has run only through its first pass (run eco-2,
-  `runs/eco.rst`).
-- Hold at FF is +3.7 ps, and the worst slew is 0.312 ns at an SRAM clock
-  gate's output against the 0.32 ns limit (release-2); the integration notes
-  give the hold margin that a top should keep.
+- The LMS convergence target on three of the nine cases, and the die area
+  goal (Release 1.1, above), both in `signoff/pending`.
+- The slew of the SRAM clock gates (Release 1.1, above), in `signoff/pending`.
+- Run release-3 (`make signoff` of commit 552fce4) did not finish within the
+  session; its sign-off and own checks were run by hand on its database, and
+  `check-views` and the release run with `--release` were not run. The hold
+  slack at FF is +0.5 ps after the ECO, whose margin is 0 ps.
+- No bench run reaches the end of the acquisition after 2,048 applied
+  updates (about 1.05 million cycles); only its end by a commit is shown.
+  The model's convergence check runs through it. Copies of the model that
+  end it after 2,047 updates, never, or count skipped blocks give the same
+  vectors as the model on every bench scenario.
+- The sign-off's mutant run on the RTL of release 1.1 left one survivor in
+  the top bit of a block-sum register (the carry vector of the tap-7 sum),
+  which no bench scenario reaches; no test was added for it, and it was not
+  shown to be equivalent.
+- The integration notes give the figures of release 1.0 (run release-2) for
+  the pins, supply straps, clocks, port timing and timing model, which move
+  with the outline of release 1.1 and were not renewed (section 1 there).
+- `tests/faults/late_strobe.patch` still plants the late strobe and is
+  caught (8 cycles), but it applies with fuzz, since its context line
+  changed with the running-sum register.
 - The clock tree, route and views stages' repair and reports before the
   SPEF read take the port budgets from a register chosen on clock arrivals
   without wires; the hold ECO and the Liberty sessions read the SPEF first
   (run eco-4).
-- The floorplan of release-1 inserted 236 tie cells. Before the update
-  rule, 112 of the 168 in run fp-ties-2 drove unused buffers on the
-  correlator's `central_taps` port; the release netlist was not traced
-  again. The correction unit of the update rule takes 2,319 cells of the
-  release synthesis (release-1), many of them registers for a computation
-  made once a block.
+- The floorplan of release-1 inserted 236 tie cells, not traced since.
 - Skew at the port registers is held by a sign-off goal on the command's own
-  figure (14.6 ps against 30 ps in release-2); no separate script of the
-  project measures it, since it would repeat a check that the sign-off
-  command makes.
-- Run release-2 rebuilt the stages from the route on in a copy of the
-  release-1 clone moved to commit fa4eb8b, whose only change to a stage
-  input is the route stage's repair margin; the stages before it kept their
-  content stamps. No single clean checkout of fa4eb8b was built end to end.
+  figure; no separate script of the project measures it, since it would
+  repeat a check that the sign-off command makes.
+- Verilator's lint of the RTL is clean at 8 and 16 taps, but the clock-gate
+  model in sim/ gives one LATCH warning per gate.
 
 ## Use
 
