@@ -142,9 +142,11 @@ The own checks on release-3, run by hand in its checkout::
     GDS LAYERS PASS: no shape above M7
     TRACKS PASS: M5 22.6 / 2.2%, M6 32.7 / 7.4%, M7 59.8 / 0.1% power / signal
 
-Not run: ``check-views`` (the views were still being built), the release run
-with ``--release``, and the end of ``make signoff`` itself, which the end of
-the session stopped.
+    VIEWS PASS: 10 views in .../build/ncf/views
+
+``make signoff`` finished its views at about 19:47 and was in its own
+sign-off step when the session ended, which stopped it. Not run: the release
+run with ``--release`` and the end of ``make signoff`` itself.
 
 Continuous integration
 ----------------------

@@ -47,12 +47,13 @@ estimates.
 Release 1.1 is the build of run release-3 from commit 552fce4: `make signoff`
 of one clean checkout with an empty HOME, started at 17:32, every stage from
 the RTL rebuilt, none reused. It had built the routed and ECO database (7_final)
-after 116 min, and was in its views stage when these figures were taken;
-the end of the session stopped it, so its own final line is not recorded. The
+after 116 min and its views after 135 min, and was in its own sign-off step
+when these figures were taken; the end of the session stopped it, so its own
+final line is not recorded. The
 sign-off command (`signoff run signoff/ncf.toml --record -j 8`) and every own
-check but `check-views` were run on that database in the same checkout, and
+check were run on that database in the same checkout, and
 give `SIGNOFF FAIL ncf (not signed off): 25 passed; failed: electrical; open:
-goals`. Every own check run passes but the listed miss `check-lms-convergence`.
+goals`. Every own check passes but the listed miss `check-lms-convergence`.
 The release run with `--release` was not run; with three items open it would
 fail. The block is **not signed off** on three items, which stay open in
 `signoff/pending` with their figures and causes:
@@ -156,15 +157,20 @@ notes (`doc/integration.rst`).
 
 ## Deliverables
 
+Every view below was built by run release-3 (`make views`) and checked by
+`check-views` (VIEWS PASS: 10 views), `check-gds-layers` and `check-tracks`
+on release-3. The integration notes still quote release 1.0's views for the
+pins, clocks and port timing (section 1 there).
+
 | Deliverable | Where | Run |
 |---|---|---|
-| Routed GDS, no shape above M7 | `build/ncf/views/ncf.gds` from `make views`; checked by `check-gds-layers` (`scripts/check_gds_layers.py`) | release-2 |
-| LEF abstract, pins on the specified edges, supply pins on the M7 strap ends | `build/ncf/views/ncf.lef` (`flow/views.tcl`) | release-2 |
-| Timing models at SS, TT and FF, one corner a session | `build/ncf/views/ncf_slow.lib`, `ncf_typical.lib`, `ncf_fast.lib` | release-2 |
-| Netlists with and without supply pins, SPEF of sign-off's extraction, SDC per mode | `build/ncf/views/ncf_pg.v`, `ncf.v`, `ncf.spef`, `ncf_func.sdc`, `ncf_shift.sdc`; `make views` fails on a missing or empty view (`scripts/check_views.sh`) | release-2 |
-| Kit derivation and its diff against the stock kit, removals only | `flow/derive_platform.py`, `flow/platform.diff` (M8, M9, V7 to V9 and Pad removed) | release-2 (`make platform`) |
-| M5 to M7 tracks taken by power and by signals | `scripts/check_tracks.tcl`; table in `runs/release.rst` | release-2 |
-| Integration notes | `doc/integration.rst` | release-2 |
+| Routed GDS, no shape above M7 | `build/ncf/views/ncf.gds` from `make views`; checked by `check-gds-layers` (`scripts/check_gds_layers.py`) | release-3 |
+| LEF abstract, pins on the specified edges, supply pins on the M7 strap ends | `build/ncf/views/ncf.lef` (`flow/views.tcl`) | release-3 |
+| Timing models at SS, TT and FF, one corner a session | `build/ncf/views/ncf_slow.lib`, `ncf_typical.lib`, `ncf_fast.lib` | release-3 |
+| Netlists with and without supply pins, SPEF of sign-off's extraction, SDC per mode | `build/ncf/views/ncf_pg.v`, `ncf.v`, `ncf.spef`, `ncf_func.sdc`, `ncf_shift.sdc`; `make views` fails on a missing or empty view (`scripts/check_views.sh`) | release-3 |
+| Kit derivation and its diff against the stock kit, removals only | `flow/derive_platform.py`, `flow/platform.diff` (M8, M9, V7 to V9 and Pad removed) | release-3 (`make platform`) |
+| M5 to M7 tracks taken by power and by signals | `scripts/check_tracks.tcl`; table in `runs/release-1.1.rst` | release-3 |
+| Integration notes | `doc/integration.rst` | release-3 for the outline and the calibration, release-2 for the rest |
 
 ## Open
 
@@ -173,7 +179,7 @@ notes (`doc/integration.rst`).
 - The slew of the SRAM clock gates (Release 1.1, above), in `signoff/pending`.
 - Run release-3 (`make signoff` of commit 552fce4) did not finish within the
   session; its sign-off and own checks were run by hand on its database, and
-  `check-views` and the release run with `--release` were not run. The hold
+  the release run with `--release` was not run. The hold
   slack at FF is +0.5 ps after the ECO, whose margin is 0 ps.
 - No bench run reaches the end of the acquisition after 2,048 applied
   updates (about 1.05 million cycles); only its end by a commit is shown.
