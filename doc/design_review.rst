@@ -584,9 +584,11 @@ its end by a commit is shown.
        gives 85.3 dB, so its targets are no longer loose.
      - ``check-lms-convergence`` (case ``set-c``)
    * - U4
-     - The edge table of section 12.4 was rebuilt with the RTL: the step
-       tree and its adder at edge 4, the shift, rounding and add at edge 5.
-     - ``check-tap-latency``; slack of the update stages in the release run
+     - The edge table of section 12.4 was rebuilt with the RTL: the running
+       step's tree of at most six rows, its 37-bit adder and the coarse
+       shift at edge 4, the fine shift, rounding and add at edge 5.
+     - ``check-tap-latency``; setup slack +25.1 ps at SS in run signoff-4,
+       where a running step was among the worst paths at global route
    * - U5
      - The RTL is bit-exact to the model at every shift.
      - bench run ``update_rule``: rounding at shift 8 (``update_limits``
