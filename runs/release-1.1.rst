@@ -154,3 +154,7 @@ Continuous integration
 ``.ci/run`` on a clean clone of commit e500569 (after the release commit,
 documents only), with an empty HOME and beside the release build: ``ci: 13
 passed, 0 failed`` in 1,617 s, with the new short convergence subset.
+
+The pictures ``runs/routed.png`` (finish stage, before the six ECO buffers)
+and ``runs/placed.png`` (repair stage) are those of release-3, written by the
+stages and reduced in colours with ImageMagick's ``convert``.
