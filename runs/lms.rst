@@ -93,9 +93,9 @@ times noisier in tap LSBs.
 
 The pending row ``lms_convergence`` stays with the figures of lms-4.
 
-==================================================================
+===================================================================
 Runs lms-6 to lms-13 and budget-1: the zero-sum rule of release 1.1
-==================================================================
+===================================================================
 
 The check was extended to nine cases (specification, section 3.5): the two
 in-band sines of lms-1 to lms-5, a -6 dBFS sine at 0.8 of the band edge
