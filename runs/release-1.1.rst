@@ -144,9 +144,17 @@ The own checks on release-3, run by hand in its checkout::
 
     VIEWS PASS: 10 views in .../build/ncf/views
 
-``make signoff`` finished its views at about 19:47 and was in its own
-sign-off step when the session ended, which stopped it. Not run: the release
-run with ``--release`` and the end of ``make signoff`` itself.
+``make signoff`` finished its views at about 19:47, and its own sign-off step
+at 20:16 gave the same verdict. Its record check compared with the
+``runs/signoff.csv`` that the hand run had just written in the same
+checkout::
+
+    FAIL  electrical   11 of 13 items passed, 480 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL ncf (not signed off): 26 passed; failed: electrical; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+It was in its own checks when the session ended, which stopped it. Not run:
+the release run with ``--release``.
 
 Continuous integration
 ----------------------

@@ -47,9 +47,10 @@ estimates.
 Release 1.1 is the build of run release-3 from commit 552fce4: `make signoff`
 of one clean checkout with an empty HOME, started at 17:32, every stage from
 the RTL rebuilt, none reused. It had built the routed and ECO database (7_final)
-after 116 min and its views after 135 min, and was in its own sign-off step
-when these figures were taken; the end of the session stopped it, so its own
-final line is not recorded. The
+after 116 min and its views after 135 min. Its own sign-off step ended with
+`SIGNOFF FAIL ncf (not signed off): 26 passed; failed: electrical; open:
+goals`, and it was in its own checks when the session ended, which stopped
+it. The
 sign-off command (`signoff run signoff/ncf.toml --record -j 8`) and every own
 check were run on that database in the same checkout, and
 give `SIGNOFF FAIL ncf (not signed off): 25 passed; failed: electrical; open:
@@ -177,9 +178,10 @@ pins, clocks and port timing (section 1 there).
 - The LMS convergence target on three of the nine cases, and the die area
   goal (Release 1.1, above), both in `signoff/pending`.
 - The slew of the SRAM clock gates (Release 1.1, above), in `signoff/pending`.
-- Run release-3 (`make signoff` of commit 552fce4) did not finish within the
-  session; its sign-off and own checks were run by hand on its database, and
-  the release run with `--release` was not run. The hold
+- Run release-3 (`make signoff` of commit 552fce4) was stopped in its own
+  checks by the end of the session, after its sign-off step; the own checks
+  were run by hand on its database, and the release run with `--release` was
+  not run. The hold
   slack at FF is +0.5 ps after the ECO, whose margin is 0 ps.
 - No bench run reaches the end of the acquisition after 2,048 applied
   updates (about 1.05 million cycles); only its end by a commit is shown.
