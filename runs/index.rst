@@ -71,12 +71,14 @@ lms-10        model             -       -     -      -         -     -       lms
 lms-11        model             -       -     -      -         -     -       lms.rst
 lms-12        model             -       -     -      -         -     -       lms.rst
 lms-13        model             -       -     -      -         -     -       lms.rst
+lms-14        model             -       -     -      -         -     -       lms.rst
 budget-1      model             -       -     -      -         -     -       lms.rst
 release-3     repair            +39.4   0     +36.1  -         -     -       release-1.1.rst
 release-3     clock tree        +1.9    0     +11.9  -         -     -       release-1.1.rst
 release-3     global route      -4.3    -10   +10.4  0         -     -       release-1.1.rst
 release-3     detailed route    -       -     -      0         0     -       release-1.1.rst
 release-3     ECO route         -       -     -      -         0     -       release-1.1.rst
+release-3     make signoff      +25.1   0     +0.5   0         0     12,174  release-1.1.rst
 signoff-4     sign-off          +25.1   0     +0.5   -         0     12,174  release-1.1.rst
 ci-1.1        make ci           -       -     -      -         -     -       release-1.1.rst
 ============  ================  ======  ====  =====  ========  ====  ======  ==============

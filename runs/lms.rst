@@ -94,7 +94,7 @@ times noisier in tap LSBs.
 The pending row ``lms_convergence`` stays with the figures of lms-4.
 
 ===================================================================
-Runs lms-6 to lms-13 and budget-1: the zero-sum rule of release 1.1
+Runs lms-6 to lms-14 and budget-1: the zero-sum rule of release 1.1
 ===================================================================
 
 The check was extended to nine cases (specification, section 3.5): the two
@@ -148,8 +148,9 @@ lms-11  lms-10 with the hold, nine cases           84.0 / 83.9             69.9 
 target                                             81.3 / 83.3             67.7 / 69.7
 ======  =========================================  ======================  ======================
 
-A zero-sum rule at one rate (``T a_k - S`` alone, mu 15, taps rounded one by
-one) gave 86.2 / 78.0 and 70.6 / 66.7 dB. Run lms-6 missed 15 of the 16
+Run lms-14, a zero-sum rule at one rate (``T a_k - S`` alone, mu 15, taps
+rounded one by one, in a copy of the model), gave 86.2 / 78.0 and 70.6 / 66.7
+dB. Run lms-6 missed 15 of the 16
 targets of its eight cases (its set C was then set B with the pulse error),
 which shows the check failing on the rule of release 1.0.
 
