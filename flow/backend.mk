@@ -43,6 +43,7 @@ export BACKEND_CLOCK_LAYERS  ?= M4-M6
 
 # Clock tree and repair
 export BACKEND_HOLD_MARGIN ?= 15
+export BACKEND_SRAM_GATE    = ICGx4_ASAP7_75t_L
 
 # Slew and capacitance margins of the route stage's repair, in percent. The
 # repair sees global-route parasitics, and the detailed route adds wire to
@@ -52,8 +53,8 @@ export BACKEND_CAP_MARGIN  ?= 25
 
 # ECO on the routed database: a delay buffer before every endpoint whose hold
 # slack at FF with extracted parasitics is at most this figure, in ps, in
-# either mode
-export ECO_HOLD_MARGIN ?= 0
+# either mode. The margin is derived in the specification's timing budget.
+export ECO_HOLD_MARGIN ?= 5
 export ECO_HOLD_CELL   ?= BUFx2_ASAP7_75t_R
 ECO_MODES               = func shift
 export ECO_LISTS        = $(foreach mode,$(ECO_MODES),$(BACKEND_WORK)/eco_hold_$(mode).txt)
@@ -62,6 +63,11 @@ export ECO_SPEF         = $(BACKEND_WORK)/6_final.spef
 # Global route
 export BACKEND_LAYER_ADJUSTMENT  ?= 0.25
 export BACKEND_ROUTE_SETUP_LIMIT ?= 50
+
+# Setup margin of the repair at global route, in ps. In run release-3 the
+# repair reached +0.3 ps with no margin, and the legalization and incremental
+# global route after the hold buffers left four endpoints at -4.3 ps.
+export BACKEND_ROUTE_SETUP_MARGIN ?= 10
 
 # Fill in every threshold, since the filler matches each gap's neighbours
 export BACKEND_FILL_CELLS = $(foreach vt,L R SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 \
@@ -94,10 +100,10 @@ BACKEND_INPUTS = $(PNR_SDC) $(BACKEND_LIBS_SLOW) $(BACKEND_LIBS_FAST) $(PNR_RC_T
 
 cts_INPUTS      = $(PNR_RESULTS)/3_dpl.odb $(BACKEND_INPUTS) $(PNR_FLOW)/cts.tcl
 cts_SETTINGS    = $(PNR_DONT_USE) $(PNR_SETUP_MARGIN) $(PNR_SLVT_MAX) $(BACKEND_SIGNAL_LAYERS) \
-                  $(BACKEND_CLOCK_LAYERS) $(BACKEND_HOLD_MARGIN)
+                  $(BACKEND_CLOCK_LAYERS) $(BACKEND_HOLD_MARGIN) $(BACKEND_SRAM_GATE)
 route_INPUTS    = $(PNR_RESULTS)/4_cts.odb $(BACKEND_INPUTS) $(PNR_FLOW)/route.tcl
-route_SETTINGS  = $(PNR_DONT_USE) $(PNR_SETUP_MARGIN) $(BACKEND_SIGNAL_LAYERS) $(BACKEND_CLOCK_LAYERS) \
-                  $(BACKEND_HOLD_MARGIN) $(BACKEND_LAYER_ADJUSTMENT) $(BACKEND_ROUTE_SETUP_LIMIT) \
+route_SETTINGS  = $(PNR_DONT_USE) $(BACKEND_SIGNAL_LAYERS) $(BACKEND_CLOCK_LAYERS) \
+                  $(BACKEND_HOLD_MARGIN) $(BACKEND_LAYER_ADJUSTMENT) $(BACKEND_ROUTE_SETUP_LIMIT) $(BACKEND_ROUTE_SETUP_MARGIN) \
                   $(BACKEND_SLEW_MARGIN) $(BACKEND_CAP_MARGIN)
 finish_INPUTS   = $(PNR_RESULTS)/5_route.odb $(BACKEND_INPUTS) $(PNR_FLOW)/finish.tcl $(BACKEND_GDS)
 finish_SETTINGS = $(BACKEND_FILL_CELLS)

@@ -97,10 +97,53 @@ proc report_clock_arrivals {} {
         $clock $side [llength $port] $worst $worst_pin]
     }
   }
+  report_sram_clocks
+}
+
+# Each SRAM clock: its gate, the gate's distance to the clock pin, the routed
+# length where routing exists, the slew at the pin and the arrival against
+# the mean arrival at the clk_mod registers. Then the slowest clock pin of
+# each clock. With both corners loaded, max is the slow corner and min the
+# fast one.
+proc report_sram_clocks {} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set registers [register_clock_pins clk_mod]
+  foreach side {late early} property {arrival_max_rise arrival_min_rise} {
+    set times [lmap pin $registers {get_property $pin $property}]
+    set mean($side) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  puts "SRAM clocks (arrival against the mean at the clk_mod registers)"
+  puts [format "  %-24s %-18s %15s %8s %8s %8s %8s %8s" SRAM gate "gate at (um)" \
+    "to pin" routed "slew" late early]
   foreach sram [get_cells -quiet -hier -filter "ref_name == $::env(PNR_SRAM_MASTER)"] {
-    set pin [get_pins [get_full_name $sram]/clk]
-    puts [format "  SRAM %-44s arrival late %6.1f  early %6.1f ps" [get_full_name $sram] \
-      [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    set pin   [get_pins [get_full_name $sram]/clk]
+    set iterm [sta::sta_to_db_pin $pin]
+    set net   [$iterm getNet]
+    set gate  [[net_driver $net] getInst]
+    set pin_box  [$iterm getBBox]
+    set gate_box [[net_driver $net] getBBox]
+    set distance [expr {(abs([$pin_box xCenter] - [$gate_box xCenter]) + \
+                         abs([$pin_box yCenter] - [$gate_box yCenter])) / double($dbu)}]
+    set wire [$net getWire]
+    set routed [expr {$wire eq "NULL" ? "-" : [format %.1f [expr {[$wire getLength] / double($dbu)}]]}]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    puts [format "  %-24s %-18s %7.2f %7.2f %8.2f %8s %8.1f %8.1f %8.1f" \
+      [string map {u_correlator/ "" /u_macro ""} [get_full_name $sram]] [[$gate getMaster] getName] \
+      [expr {[$gate_box xMin] / double($dbu)}] [expr {[$gate_box yMin] / double($dbu)}] $distance $routed \
+      $slew [expr {[get_property $pin arrival_max_rise] - $mean(late)}] \
+      [expr {[get_property $pin arrival_min_rise] - $mean(early)}]]
+  }
+  foreach clock {clk_mod clk_fe} {
+    set worst 0.0
+    set worst_pin ""
+    foreach pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    puts [format "  slowest %-8s clock pin %6.1f ps at %s" $clock $worst $worst_pin]
   }
 }
 

@@ -17,6 +17,44 @@ set_routing_layers -signal $::env(BACKEND_SIGNAL_LAYERS) \
                    -clock  $::env(BACKEND_CLOCK_LAYERS)
 estimate_parasitics -placement
 
+# ============================================================================
+# SRAM clock gates
+# ============================================================================
+
+# An SRAM clock pin loads 25 fF. The wrapper's ICGx1 reached 337 ps of slew
+# into it at SS (run release-3), so each SRAM's gate becomes an ICGx4, about
+# 85 ps into that load, and stands in the channel one micron from the clock
+# pin, so that its output is a stub. The clock reaches the gate on the tree.
+set sram_gate [[ord::get_db] findMaster $::env(BACKEND_SRAM_GATE)]
+set dbu       [[ord::get_db_tech] getDbUnitsPerMicron]
+set srams     [lmap inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(PNR_SRAM_MASTER)} continue
+  set inst
+}]
+foreach sram $srams {
+  set clock_pin [$sram findITerm clk]
+  set driver    [net_driver [$clock_pin getNet]]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    utl::error FLW 22 "SRAM [$sram getName]: the clock pin is not driven by a clock gate."
+  }
+  set gate [$driver getInst]
+  $gate swapMaster $sram_gate
+
+  # MY turns the SRAM's pins to the east
+  set box [$clock_pin getBBox]
+  if {[$sram getOrient] eq "MY"} {
+    set x [expr {[$box xMax] + $dbu}]
+  } else {
+    set x [expr {[$box xMin] - $dbu - [$sram_gate getWidth]}]
+  }
+  $gate setLocation $x [$box yMin]
+}
+if {[llength $srams] != 8} {
+  utl::error FLW 23 "Expected 8 SRAM clock gates, found [llength $srams]."
+}
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+
 # Each SRAM clock pin stays on its clock gate, and the builder balances the
 # gates' branches against the register tree with delay buffers. With the
 # SRAM pins taken off, their gates counted as empty sinks and the SRAMs were
