@@ -857,7 +857,9 @@ The port registers of each clock are kept within 30 ps of the mean clock
 arrival at that clock's registers, because the port budgets of section 12.2
 count from the mean arrival.
 
-Each clock gate is an ICGx1 behind the wrapper ``ncf_clock_gate``. The
+Each clock gate is an ICGx1 behind the wrapper ``ncf_clock_gate``, except
+the eight SRAM gates, which the clock-tree stage turns into ICGx4 (section
+9.1). The
 synchronous reset is part of the enable, which lets gated registers take their
 reset. The test enable is ``scan_en``, which opens the gates while the chains
 shift. The SRAM wrappers tie the reset input low, because the macro has
@@ -877,6 +879,61 @@ correction unit (2 gates)       while it forms a block's correction terms,
                                 and while it stores them
 capture registers               during capture
 ==============================  ===============================================
+
+9.1 SRAM clocks
+---------------
+
+Each SRAM has its own clock gate, which opens in a cycle with an access to
+that SRAM (the wrapper ``ncf_sram_256x32``). The SRAM's clock pin loads 25 fF
+in its typical-only view, about 50 times a flip-flop's clock pin, and the
+ICGx1 that synthesis places reached 337 ps of slew into it at SS in run
+release-3, over the 320 ps limit. The clock-tree stage therefore changes each
+SRAM's gate to an ICGx4 and places it in the SRAM's channel, in the row of
+the clock pin and 1 um from it, before the tree is built. The gate's output
+is then a stub of under 2.5 um, and the ICGx4 drives the pin at about 62 ps
+at SS, against the 240 ps that the 25% margin of the data nets leaves under
+the limit. The ICGx4 is 1.13 um wide, so both gates of a channel fit in the
+top row beside the pins. The gate's enable comes from the buffer control
+unit in the north centre. It is a data net with a whole cycle less the gate's
+setup, and the placement and route repairs buffer it like any other.
+
+The gate's clock input is a sink of the ``clk_mod`` tree. The tree builder
+treats the gate and its SRAM as one branch and takes the gate's delay into
+its balance, so the gate's input is reached earlier than the registers and
+the SRAM's clock pin arrives close to the registers' mean. Each SRAM is
+written from the buffer control's write registers and read into the
+correlator's input registers, which are ordinary sinks of the same tree. An
+SRAM clocked early by t gives its write paths t less setup slack and t more
+hold slack, and its read path, whose SRAM clock-to-output of about 240 ps is
+the long one, t more setup slack. The arrivals below lie 11 to 31 ps before
+the mean, which the write paths, at least X ps long in setup slack, absorb.
+
+The following table gives each SRAM's gate and clock at the clock-tree stage
+of run cts-3 (slow corner with estimated wires for the late arrival and the
+slew, fast corner for the early arrival, both against the mean at the
+``clk_mod`` registers). The figures rest on the SRAM's typical-only view and
+are estimates.
+
+=====  ==================  ===========  =====  =======  =======
+SRAM   Gate at (um)        Gate to pin  Slew   Late     Early
+                                        (ps)   (ps)     (ps)
+=====  ==================  ===========  =====  =======  =======
+b0_0   10.06, 81.57        1.42         62.2   -26.5    -8.6
+b0_1   15.58, 81.57        1.41         61.6   -30.4    -9.3
+b0_2   34.79, 81.57        1.43         61.6   -12.3    -0.4
+b0_3   39.49, 81.57        2.21         62.3   -12.0    -0.3
+b1_0   291.51, 81.57       1.40         61.6   -13.8    -8.7
+b1_1   297.02, 81.57       1.43         61.6   -11.0    -3.5
+b1_2   316.24, 81.57       1.41         61.6   -26.2    -10.7
+b1_3   321.76, 81.57       1.42         61.6   -26.0    -10.5
+=====  ==================  ===========  =====  =======  =======
+
+The slowest clock pin of the ``clk_mod`` tree at that stage is the clock pin
+of SRAM b0_3 at 62.3 ps, and that of the ``clk_fe`` tree a synchronizer's
+first stage in the output crossing at 48.6 ps. Every stage report from the
+clock tree on (``make cts`` and later, including the hand-off views with
+extracted wires) prints the same table with the routed length of each gate's
+output.
 
 10. Power grid
 ==============
@@ -1160,3 +1217,46 @@ model's ideal taps give an in-band SNR of 84.4 dB at 8 taps against 86.0 dB at
 LVT is unrestricted. SLVT is limited to 32% of the cells, which leaves little
 slack at the slow corner for the correlator's accumulate loop. The share is
 measured on the final netlist.
+
+12.8 Repair margins
+-------------------
+
+Each repair works to a margin beyond its limit, because the stages after it
+change the wires that it timed. The margins are given in the following
+table, with the measurement that sets each.
+
+======================  =====  ======  ============  ==========================================
+Stage                   Setup  Hold    Slew and cap  Reason
+======================  =====  ======  ============  ==========================================
+Detailed placement      0 ps   none    25%           a 93-load net that met the 320 ps slew
+                                                     limit on its estimate reached 353 ps at SS
+                                                     and 389 ps at FF when extracted (run
+                                                     release-1)
+Clock tree              0 ps   15 ps   none          the tree's own repair is followed by the
+                                                     route stage's, with better wires
+Global route            10 ps  15 ps   25%           setup: the repair reached +0.3 ps with no
+                                                     margin, and the legalization and
+                                                     incremental route after the hold buffers
+                                                     left -4.3 ps (run release-3); hold: the
+                                                     worst hold at FF fell from +10.4 ps at
+                                                     global route to -3.1 ps on the extracted
+                                                     routing (run release-3)
+ECO on the routed       none   6 ps    none          see below
+database
+======================  =====  ======  ============  ==========================================
+
+The ECO times hold at FF in both modes on the parasitics that
+``flow/extract.tcl`` gives, which equal sign-off's to 0.1 ps (run eco-1; in
+run release-3 the worst endpoint that the ECO left alone read +0.4 ps there
+and +0.47 ps at sign-off), and buffers every endpoint at or under its
+margin. Sign-off itself needs no
+margin there, but the block's hold is timed again in the chip, with the
+chip's own extraction and port edges. Two extractions of one layout have
+differed by 4.2 ps in hold (run eco-1), and an input edge faster than that
+of the BUFx4 that sign-off assumes took 1.0 ps of hold at a block input (run
+release-2). The edge at the clock pin moves no internal hold path, since it
+is common to launch and capture: from 10 ps to 100 ps of transition at
+``clk_mod`` the five worst hold endpoints at FF kept their slack to 0.01 ps
+(run hold-1, on the database of run release-3). The ECO therefore leaves at
+least 6 ps of hold at FF inside the block, the same margin that the
+integration notes ask of the chip on the paths that end at a block input.

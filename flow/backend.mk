@@ -54,7 +54,7 @@ export BACKEND_CAP_MARGIN  ?= 25
 # ECO on the routed database: a delay buffer before every endpoint whose hold
 # slack at FF with extracted parasitics is at most this figure, in ps, in
 # either mode. The margin is derived in the specification's timing budget.
-export ECO_HOLD_MARGIN ?= 5
+export ECO_HOLD_MARGIN ?= 6
 export ECO_HOLD_CELL   ?= BUFx2_ASAP7_75t_R
 ECO_MODES               = func shift
 export ECO_LISTS        = $(foreach mode,$(ECO_MODES),$(BACKEND_WORK)/eco_hold_$(mode).txt)

@@ -124,8 +124,15 @@ proc report_sram_clocks {} {
     set gate_box [[net_driver $net] getBBox]
     set distance [expr {(abs([$pin_box xCenter] - [$gate_box xCenter]) + \
                          abs([$pin_box yCenter] - [$gate_box yCenter])) / double($dbu)}]
-    set wire [$net getWire]
-    set routed [expr {$wire eq "NULL" ? "-" : [format %.1f [expr {[$wire getLength] / double($dbu)}]]}]
+    set routed "-"
+    if {[$net getWire] ne "NULL"} {
+      utl::redirectStringBegin
+      report_wire_length -net [$net getName] -detailed_route
+      set text [utl::redirectStringEnd]
+      if {![regexp {wire length: ([0-9.]+)um} $text -> routed]} {
+        utl::error FLW 24 "No routed length for [$net getName]: $text"
+      }
+    }
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     puts [format "  %-24s %-18s %7.2f %7.2f %8.2f %8s %8.1f %8.1f %8.1f" \
       [string map {u_correlator/ "" /u_macro ""} [get_full_name $sram]] [[$gate getMaster] getName] \
