@@ -905,8 +905,11 @@ written from the buffer control's write registers and read into the
 correlator's input registers, which are ordinary sinks of the same tree. An
 SRAM clocked early by t gives its write paths t less setup slack and t more
 hold slack, and its read path, whose SRAM clock-to-output of about 240 ps is
-the long one, t more setup slack. The arrivals below lie 11 to 31 ps before
-the mean, which the write paths, at least X ps long in setup slack, absorb.
+the long one, t more setup slack. At the clock-tree stage of run cts-3 the
+arrivals lay 11 to 31 ps before the mean at SS, while the write paths had at
+least 461 ps of setup slack, the read paths at least 298 ps and the SRAM
+inputs at least 14.9 ps of hold at FF after the tree's repair, so the SRAM
+clocks need no closer balance than the tree gives.
 
 The following table gives each SRAM's gate and clock at the clock-tree stage
 of run cts-3 (slow corner with estimated wires for the late arrival and the

@@ -55,6 +55,12 @@ if {[llength $srams] != 8} {
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 
+# Later legalizations pack hold buffers into the channels, and must not push
+# the gates away from their pins
+foreach sram $srams {
+  [[net_driver [[$sram findITerm clk] getNet]] getInst] setPlacementStatus FIRM
+}
+
 # Each SRAM clock pin stays on its clock gate, and the builder balances the
 # gates' branches against the register tree with delay buffers. With the
 # SRAM pins taken off, their gates counted as empty sinks and the SRAMs were

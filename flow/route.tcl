@@ -36,6 +36,15 @@ repair_timing -setup -setup_margin $::env(BACKEND_ROUTE_SETUP_MARGIN) -verbose
 repair_timing -hold  -hold_margin  $::env(BACKEND_HOLD_MARGIN) -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_grt_repair_overflow.rpt
+
+# The legalization and the incremental route after the repair move wires. In
+# run cts-3 they took three SRAM inputs of buffer 0 from +15 ps to -9.2 ps of
+# hold at FF, so hold is repaired once more on the new routes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(BACKEND_HOLD_MARGIN) -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_grt_hold_overflow.rpt
 if {[catch {check_placement -verbose} message]} {
   fail_check "Placement: $message"
 }
