@@ -95,8 +95,8 @@ check-reset-x-bad:
 check-tap-latency:
 	$(call run_check,tap_latency,scripts/check_tap_latency.sh)
 
-# The load strobe of one slice a cycle late. The script's fault mode passes
-# only when the check reports a latency over the limit.
+# The tap load strobe two cycles late. The script's fault mode passes only
+# when the patch applies exactly and the check reports a latency over the limit.
 check-tap-latency-bad:
 	$(call run_check,tap_latency_bad,scripts/check_tap_latency.sh fault)
 

@@ -19,7 +19,13 @@ rtl_dir="rtl"
 if [ "$mode" = "fault" ]; then
     mkdir -p "$build/copy"
     cp -r rtl "$build/copy/rtl"
-    patch -d "$build/copy" -p1 --forward --batch < "$patch_file" > "$build/patch.log"
+    # A stale patch must fail here, so neither fuzz nor an offset is accepted.
+    if ! patch -d "$build/copy" -p1 -F0 --forward --batch < "$patch_file" > "$build/patch.log" 2>&1 \
+        || grep -q "offset" "$build/patch.log"; then
+        cat "$build/patch.log" >&2
+        echo "check_tap_latency: $patch_file does not apply exactly" >&2
+        exit 1
+    fi
     rtl_dir="$build/copy/rtl"
 elif [ "$mode" != "check" ]; then
     echo "check_tap_latency: unknown mode $mode" >&2

@@ -195,9 +195,6 @@ pins, clocks and port timing (section 1 there).
 - The integration notes give the figures of release 1.0 (run release-2) for
   the pins, supply straps, clocks, port timing and timing model, which move
   with the outline of release 1.1 and were not renewed (section 1 there).
-- `tests/faults/late_strobe.patch` still plants the late strobe and is
-  caught (8 cycles), but it applies with fuzz, since its context line
-  changed with the running-sum register.
 - The clock tree, route and views stages' repair and reports before the
   SPEF read take the port budgets from a register chosen on clock arrivals
   without wires; the hold ECO and the Liberty sessions read the SPEF first
