@@ -156,6 +156,51 @@ checkout::
 It was in its own checks when the session ended, which stopped it. Not run:
 the release run with ``--release``.
 
+Survivor of the mutant run
+--------------------------
+
+The survivor of run signoff-4 inverts bit 33 of ``held_carry_n`` in
+``u_correlator.u_sums.g_partial[6].g_suffix.u_accumulator``. With eight taps
+this accumulator holds B_6, the block sum of the lag-7 products alone, in 34
+bits (37 less the three trailing zeros of the weight T = 8). Bit 33 is the
+top bit of its carry vector.
+
+While ``scan_en`` is 0 no input can make this bit change an output, for the
+following reasons.
+
+1. The carry-save tree drops the carry out of bit 33, so the sum and carry
+   vectors give the block sum modulo 2^34. Inverting bit 33 of either vector
+   adds 2^33 modulo 2^34, whatever the bit held.
+2. The accumulator clock runs in every cycle of a block (through buffer 0's
+   first block after reset, then in every cycle once buffer 1 holds a
+   block). The first cycle of a block adds the rows to the start value in
+   place of the held vectors, and the running step of tap 6 takes the
+   vectors at edge 4, after exactly 512 accumulator edges. Both follow from
+   the frame counter, which only a reset moves, and a reset restarts both.
+3. On its way to the step the inverted bit is read 512 times, 511 times fed
+   back and once by the step. That adds 512 x 2^33 = 2^42, a multiple of
+   2^34.
+4. The step reads the vectors only modulo 2^34. The weight of B_6 in H_6 is
+   -T = -8, so bits 0 to 33 land on bits 3 to 36 of the 37-bit step and the
+   zero bits above them are shifted out. No other unit reads the vectors.
+
+H_6 is therefore the same in every block, and so are the taps and the
+output. The argument was made by hand; no formal proof was run. Two copies
+of the RTL with the bit inverted, one at the flip-flop's input and one at
+its output, pass all ten bench runs. A copy with probes counted 171 reads by
+the step over the ten runs, each exactly 512 accumulator edges after the
+block's first.
+
+With ``scan_en`` at 1 every clock gate is open, the step register and the
+running sums are clocked in every cycle, and the mutant shows. Holding
+``scan_en`` at 1 for 300 cycles from 6,000 ns in the workload run changed
+2,991 of the 5,943 output words against the RTL as written (both copies fail
+the bench there). The Maypop-NCF interface holds ``scan_en`` at 0 in
+operation (section 3), so this is the case that the sign-off sets aside for
+a clock gate's test pin. Its analysis did not finish on this design, and the
+mutant stays counted as a survivor (29 of 30). No scenario can kill it, and
+no test was added.
+
 Continuous integration
 ----------------------
 

@@ -189,9 +189,10 @@ pins, clocks and port timing (section 1 there).
   end it after 2,047 updates, never, or count skipped blocks give the same
   vectors as the model on every bench scenario.
 - The sign-off's mutant run on the RTL of release 1.1 left one survivor in
-  the top bit of a block-sum register (the carry vector of the tap-7 sum),
-  which no bench scenario reaches; no test was added for it, and it was not
-  shown to be equivalent.
+  the top bit of a block-sum register (the carry vector of the tap-7 sum).
+  It can change no output while `scan_en` is 0, by the argument in
+  `runs/release-1.1.rst` (made by hand, not by a formal proof), and it
+  still counts as a survivor (29 of 30).
 - The integration notes give the figures of release 1.0 (run release-2) for
   the pins, supply straps, clocks, port timing and timing model, which move
   with the outline of release 1.1 and were not renewed (section 1 there).
