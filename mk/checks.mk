@@ -7,7 +7,7 @@ CHECK_TCL   = openroad -no_init -exit -threads 1
 KLAYOUT_PY ?= $(or $(PYTHON_EXE),python3)
 
 OWN_CHECKS  = check-scan check-reset-x check-tap-latency check-slvt check-utilization check-gds-layers \
-              check-tracks check-views check-lms-convergence
+              check-tracks check-views check-lms-convergence check-acquisition-long
 
 # Checks of the flow's stages that are seen to fail on bad inputs only
 STAGE_CHECKS_BAD = check-router-markers-bad
@@ -42,7 +42,7 @@ DERIVED_LYT  = build/platform/asap7_m7/KLayout/asap7.lyt
 define run_check
 	@mkdir -p $(CHECKS)
 	@$(2) > $(CHECKS)/$(1).log 2>&1; status=$$?; \
-	  grep -E '^(SCAN|RESET X|TAP LATENCY|SLVT|UTILIZATION|GDS LAYERS|TRACKS|VIEWS|LMS CONVERGENCE)[ :]|^(chain|[0-9]+|-6 dBFS|-20 dBFS|freeze|miss) ' $(CHECKS)/$(1).log \
+	  grep -E '^(SCAN|RESET X|TAP LATENCY|SLVT|UTILIZATION|GDS LAYERS|TRACKS|VIEWS|LMS CONVERGENCE|ACQUISITION)[ :]|^(chain|[0-9]+|-6 dBFS|-20 dBFS|freeze|miss) ' $(CHECKS)/$(1).log \
 	    || tail -20 $(CHECKS)/$(1).log; \
 	  exit $$status
 endef
@@ -99,6 +99,20 @@ check-tap-latency:
 # when the patch applies exactly and the check reports a latency over the limit.
 check-tap-latency-bad:
 	$(call run_check,tap_latency_bad,scripts/check_tap_latency.sh fault)
+
+# ============================================================================
+# End of the acquisition, a long bench run
+# ============================================================================
+
+# About 1.05 million cycles, outside continuous integration
+check-acquisition-long:
+	$(call run_check,acquisition_long,THREADS=$(THREADS) scripts/check_acquisition.sh $(CHECKS)/acquisition_long)
+
+# An acquisition one update short must first fail on the output that
+# follows update 2,048
+check-acquisition-long-bad:
+	$(call expect_failure,acquisition_long,THREADS=$(THREADS) scripts/check_acquisition.sh \
+	  $(CHECKS)/bad/acquisition_long tests/faults/acquire_2047.patch,^ERROR [0-9.]+ ns cycle 1049[0-9]{3}: output word [0-9]+ is)
 
 # ============================================================================
 # SLVT share
