@@ -556,8 +556,10 @@ scenarios (``update_taps``, ``update_limits``, ``update_steps``,
 ``update_widths``, ``update_shift``, ``update_hold``, ``update_terms``),
 rewritten for this rule, so the block numbers that section 3 gives belong to
 the scenarios of release 1.0. The end of the acquisition after 2,048 applied
-updates is not reached by any bench run (about 1.05 million cycles), and only
-its end by a commit is shown.
+updates is reached by the long bench run of ``check-acquisition-long``
+(about 1.05 million cycles, outside the sign-off's bench runs), and its end
+by a commit by the bench run ``update_rule`` (scenarios ``update_taps`` and
+``update_shift``).
 
 .. list-table::
    :header-rows: 1

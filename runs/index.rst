@@ -81,4 +81,5 @@ release-3     ECO route         -       -     -      -         0     -       rel
 release-3     make signoff      +25.1   0     +0.5   0         0     12,174  release-1.1.rst
 signoff-4     sign-off          +25.1   0     +0.5   -         0     12,174  release-1.1.rst
 ci-1.1        make ci           -       -     -      -         -     -       release-1.1.rst
+acquisition-1 bench             -       -     -      -         -     -       acquisition.rst
 ============  ================  ======  ====  =====  ========  ====  ======  ==============

@@ -183,11 +183,6 @@ pins, clocks and port timing (section 1 there).
   were run by hand on its database, and the release run with `--release` was
   not run. The hold
   slack at FF is +0.5 ps after the ECO, whose margin is 0 ps.
-- No bench run reaches the end of the acquisition after 2,048 applied
-  updates (about 1.05 million cycles); only its end by a commit is shown.
-  The model's convergence check runs through it. Copies of the model that
-  end it after 2,047 updates, never, or count skipped blocks give the same
-  vectors as the model on every bench scenario.
 - The sign-off's mutant run on the RTL of release 1.1 left one survivor in
   the top bit of a block-sum register (the carry vector of the tap-7 sum).
   It can change no output while `scan_en` is 0, by the argument in
@@ -223,6 +218,7 @@ and the floorplan check, and ends with a line `ci: N passed, N failed`.
 | `make cts route finish` | clock trees, routing, fill and GDS |
 | `make eco views` | the hold ECO on the routed database, and the hand-off views in build/ncf/views |
 | `make own-checks` | the project's own checks that sign-off does not make |
+| `make check-acquisition-long` | the bench run past the end of the acquisition (1.05 million cycles, about a minute), one of the own checks and not in `make ci` |
 | `make unit-picture` | the placement drawn by unit against the specification's regions |
 | `make signoff` | every stage from a clean checkout, the full sign-off and the own checks |
 
