@@ -56,6 +56,11 @@ export BACKEND_CAP_MARGIN  ?= 25
 # either mode. The margin is derived in the specification's timing budget.
 export ECO_HOLD_MARGIN ?= 6
 export ECO_HOLD_CELL   ?= BUFx2_ASAP7_75t_R
+
+# Least delay of one ECO buffer at FF, in ps. A BUFx2_ASAP7_75t_R with its
+# short net added 12.4 to 12.7 ps at FF in run cts-3, and the neighbours'
+# wires can shorten it, so 10 ps is taken.
+export ECO_HOLD_DELAY  ?= 10
 ECO_MODES               = func shift
 export ECO_LISTS        = $(foreach mode,$(ECO_MODES),$(BACKEND_WORK)/eco_hold_$(mode).txt)
 export ECO_SPEF         = $(BACKEND_WORK)/6_final.spef
@@ -114,7 +119,7 @@ eco_hold_INPUTS = $(PNR_RESULTS)/6_final.odb $(ECO_SPEF) $(BACKEND_INPUTS) $(PNR
                   $(ECO_SEQ_FAST) $(foreach mode,$(ECO_MODES),constraints/ncf_$(mode).sdc)
 eco_hold_SETTINGS = $(ECO_HOLD_MARGIN)
 eco_INPUTS      = $(PNR_RESULTS)/6_final.odb $(BACKEND_INPUTS) $(PNR_FLOW)/eco.tcl $(ECO_LISTS)
-eco_SETTINGS    = $(BACKEND_FILL_CELLS) $(ECO_HOLD_CELL)
+eco_SETTINGS    = $(BACKEND_FILL_CELLS) $(ECO_HOLD_CELL) $(ECO_HOLD_MARGIN) $(ECO_HOLD_DELAY)
 views_INPUTS    = $(PNR_RESULTS)/7_final.odb $(PNR_RESULTS)/7_final.gds $(BACKEND_VIEW_SPEF) $(BACKEND_INPUTS) \
                   $(BACKEND_LIBS_TYPICAL) $(PNR_FLOW)/views.tcl \
                   constraints/ncf_func.sdc constraints/ncf_shift.sdc scripts/check_views.sh

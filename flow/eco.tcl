@@ -53,14 +53,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+# One buffer adds at least ECO_HOLD_DELAY at FF, so an endpoint gets as many
+# as bring it to the margin. Each new one goes between the last and the pin.
 set count 0
 dict for {pin slack} $endpoints {
-  incr count
-  insert_buffer -load_pins [get_pins $pin] \
-    -buffer_cell $::env(ECO_HOLD_CELL) \
-    -buffer_name eco_hold_$count \
-    -net_name    eco_hold_net_$count
-  puts [format "ECO: %s eco_hold_%d before %s (%.1f ps)" $::env(ECO_HOLD_CELL) $count $pin $slack]
+  set needed [expr {max(1, int(ceil(($::env(ECO_HOLD_MARGIN) - $slack) / $::env(ECO_HOLD_DELAY))))}]
+  for {set buffer 0} {$buffer < $needed} {incr buffer} {
+    incr count
+    insert_buffer -load_pins [get_pins $pin] \
+      -buffer_cell $::env(ECO_HOLD_CELL) \
+      -buffer_name eco_hold_$count \
+      -net_name    eco_hold_net_$count
+    puts [format "ECO: %s eco_hold_%d before %s (%.1f ps)" $::env(ECO_HOLD_CELL) $count $pin $slack]
+  }
 }
 
 # Only the new buffers move
