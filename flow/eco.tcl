@@ -94,63 +94,39 @@ proc route_again {inst} {
 }
 
 set rerouted 0
-set new_boxes {}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]]} continue
   incr rerouted [route_again $inst]
-  set box [$inst getBBox]
-  lappend new_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-# A cell beside a new buffer can lose the pin access that its wires use, and
-# the router then stops (DRT-1231 on a scan enable pin next to a buffer, run
-# cts-3). The nets of every cell within 0.5 um of a new buffer in x, and in
-# the rows just above and below, are routed again too.
-set dbu     [[ord::get_db_tech] getDbUnitsPerMicron]
-set reach_x [expr {round(0.5 * $dbu)}]
-set reach_y [expr {round(0.3 * $dbu)}]
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]] || [[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  foreach new $new_boxes {
-    lassign $new x0 y0 x1 y1
-    if {[$box xMax] >= $x0 - $reach_x && [$box xMin] <= $x1 + $reach_x &&
-        [$box yMax] >= $y0 - $reach_y && [$box yMin] <= $y1 + $reach_y} {
-      incr rerouted [route_again $inst]
-      incr neighbours
-      break
+# The router can stop on a pin without an access point on a net that the ECO
+# did not touch (DRT-1231 at a scan enable pin of the decimator in run cts-3,
+# with no new buffer within 2 um). The stage is then run again with that pin
+# listed, and the nets of its cell lose their wires too.
+if {[info exists ::env(ECO_ACCESS_PINS)] && [file exists $::env(ECO_ACCESS_PINS)]} {
+  set file [open $::env(ECO_ACCESS_PINS)]
+  foreach pin [split [string trim [read $file]] \n] {
+    set name [string map {\\ ""} [file dirname $pin]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [file dirname $pin]]
     }
+    if {$inst eq "NULL"} {
+      utl::error FLW 25 "ECO: no cell for the pin $pin."
+    }
+    set count [route_again $inst]
+    incr rerouted $count
+    puts "ECO: no access point at $pin before, $count nets of its cell routed again"
   }
+  close $file
 }
-puts "ECO: $rerouted nets to route again, $neighbours cells beside the new buffers"
+puts "ECO: $rerouted nets to route again"
 
 global_route -end_incremental
-
-# A pin that still has no access point stops the router. Its cell's nets are
-# then routed again, at most three times.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route \
-      -output_drc           $reports/7_eco_drc.rpt \
-      -drc_report_iter_step 5 \
-      -verbose              1
-  } message]
-  set text [utl::teeStringEnd]
-  if {!$failed} break
-  if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
-    error "Detailed route of the ECO: $message"
-  }
-  set inst [$block findInst [file dirname $pin]]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ ""} [file dirname $pin]]]
-  }
-  if {$inst eq "NULL"} {
-    error "Detailed route of the ECO: $message, and no cell for $pin"
-  }
-  puts "ECO: no access point at $pin, nets of [$inst getName] routed again ([route_again $inst])"
-}
+detailed_route \
+  -output_drc           $reports/7_eco_drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose              1
 
 check_router_markers $reports/7_eco_drc.rpt
 
