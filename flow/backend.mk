@@ -192,23 +192,8 @@ $(ECO_LISTS): $(PNR_RESULTS)/eco_hold.inputs.sha
 	  $(BACKEND_RUN) $(PNR_FLOW)/eco_hold.tcl > $(PNR_RESULTS)/logs/7_eco_hold_$(eco_mode).log 2>&1 \
 	  || { tail -40 $(PNR_RESULTS)/logs/7_eco_hold_$(eco_mode).log; rm -f $@; exit 1; }
 
-# The ECO's router can stop on a pin without an access point (DRT-1231). The
-# stage then runs again with the pin listed in ECO_ACCESS_PINS, whose cell's
-# nets lose their wires too, at most three times in all.
-export ECO_ACCESS_PINS = $(BACKEND_WORK)/eco_access_pins.txt
-
 $(PNR_RESULTS)/7_final.odb: $(PNR_RESULTS)/eco.inputs.sha
-	@mkdir -p $(PNR_REPORTS) $(PNR_RESULTS)/logs
-	rm -f $(ECO_ACCESS_PINS)
-	for attempt in 1 2 3; do \
-	  NCF_SCAN_EN_FREE=1 $(BACKEND_RUN) $(PNR_FLOW)/eco.tcl > $(PNR_RESULTS)/logs/7_final.log 2>&1 && exit 0; \
-	  cp $(PNR_RESULTS)/logs/7_final.log $(PNR_RESULTS)/logs/7_final_attempt$$attempt.log; \
-	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(PNR_RESULTS)/logs/7_final.log | head -1); \
-	  if [ -z "$$pin" ]; then tail -40 $(PNR_RESULTS)/logs/7_final.log; exit 1; fi; \
-	  echo "ECO attempt $$attempt: no access point at $$pin"; \
-	  printf "%s\n" "$$pin" >> $(ECO_ACCESS_PINS); \
-	done; \
-	tail -40 $(PNR_RESULTS)/logs/7_final.log; exit 1
+	$(call backend_stage,eco.tcl,7_final)
 
 # ============================================================================
 # GDS

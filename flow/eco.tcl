@@ -77,48 +77,19 @@ if {[catch {check_placement -verbose} message]} {
   fail_check "Placement: $message"
 }
 
-# The cut nets lose their wires and are routed again. Every other net keeps
-# its wires, which the router then takes as its starting point.
-proc route_again {inst} {
-  set count 0
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr count
-    }
-  }
-  return $count
-}
-
+# Every wire is routed again from the guides. An incremental route of the cut
+# nets alone stopped in all three tries of run cts-3 on a pin without an
+# access point (DRT-1231), on cells that no new buffer stood next to, and
+# each time on another cell, while the route stage's full route finds access
+# for every pin.
 set rerouted 0
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} continue
-  incr rerouted [route_again $inst]
-}
-
-# The router can stop on a pin without an access point on a net that the ECO
-# did not touch (DRT-1231 at a scan enable pin of the decimator in run cts-3,
-# with no new buffer within 2 um). The stage is then run again with that pin
-# listed, and the nets of its cell lose their wires too.
-if {[info exists ::env(ECO_ACCESS_PINS)] && [file exists $::env(ECO_ACCESS_PINS)]} {
-  set file [open $::env(ECO_ACCESS_PINS)]
-  foreach pin [split [string trim [read $file]] \n] {
-    set name [string map {\\ ""} [file dirname $pin]]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [file dirname $pin]]
-    }
-    if {$inst eq "NULL"} {
-      utl::error FLW 25 "ECO: no cell for the pin $pin."
-    }
-    set count [route_again $inst]
-    incr rerouted $count
-    puts "ECO: no access point at $pin before, $count nets of its cell routed again"
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
   }
-  close $file
 }
 puts "ECO: $rerouted nets to route again"
 
