@@ -38,7 +38,14 @@ NOISE_RMS         = 1.0e-4
 # delay of -pulse. Set C adds the pulse error to set A, and no choice of the
 # other five values gives its noise transfer function. Set D is set A with
 # the leak at which the tap sum, which the update keeps, costs about 1 dB.
-Mismatch = collections.namedtuple("Mismatch", "leak a1 a2 gain_error delay pulse")
+#
+# Set E is set A with stage 2 off its nominal loop: its integrators leak and
+# its feedback coefficients are off, so its quantization noise is no longer
+# shaped by (1 - z^-1)^2 and the stage-2 noise term of the update is wrong.
+# The input still reaches the stage-2 quantizer unchanged, so the ideal taps
+# are those of set A.
+Mismatch = collections.namedtuple("Mismatch", "leak a1 a2 gain_error delay pulse stage2_leak stage2_b1 stage2_b2",
+                                  defaults=(1.0, 2.0, 1.0))
 
 MISMATCH = {
     "A": Mismatch(leak=0.985, a1=2.0 * (1.0 - 0.04), a2=1.0 * (1.0 + 0.03), gain_error=0.015,
@@ -49,6 +56,9 @@ MISMATCH = {
                   delay=0.0,  pulse=0.02),
     "D": Mismatch(leak=0.975, a1=2.0 * (1.0 - 0.04), a2=1.0 * (1.0 + 0.03), gain_error=0.015,
                   delay=0.0,  pulse=0.0),
+    "E": Mismatch(leak=0.985, a1=2.0 * (1.0 - 0.04), a2=1.0 * (1.0 + 0.03), gain_error=0.015,
+                  delay=0.0,  pulse=0.0, stage2_leak=0.98, stage2_b1=2.0 * (1.0 + 0.05),
+                  stage2_b2=1.0 * (1.0 - 0.05)),
 }
 
 
@@ -81,7 +91,7 @@ def stage1_loop(inputs, offsets, mismatch, quantized=True):
     # Levels and quantizer inputs of stage 1. The offset is added ahead of the
     # quantizer. With quantized clear the level is the quantizer input plus
     # the offset, so a unit offset at n = 0 gives the noise transfer function.
-    leak, a1, a2, _, delay, pulse = mismatch
+    leak, a1, a2, delay, pulse = mismatch.leak, mismatch.a1, mismatch.a2, mismatch.delay, mismatch.pulse
     now = 1.0 - delay
     late = delay + pulse
     tail = -pulse
@@ -112,9 +122,10 @@ def stage1_loop(inputs, offsets, mismatch, quantized=True):
     return levels, sums
 
 
-def stage2_loop(levels1, sums1, actual_gain):
+def stage2_loop(levels1, sums1, actual_gain, mismatch=MISMATCH["A"]):
     # Levels and quantizer inputs of stage 2, which digitizes the amplified
-    # stage-1 error with a nominal second-order loop
+    # stage-1 error with a second-order loop, nominal but for set E
+    leak, b1, b2 = mismatch.stage2_leak, mismatch.stage2_b1, mismatch.stage2_b2
     floor = math.floor
     first = 0.0
     second = 0.0
@@ -122,14 +133,14 @@ def stage2_loop(levels1, sums1, actual_gain):
     sums = [0.0] * len(levels1)
     for n, (level1, loop1) in enumerate(zip(levels1, sums1)):
         x2 = actual_gain * (loop1 - level1)
-        loop = x2 + 2.0 * first + second
+        loop = x2 + b1 * first + b2 * second
         level = floor(loop + 0.5)
         if level > LEVEL_MAX:
             level = LEVEL_MAX
         elif level < LEVEL_MIN:
             level = LEVEL_MIN
-        second = second + first
-        first = first + x2 - level
+        second = leak * second + first
+        first = leak * first + x2 - level
         levels[n] = level
         sums[n] = loop
     return levels, sums
@@ -196,7 +207,7 @@ def modulate(cycles, amplitude, frequency, seed, dither=False, gain=STAGE2_GAIN,
     # Both loops feed their input forward to the quantizer, so neither delays
     # the signal and the reset stage-1 path (D = 0, c = 64, 0, 0, 0) aligns.
     levels1, sums1 = stage1_loop(inputs, offsets, mismatch)
-    levels2, sums2 = stage2_loop(levels1, sums1, gain * (1.0 + mismatch.gain_error))
+    levels2, sums2 = stage2_loop(levels1, sums1, gain * (1.0 + mismatch.gain_error), mismatch)
 
     shape = (cycles, ncf_model.LANES)
     s1 = np.array(levels1, dtype=np.int64).reshape(shape)
