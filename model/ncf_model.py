@@ -35,7 +35,7 @@ CORRECTION_SHIFT = 10
 # taps, and a block whose stage-2 power lies outside HOLD_LOW to HOLD_HIGH
 # is held: about 0.6 a sample is seen on an idle input, 6 with a signal, and
 # above 16 the stage-1 loop is overloaded.
-RULES          = ("subspace", "dual", "fullband")
+RULES          = ("subspace", "dual", "fullband", "filtered")
 GAIN_DIRECTION = (1, -2, 1)
 GAIN_WEIGHT    = 64
 MODEL_WEIGHT   = 4
@@ -50,6 +50,24 @@ HOLD_HIGH      = 32768
 # The first updates after reset use a larger step
 ACQUIRE_UPDATES = 2048
 ACQUIRE_SHIFT   = 3
+
+# Candidate rule "filtered": the residual is captured as its second
+# difference 2 e[n] - e[n-1] - e[n+1], paired with the stage-2 sample of the
+# same n, so the sums weight the residual by 4 sin^2(w/2) and the input in
+# the band hardly enters them. Lane p of a row then holds sample n = 8m + p - 1,
+# one sample early, so that e[n+1] is the current cycle's and no capture cycle
+# is added. The stage-2 noise term follows the shaping filtered the same way.
+# The step is the zero-sum step without its middle term. After reset the
+# shift starts GEAR_FIRST below mu and rises by one each time the count of
+# applied updates doubles from 256, so the step falls about as 1 / n and
+# averages the noise of all blocks so far. A commit ends the gears.
+CAPTURE_FILTER     = (-1, 2, -1)
+FILTERED_SHAPING   = tuple(int(value) for value in np.convolve(CAPTURE_FILTER, SHAPING))
+FILTERED_WEIGHTS   = (4, 0, 16)
+FILTERED_MU        = 22
+GEAR_FIRST         = 12
+GEAR_BASE_BITS     = 8
+GEAR_END           = 1 << (GEAR_BASE_BITS + GEAR_FIRST)
 
 # Writes from this many cycles before a block's first capture cycle on skip
 # its update: they cover the 8 cycles from the pins to the correlator, the
@@ -286,10 +304,11 @@ class Result:
 # Model
 # ----------------------------------------------------------------------------
 
-def shaped_taps(weights, lag):
+def shaped_taps(weights, lag, shaping=SHAPING):
     # Taps filtered by the autocorrelation of the stage-2 noise shaping
     total = 0
-    for offset, coefficient in zip(range(-2, 3), SHAPING):
+    reach = len(shaping) // 2
+    for offset, coefficient in zip(range(-reach, reach + 1), shaping):
         k = lag + offset
         if 0 <= k < len(weights):
             total += coefficient * int(weights[k])
@@ -300,14 +319,15 @@ def correction_multiplier(taps):
     return int(round((BLOCK_SAMPLES - taps) / 3.0))
 
 
-def subspace_step(acc, shared):
+def subspace_step(acc, shared, weights=(REST_WEIGHT, MODEL_WEIGHT, GAIN_WEIGHT)):
     # Three rates: the gain direction (1, -2, 1), the zero-sum vectors of
     # taps 0 to 5, and the other zero-sum vectors. The step sums to zero
     # over the taps.
+    rest, model, gain_weight = weights
     total, total6, gain = shared
-    step = REST_WEIGHT * (len(acc) * acc - total)
-    step[:MODEL_TAPS] += MODEL_WEIGHT * (MODEL_TAPS * acc[:MODEL_TAPS] - total6)
-    step[:3] += GAIN_WEIGHT * np.array(GAIN_DIRECTION) * gain
+    step = rest * (len(acc) * acc - total)
+    step[:MODEL_TAPS] += model * (MODEL_TAPS * acc[:MODEL_TAPS] - total6)
+    step[:3] += gain_weight * np.array(GAIN_DIRECTION) * gain
     return step
 
 
@@ -330,6 +350,27 @@ def running_of(taps):
     return np.cumsum(np.asarray(taps, dtype=np.int64) << FRACTION_BITS) + (1 << (FRACTION_BITS - 1))
 
 
+def capture_block(e, s2, lo, rule):
+    # The residuals and stage-2 samples of the block whose first sample is
+    # lo, as the buffer holds them
+    if rule != "filtered":
+        return e[lo:lo + BLOCK_SAMPLES], s2[lo:lo + BLOCK_SAMPLES]
+    # samples before reset are zero
+    start = max(lo - 2, 0)
+    window = np.asarray(e[start:lo + BLOCK_SAMPLES], dtype=np.int64)
+    window = np.concatenate((np.zeros(start - (lo - 2), dtype=np.int64), window))
+    filtered = sum(coefficient * window[index:index + BLOCK_SAMPLES]
+                   for index, coefficient in enumerate(CAPTURE_FILTER))
+    start = max(lo - 1, 0)
+    early = np.asarray(s2[start:lo - 1 + BLOCK_SAMPLES], dtype=np.int64)
+    early = np.concatenate((np.zeros(start - (lo - 1), dtype=np.int64), early))
+    return saturate(filtered, E_BITS), early
+
+
+def gear_shift(applied):
+    return max(GEAR_FIRST - (applied >> GEAR_BASE_BITS).bit_length(), 0)
+
+
 def block_power(s2_block, taps):
     s2_used = s2_block[taps - 1:BLOCK_SAMPLES - 1]
     return int(np.dot(s2_used, s2_used))
@@ -338,16 +379,17 @@ def block_power(s2_block, taps):
 def block_step(e_block, s2_block, weights, rule="subspace", dither_block=None):
     # Step of one block before the mu shift. "subspace" is the built rule,
     # "dual" the rule of release 1.0 and "fullband" the first rule, both kept
-    # for the comparison of section 3.5.
+    # for the comparison of section 3.5, and "filtered" the candidate.
     taps = len(weights)
-    if rule == "subspace":
+    if rule in ("subspace", "filtered"):
+        shaping = FILTERED_SHAPING if rule == "filtered" else SHAPING
         first = taps - 1
         last = BLOCK_SAMPLES - 1
         e_used = e_block[first:last]
         lagged = np.array([s2_block[first - k:last - k] for k in range(taps)])
         acc = lagged @ e_used
         multiplier = correction_multiplier(taps)
-        correction = np.array([(multiplier * shaped_taps(weights, k) + (1 << (CORRECTION_SHIFT - 1)))
+        correction = np.array([(multiplier * shaped_taps(weights, k, shaping) + (1 << (CORRECTION_SHIFT - 1)))
                                >> CORRECTION_SHIFT for k in range(taps)], dtype=np.int64)
         total = int(np.dot(e_used, lagged.sum(axis=0))) + int(correction.sum())
         total6 = int(np.dot(e_used, lagged[:MODEL_TAPS].sum(axis=0))) + int(correction[:MODEL_TAPS].sum())
@@ -358,6 +400,8 @@ def block_step(e_block, s2_block, weights, rule="subspace", dither_block=None):
             raise AssertionError("correlator sum exceeds 27 bits")
         if max(abs(total), abs(total6), abs(gain)) >= 1 << (SHARED_BITS - 1):
             raise AssertionError("shared sum exceeds %d bits" % SHARED_BITS)
+        if rule == "filtered":
+            return subspace_step(acc, (total, total6, gain), FILTERED_WEIGHTS)
         return subspace_step(acc, (total, total6, gain))
     if rule == "dual":
         # every sum over the same samples n = T-1 to 2046 of the block
@@ -429,6 +473,7 @@ def run(s1, s2, writes=(), taps=8, rule="subspace"):
     central = np.full(taps, half, dtype=np.int64)
     running = running_of(current)
     acquiring = ACQUIRE_UPDATES
+    geared = 0
     history = [(0, current.copy())]
     # dither bit of each sample: the bits of cycle j go with the samples of cycle j + 1
     applied_groups = np.concatenate(([0], result.dither[:cycles - 1]))
@@ -461,14 +506,14 @@ def run(s1, s2, writes=(), taps=8, rule="subspace"):
             central = (current << FRACTION_BITS) + half
             running = running_of(current)
             acquiring = 0
+            geared = GEAR_END
             history.append((cycle, current.copy()))
             continue
 
         # block correlation
         first = payload
         lo = first * LANES
-        e_block = e[lo:lo + BLOCK_SAMPLES]
-        s2_block = s2_flat[lo:lo + BLOCK_SAMPLES]
+        e_block, s2_block = capture_block(e, s2_flat, lo, rule)
         last_input = first + BLOCK_CYCLES - 1
         captured = [weights for change, weights in history if change <= last_input][-1]
 
@@ -476,7 +521,7 @@ def run(s1, s2, writes=(), taps=8, rule="subspace"):
         window = (disturb >= first + CAPTURE_DELAY - SKIP_GUARD) & (disturb <= cycle)
         frozen = timeline.ctrl[cycle] & FREEZE
         power = block_power(s2_block, taps)
-        held = rule == "subspace" and not HOLD_LOW <= power < HOLD_HIGH
+        held = rule in ("subspace", "filtered") and not HOLD_LOW <= power < HOLD_HIGH
         if frozen or window.any() or held:
             skipped += 1
             decided = False
@@ -488,11 +533,15 @@ def run(s1, s2, writes=(), taps=8, rule="subspace"):
                     mu = max(mu - ACQUIRE_SHIFT, 0)
                     acquiring -= 1
                 widened = running_step(widened) << 1
+            elif rule == "filtered":
+                mu = max(mu - gear_shift(geared), 0)
+                geared = min(geared + 1, GEAR_END)
+                widened = running_step(widened) << 1
             elif rule == "dual":
                 widened = widened << FRACTION_BITS
             if mu > 0:
                 widened = (widened + (1 << (mu - 1))) >> mu
-            if rule == "subspace":
+            if rule in ("subspace", "filtered"):
                 running = saturate(running + widened, RUNNING_BITS)
                 current = taps_of(running)
             elif rule == "fullband":
