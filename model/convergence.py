@@ -69,6 +69,12 @@ CASES = (
     Case("set-d",     "-6 dBFS set D",     0.5,       127,  9,    "D", True,   None,        0),
 )
 
+# Cases outside the nine of the check, run with --extra or by key. Set E
+# has a stage-2 loop error, which no rule's stage-2 noise term follows.
+EXTRA_CASES = (
+    Case("set-e",     "-6 dBFS set E",     0.5,       127,  10,   "E", True,   None,        0),
+)
+
 # A subset runs its cases from the ideal taps only, over fewer updates, and
 # is judged on the from-ideal and freeze targets
 SUBSETS = {
@@ -202,7 +208,8 @@ def scatter(case, ideal, rule, count):
     for block in range(1, blocks):
         lo = block * ncf_model.BUFFER_OFFSET * ncf_model.LANES
         hi = lo + ncf_model.BLOCK_SAMPLES
-        steps.append(ncf_model.block_step(run.residual[lo:hi], s2_flat[lo:hi], ideal, rule, bits[lo:hi]))
+        e_block, s2_block = ncf_model.capture_block(run.residual, s2_flat, lo, rule)
+        steps.append(ncf_model.block_step(e_block, s2_block, ideal, rule, bits[lo:hi]))
     steps = np.array(steps, dtype=float)
     return blocks - 1, steps.mean(axis=0), steps.std(axis=0), steps.sum(axis=1).std()
 
@@ -280,15 +287,20 @@ def arguments():
     parser.add_argument("--rule", choices=RULES, default=BUILT_RULE,
                         help="%s by default, the built rule; fullband is the first rule, kept to show the check "
                              "failing" % BUILT_RULE)
-    parser.add_argument("--mu", type=int, default=ncf_model.MU_RESET, help="MU written after reset")
+    parser.add_argument("--mu", type=int, help="MU written after reset, %d (%d for the filtered rule) by default"
+                        % (ncf_model.MU_RESET, ncf_model.FILTERED_MU))
     parser.add_argument("--jobs", type=int, default=4, help="processes")
-    parser.add_argument("--cases", nargs="+", choices=[case.key for case in CASES], help="cases to run, all by default")
+    parser.add_argument("--cases", nargs="+", choices=[case.key for case in CASES + EXTRA_CASES],
+                        help="cases to run, the nine of the check by default")
+    parser.add_argument("--extra", action="store_true", help="add the cases outside the check (set E)")
     parser.add_argument("--subset", choices=sorted(SUBSETS), help="named subset, from the ideal taps only")
     return parser.parse_args()
 
 
 def main():
     options = arguments()
+    if options.mu is None:
+        options.mu = ncf_model.FILTERED_MU if options.rule == "filtered" else ncf_model.MU_RESET
     started = time.time()
     misses = []
 
@@ -301,9 +313,11 @@ def main():
         starts = ("ideal",)
     if options.cases:
         keys = options.cases
+    if options.extra:
+        keys = list(keys) + [case.key for case in EXTRA_CASES if case.key not in keys]
     if options.updates:
         updates = options.updates
-    cases = [case for case in CASES if case.key in keys]
+    cases = [case for case in CASES + EXTRA_CASES if case.key in keys]
 
     # stimuli, with two blocks of margin because the first update after a
     # commit is skipped
@@ -397,7 +411,7 @@ def main():
     # every result present
     expected = ["stimulus"] + ["from " + start for start in starts] + ["scatter", "reference"]
     for key in keys:
-        label = next(case.label for case in CASES if case.key == key)
+        label = next(case.label for case in CASES + EXTRA_CASES if case.key == key)
         for kind in expected:
             if (label, kind) not in results and not (kind == "stimulus" and key in STIMULUS):
                 misses.append("%s: no %s result" % (label, kind))
