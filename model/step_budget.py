@@ -54,38 +54,52 @@ def in_band(taps):
 
 
 # ----------------------------------------------------------------------------
-# Rules as linear maps of the lag sums (lags -1 to T-1)
+# Rules as linear maps of the lag sums (lags -1 to T)
 # ----------------------------------------------------------------------------
 
+LAGS = np.arange(-1, TAPS + 1)
+
+
 def shaping_matrix():
-    matrix = np.zeros((TAPS + 1, TAPS))
-    for row, k in enumerate(range(-1, TAPS)):
+    matrix = np.zeros((LAGS.size, TAPS))
+    for row, k in enumerate(LAGS):
         for j in range(TAPS):
             if abs(j - k) <= 2:
                 matrix[row, j] = ncf_model.SHAPING[j - k + 2]
     return matrix
 
 
-def subspace_matrix():
+def subspace_matrix(weights=(ncf_model.REST_WEIGHT, ncf_model.MODEL_WEIGHT, ncf_model.GAIN_WEIGHT)):
     columns = []
     for j in range(TAPS):
         unit = np.zeros(TAPS, dtype=np.int64)
         unit[j] = 1
         shared = (int(unit.sum()), int(unit[:6].sum()), int(unit[0] - 2 * unit[1] + unit[2]))
-        columns.append(ncf_model.subspace_step(unit, shared))
+        columns.append(ncf_model.subspace_step(unit, shared, weights))
     return np.array(columns, dtype=float).T
+
+
+def capture_matrix():
+    # The filtered rule's sum of lag k is that of lags k-1 to k+1 of the
+    # residual, weighted by the capture filter
+    matrix = np.zeros((TAPS, LAGS.size))
+    for k in range(TAPS):
+        for offset, coefficient in zip((-1, 0, 1), ncf_model.CAPTURE_FILTER):
+            matrix[k, k + offset + 1] = coefficient
+    return matrix
 
 
 def rule_map(rule):
     # step = map @ lag sums, and the shift that turns a step into central
     # register units before the mu shift
+    lag_map = np.zeros((TAPS, LAGS.size))
     if rule == "dual":
-        lag_map = np.zeros((TAPS, TAPS + 1))
-        lag_map[:, 1:] = np.eye(TAPS)
+        lag_map[:, 1:TAPS + 1] = np.eye(TAPS)
         lag_map[:, 0] = -1.0
         return lag_map, 2.0 ** ncf_model.FRACTION_BITS
-    lag_map = np.zeros((TAPS, TAPS + 1))
-    lag_map[:, 1:] = subspace_matrix()
+    if rule == "filtered":
+        return subspace_matrix(ncf_model.FILTERED_WEIGHTS) @ capture_matrix(), 2.0
+    lag_map[:, 1:TAPS + 1] = subspace_matrix()
     return lag_map, 2.0
 
 
@@ -120,9 +134,9 @@ def case_sums(case):
     shares["leakage"] = linear - shares["input"] - shares["stage-2 noise"]
     shares["all"] = run.residual.astype(float)
 
-    lags = np.arange(-1, TAPS)
+    lags = LAGS
     sums = {source: [] for source in shares}
-    covariance = np.zeros((TAPS + 1, TAPS + 1))
+    covariance = np.zeros((LAGS.size, LAGS.size))
     for block in range(1, BLOCKS):
         lo = block * ncf_model.BUFFER_OFFSET * ncf_model.LANES
         n = np.arange(lo + FIRST, lo + LAST)
@@ -142,17 +156,20 @@ def jacobian(lag_map, covariance):
     # d(step)/d(taps): the lag sums fall by the regressor covariance over 256
     # and the correction terms rise by m/1024 of the shaping
     multiplier = ncf_model.correction_multiplier(TAPS) / 1024.0
-    raw = -covariance[:, 1:] / 256.0 + multiplier * shaping_matrix()
+    raw = -covariance[:, 1:TAPS + 1] / 256.0 + multiplier * shaping_matrix()
     return lag_map @ raw
 
 
-def steady_state(gain, noise_covariance, jacobian_matrix, iterations=40000):
-    # error covariance of x <- x + gain (J x + n) with white n
+def steady_state(gain, noise_covariance, jacobian_matrix, doublings=30):
+    # Error covariance of x <- x + gain (J x + n) with white n, summed over
+    # 2^30 blocks by doubling, because the slowest directions of the filtered
+    # rule take some 10^5 blocks
     transition = np.eye(TAPS) + gain * jacobian_matrix
-    drive = gain * gain * noise_covariance
-    state = np.zeros((TAPS, TAPS))
-    for _ in range(iterations):
-        state = transition @ state @ transition.T + drive
+    state = gain * gain * noise_covariance
+    for _ in range(doublings):
+        state = state + transition @ state @ transition.T
+        transition = transition @ transition
+        transition[np.abs(transition) < 1e-150] = 0.0
     return state
 
 
@@ -228,7 +245,9 @@ def sensitivity():
 def main():
     parser = argparse.ArgumentParser(description="Step noise of the update rules by source")
     parser.add_argument("--mu", type=int, default=None,
-                        help="shift of both rules; by default 14 for the rule of release 1.0 and the reset value for the built rule")
+                        help="shift of every rule; by default 14 for the rule of release 1.0, the reset value for "
+                             "the built rule and %d for the filtered rule" % ncf_model.FILTERED_MU)
+    parser.add_argument("--rules", nargs="+", choices=("dual", "subspace", "filtered"), default=("dual", "subspace"))
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--sensitivity", action="store_true",
                         help="also give the in-band SNR of the ideal taps with small offsets")
@@ -244,8 +263,9 @@ def main():
     print("steady: root mean square of the in-band tap error in steady state at the rule's shift, without its "
           "acquisition; cost: its share of 1 dB per %.1f LSBs" % LSB_PER_DB)
     for name, sums, covariance in results:
-        for rule in ("dual", "subspace"):
-            mu = arguments.mu if arguments.mu is not None else (14 if rule == "dual" else ncf_model.MU_RESET)
+        for rule in arguments.rules:
+            default = {"dual": 14, "subspace": ncf_model.MU_RESET, "filtered": ncf_model.FILTERED_MU}[rule]
+            mu = arguments.mu if arguments.mu is not None else default
             row, spread = budget(name, sums, covariance, rule, mu)
             cost = 10.0 * np.log10(1.0 + (10.0 ** 0.1 - 1.0) * (spread / LSB_PER_DB) ** 2)
             print("%-10s %-9s %s %10.2f %8.2f" % (name, rule, " ".join(
