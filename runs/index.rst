@@ -82,4 +82,12 @@ release-3     make signoff      +25.1   0     +0.5   0         0     12,174  rel
 signoff-4     sign-off          +25.1   0     +0.5   -         0     12,174  release-1.1.rst
 ci-1.1        make ci           -       -     -      -         -     -       release-1.1.rst
 acquisition-1 bench             -       -     -      -         -     -       acquisition.rst
+lms-15        model             -       -     -      -         -     -       lms.rst
+lms-16        model             -       -     -      -         -     -       lms.rst
+lms-17        model             -       -     -      -         -     -       lms.rst
+lms-18        model             -       -     -      -         -     -       lms.rst
+budget-2      model             -       -     -      -         -     -       lms.rst
+lms-19        model             -       -     -      -         -     -       lms.rst
+lms-20        model             -       -     -      -         -     -       lms.rst
+lms-21        model             -       -     -      -         -     -       lms.rst
 ============  ================  ======  ====  =====  ========  ====  ======  ==============

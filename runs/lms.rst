@@ -184,3 +184,229 @@ never below 84.2 dB from the ideal taps), so it misses three targets of the
 nine cases, which stay in ``signoff/pending``. The short subset (four cases
 from the ideal taps over 1,000 updates) passes, and
 ``check-lms-convergence-bad`` fails on the rule of release 1.0 as it should.
+
+=====================================================================
+Runs lms-15 to lms-21 and budget-2: the filtered candidate rule
+=====================================================================
+
+These runs choose the next update rule on the model. The candidate
+(``--rule filtered``) is not built, and the specification still describes
+the zero-sum rule. The residual is captured as its second difference
+``2 e[n] - e[n-1] - e[n+1]``, saturated to 12 bits, with the stage-2 sample
+of the same ``n``, so each lag sum weights residual and regressor by ``4
+sin^2(w/2)`` and the input in the band hardly enters it. Lane ``p`` of a row
+holds sample ``8m + p - 1``, one sample early, so ``e[n+1]`` lies in the
+cycle being captured and the buffer format and the frame timing stay as
+they are. The stage-2 noise term uses the shaping filtered the same way
+(``-1, 6, -15, 20, -15, 6, -1``). The step is the zero-sum step without its
+middle term, ``h_k = 4 (8 a_k - S) + 16 d_k G``, and the shift starts 12
+below ``MU`` after reset and rises by one each time the count of applied
+updates doubles from 256. ``MU`` is 22.
+
+Budget
+------
+
+Run budget-2 is ``python3 -B model/step_budget.py --jobs 4 --rules dual
+subspace filtered``. The steady state is now summed by doubling over 2^30
+blocks instead of 40,000 iterations, because the slowest directions of the
+filtered rule take some 10^5 blocks; this moves the built rule's steady
+state at the band edge from 2.24 to 2.41 and at the blocker from 2.24 to
+2.33 tap LSBs. The lines of the built and filtered rules (columns input,
+stage-2 noise, leakage, rounding, control sum, correction term, all, steady
+state and its cost in dB)::
+
+    -6 dBFS    subspace            53.0           23.1            0.0            0.8              -            0.0           56.5       0.19     0.01
+    -6 dBFS    filtered            20.8           78.8            0.1            1.2              -            0.0           81.7       0.08     0.00
+    -20 dBFS   subspace            19.7           23.7            0.0            0.8              -            0.0           30.0       0.11     0.00
+    -20 dBFS   filtered             4.3           78.5            0.1            1.2              -            0.0           78.5       0.08     0.00
+    band edge  subspace           746.6           22.7            0.0            0.8              -            0.0          746.0       2.41     1.51
+    band edge  filtered            92.6           78.8            0.1            1.3              -            0.0          120.0       0.11     0.00
+    blocker    subspace           492.0           21.3            0.0            0.8              -            0.0          491.2       2.33     1.42
+    blocker    filtered          1098.6           73.6            0.1            1.1              -            0.0         1097.1       0.81     0.20
+
+The filter takes the band edge's input share from 747 to 93 LSBs a block,
+raises the stage-2 noise share from 23 to 79 and doubles the blocker's input
+share, both of which lie outside the band, where the filter passes them. The figures a block are still above the 17
+of budget-1, so the shift must stay high after acquisition, and from taps
+at 0 the gears must average the blocks.
+
+The filter was chosen on the same lag sums, projected onto the
+first-moment direction of the taps, which carries 662 of the 664 LSBs a
+block of the built rule at the band edge. A script kept outside the
+repository gave the following shares, in tap LSBs a block.
+
+=====================  =======  =========  =======
+Filter on residual     -6 dBFS  Band edge  Blocker
+=====================  =======  =========  =======
+none (built rule)      58       665        419
+-1, 2, -1              110      121        475
+-1, 0, 2, 0, -1        39       122        749
+1, -4, 6, -4, 1        192      186        279
+=====================  =======  =========  =======
+
+The second difference ``-1, 2, -1`` balances the three cases best and needs
+only one sample ahead.
+
+Gears
+-----
+
+Runs lms-15 to lms-18 are ``python3 -B model/convergence.py --rule filtered
+--extra --jobs 6`` with the settings of the following table set in a copy
+of the model (not kept); lms-17 has the committed settings. From the ideal
+taps every run met all nine targets.
+
+======  =======  ==================================  ======================================
+Run     Weights  Shift after reset                   From 0, nine cases
+======  =======  ==================================  ======================================
+lms-15  1, 256   mu - 6, one up every 1,024 updates  all nine missed, 66.8 to 82.1 dB
+lms-16  4, 16    mu - 13, one up every 256 updates   -20 dBFS 65.5, blocker 66.7, set C
+                                                     80.9, set D 81.1 dB missed
+lms-17  4, 16    mu - 12, one up at 256, 512, 1,024  blocker 67.3, set B 79.8 dB missed
+                 and every doubling
+lms-18  4, 16    as lms-17, doubling from 128        all nine missed, 63.3 to 78.9 dB
+======  =======  ==================================  ======================================
+
+In lms-15 the taps stopped far from the ideal ones (-6 dBFS: -1893 3727
+-1785 -104 55 2 -3 1 against -2018 3874 -1544 -500 143 62 -13 -7). The
+filtered sums no longer change along the tap error alone: their Jacobian is
+the regressor covariance filtered by ``-1, 2, -1``, so the large start along
+the gain direction spills into the other directions, and the smoothest
+zero-sum direction converges about 1,400 times slower than the gain
+direction. The rest weight went up and the gain weight down, which brings
+that ratio to about 30. In lms-16 the taps froze when the gears ended at
+update 3,328, with the noise of the fast gears. The
+doubling gears of lms-17 make the step fall about as ``1 / n`` along the
+slowest direction, which averages all blocks so far, and lms-18 shows that
+half as many updates at each shift leave that direction short.
+
+Run lms-19 is the committed candidate, ``python3 -B model/convergence.py
+--rule filtered --extra --jobs 6`` (391 s), and gives the lines of lms-17::
+
+    -6 dBFS edge       from 0      ideal 84.2 dB, after update 4000 83.1 dB, first within 3 dB at 1501, within from update 3841 on, median of the last half 84.5 dB
+    -20 dBFS blocker   from 0      ideal 70.6 dB, after update 4000 67.3 dB, first within 3 dB at 954, within from update none on, median of the last half 62.7 dB
+    -6 dBFS set B      from 0      ideal 84.6 dB, after update 4000 79.8 dB, first within 3 dB at none, within from update none on, median of the last half 78.4 dB
+    miss       -20 dBFS blocker from 0: 67.3 dB after 4000 updates, target 67.6 dB
+    miss       -6 dBFS set B from 0: 79.8 dB after 4000 updates, target 81.6 dB
+    miss       -6 dBFS set E from 0: 50.2 dB after 4000 updates, target 81.5 dB
+    miss       -6 dBFS set E from ideal: lowest 82.1 dB, target 83.5 dB
+    LMS CONVERGENCE FAIL
+
+Run lms-20 is the built rule on set E (``python3 -B model/convergence.py
+--cases set-e --jobs 4``, 87 s). Set E is set A with a stage-2 loop error
+(integrator leak 0.98, feedback coefficients 2.1 and 0.95), which leaves the
+ideal taps of set A but changes the shaping of the stage-2 noise that every
+rule's noise term assumes.
+
+The figures of the built rule (lms-13, set E lms-20) and the candidate
+(lms-19) are compared in the following table, in dB, with the target in
+brackets.
+
+==================  =====  =============  =============  =============  =============
+Case                Ideal  Built          Candidate      Built          Candidate
+                           from 0         from 0         from ideal     from ideal
+==================  =====  =============  =============  =============  =============
+-6 dBFS             84.3   84.0 (81.3)    83.9           83.9 (83.3)    84.3
+-20 dBFS            70.7   69.9 (67.7)    71.3           70.4 (69.7)    70.7
+-6 dBFS band edge   84.2   74.1 (81.2)    83.1           80.3 (83.2)    84.2
+-20 dBFS, blocker   70.6   71.1 (67.6)    67.3           69.3 (69.6)    70.6
+-6 dBFS after idle  84.2   83.3 (81.2)    86.2           84.2 (83.2)    84.2
+-6 dBFS no dither   84.5   83.2 (81.5)    86.0           84.4 (83.5)    84.5
+-6 dBFS set B       84.6   81.7 (81.6)    79.8           84.2 (83.6)    84.6
+-6 dBFS set C       85.3   78.7 (82.3)    84.2           85.3 (84.3)    85.3
+-6 dBFS set D       85.2   83.2 (82.2)    83.1           85.0 (84.2)    85.2
+-6 dBFS set E       84.5   66.4 (81.5)    50.2           74.8 (83.5)    82.1
+==================  =====  =============  =============  =============  =============
+
+The candidate meets 16 of the 18 targets of the nine cases against 14 for
+the built rule: it meets the band edge both ways, the blocker from the ideal
+taps and set C from 0, and misses the blocker from 0 by 0.3 dB and set B
+from 0 by 1.8 dB. Both rules miss set E.
+
+The misses and what was not checked:
+
+- The blocker from 0 is marginal: the median of the second half of its
+  updates is 62.7 dB, so 67.3 dB at update 4,000 is partly chance. The
+  filter passes the blocker at 0.15 of the input rate with a weight of 0.82
+  against 0.06 at the band edge, and the blocker's share a block doubles
+  (budget-2).
+- Set B's ideal taps sum to 2 and a zero-sum rule keeps the sum of 0 from
+  reset. Its taps after 4,000 updates lie within 3 LSBs of the ideal ones
+  (-2091 4173 -2144 19 104 -70 6 3), and taps 6 and 7 cost most.
+- Set E moves the gain direction most: its mean step at the ideal taps is
+  about 3.5 spreads of one block along the gain direction. The candidate
+  loses 2.4 dB from the ideal taps within 4,000 updates and the built rule
+  9.7 dB. No rule here estimates the stage-2 shaping.
+- After a commit the candidate runs at ``MU`` 22, 16 times slower than the
+  built rule at 18, so its from-ideal figures reflect a slow rule as much as
+  a quiet one; no run tracked a change of the modulator after convergence.
+- A linear model of the update on the same lag sums (outside the
+  repository) puts the filtered rule's fixed point for set C 6.5 dB below
+  the ideal taps, because the filtered fit barely weights the band and
+  set C's response reaches taps 8 to 12. The slow rate after the gears does
+  not reach it within 4,000 updates, and no model run was long enough to
+  confirm it.
+
+Cost of the candidate in the RTL
+--------------------------------
+
+The candidate was not written in RTL or synthesized, so the following
+figures are estimates: about 3 cells a full-adder bit and 4 a bit of a
+fast carry-propagate add, at the 0.133 um2 a cell of release-3 (11,013 um2
+for 82,529 cells).
+
+=====================================================  ===========
+Change                                                 Cells
+=====================================================  ===========
+Capture filter: eight 14-bit three-input adds with     +1,000
+12-bit saturation, 24 flops for lanes 6 and 7 of the
+row before, 4 for lane 7's stage-2 sample
+Stage-2 noise term: seven coefficients instead of      +650
+five, 3 bits wider, two more tap selects
+Shared sum ``S + 4 S6`` becomes ``S``: six lag         -400
+products leave the edge-3 compressor
+Gears: update count of 20 bits, leading-one encoder,   +100
+shift offset up to 12 instead of 3
+Total                                                  +1,350
+=====================================================  ===========
+
+The 1,350 cells are about 180 um2. The core of the 332 x 83 um outline is
+about 26,980 um2, and 52.5% of it, the top of the specification's band,
+leaves 11,357 um2 for standard cells beside the 2,809 um2 of SRAM, which is
+344 um2 (about 2,580 cells) above release-3. The candidate would start at
+about 51.9% and leave about 1,200 cells.
+
+No edge is added to the update. The capture filter lies in the capture
+path, ahead of the capture register, in frame cycles 0 to 255 and 512 to
+767. Because lane 0 takes lanes 6 and 7 of the row before, a row needs
+nothing of the next cycle. The filter adds one 3:2 row, a 14-bit add and the
+saturation, about 450 ps, to the path from the slices. If placement shows
+that this path cannot take it, a register is added and the frame counter
+starts one cycle later, so the taps apply from input cycle ``M + 781``
+instead of ``M + 780`` and the edges after the last read stay as they are.
+In the edge table of the specification, section 12.4, the changes are as
+follows.
+
+=====  ===================================================================
+Edge   Change
+=====  ===================================================================
+2      none (12-bit residual times 4-bit stage-2 sample as before)
+3      the shared accumulator holds ``S`` instead of ``S + 4 S6``, with six
+       lag products fewer in its compressor
+4      ``H_k = 32 A_k - 4 (k + 1) S + 16 D_k G``, three operands as today
+       with other constants, and for taps 6 and 7 a shift of two more
+5      the shift is ``MU`` less the gear offset (10 to 22), split between
+       edges 4 and 5 as today; the offset is registered after the update
+       before, from the update count
+6      none
+=====  ===================================================================
+
+The stage-2 noise terms are formed one tap a cycle from frame cycle 224 or
+736 as today, with two more taps in each sum, and stay off the edge table.
+
+Run lms-21 repeats the committed checks on the model of this commit: ``python3
+-B model/convergence.py --jobs 3`` (408 s) gives the same lines as the model
+before the candidate (the figures of lms-13, ``LMS CONVERGENCE FAIL`` with the
+band edge, blocker from ideal and set C misses), ``make
+check-lms-convergence-short`` passes with the same lines, and ``make
+check-lms-convergence-bad`` fails as it should (``miss -6 dBFS from ideal:
+lowest 61.9 dB, target 83.3 dB``).
