@@ -90,4 +90,5 @@ budget-2      model             -       -     -      -         -     -       lms
 lms-19        model             -       -     -      -         -     -       lms.rst
 lms-20        model             -       -     -      -         -     -       lms.rst
 lms-21        model             -       -     -      -         -     -       lms.rst
+lms-22        model             -       -     -      -         -     -       lms.rst
 ============  ================  ======  ====  =====  ========  ====  ======  ==============

@@ -186,7 +186,7 @@ from the ideal taps over 1,000 updates) passes, and
 ``check-lms-convergence-bad`` fails on the rule of release 1.0 as it should.
 
 =====================================================================
-Runs lms-15 to lms-21 and budget-2: the filtered candidate rule
+Runs lms-15 to lms-22 and budget-2: the filtered candidate rule
 =====================================================================
 
 These runs choose the next update rule on the model. The candidate
@@ -343,8 +343,18 @@ The misses and what was not checked:
   repository) puts the filtered rule's fixed point for set C 6.5 dB below
   the ideal taps, because the filtered fit barely weights the band and
   set C's response reaches taps 8 to 12. The slow rate after the gears does
-  not reach it within 4,000 updates, and no model run was long enough to
-  confirm it.
+  not reach it within 4,000 updates. Run lms-22 (``python3 -B
+  model/convergence.py --rule filtered --mu 12 --cases inband-6 set-c --jobs
+  5``, 181 s) held shift 12 after the commit to reach it sooner: from the
+  ideal taps the median was 82.4 dB for set A and 82.2 dB for set C (ideal
+  84.3 and 85.3 dB), and set C's taps ended at -2022 3890 -1476 -750 426 -17
+  -79 29. The noise at shift 12 hides a bias of that size, so the fixed point
+  is not confirmed either way.
+- The gears need ``MU`` of 20 or more. Along the gain direction the loop
+  gain a block is about ``155 / 2^s``, and with the one-block delay of the
+  update it must stay below 1, so the first shift, ``MU - 12``, must be 8 or
+  more. At ``MU`` 12 the first shift is 0, and in lms-22 the taps ran into
+  saturation from 0 (30.0 and 18.9 dB).
 
 Cost of the candidate in the RTL
 --------------------------------
