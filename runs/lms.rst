@@ -419,4 +419,6 @@ before the candidate (the figures of lms-13, ``LMS CONVERGENCE FAIL`` with the
 band edge, blocker from ideal and set C misses), ``make
 check-lms-convergence-short`` passes with the same lines, and ``make
 check-lms-convergence-bad`` fails as it should (``miss -6 dBFS from ideal:
-lowest 61.9 dB, target 83.3 dB``).
+lowest 61.9 dB, target 83.3 dB``). ``python3 -B model/gen_vectors.py
+--check`` passes its 11 scenarios, so the committed vectors of the built rule
+are unchanged.
