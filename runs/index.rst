@@ -91,4 +91,13 @@ lms-19        model             -       -     -      -         -     -       lms
 lms-20        model             -       -     -      -         -     -       lms.rst
 lms-21        model             -       -     -      -         -     -       lms.rst
 lms-22        model             -       -     -      -         -     -       lms.rst
+lms-23        model             -       -     -      -         -     -       lms.rst
+lms-24        model             -       -     -      -         -     -       lms.rst
+lms-25        model             -       -     -      -         -     -       lms.rst
+lms-26        model             -       -     -      -         -     -       lms.rst
+lms-27        model             -       -     -      -         -     -       lms.rst
+lms-28        model             -       -     -      -         -     -       lms.rst
+lms-29        model             -       -     -      -         -     -       lms.rst
+lms-30        model             -       -     -      -         -     -       lms.rst
+lms-31        synthesis         -       -     -      -         -     -       lms.rst
 ============  ================  ======  ====  =====  ========  ====  ======  ==============

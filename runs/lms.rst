@@ -422,3 +422,212 @@ check-lms-convergence-bad`` fails as it should (``miss -6 dBFS from ideal:
 lowest 61.9 dB, target 83.3 dB``). ``python3 -B model/gen_vectors.py
 --check`` passes its 11 scenarios, so the committed vectors of the built rule
 are unchanged.
+
+=========================================================
+Runs lms-23 to lms-31: checks of the filtered candidate
+=========================================================
+
+These runs check the candidate of runs lms-15 to lms-22 for its review (the
+design review, section 5), on the model of commit d3a9c0f, whose rule code
+they leave as it is. Runs lms-23 and lms-29 are commands of the repository.
+The others used two scripts kept outside the repository. The first forms the
+lag sums of each block at the ideal taps by source, as
+``model/step_budget.py`` does, and takes their mean through the loop's
+inverse Jacobian to the fixed point of a rule. The second runs
+``ncf_model.run`` on a stimulus from ``convergence.make_stimulus`` with the
+writes of the run and measures every 100th tap set (every 200th in the runs
+of 8,000 updates) with ``convergence.snr_of_taps``. "Mean taps" are the
+applied tap sets of the second half of a run, averaged and rounded as the
+running-sum register rounds, then committed with ``freeze`` set. Every run
+took 20 s to 210 s, with at most four processes.
+
+Budget
+------
+
+Run lms-23 is ``python3 -B model/step_budget.py --jobs 2 --rules subspace
+filtered`` (16 s), which gives the lines of budget-2 unchanged, and the same
+with ``--mu 14 --jobs 1``. Shift 14 is the one that the gears hold from
+update 2,048 to update 4,095, so it sets the noise of the taps that the
+check judges after update 4,000::
+
+    band edge  subspace           746.6           22.7            0.0            0.8              -            0.0          746.0       9.62     8.83
+    band edge  filtered            92.6           78.8            0.1            1.3              -            0.0          120.0       1.68     0.80
+    blocker    subspace           492.0           21.3            0.0            0.8              -            0.0          491.2       9.30     8.58
+    blocker    filtered          1098.6           73.6            0.1            1.1              -            0.0         1097.1      12.91    11.12
+
+The figures a block were recomputed on the stimulus of the convergence
+check's own cases over 799 blocks, with the inverse of the Jacobian taken
+over the zero-sum tap errors, where the update keeps the taps, instead of the
+pseudo-inverse. The candidate gives 78.0, 107.9 and 1,087.6 tap LSBs a block
+at -6 dBFS, at the band edge and with the blocker, against 81.7, 120.0 and
+1,097.1 in budget-2, and the built rule 58.4, 660.3 and 514.2. The budget
+subtracts the mean of every share, so it gives the spread of the step and
+not its bias.
+
+Fixed points
+------------
+
+Run lms-24 takes the mean of the same lag sums, correction terms included,
+through the inverse Jacobian to the offset of each rule's fixed point from
+the ideal taps, and commits the taps of that point on the model. The share
+of the residual beyond the taps (the leakage of budget-1) has a mean known to
+0.02 in-band LSB over 799 blocks. The mean of all shares carries 2 to 3
+in-band LSBs of noise, so it is given only where the offset is well above
+that. The following table gives the in-band SNR of the fixed points in dB,
+with the change from the ideal taps in brackets.
+
+=============  =====  =============  =============  ==============  ==============
+Case           Ideal  Built rule,    Candidate,     Built rule,     Candidate,
+                      leakage        leakage        all shares      all shares
+=============  =====  =============  =============  ==============  ==============
+-6 dBFS        84.4   84.5 (+0.1)    83.4 (-1.0)    -               -
+Band edge      84.3   84.3 (0.0)     83.6 (-0.7)    -               -
+Set B          84.6   84.6 (0.0)     82.5 (-2.1)    -               -
+Set C          85.3   85.3 (0.0)     82.7 (-2.6)    85.9 (+0.6)     79.0 (-6.3)
+Set D          85.2   85.0 (-0.3)    83.3 (-1.9)    -               -
+Set E          84.1   -              -              60.3 (-23.9)    50.1 (-34.0)
+=============  =====  =============  =============  ==============  ==============
+
+The offsets of set C with all shares are 1.3 +- 2.0 in-band LSBs for the
+built rule and 7.1 +- 2.6 for the candidate, those of set E 60 +- 2 and
+196 +- 3. The set E split by source is not meaningful, because the shares
+assume the nominal stage 2. The capture filter brings the lag sums at lags
+-1 and ``T`` into the sums of taps 0 and ``T - 1``, and the residual beyond
+the taps correlates with the stage-2 sample at lag ``T``, so the candidate's
+fixed point moves with the modulator's tail: most for set C, whose response
+reaches taps 8 to 12. The loop gain a block at shift 22 is 3.7e-5 to
+1.28e-6 for the candidate along the eigenvectors of its Jacobian, time
+constants of 27,000 to 780,000 blocks (14 ms to 0.40 s at 1.95 million
+updates a second), and for the built rule at shift 18 it is 5.7e-4 to
+1.1e-5, 1,740 to 92,000 blocks (0.9 ms to 47 ms).
+
+Run lms-25 holds shift 14 after a commit of the ideal taps (``MU`` 14
+written), where the candidate's slowest time constant is about 3,050
+blocks, and compares the rules on the mean taps of the second half, in the
+following table.
+
+=======  ===========  =======  =====  ========================================  ========
+Set      Rule         Updates  Ideal  Mean taps                                 SNR (dB)
+=======  ===========  =======  =====  ========================================  ========
+A        candidate    4,000    84.3   -2018 3874 -1542 -501 145 61 -11 -11      82.8
+A        candidate    8,000    84.4   -2019 3876 -1544 -499 143 61 -12 -9       83.5
+A        built        8,000    84.4   -2019 3876 -1544 -500 143 61 -12 -8       84.1
+C        candidate    4,000    85.3   -2017 3874 -1464 -756 429 -15 -82 32      84.5
+C        candidate    8,000    85.1   -2016 3875 -1465 -756 429 -16 -82 32      82.6
+C        built        8,000    85.1   -2017 3874 -1466 -757 429 -16 -81 35      85.9
+B        candidate    8,000    84.6   -2089 4175 -2143 18 105 -72 4 4           83.4
+B        built        8,000    84.6   -2089 4176 -2142 19 105 -72 3 2           85.1
+D        candidate    8,000    85.1   -2018 3875 -1582 -469 159 55 -15 -8       83.5
+D        built        8,000    85.1   -2018 3874 -1582 -469 158 56 -15 -7       84.9
+=======  ===========  =======  =====  ========================================  ========
+
+The candidate's mean taps of set C after 8,000 updates lie within one LSB of
+the fixed point that lms-24 gives for the leakage (-2017 3876 -1465 -756 429
+-15 -83 32, 82.7 dB), and those of set B put taps 6 and 7 at 4 and 4 as that
+point does. The built rule's mean taps stay within 0.3 dB of the ideal taps
+or above them. The ideal figure differs a little between runs because each
+judges its own last window.
+
+Gears, commits and drift
+------------------------
+
+Run lms-26 is the candidate from reset with ``MU`` 18, the reset value of
+the register, so the first gear runs at shift 6 (``--mu 18``, -6 dBFS,
+1,000 updates)::
+
+    update    50  19.74 dB  taps -5221 8191 -5458 -2301 -46 -1104 -363 -657
+    update   250  14.99 dB  taps -8192 8191 -8192 -2068 88 -1025 -644 25
+    update  1000  75.29 dB  taps -1986 3830 -1525 -497 142 68 -17 -15
+
+The taps stay at the 14-bit limits from about update 50 to update 500.
+
+Run lms-27 commits set A's ideal taps and runs the stimulus of set D (leak
+0.975 instead of 0.985, seed 9), which stands for a modulator whose leak
+drifts after the taps have converged. Set A's taps give 77.1 dB there
+against 85.2 dB for set D's own. After 4,000 updates the candidate at
+``MU`` 22 gives 77.05 dB and the built rule at ``MU`` 18 78.12 dB. A drift
+of the stage-2 gain by 1% (``gain_error`` 0.025) costs only 0.9 dB with the
+old taps, and the candidate moved no tap by more than 3 LSBs in 4,000
+updates.
+
+Run lms-28 is the procedure of the integration notes (section 6.4) for a
+modulator with more leak: set A with a leak of 0.95 (seed 5), whose
+truncated response sums to -8, and the sum committed as the taps 0, 0, 0, 0,
+0, 0, 0, -8 before the update runs.
+
+=============  =========================  ===========  ===========  ==============
+Rule           Start                      Shift after  Ideal (dB)   After 4,000
+                                          the start                 updates (dB)
+=============  =========================  ===========  ===========  ==============
+candidate      commit of the sum, -8      22           83.1         58.4
+candidate      reset, sum 0               10 to 14     83.1         79.9
+built          commit of the sum, -8      18           83.1         66.7
+built          reset, sum 0               15, then 18  83.1         76.1
+=============  =========================  ===========  ===========  ==============
+
+Blocker
+-------
+
+Run lms-29 is ``python3 -B model/convergence.py --rule filtered --cases
+blocker --jobs 2`` (203 s). It gives the lines of lms-19::
+
+    -20 dBFS blocker   from 0      ideal 70.6 dB, after update 4000 67.3 dB, first within 3 dB at 954, within from update none on, median of the last half 62.7 dB
+    miss       -20 dBFS blocker from 0: 67.3 dB after 4000 updates, target 67.6 dB
+
+The same case with seed 11 (script outside the repository) ends at 72.0 dB
+after update 4,000, but lies at 56.1 to 58.7 dB from update 3,000 to 3,400,
+and the median of its second half is 56.2 dB, its lowest 44.0 dB. At shift
+14 the candidate keeps 12.9 tap LSBs rms of the blocker's step noise in
+steady state (lms-23), which costs about 11 dB.
+
+Set B and the tap sum
+---------------------
+
+Run lms-30 commits set B's ideal taps (sum 2) with the sum taken to 0 on
+one tap at a time, on the stimulus of the check's case ``set-b``.
+
+=========================  ========================================  ========
+Taps                       Values                                    SNR (dB)
+=========================  ========================================  ========
+ideal, sum 2               -2090 4176 -2143 20 105 -71 3 2           84.5
+tap 0 less 2               -2092 4176 -2143 20 105 -71 3 2           83.6
+tap 3 less 2               -2090 4176 -2143 18 105 -71 3 2           85.0
+tap 7 less 2               -2090 4176 -2143 20 105 -71 3 0           86.2
+lms-19 from 0, after 4000  -2091 4173 -2144 19 104 -70 6 3           79.6
+=========================  ========================================  ========
+
+A sum of 0 costs set B nothing. The taps of lms-19 lose their 5 dB in taps 6
+and 7, which lms-24's fixed point moves the same way (to 4 and 4 from 3 and
+2).
+
+Capture filter
+--------------
+
+Run lms-31 synthesized the capture filter alone (eight lanes of ``2 e[n] -
+e[n-1] - e[n+1]`` with 12-bit saturation, the 24 flip-flops of lanes 6 and 7
+of the row before, registers at both ends) with Yosys 0.69 (``synth``,
+``abc`` on the LVT libraries of the SS corner) and timed it with OpenSTA
+3.1.0 at 1 GHz, without wires, derates or uncertainty::
+
+    1211  170.455 cells
+    80.3   80.3 ^ _2024_/Q (DFFHQx4_ASAP7_75t_L)
+    38.3  566.7 v _1660_/Y (OAI31xp33_ASAP7_75t_L)
+   -15.7  984.3   library setup time
+
+Without the 192 flip-flops that stand for the slice output and capture
+registers, the filter is 1,019 cells, against the estimate of 1,000. Its
+logic takes 486 ps from the clock-to-output to the data pin, against about
+450 ps in the estimate, before the wire from the slices. The path was not
+placed.
+
+Not checked
+-----------
+
+The full convergence check was not run on the candidate, and no run went
+past 8,000 updates, so no case ran the gears to their end at update
+524,288. The fixed points of lms-24 rest on the mean of 799 blocks and a
+linear model of the update, which the runs of lms-25 at shift 14 bear out
+for sets A to D but which no run at the settled shift has reached. The
+capture path was not placed or routed, and the candidate has no RTL, so the
+cell figures stay estimates. Tracking was run for one leak drift and one
+gain drift of set A only.
