@@ -627,3 +627,180 @@ by a commit by the bench run ``update_rule`` (scenarios ``update_taps`` and
    * - R22
      - Sets A to D are judged, C with an error outside the model directions.
      - ``check-lms-convergence`` (cases ``set-b``, ``set-c``, ``set-d``)
+
+5. Review of the filtered candidate rule
+========================================
+
+The candidate update rule of runs lms-15 to lms-22 (``--rule filtered`` of
+the model) captures the residual as its second difference one sample early,
+uses the stage-2 noise term with the filtered shaping and the zero-sum step
+``H_k = 32 A_k - 4 (k + 1) S + 16 D_k G``, and shifts by ``MU - 12`` after
+reset, by one more with each doubling of the applied updates, with ``MU``
+22. It exists in the model only; the specification and the RTL hold the
+zero-sum rule. It was reviewed against the Maypop-NCF Statement of Work,
+sections 3.3, 3.5, 9, 12.1 and 12.4 of the specification, the integration
+notes (section 6.4) and the candidate's records, by working cases on the
+bit-exact model (runs lms-23 to lms-31, at most four processes and 8,000
+updates a case). The full convergence check was not run, only its blocker
+case (lms-29). No run reached the end of the gears at update 524,288, the
+capture path was not placed, and the candidate has no RTL.
+
+The following claims were checked and hold. The budget lines of budget-2
+come out unchanged, and the per-block figures agree within 10% on the
+check's own cases (lms-23). The area arithmetic holds: 1,350 cells are about
+180 um2 and start at 51.9% of the core of the 332 x 83 um outline, under
+52.5%. The capture filter synthesized alone is 1,019 cells against the
+estimated 1,000 (lms-31). The sums keep their widths for 8 and 16 taps
+(``a_k`` 27 bits, ``S`` 31, ``H_k`` 37, the filtered correction term 20),
+and the edge table changes only constants at edges 3 and 4 and the source of
+the shift at edge 5, so the taps still load at edge 6. The filter's logic
+takes 486 ps at SS without wire, against about 450 ps in the estimate, which
+leaves about 280 ps of the 770 ps stage for the wire from the slices; that
+wire was not timed. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run that must cover it
+   * - F1
+     - The candidate does not settle at the ideal taps. The capture filter
+       brings the lag sums at lags -1 and ``T`` into the sums of taps 0 and
+       ``T - 1``, and the residual beyond the taps correlates with the
+       stage-2 sample at lag ``T``, so the mean step at the ideal taps is not
+       zero. The fixed point of the share beyond the taps alone, committed
+       on the model, loses 1.0 dB for set A, 2.1 dB for set B, 2.6 dB for
+       set C and 1.9 dB for set D, where the built rule's loses at most 0.3
+       dB (run lms-24). Held at shift 14 from set C's ideal taps, the
+       candidate's mean taps of updates 4,001 to 8,000 give 82.6 dB against
+       85.1 dB and lie within one LSB of that point, while the built rule's
+       give 85.9 dB. Sets A, B and D lose 0.9, 1.3 and 1.7 dB in the same
+       run, the built rule at most 0.3 dB (run lms-25). At ``MU`` 22 the
+       slowest direction takes 780,000 blocks (0.40 s), so the check's 4,000
+       updates from the ideal taps see 0.5% of the move and the 1 dB limit
+       is missed only later.
+     - error
+     - None within the candidate, because the bias comes from filtering the
+       residual. The budget must give each share's mean through the inverse
+       Jacobian as well as its spread, and a rule is judged at its fixed
+       point (a run over several of its slowest time constants at a shift
+       where they fit, or the linear fixed point committed on the model) as
+       well as over 4,000 updates.
+     - a fixed-point case for sets A to D in ``check-lms-convergence``
+       (open); runs lms-24 and lms-25
+   * - F2
+     - The blocker from 0 is recorded as a miss by 0.3 dB, but the figure
+       after update 4,000 is one draw from taps that swing by more than 10
+       dB. The median of updates 2,001 to 4,000 is 62.7 dB with seed 4 and
+       56.2 dB with seed 11, 4.9 and 11.4 dB under the target of 67.6 dB,
+       while the last update gives 67.3 and 72.0 dB (run lms-29). From update
+       2,048 to 4,095 the gears hold shift 14, where the candidate keeps 12.9
+       tap LSBs rms of the blocker's step noise, about 11 dB (run lms-23).
+     - error
+     - The blocker case is counted as missed by about 5 dB. The check judges
+       the last update only, and should also judge the median of the last
+       1,000 updates from 0, so that no rule passes or fails on one block.
+     - ``check-lms-convergence`` case ``blocker`` with a second seed (open);
+       run lms-29
+   * - F3
+     - The record puts set B's miss from 0 (79.8 dB against 81.6) on the tap
+       sum, which the rule keeps at 0 while set B's ideal taps sum to 2. Set
+       B's ideal taps with the sum taken to 0 on one tap give 83.6 to 86.2
+       dB, and the built rule reaches 81.7 dB with the same sum. The
+       candidate's final taps differ from the ideal ones in taps 6 and 7 (6
+       and 3 against 3 and 2) and give 79.6 dB, and its fixed point moves
+       those taps the same way (runs lms-24 and lms-30).
+     - warning
+     - The miss belongs to F1; runs lms-24 and lms-30 correct the reading
+       of lms-19.
+     - ``check-lms-convergence`` case ``set-b``
+   * - F4
+     - The record compares set E from the ideal taps (2.4 dB lost by the
+       candidate, 9.7 dB by the built rule) as if the candidate followed set
+       E better, but at ``MU`` 22 it moves 16 times more slowly. At the
+       fixed points the candidate gives 50.1 dB and the built rule 60.3 dB
+       (ideal 84.1 dB), in line with their figures from 0, 50.2 and 66.4 dB
+       (runs lms-19, lms-20 and lms-24). The filter raises the stage-2
+       noise's share of the step from 23 to 79 LSBs a block (budget-2), and
+       the noise term that must cancel its mean assumes the nominal stage 2.
+     - warning
+     - Rules are compared on set E at their fixed points. Neither meets set
+       E, and a rule that estimates the stage-2 shaping stays open.
+     - ``model/convergence.py --extra`` (set E); run lms-24
+   * - F5
+     - ``MU`` sets both the first gear (``MU - 12``) and the settled shift.
+       The register resets to 18, which the model and the specification
+       keep, so after reset the first 256 updates run at shift 6, where the
+       loop along the gain direction is unstable. From reset at -6 dBFS the
+       taps stay at the 14-bit limits from about update 50 to 500, with 15.0
+       dB at update 250 and 75.3 dB at update 1,000 (run lms-26). Every
+       ``MU`` under 20 fails the same way, so ``MU`` cannot be lowered to
+       follow a drifting modulator faster, as the integration notes (section
+       6.4) advise.
+     - error
+     - The first shift becomes a constant of its own (10), and the gears
+       rise from it to ``MU``. ``MU`` then resets to 22, and its usable range
+       is stated. Specification sections 3.3 and 4.3, the integration notes
+       and the model change.
+     - a convergence case from reset without a write to ``MU``, and a bench
+       case with ``MU`` written during the gears (open); run lms-26
+   * - F6
+     - A commit ends the gears, so after any commit the candidate runs at
+       shift 22. The integration notes (section 6.4) have a modulator with
+       more leak commit its tap sum and let the update adapt the rest. For
+       set A with a leak of 0.95 (sum -8), a commit of 0, 0, 0, 0, 0, 0, 0,
+       -8 leaves the candidate at 58.4 dB after 4,000 updates, against 79.9
+       dB from reset with the sum at 0 (ideal 83.1 dB). The built rule ends
+       its acquisition in the same way and reaches 66.7 dB against 76.1 dB
+       (run lms-28).
+     - warning
+     - A bit of the ``COMMIT`` word restarts the gears (or the built rule's
+       acquisition) from the committed taps, for a commit of a sum or of
+       rough taps, and a commit without it keeps today's behaviour for good
+       taps. Specification section 4.3, the integration notes and the model
+       change.
+     - a convergence case from a committed sum on a modulator with a leak of
+       0.95 (open); run lms-28
+   * - F7
+     - No run followed the modulator after convergence. With set A's taps
+       committed and the leak moved to set D's 0.975, the taps lose 8.1 dB,
+       and after 4,000 updates the candidate at ``MU`` 22 has recovered none
+       of it (77.05 dB against 77.09) and the built rule 1.0 dB (run
+       lms-27). The candidate's time constants at shift 22 are 27,000 to
+       780,000 blocks (14 ms to 0.40 s), 16 times the built rule's at 18
+       along the gain direction and 4 to 10 times along the others (run
+       lms-24), and by F5 no setting makes them shorter.
+     - warning
+     - The specification states the time constants at the settled shift, so
+       that a drift rate can be judged against them, and the convergence
+       check gets a drift case (set A's taps on set D).
+     - a drift case in ``check-lms-convergence`` (open); run lms-27
+   * - F8
+     - Lane 0 of row 0 holds the stage-2 sample of the input cycle before
+       the block (frame cycle 1023 or 511), which enters the sum of tap
+       ``T - 1`` at ``n = T - 1``. The capture registers are clock-gated
+       outside capture (specification, section 9), so history flip-flops
+       gated with them hold the sample of 256 cycles earlier, and one
+       product of ``a_(T-1)`` in every block differs from the model. The cost
+       table does not say how its 28 flip-flops are clocked.
+     - warning
+     - The flip-flops of the row before also load in frame cycles 1023 and
+       511, and the table of gated registers in section 9 says so.
+     - the candidate's bench vectors with a nonzero stage-2 sample in frame
+       cycles 511 and 1023 (open)
+   * - F9
+     - The second difference has four times the range of ``e``, and 12 bits
+       hold it for every input only while ``e`` stays within about 512 of
+       zero. At taps 0 with the reset stage-1 path (``e = 64 s1``) it reaches
+       1,920 of 2,047 (``s1`` of 7, -8, 7). With ``S1_COEF0`` above 68, or a
+       committed tap set far from the ideal one, it saturates, and the first
+       gears step on clipped sums.
+     - note
+     - Section 3.1 states the saturation and the stage-1 gain up to which
+       the capture does not clip at taps 0. A wider residual does not fit
+       the 32-bit row.
+     - bench vectors with ``S1_COEF0`` at 127 (open)
