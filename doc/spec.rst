@@ -1244,30 +1244,38 @@ Global route            10 ps  15 ps   25%           setup: the repair reached +
                                                      worst hold at FF fell from +10.4 ps at
                                                      global route to -3.1 ps on the extracted
                                                      routing (run release-3)
-ECO on the routed       none   20 ps   none          see below
+ECO on the routed       none   6 ps    none          see below
 database
 ======================  =====  ======  ============  ==========================================
+
+The route stage repairs hold twice, the second time on the routes that the
+first repair's legalization and incremental route leave. In run cts-3 that
+legalization and route had taken three SRAM inputs of buffer 0 from +15 ps
+to -9.2 ps at FF.
 
 The ECO times hold at FF in both modes on the parasitics that
 ``flow/extract.tcl`` gives, which equal sign-off's to 0.1 ps (run eco-1; in
 run release-3 the worst endpoint that the ECO left alone read +0.4 ps there
 and +0.47 ps at sign-off). It puts delay buffers before every endpoint at or
-under its margin and then routes every wire again from the global route's
-guides, since an incremental route of the cut nets alone stopped on pins
-without an access point (run cts-3). The new route moves hold: in run cts-3
-an SRAM address input of buffer 0 went from +7.4 ps to -5.4 ps at FF,
-because its long wire from the north centre was routed anew.
+under its margin, as many as bring it to the margin at 10 ps each, and then
+routes every wire again from the global route's guides, since an incremental
+route of the cut nets alone stopped on pins without an access point (run
+cts-3).
 
-The margin is the sum of two parts. The first, 12.8 ps, covers that move.
-The second, 6 ps, is what the block keeps for the chip, where its hold is
-timed again with the chip's own extraction and port edges. Two extractions
-of one layout have differed by 4.2 ps in hold (run eco-1), and an input edge
-faster than that of the BUFx4 that sign-off assumes took 1.0 ps of hold at a
-block input (run release-2). The edge at the clock pin moves no internal
-hold path, since it is common to launch and capture: from 10 ps to 100 ps of
+The margin is what the block keeps for the chip, where its hold is timed
+again with the chip's own extraction and port edges. Two extractions of one
+layout have differed by 4.2 ps in hold (run eco-1), and an input edge faster
+than that of the BUFx4 that sign-off assumes took 1.0 ps of hold at a block
+input (run release-2). The edge at the clock pin moves no internal hold
+path, since it is common to launch and capture: from 10 ps to 100 ps of
 transition at ``clk_mod`` the five worst hold endpoints at FF kept their
-slack to 0.01 ps (run hold-1, on the database of run release-3). The 6 ps
-equal the margin that the integration notes ask of the chip on the paths
-that end at a block input. The ECO's margin is therefore 20 ps, and the
-block keeps at least 6 ps of hold at FF when the route moves no endpoint by
-more than the 12.8 ps seen.
+slack to 0.01 ps (run hold-1, on the database of run release-3). The margin
+is therefore 6 ps, the same that the integration notes ask of the chip on
+the paths that end at a block input.
+
+The ECO's full route moves hold by itself. In run cts-3 an SRAM address
+input of buffer 0 went from +7.4 ps to -5.4 ps at FF, because its long wire
+from the north centre was routed anew. A database that needed the ECO is
+therefore timed again by sign-off before it is released, and a margin large
+enough to cover the move (about 20 ps) would have listed 4,625 endpoints of
+run release-4, which the route stage repairs to 15 ps on estimated wires.
