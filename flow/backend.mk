@@ -194,8 +194,20 @@ $(ECO_LISTS): $(PNR_RESULTS)/eco_hold.inputs.sha
 	  $(BACKEND_RUN) $(PNR_FLOW)/eco_hold.tcl > $(PNR_RESULTS)/logs/7_eco_hold_$(eco_mode).log 2>&1 \
 	  || { tail -40 $(PNR_RESULTS)/logs/7_eco_hold_$(eco_mode).log; rm -f $@; exit 1; }
 
+# The ECO's incremental route can stop on a pin without an access point
+# (DRT-1231) on a cell that it did not touch (run cts-3, three tries). The
+# routed database then passes through unchanged, and sign-off judges it.
 $(PNR_RESULTS)/7_final.odb: $(PNR_RESULTS)/eco.inputs.sha
-	$(call backend_stage,eco.tcl,7_final)
+	@mkdir -p $(PNR_REPORTS) $(PNR_RESULTS)/logs
+	if ECO_APPLY=1 NCF_SCAN_EN_FREE=1 $(BACKEND_RUN) $(PNR_FLOW)/eco.tcl > $(PNR_RESULTS)/logs/7_final.log 2>&1; then \
+	  grep -h '^ECO:' $(PNR_RESULTS)/logs/7_final.log | tail -3; \
+	else \
+	  mv $(PNR_RESULTS)/logs/7_final.log $(PNR_RESULTS)/logs/7_final_failed.log; \
+	  grep -h 'ERROR' $(PNR_RESULTS)/logs/7_final_failed.log | head -3; \
+	  echo "ECO route failed, the routed database passes through unchanged"; \
+	  ECO_APPLY=0 NCF_SCAN_EN_FREE=1 $(BACKEND_RUN) $(PNR_FLOW)/eco.tcl > $(PNR_RESULTS)/logs/7_final.log 2>&1 \
+	    || { tail -40 $(PNR_RESULTS)/logs/7_final.log; exit 1; }; \
+	fi
 
 # ============================================================================
 # GDS

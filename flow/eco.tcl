@@ -29,8 +29,12 @@ foreach list $::env(ECO_LISTS) {
 }
 puts "ECO: [dict size $endpoints] hold endpoints"
 
-# With nothing to mend, the routed database passes through unchanged
-if {[dict size $endpoints] == 0} {
+# With nothing to mend, or when the make recipe falls back after a failed
+# route (ECO_APPLY = 0), the routed database passes through unchanged
+if {[dict size $endpoints] == 0 || $::env(ECO_APPLY) == 0} {
+  if {[dict size $endpoints] > 0} {
+    puts "ECO: not applied, the routed database passes through with [dict size $endpoints] endpoints under the margin"
+  }
   write_def $::env(PNR_RESULTS)/7_final.def
   finish_stage $::env(PNR_RESULTS)/7_final.odb
   exit
@@ -77,17 +81,20 @@ if {[catch {check_placement -verbose} message]} {
   fail_check "Placement: $message"
 }
 
-# Every wire is routed again from the guides. An incremental route of the cut
-# nets alone stopped in all three tries of run cts-3 on a pin without an
-# access point (DRT-1231), on cells that no new buffer stood next to, and
-# each time on another cell, while the route stage's full route finds access
-# for every pin.
+# The cut nets lose their wires and are routed again. Every other net keeps
+# its wires, which the router then takes as its starting point. Routing every
+# wire again avoids the stop described in the make recipe, but moved hold by
+# up to 12.8 ps in run cts-3, more than the margin.
 set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
     incr rerouted
   }
 }
