@@ -1257,10 +1257,11 @@ The ECO times hold at FF in both modes on the parasitics that
 ``flow/extract.tcl`` gives, which equal sign-off's to 0.1 ps (run eco-1; in
 run release-3 the worst endpoint that the ECO left alone read +0.4 ps there
 and +0.47 ps at sign-off). It puts delay buffers before every endpoint at or
-under its margin, as many as bring it to the margin at 10 ps each, and then
-routes every wire again from the global route's guides, since an incremental
-route of the cut nets alone stopped on pins without an access point (run
-cts-3).
+under its margin, as many as bring it to the margin at 10 ps each, and
+routes the cut nets again, every other net keeping its wires. In run cts-3
+that route stopped three times on a pin without an access point, each time
+on a cell that no buffer stood next to. The ECO then leaves the routed
+database unchanged, and sign-off judges it as it is.
 
 The margin is what the block keeps for the chip, where its hold is timed
 again with the chip's own extraction and port edges. Two extractions of one
@@ -1273,9 +1274,9 @@ slack to 0.01 ps (run hold-1, on the database of run release-3). The margin
 is therefore 6 ps, the same that the integration notes ask of the chip on
 the paths that end at a block input.
 
-The ECO's full route moves hold by itself. In run cts-3 an SRAM address
-input of buffer 0 went from +7.4 ps to -5.4 ps at FF, because its long wire
-from the north centre was routed anew. A database that needed the ECO is
-therefore timed again by sign-off before it is released, and a margin large
-enough to cover the move (about 20 ps) would have listed 4,625 endpoints of
-run release-4, which the route stage repairs to 15 ps on estimated wires.
+Routing every wire again after the buffers avoids that stop but moves hold
+by itself. In run cts-3 an SRAM address input of buffer 0 went from +7.4 ps
+to -5.4 ps at FF, because its long wire from the north centre was routed
+anew, and a margin large enough to cover that move (about 20 ps) would have
+listed 4,625 endpoints of run release-4, which the route stage repairs to
+15 ps on estimated wires.
