@@ -10,6 +10,75 @@ set design  ncf
 set root    [file normalize [file join [file dirname [info script]] ..]]
 
 # Cells with no function: taps, fill and decaps
+# Length of a routed wire, the sum of its segments in database units
+proc wire_length {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set length 0
+  set last ""
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                         $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set last ""
+    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [$decoder getPoint]
+      if {$last ne ""} {
+        set length [expr {$length + abs([lindex $point 0] - [lindex $last 0]) \
+                                  + abs([lindex $point 1] - [lindex $last 1])}]
+      }
+      set last $point
+    }
+  }
+  return $length
+}
+
+# The reports below are written through a log tee, inside which the router's
+# length report of corners.tcl cannot be redirected, so the SRAM clock table
+# takes each routed length from the wire here.
+proc report_sram_clocks {} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set registers [register_clock_pins clk_mod]
+  foreach side {late early} property {arrival_max_rise arrival_min_rise} {
+    set times [lmap pin $registers {get_property $pin $property}]
+    set mean($side) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  puts "SRAM clocks (arrival against the mean at the clk_mod registers)"
+  puts [format "  %-24s %-18s %15s %8s %8s %8s %8s %8s" SRAM gate "gate at (um)" \
+    "to pin" routed "slew" late early]
+  foreach sram [get_cells -quiet -hier -filter "ref_name == $::env(PNR_SRAM_MASTER)"] {
+    set pin   [get_pins [get_full_name $sram]/clk]
+    set iterm [sta::sta_to_db_pin $pin]
+    set net   [$iterm getNet]
+    set gate  [[net_driver $net] getInst]
+    set pin_box  [$iterm getBBox]
+    set gate_box [[net_driver $net] getBBox]
+    set distance [expr {(abs([$pin_box xCenter] - [$gate_box xCenter]) + \
+                         abs([$pin_box yCenter] - [$gate_box yCenter])) / double($dbu)}]
+    set routed "-"
+    if {[$net getWire] ne "NULL"} {
+      set routed [format %.2f [expr {[wire_length [$net getWire]] / double($dbu)}]]
+    }
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    puts [format "  %-24s %-18s %7.2f %7.2f %8.2f %8s %8.1f %8.1f %8.1f" \
+      [string map {u_correlator/ "" /u_macro ""} [get_full_name $sram]] [[$gate getMaster] getName] \
+      [expr {[$gate_box xMin] / double($dbu)}] [expr {[$gate_box yMin] / double($dbu)}] $distance $routed \
+      $slew [expr {[get_property $pin arrival_max_rise] - $mean(late)}] \
+      [expr {[get_property $pin arrival_min_rise] - $mean(early)}]]
+  }
+  foreach clock {clk_mod clk_fe} {
+    set worst 0.0
+    set worst_pin ""
+    foreach pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    puts [format "  slowest %-8s clock pin %6.1f ps at %s" $clock $worst $worst_pin]
+  }
+}
+
 proc physical_only_masters {} {
   set names {}
   foreach lib [[ord::get_db] getLibs] {
