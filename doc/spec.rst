@@ -911,32 +911,32 @@ least 461 ps of setup slack, the read paths at least 298 ps and the SRAM
 inputs at least 14.9 ps of hold at FF after the tree's repair, so the SRAM
 clocks need no closer balance than the tree gives.
 
-The following table gives each SRAM's gate and clock at the clock-tree stage
-of run cts-3 (slow corner with estimated wires for the late arrival and the
-slew, fast corner for the early arrival, both against the mean at the
-``clk_mod`` registers). The figures rest on the SRAM's typical-only view and
-are estimates.
+The following table gives each SRAM's gate and clock in run release-4, at
+the clock-tree stage (estimated wires) and on the extracted routing of the
+final database (the hand-off views' sessions, one corner each). Slew is at
+SS. Arrival is against the mean arrival at the ``clk_mod`` registers, late
+at SS and early at FF, all in ps. The gates stayed where the clock-tree stage
+placed them. The figures rest on the SRAM's typical-only view and are estimates.
 
-=====  ==================  ===========  =====  =======  =======
-SRAM   Gate at (um)        Gate to pin  Slew   Late     Early
-                                        (ps)   (ps)     (ps)
-=====  ==================  ===========  =====  =======  =======
-b0_0   10.06, 81.57        1.42         62.2   -26.5    -8.6
-b0_1   15.58, 81.57        1.41         61.6   -30.4    -9.3
-b0_2   34.79, 81.57        1.43         61.6   -12.3    -0.4
-b0_3   39.49, 81.57        2.21         62.3   -12.0    -0.3
-b1_0   291.51, 81.57       1.40         61.6   -13.8    -8.7
-b1_1   297.02, 81.57       1.43         61.6   -11.0    -3.5
-b1_2   316.24, 81.57       1.41         61.6   -26.2    -10.7
-b1_3   321.76, 81.57       1.42         61.6   -26.0    -10.5
-=====  ==================  ===========  =====  =======  =======
+=====  ===============  ===========  ======  =====  ======  ======  =====  ======  ======
+SRAM   Gate at (um)     Gate to pin  Routed  Tree   Tree    Tree    Final  Final   Final
+                        (um)         (um)    slew   late    early   slew   late    early
+=====  ===============  ===========  ======  =====  ======  ======  =====  ======  ======
+b0_0   10.88, 81.57     2.24         2.10    63.0   -25.9   -8.2    62.5   -30.6   -12.5
+b0_1   15.58, 81.57     1.41         1.24    61.6   -30.4   -9.3    61.6   -20.9   -4.7
+b0_2   35.61, 81.57     2.25         2.11    62.4   -11.7   -0.0    62.5   -3.6    3.5
+b0_3   40.31, 81.57     1.40         1.23    61.5   -12.5   -0.6    61.5   -4.5    2.9
+b1_0   292.33, 81.57    2.21         2.07    62.4   -13.3   -8.4    62.1   -9.2    -8.1
+b1_1   297.02, 81.57    1.43         1.26    61.6   -11.0   -3.5    61.5   16.5    15.7
+b1_2   317.06, 81.57    2.22         2.09    62.4   -25.7   -10.4   62.5   3.6     10.1
+b1_3   321.76, 81.57    1.42         1.25    61.6   -26.0   -10.5   61.6   3.5     10.1
+=====  ===============  ===========  ======  =====  ======  ======  =====  ======  ======
 
-The slowest clock pin of the ``clk_mod`` tree at that stage is the clock pin
-of SRAM b0_3 at 62.3 ps, and that of the ``clk_fe`` tree a synchronizer's
-first stage in the output crossing at 48.6 ps. Every stage report from the
-clock tree on (``make cts`` and later, including the hand-off views with
-extracted wires) prints the same table with the routed length of each gate's
-output.
+At the clock-tree stage the slowest clock pin of the ``clk_mod`` tree is that
+of SRAM b0_0 at 63.0 ps, and that of the ``clk_fe`` tree a synchronizer's
+first stage in the output crossing at 48.6 ps. On the extracted routing they
+are the same pins at 62.5 ps and 47.5 ps. Every stage report from the clock
+tree on prints this table, the hand-off views with the routed lengths.
 
 10. Power grid
 ==============
