@@ -38,9 +38,16 @@ proc wire_length {wire} {
 proc report_sram_clocks {} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set registers [register_clock_pins clk_mod]
+
+  # In shift mode the hand-off constraints leave some registers behind a
+  # clock gate without an arrival, which the mean leaves out
   foreach side {late early} property {arrival_max_rise arrival_min_rise} {
-    set times [lmap pin $registers {get_property $pin $property}]
-    set mean($side) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set times [lmap pin $registers {
+      set time [get_property $pin $property]
+      if {abs($time) > 1e20} continue
+      set time
+    }]
+    set mean($side) [expr {[llength $times] ? [tcl::mathop::+ {*}$times] / [llength $times] : 0.0}]
   }
   puts "SRAM clocks (arrival against the mean at the clk_mod registers)"
   puts [format "  %-24s %-18s %15s %8s %8s %8s %8s %8s" SRAM gate "gate at (um)" \
