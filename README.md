@@ -42,6 +42,57 @@ estimates.
 | Scan | 16 chains, none across a domain | 16 chains, shift passes on the final netlist (2,064 shift cycles each) | check-scan on release-3 |
 | M5 to M7 tracks, power against signals | reported | M5 22.6% / 2.2%, M6 32.7% / 7.4%, M7 59.8% / 0.1% (456 um of signal wire) | check-tracks on release-3 |
 
+## Release 1.2
+
+Release 1.2 is the build of run release-4: `make signoff` of one clean
+checkout with an empty HOME, started at 22:37 from commit a34c949 and
+finished from commit c9f7cb2. The build folder was never emptied. The
+checkout was moved forward five times, each time after a fault of the
+build's own stages, and `make signoff` was started again: the ECO margin
+(20 ps listed 4,625 endpoints, back to 6 ps), the ECO route (a full route
+moved hold by 12.8 ps in run cts-3, so the incremental route stays, with a
+pass-through when it stops) and two faults of the new SRAM clock table in
+the views stage. The content stamps kept every stage whose inputs had not
+changed, so synthesis to the route stage ran once, from inputs equal to
+those of c9f7cb2, and the finish, ECO and views stages ran again
+(`runs/release-1.2.rst`). The RTL is that of release 1.1 (commit 552fce4).
+«SIGNOFF LINE»
+
+Closed in this release:
+
+- The SRAM clock slew (specification, section 9.1). The clock pin of an
+  SRAM loads 25 fF, into which the wrapper's ICGx1 reached 0.337 ns at SS.
+  The clock-tree stage turns each SRAM's gate into an ICGx4, places it in
+  the channel 1 um from the clock pin and holds it there. The eight SRAM
+  clock pins are driven at 61.5 to 62.5 ps at SS on the extracted routing
+  (limit 320 ps, 240 ps with the data nets' 25% margin), with the stubs
+  1.2 to 2.1 um long, and arrive 30.6 ps before to 16.5 ps after the mean
+  register arrival at SS (run release-4).
+- Setup at global route: the repair keeps a margin of 10 ps, and the route
+  stage repairs hold a second time on the routes that its legalization
+  leaves: +6.9 ps of setup and +15.0 ps of hold at FF at global route
+  (release-3: -4.3 ps and +10.4 ps).
+- The hold margin of the ECO is derived in the specification (section
+  12.8): 6 ps, which the block keeps for the chip. «HOLD»
+- The surviving mutant of release 1.1: no input reaches it while `scan_en`
+  is 0, by the argument in `runs/release-1.1.rst` (by hand, not a formal
+  proof); it stays counted as a survivor.
+- The end of the acquisition after 2,048 updates: the long bench run
+  `check-acquisition-long` (1.05 million cycles, about a minute) checks the
+  shift at updates 2,048 and 2,049 against the model and runs in `make
+  signoff` (run acquisition-1, `runs/acquisition.rst`).
+- `tests/faults/late_strobe.patch` applies with no fuzz and no offset, and
+  the tap latency check's fault mode refuses a patch that does not.
+- The integration notes' figures are renewed from the release build.
+  «INTEGRATION»
+- The next update rule is prepared in the model only (`runs/lms.rst`, runs
+  lms-15 to lms-31, budget-2): a filter on both residual and regressors as
+  they are captured meets 16 of the 18 targets of the nine cases at 4,000
+  updates, but its review (`doc/design_review.rst`, section 5, F1 to F9)
+  shows that it settles 0.9 to 2.6 dB under the ideal taps of sets A to D,
+  so it is not the next rule as it stands. The specification keeps
+  describing the built rule.
+
 ## Release 1.1
 
 Release 1.1 is the build of run release-3 from commit 552fce4: `make signoff`
@@ -175,22 +226,27 @@ pins, clocks and port timing (section 1 there).
 
 ## Open
 
-- The LMS convergence target on three of the nine cases, and the die area
-  goal (Release 1.1, above), both in `signoff/pending`.
-- The slew of the SRAM clock gates (Release 1.1, above), in `signoff/pending`.
-- Run release-3 (`make signoff` of commit 552fce4) was stopped in its own
-  checks by the end of the session, after its sign-off step; the own checks
-  were run by hand on its database, and the release run with `--release` was
-  not run. The hold
-  slack at FF is +0.5 ps after the ECO, whose margin is 0 ps.
+- The LMS convergence target on three of the nine cases (Release 1.1,
+  below), in `signoff/pending`. The candidate for the next rule (Release
+  1.2, above) fails its review.
+- The ECO keeps the 6 ps hold margin only where it can route: in run
+  release-4 its incremental route stopped on a pin without an access point
+  (DRT-1231) on a cell that it had not touched, so three endpoints keep
+  +3.9, +4.3 and +5.1 ps at FF. Routing every wire again avoids the stop
+  but moved hold by up to 12.8 ps (run cts-3).
+- Run release-4 was not one uninterrupted `make signoff`: its checkout was
+  moved forward six times after faults of the ECO and views stages
+  (Release 1.2, above).
+- The SRAM clock table of the views stage is a copy of the one in
+  `flow/corners.tcl` with the routed length taken from the wire, because
+  moving that into `flow/corners.tcl` would have changed the inputs of the
+  clock-tree and route stages of the release build. The copy in
+  `flow/corners.tcl` stops on a routed database inside a log tee.
 - The sign-off's mutant run on the RTL of release 1.1 left one survivor in
   the top bit of a block-sum register (the carry vector of the tap-7 sum).
   It can change no output while `scan_en` is 0, by the argument in
   `runs/release-1.1.rst` (made by hand, not by a formal proof), and it
   still counts as a survivor (29 of 30).
-- The integration notes give the figures of release 1.0 (run release-2) for
-  the pins, supply straps, clocks, port timing and timing model, which move
-  with the outline of release 1.1 and were not renewed (section 1 there).
 - The clock tree, route and views stages' repair and reports before the
   SPEF read take the port budgets from a register chosen on clock arrivals
   without wires; the hold ECO and the Liberty sessions read the SPEF first
