@@ -100,4 +100,16 @@ lms-28          model             -       -     -      -         -     -       l
 lms-29          model             -       -     -      -         -     -       lms.rst
 lms-30          model             -       -     -      -         -     -       lms.rst
 lms-31          synthesis         -       -     -      -         -     -       lms.rst
+cts-3           clock tree        -0.3    -0.3  +12.2  -         -     -       release-1.2.rst
+cts-3           global route      +8.6    0     -9.2   0         -     -       release-1.2.rst
+cts-3           detailed route    -       -     -      0         0     -       release-1.2.rst
+cts-3           ECO route         -       -     -      -         -     -       release-1.2.rst
+hold-1          STA               -       -     +0.5   -         -     -       release-1.2.rst
+release-4       repair            +39.4   0     +36.1  -         -     -       release-1.2.rst
+release-4       clock tree        -0.3    -0.3  +12.2  -         -     -       release-1.2.rst
+release-4       global route      +6.9    0     +15.0  0         -     -       release-1.2.rst
+release-4       detailed route    -       -     -      0         0     -       release-1.2.rst
+release-4       make signoff      +37.7   0     +3.9   0         0     12,182  release-1.2.rst
+signoff-5       sign-off          «S5»
+ci-1.2          make ci           -       -     -      -         -     -       release-1.2.rst
 ==============  ================  ======  ====  =====  ========  ====  ======  ==============

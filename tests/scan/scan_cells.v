@@ -112,3 +112,15 @@ module ICGx3_ASAP7_75t_R (GCLK, ENA, SE, CLK);
 
     assign GCLK = CLK & enable_latch;
 endmodule
+
+module ICGx4_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+    output GCLK;
+    input  ENA, SE, CLK;
+    reg    enable_latch;
+
+    always @(CLK or ENA or SE)
+        if (!CLK)
+            enable_latch = ENA | SE;
+
+    assign GCLK = CLK & enable_latch;
+endmodule
