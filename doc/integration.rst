@@ -15,58 +15,55 @@ only through its views (section 8) and the rules below. The ports, links,
 registers and resets are those of the Maypop-NCF interface. The budgets come
 from the specification, section 12.
 
-Every figure below names the run that made it. Release 1.1 (run release-3,
-commit 552fce4) changed the LMS update and the outline (section 2.1). The
-figures of sections 2.2 to 5 and 8 that name release-2 are those of release
-1.0 on its 328 um by 82 um outline and were not renewed for release 1.1:
-pin positions along the north and south edges, supply straps, clock
-insertion delays, port slacks and the timing model's figures all move with
-the wider outline and the new placement, and must be read from the views of
-release-3 (section 8) until they are renewed here. Run release-1, the
-``make signoff`` of a clean checkout of commit 3b973df, failed sign-off only
-on slew, at the inputs that one net of 93 loads drives in slice 6 (0.353 ns
-against the limit of 0.32 ns at the slow corner), and commit fa4eb8b then
-gave the repair of the route stage a margin of 25% on slew and capacitance. The layout figures come
-from run release-2, the ``make signoff`` of commit fa4eb8b in that build's
-folder. The stamps of the build are content-based, so release-2 kept the
-synthesis, floorplan, placement, scan and clock tree stages, and ran the
-route, finish, ECO and views stages, the sign-off command and the own checks
-again. Release-2 is therefore not a build from a clean checkout. The files of
-release-2 that the figures were read from are given in the following table,
-with the two model runs and the one earlier run whose figures are still
-quoted.
+Every figure below names the run that made it. The figures of the layout,
+the views, the sign-off and the own checks come from run release-3, the
+``make signoff`` of a clean clone of commit 552fce4 (release 1.1), in which
+every stage was built from the RTL. Release 1.1 changed the LMS update and
+the outline (section 2.1). The files of release-3 that the figures were read
+from are given in the following table, with the one earlier run whose figure
+is still quoted.
 
 ====================  =============================================  ==========================================
 Run                   What it gave                                   Where a rebuild renews it
 ====================  =============================================  ==========================================
-release-2, stages     outline, scan chains, wire and tracks on M7,   ``build/ncf/logs/2_floorplan.log``,
-                      hold of the ECO stage                          ``build/ncf/reports/scan_chains.rpt``,
-                                                                     ``build/ncf/logs/5_route.log``,
+release-3, stages     outline, scan chains, wire on M7, hold of the  ``build/ncf/logs/2_floorplan.log``,
+                      ECO stage                                      ``build/ncf/reports/scan_chains.rpt``,
                                                                      ``build/ncf/logs/7_eco_hold_*.log``,
-                                                                     ``build/checks/scan.log``,
-                                                                     ``build/checks/tracks.txt``
-release-2, views      the views, pins, supply pins, clock            ``build/ncf/reports/7_views_*.rpt``,
-                      arrivals and port timing per corner            ``build/ncf/logs/7_views_abstract.log``,
-                                                                     ``build/ncf/views``
-release-2, sign-off   timing with port drivers, skew at the port     ``build/signoff/ncf/report.json``
-                      registers, power, static IR drop
-release-2, checks     convergence of the LMS update on the           ``build/checks/lms_convergence.log``
-                      bit-exact model (section 6.4)
-lms-4, lms-5          the same at ``mu`` = 14 and 16                 ``model/convergence.py``
-eco-1                 hold of one layout with two extractions        not renewed, an earlier layout
-                      (section 5.3)
+                                                                     ``build/ncf/logs/7_final.log``,
+                                                                     ``build/ncf/7_final.def``
+release-3, views      the views, pins, supply pins, clock            ``build/ncf/reports/7_views_*.rpt``,
+                      arrivals, port timing per corner and input     ``build/ncf/logs/7_views_abstract.log``,
+                      capacitance                                    ``build/ncf/views``
+release-3, sign-off   timing with port drivers, skew at the port     ``build/signoff/ncf/report.json``,
+                      registers, slew, power, static IR drop,        ``build/signoff/ncf/timing``,
+                      parasitics                                     ``build/signoff/ncf/parasitics``
+release-3, checks     scan chains traced and shifted, tracks on M5   ``build/checks/scan.log``,
+                      to M7, layers of the GDS, convergence of the   ``build/checks/tracks.txt``,
+                      LMS update on the bit-exact model              ``build/checks/gds_layers.log``,
+                      (section 6.4)                                  ``build/checks/lms_convergence.log``
+eco-1                 hold of one layout with two extractions        not renewed, a development run on a
+                      (section 5.3)                                  layout before release 1.0
 ====================  =============================================  ==========================================
 
-The sign-off command of release-2 ended with the following line::
+The sign-off command of release-3 ended with the following line::
 
-    SIGNOFF OPEN ncf (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL ncf (not signed off): 26 passed; failed: electrical; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The 27 checks that passed include the electrical check, with no pin over
-the slew limit of 0.32 ns and the worst slew 0.312 ns at the slow corner,
-and setup and hold in both modes at every corner, the static IR drop, DRC
-and LVS. The goal of the die area stays open (section 2.1), so the block is
-not signed off. Every own check passed except the convergence check of the
-LMS update (section 6.4), which the block's list of pending items holds.
+The electrical check failed on one pin in both modes, the output of the
+clock gate of SRAM 3 of buffer 0
+(``u_correlator/u_sram_b0_3/u_clock_gate/u_icg/GCLK``), with a slew of
+0.337 ns against the limit of 0.32 ns at the slow corner. Every other pin
+meets the limit. The 26 checks that passed include setup and hold in both
+modes at every corner, the skew at the port registers, the static IR drop,
+DRC and LVS. The goal of the die area stays open (section 2.1). The block is
+therefore not signed off in release 1.1.
+
+The own checks of ``make signoff`` were stopped in the reset check, after
+the scan check had passed, so the log of the reset check in the build folder
+is empty. The other own checks were run separately on the same database in
+the same checkout, and the reset check passed there (the run record of
+release 1.1). Every own check passed except the convergence check of the LMS
+update (section 6.4), which the block's list of pending items holds.
 
 After a rebuild, ``make views`` and the sign-off write the same files
 again, and each table below is renewed from the file named in its run's row.
@@ -83,55 +80,63 @@ The block is a rectangle of 332 um by 83 um (27,556 um2), with its origin at
 the south-west corner. The core is 330.912 um by 81.54 um, from (0.540,
 0.540) to (331.452, 82.080) um, so its top lies 0.92 um below the north edge
 (release-3, floorplan log). The outline is larger than the 328 um by 82 um
-of release 1.0, because the LMS update of release 1.1 needs more logic (the
-specification, section 8.1). The block's own goal of 26,896 um2 is therefore
-missed and stands in its list of pending items.
+of release 1.0 (run release-2), because the LMS update of release 1.1 needs
+more logic (the specification, section 8.1). The sign-off of release-3 held
+the block's own goal of 26,896 um2 open. The present limits set the goal at
+27,556 um2, the outline of release 1.1.
 
 2.2 Signal pins
 ---------------
 
 Every signal pin is a rectangle on the die edge, 0.024 um wide and 0.192 um
-deep. The pin groups are given in the following table (release-2, views,
+deep. The pin groups are given in the following table (release-3, views,
 abstract log and LEF).
 
 =====  =====  =====  =========================================================
 Edge   Layer  Pins   Ports and position
 =====  =====  =====  =========================================================
-South  M5     73     ``clk_mod`` at x = 164.0 um. ``mod_s1_data``,
+South  M5     73     ``clk_mod`` at x = 166.0 um. ``mod_s1_data``,
                      ``mod_s2_data`` and ``mod_dither`` of lane ``p`` in the
-                     41 um column above which slice ``p`` sits
-                     (x = 41p to 41p + 41 um), from x = 2.3 to 325.7 um
-North  M5     102    ``clk_fe`` at x = 164.0 um. ``fe_cfg_data`` from x = 84.0
-                     to 120.4 um, ``fe_rsp_data`` from 121.6 to 158.1 um,
+                     41.5 um column ``p`` of the edge
+                     (x = 41.5p to 41.5p + 41.5 um), from x = 2.3 to 329.7 um
+North  M5     102    ``clk_fe`` at x = 166.0 um. ``fe_cfg_data`` from x = 86.0
+                     to 122.5 um, ``fe_rsp_data`` from 123.7 to 160.1 um,
                      ``fe_cfg_valid``, ``fe_cfg_ready``, ``fe_rsp_valid``,
-                     ``fe_rsp_ready`` from 159.3 to 162.8 um, ``fe_out_valid``
-                     and ``fe_out_data`` from 165.2 to 202.8 um
-West   M4     36     ``scan_in`` and ``scan_out`` from y = 1.1 to 32.4 um,
+                     ``fe_rsp_ready`` from 161.3 to 164.8 um, ``fe_out_valid``
+                     and ``fe_out_data`` from 167.2 to 204.8 um
+West   M4     36     ``scan_in`` and ``scan_out`` from y = 1.1 to 34.3 um,
                      ``scan_en``, ``test_mode``, ``rst_mod_n`` and
-                     ``rst_fe_n`` from 33.4 to 36.4 um
+                     ``rst_fe_n`` from 35.3 to 38.6 um
 East   -      0      none
 =====  =====  =====  =========================================================
 
 The abstract holds each pin on the layer and edge of this table, and
-``make views`` fails on any pin elsewhere.
+``make views`` fails on any pin elsewhere. The lane columns spread the pins
+only. The cancellation slices are not placed by lane, because each reads the
+stage-2 samples of every lane, and they gather in the middle of the strip
+(the specification, section 8.2).
 
 2.3 Layers
 ----------
 
-The block uses M1 to M7 and holds no shape above M7 (release-2, the check of
-the copied GDS in ``make views``). Signals are routed on M2 to M7, and clock
-trees on M4 to M6. M7 carries the power grid and, in the gaps between its
-straps, 132 um of the block's wire (release-2, route log). This wire lies on
-22 nets, with 48 vias from M6. One of the nets is a gated clock,
-``clknet_0_u_correlator/central_clk`` with 3.9 um on M7, although the clock
-trees were given M4 to M6 (release-2, ``7_final`` read by a report script).
+The block uses M1 to M7 and holds no shape above M7 (release-3, the check of
+the copied GDS in ``make views`` and the own check of ``7_final.gds``).
+Signals are routed on M2 to M7, and clock trees on M4 to M6. M7 carries the
+power grid and, in the gaps between its straps, 456 um of the block's wire
+(release-3, route log of the ECO stage). This wire lies on 33 nets, with 73
+vias from M6. Two of the nets are gated
+clocks, ``clknet_0_u_correlator/u_correction/result_clk`` with 3.8 um on M7
+and ``clknet_0_u_correlator/u_buffer_control/capture_clk`` with 0.3 um,
+although the clock trees were given M4 to M6 (release-3, ``7_final.def``
+read by a report script).
 
 No layer is free over the block. Its LEF abstract blocks M1 to M7 over the
 whole outline, to the edge on all four sides, so the chip must route around
-the block. Inside the block the M7 straps take 60.1% of the M7 tracks and
-its signals the length of 1.6 tracks, which leaves 39.9% unused (release-2,
-the track check). These tracks lie in the gaps between the straps, 0.42 um
-wide over the SRAM buffers and 0.74 um over the centre, next to the block's
+the block. Inside the block the M7 straps take 59.8% of the M7 tracks and
+its signals the length of 5.5 tracks (0.1%), which leaves 40.1% unused
+(release-3, the track check). These tracks lie in the gaps between the
+straps, 0.42 um wide over the SRAM buffers, 0.74 um over the centre and
+1.95 um at the two places where the pitch changes, next to the block's
 own M7 wires and over its M6 signal and clock wires. Chip wires there would
 couple into them, which the block's sign-off did not see, so the gaps are
 not offered to the chip.
@@ -149,26 +154,27 @@ the M5 pins there underneath them.
 
 ``VDD`` and ``VSS`` are the ends of the block's vertical M7 straps on the
 north and south edges. Each strap runs over the whole height and is a pin at
-both ends. The straps are given in the following table (release-2, views,
+both ends. The straps are given in the following table (release-3, views,
 abstract log and LEF).
 
 ========================  ===========================================
 Item                      Value
 ========================  ===========================================
-Straps per net            140, each with a pin at the north and the
+Straps per net            141, each with a pin at the north and the
                           south edge
 Width                     0.544 um
 Pitch of one net          1.920 um over the SRAM buffers at both
                           ends (26 straps each), 2.560 um over the
-                          centre (88 straps)
+                          centre (89 straps), 3.456 um and 3.776 um
+                          where the two pitches meet
 First strap               ``VSS`` at x = 0.716 um, ``VDD`` at 1.676 um
-Last strap                ``VSS`` at x = 325.232 um, ``VDD`` at 326.192 um
+Last strap                ``VSS`` at x = 329.228 um, ``VDD`` at 330.188 um
 Pin depth                 1.0 um from the die edge
 ========================  ===========================================
 
 ``VDD`` and ``VSS`` straps alternate. The database and the LEF hold each
 strap end as two pin rectangles at the same x, one 1.0 um and one 0.032 um
-deep, so each net has 560 pin shapes.
+deep, so each net has 564 pin shapes.
 
 3.2 Connection of the chip's grid
 ---------------------------------
@@ -179,7 +185,7 @@ south of each copy. The chip extends every strap across the edge with an M7
 wire of the same x and width and joins these extensions to its own M6
 horizontal supply wires in the channel, one per net on each side. Every
 strap end of both edges must be connected, because the block's IR analysis
-took all 560 pin shapes of each net at the supply voltage (release-2,
+took all 564 pin shapes of each net at the supply voltage (release-3,
 sign-off). A strap that is fed at one end only, or not at all, raises the
 drop inside the block above the figures of section 3.3.
 
@@ -187,25 +193,25 @@ drop inside the block above the figures of section 3.3.
 ----------------------------
 
 The static drop and the power of one copy are given in the following table
-(release-2, sign-off). Both rest on the SRAM's typical-only view and the
+(release-3, sign-off). Both rest on the SRAM's typical-only view and the
 specification's added 1.5 mW for each SRAM, and are estimates. Power is that
 of the testbench's workload run in func mode at the typical corner.
 
 ====================================  =======================================
 Item                                  Value (estimate)
 ====================================  =======================================
-Drop on ``VDD``                       5.97 mV, 0.85% of 0.7 V
-Drop on ``VSS``                       5.49 mV, 0.78% of 0.7 V
-Total power                           62.44 mW
-  of which SRAMs                      23.75 mW, with the 8 x 1.5 mW added
-  of which clock network              6.78 mW
-  of which leakage                    1.09 mW
+Drop on ``VDD``                       5.58 mV, 0.80% of 0.7 V
+Drop on ``VSS``                       5.31 mV, 0.76% of 0.7 V
+Total power                           64.91 mW
+  of which SRAMs                      23.74 mW, with the 8 x 1.5 mW added
+  of which clock network              7.29 mW
+  of which leakage                    1.10 mW
 ====================================  =======================================
 
 The limit of 3% (21 mV) holds from the chip's supply to every cell, and the
-drops of the two levels add. The block takes 0.85%, so 2.15% (15.0 mV) of
+drops of the two levels add. The block takes 0.80%, so 2.20% (15.4 mV) of
 each rail remains for the chip's grid between its supply and the strap ends
-of each copy. The four copies draw about 250 mW together.
+of each copy. The four copies draw about 260 mW together.
 
 4. Clocks
 =========
@@ -227,25 +233,25 @@ The insertion delay is the clock arrival at the block's registers, counted
 from the clock pin with an ideal edge there. The following table gives the
 mean, least and greatest arrival over the registers (SRAMs aside) at each
 corner, with the late derate of 1.05, each from a session with one corner
-loaded (release-2, views, ``7_views_slow.rpt``, ``7_views_typical.rpt`` and
+loaded (release-3, views, ``7_views_slow.rpt``, ``7_views_typical.rpt`` and
 ``7_views_fast.rpt``).
 
 ========  ========  =========  =========  ==========  =======
 Clock     Corner    Mean (ps)  Least      Greatest    Spread
 ========  ========  =========  =========  ==========  =======
-clk_mod   slow      308.4      281.4      346.6       65.2
-clk_mod   typical   230.4      210.6      258.0       47.4
-clk_mod   fast      186.4      169.1      208.2       39.1
-clk_fe    slow      119.7      105.1      135.1       30.0
-clk_fe    typical   91.1       78.1       102.9       24.8
-clk_fe    fast      75.9       63.8       85.5        21.7
+clk_mod   slow      307.5      271.8      342.4       70.6
+clk_mod   typical   230.0      202.2      264.3       62.1
+clk_mod   fast      186.4      160.8      221.2       60.4
+clk_fe    slow      120.1      108.5      171.9       63.4
+clk_fe    typical   91.6       82.2       134.8       52.6
+clk_fe    fast      76.6       66.4       115.5       49.1
 ========  ========  =========  =========  ==========  =======
 
-``clk_mod`` reaches 8,951 registers and the eight SRAMs, ``clk_fe`` 353
-registers (release-2, views). The port registers lie within 14.6 ps of the
-mean arrival of ``clk_mod`` at the slow corner and 9.3 ps at the fast
-corner, and within 14.3 ps and 10.9 ps of that of ``clk_fe``, against the
-specification's 30 ps (release-2, sign-off).
+``clk_mod`` reaches 9,002 registers and the eight SRAMs, ``clk_fe`` 417
+registers (release-3, views). The port registers lie within 19.8 ps of the
+mean arrival of ``clk_mod`` at the slow corner and 16.6 ps at the fast
+corner, and within 21.1 ps and 17.0 ps of that of ``clk_fe``, against the
+specification's 30 ps (release-3, sign-off).
 
 4.3 What the chip's clock trees must give
 -----------------------------------------
@@ -253,7 +259,7 @@ specification's 30 ps (release-2, sign-off).
 The port budgets count from the mean clock arrival at the block's registers.
 The chip's tree must therefore deliver each clock to the block's pin earlier
 than to the chip's own registers on the other side of a port, by the mean
-insertion delay of section 4.2 (308.4 ps for ``clk_mod`` at the slow
+insertion delay of section 4.2 (307.5 ps for ``clk_mod`` at the slow
 corner). In clock tree synthesis the clock pin is a sink with that
 insertion delay. The Liberty models of section 8 state it as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin.
@@ -263,8 +269,8 @@ against each other. Each copy needs its own ``clk_mod`` and ``clk_fe`` at
 the frequencies of the specification, with jitter inside the block's
 uncertainties (30 ps setup and 8 ps hold on ``clk_mod``, 60 ps and 8 ps on
 ``clk_fe``). The block was timed with a BUFx4 (LVT) driving each clock pin
-through 10 fF of wire, and the chip's driver must give an edge at least as
-fast.
+directly, with no wire load outside the pin (release-3, the sign-off's
+constraints), and the chip's driver must give an edge at least as fast.
 
 5. Port timing
 ==============
@@ -272,9 +278,10 @@ fast.
 5.1 Budgets
 -----------
 
-The delays outside the block in func mode are given in the following table.
-They count from the clock edge at the mean register arrival, and the least
-outside delay is 0 for every port.
+The delays outside the block in func mode are given in the following table,
+as the hand-off constraints of release-3 state them (section 8). They count
+from the clock edge at the mean register arrival, and the least outside
+delay is 0 for every port.
 
 ========================================  =======  ============  =============
 Ports                                     Clock    Outside       Inside
@@ -296,15 +303,15 @@ maximum delay of one period of their domain to the reset synchronizers.
 The budgets assume a BUFx4 (LVT) driving each input and a load of 10 fF on
 each output, which is the receiving cell and about 50 um of chip wire. The
 input capacitance that the driver sees is under 1 fF on every data pin (at
-most 0.83 fF), and 27.3 fF on ``scan_en`` and 17.7 fF on ``test_mode``
-(release-2, views, ``ncf_slow.lib``).
+most 0.73 fF), and 15.4 fF on ``scan_en`` and 22.1 fF on ``test_mode``
+(release-3, views, ``ncf_slow.lib``).
 
 5.2 Slack at the ports
 ----------------------
 
 The following table gives the worst slack of each port group against the
 budgets at each corner, without port drivers, as the timing models see the
-ports (release-2, views). Setup and hold are from the block's own
+ports (release-3, views). Setup and hold are from the block's own
 constraints at the mean arrival, each corner in a session of its own. Each
 session reads the extracted parasitics before the constraints, so the
 register at the mean arrival, from which the budgets count, is chosen on the
@@ -314,31 +321,41 @@ extracted clock tree, as in sign-off.
 Group          Slow, setup      Typical, setup   Fast, hold
                and hold (ps)    and hold (ps)    (ps)
 =============  ===============  ===============  ===============
-mod inputs     361.8, 41.7      443.0, 21.7      11.3
-mod outputs    403.4, 103.7     476.6, 69.2      49.5
-fe inputs      455.3, 47.9      635.5, 28.8      14.4
-fe outputs     767.7, 130.7     862.9, 85.2      58.9
-scan inputs    258.5, 24.2      328.1, 11.6      2.7
-scan outputs   213.3, 145.1     294.5, 99.3      73.1
+mod inputs     350.4, 32.7      439.8, 14.3      4.3
+mod outputs    349.9, 105.5     425.5, 71.1      51.0
+fe inputs      605.0, 38.1      743.6, 21.4      9.3
+fe outputs     767.6, 116.6     850.6, 74.0      49.2
+scan inputs    256.4, 22.2      327.1, 15.0      2.5
+scan outputs   198.1, 147.1     285.7, 99.0      69.7
 =============  ===============  ===============  ===============
 
-With a BUFx4 on each input, the worst hold of the block is +3.7 ps at the
-fast corner, at ``scan_in[14]``, and the worst setup +98.6 ps at the slow
-corner, inside the block (release-2, sign-off). The hold ECO stage, which
-times hold at the fast corner as sign-off does, read the same +3.7 ps in
-both modes and found no endpoint to mend (release-2, ECO logs).
+With a BUFx4 on each input, the worst hold at an input is +3.2 ps at the
+fast corner, at ``scan_in[9]`` (release-3, sign-off). Inside the block the
+worst hold is +0.5 ps at the fast corner, at a write-data pin of SRAM 3 of
+buffer 1 (``u_correlator/u_sram_b1_3/u_macro/wd_in[22]``), and the worst
+setup +25.1 ps at the slow corner, at the response register of the
+configuration unit (release-3, sign-off). The hold ECO stage, which times
+hold at the fast corner as sign-off does, read -3.1 ps in both modes at six
+address and write-data pins of the SRAMs of buffer 1, and put a BUFx2 before
+each, with a hold margin of 0 ps (release-3, ECO logs). Paths into the SRAMs
+rest on the SRAM's typical-only view and are estimates.
 
 5.3 Hold margin at the top
 --------------------------
 
 The block meets hold at its inputs with only a few ps of its own at the fast
-corner. An input edge faster than that of the assumed BUFx4 takes 1.0 ps
-from it (release-2, views against sign-off, at ``scan_in[14]``), and two
-extractions of one earlier layout have differed by 4.2 ps in hold (run
-eco-1, the runs record of the ECO stage). Timed flat in the chip, a block's
-hold therefore reads a few ps worse than in its own sign-off. The chip must
-keep at least 6 ps of hold slack on every path that ends at a block input,
-in its own timing with the block's models, which covers both effects.
+corner. An input edge faster than that of the assumed BUFx4 takes 0.7 ps
+from it (release-3, views against sign-off, at ``scan_in[9]``). In
+release-3 the extraction of the views and the sign-off's own give every net
+the same capacitance (section 8), and both read the worst hold inside the
+block as +0.5 ps. Two extractions of one earlier layout, one of them made
+with the platform's RC script loaded, differed by 4.2 ps in hold (run eco-1,
+the runs record of the ECO stage). That figure comes from a development run
+before release 1.0, and no release build repeats the comparison. Timed flat
+in the chip with another extraction, a block's hold can therefore read a few
+ps worse than in its own sign-off. The chip must keep at least 6 ps of hold
+slack on every path that ends at a block input, in its own timing with the
+block's models, which covers both effects.
 
 6. Resets, test and configuration
 =================================
@@ -349,7 +366,8 @@ in its own timing with the block's models, which covers both effects.
 ``rst_mod_n`` and ``rst_fe_n`` are asynchronous, active low, and each is
 released through a two-stage synchronizer of its domain. The clock of a
 reset's domain must run while the reset is low. The minimum low time is
-40 ns for ``rst_mod_n`` and 4 ns for ``rst_fe_n``. The resets may be
+40 ns for ``rst_mod_n`` and 4 ns for ``rst_fe_n`` (the interface, section
+7.3). The resets may be
 asserted and released in any order, because either one starts a link reset
 that each side leaves only after a handshake with the other. At power-up
 both are held low with both clocks running and released in either order.
@@ -357,8 +375,9 @@ Input cycle 0 is the set of samples at the pins at the fourth rising edge of
 ``clk_mod`` after ``rst_mod_n`` rises. The configuration link opens
 (``fe_cfg_ready`` high) about 8 to 11 ns after ``rst_mod_n`` rises, or 12 to
 17 ns after ``rst_fe_n`` rises, and the output stream starts 20 to 25 ns
-after the link opens. The effect of each reset alone is given in the
-interface, section 7.
+after the link opens (the interface, section 7.5, times derived from the
+structure and confirmed by the testbench). The effect of each reset alone is
+given in the interface, section 7.
 
 6.2 Test
 --------
@@ -369,9 +388,9 @@ directly. ``scan_en`` is 0 in operation and 1 while the chains shift, which
 also opens every clock gate. In shift both clocks run at 100 MHz, and the
 reset pins are held high.
 
-The 16 chains are given in the following table (release-2, the chain
-report of the scan stage, ``scan_chains.rpt``). The scan check of release-2
-traced the same chains in ``7_final``, holding 9,300 of 9,300 scan
+The 16 chains are given in the following table (release-3, the chain
+report of the scan stage, ``scan_chains.rpt``). The scan check of release-3
+traced the same chains in ``7_final``, holding 9,415 of 9,415 scan
 flip-flops, and shifted a pattern through each without error. No chain
 crosses a clock domain. Only the four flip-flops of the two reset
 synchronizers are outside the chains.
@@ -379,12 +398,12 @@ synchronizers are outside the chains.
 =========  ========  ================  ====================================
 Chains     Clock     Flip-flops each   Total
 =========  ========  ================  ====================================
-0 to 14    clk_mod   595 to 598        8,949
-15         clk_fe    351               351
+0 to 14    clk_mod   599 to 601        9,000
+15         clk_fe    415               415
 =========  ========  ================  ====================================
 
-The longest chain has 598 flip-flops, so one load takes 598 shift cycles,
-5.98 us at 100 MHz. ASAP7's scan flip-flop has only an inverted output, so
+The longest chain has 601 flip-flops, so one load takes 601 shift cycles,
+6.01 us at 100 MHz. ASAP7's scan flip-flop has only an inverted output, so
 the data inverts at each flip-flop along a chain. The chain order of each
 copy is in ``build/ncf/reports/scan_chains.rpt`` of the build.
 
@@ -445,11 +464,12 @@ the shift ``mu - 3`` to acquire the taps, about 1.05 ms at two updates per
 1,024 ``clk_mod`` cycles. After that, and from a commit on, every update uses
 ``mu``. The reset value ``mu = 18`` suits the target. The update is stable
 for ``mu`` of 11 and more (8 without the acquisition) and stalls above about
-24. A smaller ``mu`` follows a drifting modulator faster but keeps more of
-the step's noise in the taps. The following table gives the in-band SNR that
-the bit-exact model gives with the reset settings (run lms-13 of the
-convergence check). Figures rest on the model's modulator, not on a measured
-one.
+24 (the specification, section 3.3). A smaller ``mu`` follows a drifting
+modulator faster but keeps more of the step's noise in the taps. The
+following table gives the in-band SNR that the bit-exact model gives with
+the reset settings (release-3, the convergence check, whose figures equal
+those of run lms-13). Figures rest on the model's modulator, not on a
+measured one.
 
 =================================  =========  ============  ============  ============
 Case                               Ideal      From reset,   From reset,   From a commit
@@ -515,24 +535,25 @@ limits are listed below.
 database ``7_final`` and its extraction, and fails when any view is missing
 or empty, when a hand-off constraint file sources a file or names an inner
 pin, or when the GDS holds a shape above M7. No view is committed. The views
-are given in the following table, with their sizes in release-2. The SPEF
+are given in the following table, with their sizes in release-3. The SPEF
 gives the same total capacitance as the sign-off's own extraction to each of
-the 79,847 nets that both files name alike, of 80,106, and the same sum of
-61.02 pF (release-2, views against sign-off, compared by a report script).
+its 86,328 nets, once the hierarchy dividers of the two files are made
+alike, and the same sum of 67.60 pF (release-3, views against sign-off,
+compared by a report script).
 
 ===================  ============  =================================================
 File                 Size (bytes)  Content
 ===================  ============  =================================================
-``ncf.gds``          115,049,288   layout, streamed from ``7_final``; the SRAMs are
+``ncf.gds``          127,921,660   layout, streamed from ``7_final``; the SRAMs are
                                    empty cells of their abstract's name
-``ncf.lef``          95,413        abstract with pins and supply pins, every layer
+``ncf.lef``          95,874        abstract with pins and supply pins, every layer
                                    blocked over the outline
-``ncf_slow.lib``     168,745       timing model, SS 0.63 V 100 C
-``ncf_typical.lib``  168,590       timing model, TT
-``ncf_fast.lib``     168,325       timing model, FF
-``ncf.v``            18,230,628    netlist without supply pins, fill and taps removed
-``ncf_pg.v``         20,640,690    netlist with supply pins
-``ncf.spef``         112,561,364   parasitics of ``7_final``, extracted as sign-off
+``ncf_slow.lib``     168,778       timing model, SS 0.63 V 100 C
+``ncf_typical.lib``  168,618       timing model, TT
+``ncf_fast.lib``     168,358       timing model, FF
+``ncf.v``            20,621,976    netlist without supply pins, fill and taps removed
+``ncf_pg.v``         23,221,428    netlist with supply pins
+``ncf.spef``         127,098,527   parasitics of ``7_final``, extracted as sign-off
                                    extracts them
 ``ncf_func.sdc``     5,727         constraints of func mode
 ``ncf_shift.sdc``    5,219         constraints of shift mode
