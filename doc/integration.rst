@@ -16,54 +16,69 @@ registers and resets are those of the Maypop-NCF interface. The budgets come
 from the specification, section 12.
 
 Every figure below names the run that made it. The figures of the layout,
-the views, the sign-off and the own checks come from run release-3, the
-``make signoff`` of a clean clone of commit 552fce4 (release 1.1), in which
-every stage was built from the RTL. Release 1.1 changed the LMS update and
-the outline (section 2.1). The files of release-3 that the figures were read
-from are given in the following table, with the one earlier run whose figure
-is still quoted.
+the views, the sign-off and the own checks come from run release-4, the
+``make signoff`` of release 1.2 (commit c9f7cb2). Release 1.2 changed the
+SRAM clock gates, which are now ICGx4 cells placed beside each SRAM clock
+pin at the clock-tree stage (section 4.2), and gave the hold ECO a margin of
+6 ps (section 5.2). Release 1.1 had changed the LMS update and the outline
+(section 2.1).
+
+Release-4 started from a clean clone of commit a34c949. While it ran, the
+checkout was moved on to commit c9f7cb2, by changes to the ECO stage and the
+views alone, and ``make signoff`` was started again in the same folder after
+each move. The stamps of the build are content-based, so the synthesis,
+floorplan, placement, scan, clock tree and route stages of a34c949 were
+kept, their inputs being those of c9f7cb2, and the finish, ECO and views
+stages, the sign-off command and the own checks ran again. Release-4 is
+therefore not a build from a clean checkout of c9f7cb2. The files of
+release-4 that the figures were read from are given in the following table,
+with the one earlier run whose figure is still quoted.
 
 ====================  =============================================  ==========================================
 Run                   What it gave                                   Where a rebuild renews it
 ====================  =============================================  ==========================================
-release-3, stages     outline, scan chains, wire on M7, hold of the  ``build/ncf/logs/2_floorplan.log``,
+release-4, stages     outline, scan chains, wire on M7, hold of the  ``build/ncf/logs/2_floorplan.log``,
                       ECO stage                                      ``build/ncf/reports/scan_chains.rpt``,
+                                                                     ``build/ncf/logs/5_route.log``,
                                                                      ``build/ncf/logs/7_eco_hold_*.log``,
-                                                                     ``build/ncf/logs/7_final.log``,
+                                                                     ``build/ncf/logs/7_final*.log``,
                                                                      ``build/ncf/7_final.def``
-release-3, views      the views, pins, supply pins, clock            ``build/ncf/reports/7_views_*.rpt``,
-                      arrivals, port timing per corner and input     ``build/ncf/logs/7_views_abstract.log``,
-                      capacitance                                    ``build/ncf/views``
-release-3, sign-off   timing with port drivers, skew at the port     ``build/signoff/ncf/report.json``,
+release-4, views      the views, pins, supply pins, clock            ``build/ncf/reports/7_views_*.rpt``,
+                      arrivals, SRAM clocks, port timing per corner  ``build/ncf/logs/7_views_abstract.log``,
+                      and input capacitance                          ``build/ncf/views``
+release-4, sign-off   timing with port drivers, skew at the port     ``build/signoff/ncf/report.json``,
                       registers, slew, power, static IR drop,        ``build/signoff/ncf/timing``,
                       parasitics                                     ``build/signoff/ncf/parasitics``
-release-3, checks     scan chains traced and shifted, tracks on M5   ``build/checks/scan.log``,
-                      to M7, layers of the GDS, convergence of the   ``build/checks/tracks.txt``,
-                      LMS update on the bit-exact model              ``build/checks/gds_layers.log``,
-                      (section 6.4)                                  ``build/checks/lms_convergence.log``
+release-4, checks     scan chains traced, tracks on M5 to M7,        ``build/checks/scan.log``,
+                      convergence of the LMS update on the           ``build/checks/tracks.txt``,
+                      bit-exact model (section 6.4)                  ``build/checks/lms_convergence.log``
 eco-1                 hold of one layout with two extractions        not renewed, a development run on a
                       (section 5.3)                                  layout before release 1.0
 ====================  =============================================  ==========================================
 
-The sign-off command of release-3 ended with the following line::
+The sign-off command of release-4 ended with the following line::
 
-    SIGNOFF FAIL ncf (not signed off): 26 passed; failed: electrical; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL ncf (not signed off): 26 passed; failed: electrical, goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The electrical check failed on one pin in both modes, the output of the
-clock gate of SRAM 3 of buffer 0
-(``u_correlator/u_sram_b0_3/u_clock_gate/u_icg/GCLK``), with a slew of
-0.337 ns against the limit of 0.32 ns at the slow corner. Every other pin
-meets the limit. The 26 checks that passed include setup and hold in both
-modes at every corner, the skew at the port registers, the static IR drop,
-DRC and LVS. The goal of the die area stays open (section 2.1). The block is
-therefore not signed off in release 1.1.
+No pin is over the slew limit of 0.32 ns at any corner, and the worst slew
+is 0.307 ns at the slow corner and 0.319 ns at the fast corner, at an input
+of slice 2 (``u_cancel/u_slice_2/_3580_/A2``). The SRAM clock gates, one of
+which failed in release 1.1, now give 62.5 ps at most (section 4.2). The
+electrical check fails only because the block's list of pending items still
+holds the slew row of release 1.1, under which nothing fails now. The goals
+check fails on the skew at the port registers, 32.7 ps against the goal of
+30 ps (section 4.2). The 26 checks that passed include setup and hold in
+both modes at every corner, the static IR drop, DRC and LVS. The block is
+therefore not signed off in release 1.2.
 
-The own checks of ``make signoff`` were stopped in the reset check, after
-the scan check had passed, so the log of the reset check in the build folder
-is empty. The other own checks were run separately on the same database in
-the same checkout, and the reset check passed there (the run record of
-release 1.1). Every own check passed except the convergence check of the LMS
-update (section 6.4), which the block's list of pending items holds.
+The own checks of ``make signoff`` ran after the sign-off command. The scan
+check traced every chain but failed before the shift, because its cell
+models lack the ICGx4 (section 6.2). The reset, tap latency, SLVT,
+utilization, GDS layer, track and views checks passed. The convergence check
+of the LMS update failed as in release 1.1, with the same figures (section
+6.4), and the block's list of pending items holds it. The long bench run of
+the acquisition had not finished when these figures were read, and its
+result is not given here.
 
 After a rebuild, ``make views`` and the sign-off write the same files
 again, and each table below is renewed from the file named in its run's row.
@@ -79,17 +94,16 @@ marked so.
 The block is a rectangle of 332 um by 83 um (27,556 um2), with its origin at
 the south-west corner. The core is 330.912 um by 81.54 um, from (0.540,
 0.540) to (331.452, 82.080) um, so its top lies 0.92 um below the north edge
-(release-3, floorplan log). The outline is larger than the 328 um by 82 um
+(release-4, floorplan log). The outline is larger than the 328 um by 82 um
 of release 1.0 (run release-2), because the LMS update of release 1.1 needs
-more logic (the specification, section 8.1). The sign-off of release-3 held
-the block's own goal of 26,896 um2 open. The present limits set the goal at
-27,556 um2, the outline of release 1.1.
+more logic (the specification, section 8.1). The block's own goal is this
+outline's area of 27,556 um2.
 
 2.2 Signal pins
 ---------------
 
 Every signal pin is a rectangle on the die edge, 0.024 um wide and 0.192 um
-deep. The pin groups are given in the following table (release-3, views,
+deep. The pin groups are given in the following table (release-4, views,
 abstract log and LEF).
 
 =====  =====  =====  =========================================================
@@ -119,22 +133,19 @@ stage-2 samples of every lane, and they gather in the middle of the strip
 2.3 Layers
 ----------
 
-The block uses M1 to M7 and holds no shape above M7 (release-3, the check of
+The block uses M1 to M7 and holds no shape above M7 (release-4, the check of
 the copied GDS in ``make views`` and the own check of ``7_final.gds``).
 Signals are routed on M2 to M7, and clock trees on M4 to M6. M7 carries the
-power grid and, in the gaps between its straps, 456 um of the block's wire
-(release-3, route log of the ECO stage). This wire lies on 33 nets, with 73
-vias from M6. Two of the nets are gated
-clocks, ``clknet_0_u_correlator/u_correction/result_clk`` with 3.8 um on M7
-and ``clknet_0_u_correlator/u_buffer_control/capture_clk`` with 0.3 um,
-although the clock trees were given M4 to M6 (release-3, ``7_final.def``
-read by a report script).
+power grid and, in the gaps between its straps, 505 um of the block's wire
+(release-4, route log). This wire lies on 40 nets, with 89 vias from M6, and
+none of them is a clock net (release-4, ``7_final.def`` read by a report
+script).
 
 No layer is free over the block. Its LEF abstract blocks M1 to M7 over the
 whole outline, to the edge on all four sides, so the chip must route around
 the block. Inside the block the M7 straps take 59.8% of the M7 tracks and
-its signals the length of 5.5 tracks (0.1%), which leaves 40.1% unused
-(release-3, the track check). These tracks lie in the gaps between the
+its signals the length of 6.1 tracks (0.1%), which leaves 40.1% unused
+(release-4, the track check). These tracks lie in the gaps between the
 straps, 0.42 um wide over the SRAM buffers, 0.74 um over the centre and
 1.95 um at the two places where the pitch changes, next to the block's
 own M7 wires and over its M6 signal and clock wires. Chip wires there would
@@ -154,7 +165,7 @@ the M5 pins there underneath them.
 
 ``VDD`` and ``VSS`` are the ends of the block's vertical M7 straps on the
 north and south edges. Each strap runs over the whole height and is a pin at
-both ends. The straps are given in the following table (release-3, views,
+both ends. The straps are given in the following table (release-4, views,
 abstract log and LEF).
 
 ========================  ===========================================
@@ -185,7 +196,7 @@ south of each copy. The chip extends every strap across the edge with an M7
 wire of the same x and width and joins these extensions to its own M6
 horizontal supply wires in the channel, one per net on each side. Every
 strap end of both edges must be connected, because the block's IR analysis
-took all 564 pin shapes of each net at the supply voltage (release-3,
+took all 564 pin shapes of each net at the supply voltage (release-4,
 sign-off). A strap that is fed at one end only, or not at all, raises the
 drop inside the block above the figures of section 3.3.
 
@@ -193,23 +204,23 @@ drop inside the block above the figures of section 3.3.
 ----------------------------
 
 The static drop and the power of one copy are given in the following table
-(release-3, sign-off). Both rest on the SRAM's typical-only view and the
+(release-4, sign-off). Both rest on the SRAM's typical-only view and the
 specification's added 1.5 mW for each SRAM, and are estimates. Power is that
 of the testbench's workload run in func mode at the typical corner.
 
 ====================================  =======================================
 Item                                  Value (estimate)
 ====================================  =======================================
-Drop on ``VDD``                       5.58 mV, 0.80% of 0.7 V
-Drop on ``VSS``                       5.31 mV, 0.76% of 0.7 V
-Total power                           64.91 mW
+Drop on ``VDD``                       5.78 mV, 0.83% of 0.7 V
+Drop on ``VSS``                       5.36 mV, 0.77% of 0.7 V
+Total power                           64.89 mW
   of which SRAMs                      23.74 mW, with the 8 x 1.5 mW added
-  of which clock network              7.29 mW
+  of which clock network              7.30 mW
   of which leakage                    1.10 mW
 ====================================  =======================================
 
 The limit of 3% (21 mV) holds from the chip's supply to every cell, and the
-drops of the two levels add. The block takes 0.80%, so 2.20% (15.4 mV) of
+drops of the two levels add. The block takes 0.83%, so 2.17% (15.2 mV) of
 each rail remains for the chip's grid between its supply and the strap ends
 of each copy. The four copies draw about 260 mW together.
 
@@ -233,25 +244,35 @@ The insertion delay is the clock arrival at the block's registers, counted
 from the clock pin with an ideal edge there. The following table gives the
 mean, least and greatest arrival over the registers (SRAMs aside) at each
 corner, with the late derate of 1.05, each from a session with one corner
-loaded (release-3, views, ``7_views_slow.rpt``, ``7_views_typical.rpt`` and
+loaded (release-4, views, ``7_views_slow.rpt``, ``7_views_typical.rpt`` and
 ``7_views_fast.rpt``).
 
 ========  ========  =========  =========  ==========  =======
 Clock     Corner    Mean (ps)  Least      Greatest    Spread
 ========  ========  =========  =========  ==========  =======
-clk_mod   slow      307.5      271.8      342.4       70.6
-clk_mod   typical   230.0      202.2      264.3       62.1
-clk_mod   fast      186.4      160.8      221.2       60.4
-clk_fe    slow      120.1      108.5      171.9       63.4
-clk_fe    typical   91.6       82.2       134.8       52.6
-clk_fe    fast      76.6       66.4       115.5       49.1
+clk_mod   slow      290.6      253.4      319.1       65.7
+clk_mod   typical   217.5      191.0      241.8       50.8
+clk_mod   fast      176.5      155.5      199.3       43.8
+clk_fe    slow      118.4      107.1      167.6       60.5
+clk_fe    typical   90.4       80.7       131.4       50.7
+clk_fe    fast      75.7       64.6       112.5       47.9
 ========  ========  =========  =========  ==========  =======
 
 ``clk_mod`` reaches 9,002 registers and the eight SRAMs, ``clk_fe`` 417
-registers (release-3, views). The port registers lie within 19.8 ps of the
-mean arrival of ``clk_mod`` at the slow corner and 16.6 ps at the fast
-corner, and within 21.1 ps and 17.0 ps of that of ``clk_fe``, against the
-specification's 30 ps (release-3, sign-off).
+registers (release-4, views). Each SRAM clock pin is driven by its own ICGx4,
+placed 1.4 um to 2.3 um from the pin and joined to it by 1.2 um to 2.1 um of
+wire. At the slow corner the SRAM clock pins see a slew of at most 62.5 ps,
+and their clock arrives from 30.6 ps before to 16.5 ps after the mean arrival
+at the registers (release-4, views). The slew is an estimate, because the
+pin's load comes from the SRAM's typical-only view.
+
+The port registers lie within 32.7 ps of the mean arrival of ``clk_mod`` at
+the slow corner and 18.3 ps at the fast corner, and within 19.9 ps and
+16.6 ps of that of ``clk_fe``, against the specification's 30 ps (release-4,
+sign-off). The register over 30 ps is the first flip-flop of scan chain 11
+(``u_correlator/u_correction/correction_n[112]``), behind ``scan_in[11]``,
+whose clock arrives 32.7 ps early at the slow corner. This is the miss of the
+goals check (section 1).
 
 4.3 What the chip's clock trees must give
 -----------------------------------------
@@ -259,7 +280,7 @@ specification's 30 ps (release-3, sign-off).
 The port budgets count from the mean clock arrival at the block's registers.
 The chip's tree must therefore deliver each clock to the block's pin earlier
 than to the chip's own registers on the other side of a port, by the mean
-insertion delay of section 4.2 (307.5 ps for ``clk_mod`` at the slow
+insertion delay of section 4.2 (290.6 ps for ``clk_mod`` at the slow
 corner). In clock tree synthesis the clock pin is a sink with that
 insertion delay. The Liberty models of section 8 state it as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin.
@@ -269,7 +290,7 @@ against each other. Each copy needs its own ``clk_mod`` and ``clk_fe`` at
 the frequencies of the specification, with jitter inside the block's
 uncertainties (30 ps setup and 8 ps hold on ``clk_mod``, 60 ps and 8 ps on
 ``clk_fe``). The block was timed with a BUFx4 (LVT) driving each clock pin
-directly, with no wire load outside the pin (release-3, the sign-off's
+directly, with no wire load outside the pin (release-4, the sign-off's
 constraints), and the chip's driver must give an edge at least as fast.
 
 5. Port timing
@@ -279,7 +300,7 @@ constraints), and the chip's driver must give an edge at least as fast.
 -----------
 
 The delays outside the block in func mode are given in the following table,
-as the hand-off constraints of release-3 state them (section 8). They count
+as the hand-off constraints of release-4 state them (section 8). They count
 from the clock edge at the mean register arrival, and the least outside
 delay is 0 for every port.
 
@@ -303,15 +324,15 @@ maximum delay of one period of their domain to the reset synchronizers.
 The budgets assume a BUFx4 (LVT) driving each input and a load of 10 fF on
 each output, which is the receiving cell and about 50 um of chip wire. The
 input capacitance that the driver sees is under 1 fF on every data pin (at
-most 0.73 fF), and 15.4 fF on ``scan_en`` and 22.1 fF on ``test_mode``
-(release-3, views, ``ncf_slow.lib``).
+most 0.70 fF), and 18.5 fF on ``scan_en`` and 21.1 fF on ``test_mode``
+(release-4, views, ``ncf_slow.lib``).
 
 5.2 Slack at the ports
 ----------------------
 
 The following table gives the worst slack of each port group against the
 budgets at each corner, without port drivers, as the timing models see the
-ports (release-3, views). Setup and hold are from the block's own
+ports (release-4, views). Setup and hold are from the block's own
 constraints at the mean arrival, each corner in a session of its own. Each
 session reads the extracted parasitics before the constraints, so the
 register at the mean arrival, from which the budgets count, is chosen on the
@@ -321,41 +342,49 @@ extracted clock tree, as in sign-off.
 Group          Slow, setup      Typical, setup   Fast, hold
                and hold (ps)    and hold (ps)    (ps)
 =============  ===============  ===============  ===============
-mod inputs     350.4, 32.7      439.8, 14.3      4.3
-mod outputs    349.9, 105.5     425.5, 71.1      51.0
-fe inputs      605.0, 38.1      743.6, 21.4      9.3
-fe outputs     767.6, 116.6     850.6, 74.0      49.2
-scan inputs    256.4, 22.2      327.1, 15.0      2.5
-scan outputs   198.1, 147.1     285.7, 99.0      69.7
+mod inputs     368.2, 40.5      442.4, 19.7      9.2
+mod outputs    350.1, 108.7     426.5, 73.5      52.9
+fe inputs      612.5, 39.9      749.6, 23.2      12.7
+fe outputs     767.0, 115.2     852.7, 73.2      48.6
+scan inputs    260.8, 22.0      329.4, 10.5      1.9
+scan outputs   222.7, 128.6     304.8, 85.7      60.4
 =============  ===============  ===============  ===============
 
-With a BUFx4 on each input, the worst hold at an input is +3.2 ps at the
-fast corner, at ``scan_in[9]`` (release-3, sign-off). Inside the block the
-worst hold is +0.5 ps at the fast corner, at a write-data pin of SRAM 3 of
-buffer 1 (``u_correlator/u_sram_b1_3/u_macro/wd_in[22]``), and the worst
-setup +25.1 ps at the slow corner, at the response register of the
-configuration unit (release-3, sign-off). The hold ECO stage, which times
-hold at the fast corner as sign-off does, read -3.1 ps in both modes at six
-address and write-data pins of the SRAMs of buffer 1, and put a BUFx2 before
-each, with a hold margin of 0 ps (release-3, ECO logs). Paths into the SRAMs
-rest on the SRAM's typical-only view and are estimates.
+With a BUFx4 on each input, the worst hold of the block is +3.9 ps at the
+fast corner, at ``scan_in[13]`` (release-4, sign-off). Inside the block the
+worst hold is +5.1 ps at the fast corner, at a write-data pin of SRAM 1 of
+buffer 1 (``u_correlator/u_sram_b1_1/u_macro/wd_in[22]``), and the worst
+setup +37.7 ps at the slow corner, at the coarse step register of tap 5
+(``u_correlator/g_step[5].u_tap/coarse_step[37]``) (release-4, sign-off).
+Paths into the SRAMs rest on the SRAM's typical-only view and are estimates.
+
+The hold ECO stage, which times hold at the fast corner as sign-off does,
+read +3.9 ps in both modes and listed three endpoints under its margin of
+6 ps: the first flip-flops of the chains behind ``scan_in[13]`` (+3.9 ps)
+and ``scan_in[9]`` (+4.3 ps) and the SRAM pin above (+5.1 ps). Its
+incremental route then stopped on a pin without an access point
+(``u_cancel/u_slice_3/taps[110]$_SDFF_PP0_/SE``), so the stage passed the
+routed database through without the three buffers (release-4, ECO logs).
+These three endpoints therefore keep less hold than the margin.
 
 5.3 Hold margin at the top
 --------------------------
 
 The block meets hold at its inputs with only a few ps of its own at the fast
-corner. An input edge faster than that of the assumed BUFx4 takes 0.7 ps
-from it (release-3, views against sign-off, at ``scan_in[9]``). In
-release-3 the extraction of the views and the sign-off's own give every net
-the same capacitance (section 8), and both read the worst hold inside the
-block as +0.5 ps. Two extractions of one earlier layout, one of them made
-with the platform's RC script loaded, differed by 4.2 ps in hold (run eco-1,
-the runs record of the ECO stage). That figure comes from a development run
-before release 1.0, and no release build repeats the comparison. Timed flat
-in the chip with another extraction, a block's hold can therefore read a few
-ps worse than in its own sign-off. The chip must keep at least 6 ps of hold
-slack on every path that ends at a block input, in its own timing with the
-block's models, which covers both effects.
+corner. An input edge faster than that of the assumed BUFx4 takes 2.0 ps
+from it (release-4, views against sign-off, at ``scan_in[13]``). In
+release-4 the extraction of the flow and the sign-off's own give every net
+the same capacitance (section 8), and the ECO stage on the one and the
+sign-off on the other both read the worst hold as +3.9 ps. Two extractions
+of one earlier layout, one of them made with the platform's RC script
+loaded, differed by 4.2 ps in hold (run eco-1, the runs record of the ECO
+stage). That figure comes from a development run before release 1.0, and no
+release build repeats the comparison. Timed flat in the chip with another
+extraction, a block's hold can therefore read a few ps worse than in its own
+sign-off. The chip must keep at least 6 ps of hold slack on every path that
+ends at a block input, in its own timing with the block's models. The two
+effects above add to 6.2 ps in release-4 (2.0 ps and 4.2 ps), so this
+margin no longer covers both in full.
 
 6. Resets, test and configuration
 =================================
@@ -367,17 +396,16 @@ block's models, which covers both effects.
 released through a two-stage synchronizer of its domain. The clock of a
 reset's domain must run while the reset is low. The minimum low time is
 40 ns for ``rst_mod_n`` and 4 ns for ``rst_fe_n`` (the interface, section
-7.3). The resets may be
-asserted and released in any order, because either one starts a link reset
-that each side leaves only after a handshake with the other. At power-up
-both are held low with both clocks running and released in either order.
-Input cycle 0 is the set of samples at the pins at the fourth rising edge of
-``clk_mod`` after ``rst_mod_n`` rises. The configuration link opens
-(``fe_cfg_ready`` high) about 8 to 11 ns after ``rst_mod_n`` rises, or 12 to
-17 ns after ``rst_fe_n`` rises, and the output stream starts 20 to 25 ns
-after the link opens (the interface, section 7.5, times derived from the
-structure and confirmed by the testbench). The effect of each reset alone is
-given in the interface, section 7.
+7.3). The resets may be asserted and released in any order, because either
+one starts a link reset that each side leaves only after a handshake with
+the other. At power-up both are held low with both clocks running and
+released in either order. Input cycle 0 is the set of samples at the pins at
+the fourth rising edge of ``clk_mod`` after ``rst_mod_n`` rises. The
+configuration link opens (``fe_cfg_ready`` high) about 8 to 11 ns after
+``rst_mod_n`` rises, or 12 to 17 ns after ``rst_fe_n`` rises, and the output
+stream starts 20 to 25 ns after the link opens (the interface, section 7.5,
+times derived from the structure and confirmed by the testbench). The effect
+of each reset alone is given in the interface, section 7.
 
 6.2 Test
 --------
@@ -388,12 +416,15 @@ directly. ``scan_en`` is 0 in operation and 1 while the chains shift, which
 also opens every clock gate. In shift both clocks run at 100 MHz, and the
 reset pins are held high.
 
-The 16 chains are given in the following table (release-3, the chain
-report of the scan stage, ``scan_chains.rpt``). The scan check of release-3
-traced the same chains in ``7_final``, holding 9,415 of 9,415 scan
-flip-flops, and shifted a pattern through each without error. No chain
-crosses a clock domain. Only the four flip-flops of the two reset
-synchronizers are outside the chains.
+The 16 chains are given in the following table (release-4, the chain report
+of the scan stage, ``scan_chains.rpt``). The scan check of release-4 traced
+the same chains in ``7_final``, holding 9,415 of 9,415 scan flip-flops, but
+failed before the shift, because its cell models hold no two-state model of
+the ICGx4 that release 1.2 places at each SRAM. No pattern was therefore
+shifted through the chains of release 1.2. The last shift through every
+chain without error is that of release 1.1 (run release-3), whose chain
+report is the same. No chain crosses a clock domain. Only the four
+flip-flops of the two reset synchronizers are outside the chains.
 
 =========  ========  ================  ====================================
 Chains     Clock     Flip-flops each   Total
@@ -467,7 +498,7 @@ for ``mu`` of 11 and more (8 without the acquisition) and stalls above about
 24 (the specification, section 3.3). A smaller ``mu`` follows a drifting
 modulator faster but keeps more of the step's noise in the taps. The
 following table gives the in-band SNR that the bit-exact model gives with
-the reset settings (release-3, the convergence check, whose figures equal
+the reset settings (release-4, the convergence check, whose figures equal
 those of run lms-13). Figures rest on the model's modulator, not on a
 measured one.
 
@@ -535,25 +566,25 @@ limits are listed below.
 database ``7_final`` and its extraction, and fails when any view is missing
 or empty, when a hand-off constraint file sources a file or names an inner
 pin, or when the GDS holds a shape above M7. No view is committed. The views
-are given in the following table, with their sizes in release-3. The SPEF
+are given in the following table, with their sizes in release-4. The SPEF
 gives the same total capacitance as the sign-off's own extraction to each of
-its 86,328 nets, once the hierarchy dividers of the two files are made
-alike, and the same sum of 67.60 pF (release-3, views against sign-off,
+its 86,428 nets, once the hierarchy dividers of the two files are made
+alike, and the same sum of 67.44 pF (release-4, views against sign-off,
 compared by a report script).
 
 ===================  ============  =================================================
 File                 Size (bytes)  Content
 ===================  ============  =================================================
-``ncf.gds``          127,921,660   layout, streamed from ``7_final``; the SRAMs are
+``ncf.gds``          127,793,648   layout, streamed from ``7_final``; the SRAMs are
                                    empty cells of their abstract's name
 ``ncf.lef``          95,874        abstract with pins and supply pins, every layer
                                    blocked over the outline
-``ncf_slow.lib``     168,778       timing model, SS 0.63 V 100 C
-``ncf_typical.lib``  168,618       timing model, TT
-``ncf_fast.lib``     168,358       timing model, FF
-``ncf.v``            20,621,976    netlist without supply pins, fill and taps removed
-``ncf_pg.v``         23,221,428    netlist with supply pins
-``ncf.spef``         127,098,527   parasitics of ``7_final``, extracted as sign-off
+``ncf_slow.lib``     168,739       timing model, SS 0.63 V 100 C
+``ncf_typical.lib``  168,516       timing model, TT
+``ncf_fast.lib``     168,292       timing model, FF
+``ncf.v``            20,650,418    netlist without supply pins, fill and taps removed
+``ncf_pg.v``         23,253,020    netlist with supply pins
+``ncf.spef``         126,573,008   parasitics of ``7_final``, extracted as sign-off
                                    extracts them
 ``ncf_func.sdc``     5,727         constraints of func mode
 ``ncf_shift.sdc``    5,219         constraints of shift mode
