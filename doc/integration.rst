@@ -51,7 +51,8 @@ release-4, sign-off   timing with port drivers, skew at the port     ``build/sig
                       parasitics                                     ``build/signoff/ncf/parasitics``
 release-4, checks     scan chains traced, tracks on M5 to M7,        ``build/checks/scan.log``,
                       convergence of the LMS update on the           ``build/checks/tracks.txt``,
-                      bit-exact model (section 6.4)                  ``build/checks/lms_convergence.log``
+                      bit-exact model and the end of the             ``build/checks/lms_convergence.log``,
+                      acquisition (section 6.4)                      ``build/checks/acquisition_long.log``
 eco-1                 hold of one layout with two extractions        not renewed, a development run on a
                       (section 5.3)                                  layout before release 1.0
 ====================  =============================================  ==========================================
@@ -77,8 +78,7 @@ models lack the ICGx4 (section 6.2). The reset, tap latency, SLVT,
 utilization, GDS layer, track and views checks passed. The convergence check
 of the LMS update failed as in release 1.1, with the same figures (section
 6.4), and the block's list of pending items holds it. The long bench run of
-the acquisition had not finished when these figures were read, and its
-result is not given here.
+the acquisition passed (section 6.4).
 
 After a rebuild, ``make views`` and the sign-off write the same files
 again, and each table below is renewed from the file named in its run's row.
@@ -492,15 +492,17 @@ rest.
 
 The update has two phases. After reset, the first 2,048 applied updates use
 the shift ``mu - 3`` to acquire the taps, about 1.05 ms at two updates per
-1,024 ``clk_mod`` cycles. After that, and from a commit on, every update uses
-``mu``. The reset value ``mu = 18`` suits the target. The update is stable
-for ``mu`` of 11 and more (8 without the acquisition) and stalls above about
-24 (the specification, section 3.3). A smaller ``mu`` follows a drifting
-modulator faster but keeps more of the step's noise in the taps. The
-following table gives the in-band SNR that the bit-exact model gives with
-the reset settings (release-4, the convergence check, whose figures equal
-those of run lms-13). Figures rest on the model's modulator, not on a
-measured one.
+1,024 ``clk_mod`` cycles. After that, and from a commit on, every update
+uses ``mu``. The long bench run of 1,051,200 cycles matches the model's taps
+and update counts through update decision 2,050, past the end of the
+acquisition (release-4, the acquisition check). The reset value ``mu = 18``
+suits the target. The update is stable for ``mu`` of 11 and more (8 without
+the acquisition) and stalls above about 24 (the specification, section 3.3).
+A smaller ``mu`` follows a drifting modulator faster but keeps more of the
+step's noise in the taps. The following table gives the in-band SNR that the
+bit-exact model gives with the reset settings (release-4, the convergence
+check, whose figures equal those of run lms-13). Figures rest on the model's
+modulator, not on a measured one.
 
 =================================  =========  ============  ============  ============
 Case                               Ideal      From reset,   From reset,   From a commit
