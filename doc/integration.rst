@@ -74,7 +74,9 @@ therefore not signed off in release 1.2.
 
 The own checks of ``make signoff`` ran after the sign-off command. The scan
 check traced every chain but failed before the shift, because its cell
-models lack the ICGx4 (section 6.2). The reset, tap latency, SLVT,
+models lacked the ICGx4 (section 6.2). With the model added, the scan check
+was run by hand on the release database and passed (16 chains, 2,064 shift
+cycles each, no error). The reset, tap latency, SLVT,
 utilization, GDS layer, track and views checks passed. The convergence check
 of the LMS update failed as in release 1.1, with the same figures (section
 6.4), and the block's list of pending items holds it. The long bench run of
@@ -419,11 +421,11 @@ reset pins are held high.
 The 16 chains are given in the following table (release-4, the chain report
 of the scan stage, ``scan_chains.rpt``). The scan check of release-4 traced
 the same chains in ``7_final``, holding 9,415 of 9,415 scan flip-flops, but
-failed before the shift, because its cell models hold no two-state model of
-the ICGx4 that release 1.2 places at each SRAM. No pattern was therefore
-shifted through the chains of release 1.2. The last shift through every
-chain without error is that of release 1.1 (run release-3), whose chain
-report is the same. No chain crosses a clock domain. Only the four
+failed before the shift, because its cell models held no two-state model of
+the ICGx4 that release 1.2 places at each SRAM. With that model added
+(``tests/scan/scan_cells.v``), the check run by hand on the release database
+shifted a pattern through every chain without error (``SCAN PASS: 16
+chains, 2064 shift cycles each``). No chain crosses a clock domain. Only the four
 flip-flops of the two reset synchronizers are outside the chains.
 
 =========  ========  ================  ====================================
