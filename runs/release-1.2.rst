@@ -231,7 +231,38 @@ route (above).
 Own checks of release-4
 -----------------------
 
-«OWNCHECKS»
+``make signoff`` ran the own checks after its sign-off step::
+
+    SCAN traced 16 chains holding 9415 of 9415 scan flops
+    SCAN FAIL: no cell models
+    RESET X PASS
+    TAP LATENCY PASS: 4 updates, worst 6 cycles, limit 6
+    SLVT: 228 of 86744 standard cells (0.3%) in build/ncf/7_final.odb, limit 32%
+    UTILIZATION start: 82521 synthesized cells 11012.6 um2 + SRAM 2809.0 um2 over core 26982.6 um2 = 51.2% (target 50% +- 2.5)
+    UTILIZATION placed: 7_final.odb, 86744 cells 12181.8 um2 + taps 103.2 um2 + SRAM 2809.0 um2 over core 26982.6 um2 = 55.9% (limit 65%)
+    GDS LAYERS PASS: no shape above M7
+    TRACKS PASS: 86428 routed signal nets, table in build/checks/tracks.txt
+    VIEWS PASS: 10 views in /var/cache/ncf_rel12/build/ncf/views
+    LMS CONVERGENCE FAIL
+    ACQUISITION PASS: 1051200 cycles, taps and counts as the model's through decision 2050, 54 s
+
+The scan check stopped before the shift: its two-state cell models had no
+ICGx4, which the clock-tree stage now places at each SRAM. The model was
+added to ``tests/scan/scan_cells.v``, and the check run by hand on the
+release database (``scripts/check_scan.sh`` with the database of release-4
+and a folder of its own) passed::
+
+    scan_library: 163 cell models, 2 given
+    SCAN PASS: 16 chains, 2064 shift cycles each
+
+The convergence check fails on the three listed cases with the figures of
+run lms-13, as in release 1.1. The tracks of M5 to M7 taken by power and by
+signals::
+
+    layer  direction  pitch_um  tracks  straps power_tracks  power_% signal_tracks  signal_%   free_%
+    M5     vertical      0.048    6917     357       1564.0     22.6         154.6       2.2     75.2
+    M6     horizontal    0.064    1297      59        424.2     32.7          98.9       7.6     59.7
+    M7     vertical      0.064    5188     282       3102.0     59.8           6.1       0.1     40.1
 
 Release bars
 ------------

@@ -39,7 +39,7 @@ on the SRAM's typical-only view and are estimates.
 | No shape above M7 | none | none | check-gds-layers on release-4 |
 | Coverage | 90% of lines and branches | 99.2% of lines and 98.8% of branches | release-4 |
 | Mutants | 85% of all, 70% in control | 96.7% of all and 100% in control | release-4 |
-| Scan | 16 chains, none across a domain | 16 chains, «SCAN» | check-scan on release-4 |
+| Scan | 16 chains, none across a domain | 16 chains, shift passes on the final netlist (2,064 shift cycles each), run by hand after the check in `make signoff` stopped for want of a model of the ICGx4 | check-scan on release-4 |
 | M5 to M7 tracks, power against signals | reported | M5 22.6% / 2.2%, M6 32.7% / 7.6%, M7 59.8% / 0.1% (505 um of signal wire) | check-tracks on release-4 |
 
 ## Release 1.2
@@ -47,8 +47,9 @@ on the SRAM's typical-only view and are estimates.
 Release 1.2 is the build of run release-4: `make signoff` of one clean
 checkout with an empty HOME, started at 22:37 from commit a34c949 and
 finished from commit c9f7cb2. The build folder was never emptied. The
-checkout was moved forward five times, each time after a fault of the
-build's own stages, and `make signoff` was started again: the ECO margin
+checkout was moved forward six times and `make signoff` was started again
+five times, each time after a fault of the build's own stages: the ECO
+route (the incremental route stopped in run cts-3), the ECO margin
 (20 ps listed 4,625 endpoints, back to 6 ps), the ECO route (a full route
 moved hold by 12.8 ps in run cts-3, so the incremental route stays, with a
 pass-through when it stops) and two faults of the new SRAM clock table in
@@ -85,8 +86,9 @@ Closed in this release:
   signoff` (run acquisition-1, `runs/acquisition.rst`).
 - `tests/faults/late_strobe.patch` applies with no fuzz and no offset, and
   the tap latency check's fault mode refuses a patch that does not.
-- The integration notes' figures are renewed from the release build.
-  «INTEGRATION»
+- The integration notes' figures are renewed from run release-4, each
+  with its run, and where a figure cannot come from a release build (two
+  extractions of one layout, run eco-1) the notes say so.
 - The next update rule is prepared in the model only (`runs/lms.rst`, runs
   lms-15 to lms-31, budget-2): a filter on both residual and regressors as
   they are captured meets 16 of the 18 targets of the nine cases at 4,000
@@ -223,7 +225,7 @@ on release-4.
 | Netlists with and without supply pins, SPEF of sign-off's extraction, SDC per mode | `build/ncf/views/ncf_pg.v`, `ncf.v`, `ncf.spef`, `ncf_func.sdc`, `ncf_shift.sdc`; `make views` fails on a missing or empty view (`scripts/check_views.sh`) | release-4 |
 | Kit derivation and its diff against the stock kit, removals only | `flow/derive_platform.py`, `flow/platform.diff` (M8, M9, V7 to V9 and Pad removed) | release-4 (`make platform`) |
 | M5 to M7 tracks taken by power and by signals | `scripts/check_tracks.tcl`; table in `runs/release-1.2.rst` | release-4 |
-| Integration notes | `doc/integration.rst` | «INTEGRATION RUN» |
+| Integration notes | `doc/integration.rst` | release-4 |
 
 ## Open
 
