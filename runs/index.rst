@@ -110,6 +110,6 @@ release-4       clock tree        -0.3    -0.3  +12.2  -         -     -       r
 release-4       global route      +6.9    0     +15.0  0         -     -       release-1.2.rst
 release-4       detailed route    -       -     -      0         0     -       release-1.2.rst
 release-4       make signoff      +37.7   0     +3.9   0         0     12,182  release-1.2.rst
-signoff-5       sign-off          «S5»
+signoff-5       sign-off          +37.7   0     +3.9   -         0     12,182  release-1.2.rst
 ci-1.2          make ci           -       -     -      -         -     -       release-1.2.rst
 ==============  ================  ======  ====  =====  ========  ====  ======  ==============

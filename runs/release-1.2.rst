@@ -195,7 +195,22 @@ stays open in ``signoff/pending`` (``ncf:goals:port_skew_ns``). The fix is
 a delay on that register's clock at the clock-tree stage, which needs the
 route again.
 
-«SIGNOFF-5»
+Run signoff-5: the sign-off command on release-4 without the slew row
+---------------------------------------------------------------------
+
+Run signoff-5 ran the sign-off command on the database of release-4 from a
+clone of commit f0802cb, whose pending list has no slew row, with the build
+folder linked in (``signoff run signoff/ncf.toml -j 8``, 1,730 s)::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        39 of 39 items passed
+    FAIL  goals        2 of 3 items passed, 0 s
+            fail port_skew_ns: 0.032746 (at most 0.03)
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL ncf (not signed off): 27 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The row of the port skew entered the pending list after the run had read
+it. Run signoff-6 repeats the command with that row («SIGNOFF-6»).
 
 The figures of the release, against release-3, are given in the following
 table. Power, IR drop and the SRAM paths rest on the SRAM's typical-only

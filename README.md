@@ -57,7 +57,14 @@ the views stage. The content stamps kept every stage whose inputs had not
 changed, so synthesis to the route stage ran once, from inputs equal to
 those of c9f7cb2, and the finish, ECO and views stages ran again
 (`runs/release-1.2.rst`). The RTL is that of release 1.1 (commit 552fce4).
-«SIGNOFF LINE»
+The sign-off command on its database (run signoff-5) gives `SIGNOFF FAIL
+ncf (not signed off): 27 passed; failed: goals`: the skew at one port
+register is 32.7 ps at SS against the specification's 30 ps, which stays
+open in `signoff/pending`. Every other check passes, setup and hold in both
+modes at every corner among them. «SIGNOFF-6» The block is **not signed
+off**. Every own check passes but the listed `check-lms-convergence`, the
+scan check after its model of the ICGx4 was added (run by hand on the
+release database).
 
 Closed in this release:
 
@@ -229,6 +236,11 @@ on release-4.
 
 ## Open
 
+- The skew at the port registers, 32.7 ps at SS against the
+  specification's 30 ps (run release-4), in `signoff/pending`: the clock
+  tree rebuilt around the resized SRAM gates clocks one register of the
+  correction unit, the first of scan chain 11, early. A delay on its clock
+  branch at the clock-tree stage is the fix, and it needs the route again.
 - The LMS convergence target on three of the nine cases (Release 1.1,
   below), in `signoff/pending`. The candidate for the next rule (Release
   1.2, above) fails its review.
