@@ -100,6 +100,28 @@ proc report_clock_arrivals {} {
   report_sram_clocks
 }
 
+# Length of a routed wire, the sum of its segments in database units
+proc wire_length {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set length 0
+  set last ""
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                         $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set last ""
+    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [$decoder getPoint]
+      if {$last ne ""} {
+        set length [expr {$length + abs([lindex $point 0] - [lindex $last 0]) \
+                                  + abs([lindex $point 1] - [lindex $last 1])}]
+      }
+      set last $point
+    }
+  }
+  return $length
+}
+
 # Each SRAM clock: its gate, the gate's distance to the clock pin, the routed
 # length where routing exists, the slew at the pin and the arrival against
 # the mean arrival at the clk_mod registers. Then the slowest clock pin of
@@ -108,9 +130,16 @@ proc report_clock_arrivals {} {
 proc report_sram_clocks {} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set registers [register_clock_pins clk_mod]
+
+  # In shift mode the hand-off constraints leave some registers behind a
+  # clock gate without an arrival, which the mean leaves out
   foreach side {late early} property {arrival_max_rise arrival_min_rise} {
-    set times [lmap pin $registers {get_property $pin $property}]
-    set mean($side) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set times [lmap pin $registers {
+      set time [get_property $pin $property]
+      if {abs($time) > 1e20} continue
+      set time
+    }]
+    set mean($side) [expr {[llength $times] ? [tcl::mathop::+ {*}$times] / [llength $times] : 0.0}]
   }
   puts "SRAM clocks (arrival against the mean at the clk_mod registers)"
   puts [format "  %-24s %-18s %15s %8s %8s %8s %8s %8s" SRAM gate "gate at (um)" \
@@ -126,12 +155,7 @@ proc report_sram_clocks {} {
                          abs([$pin_box yCenter] - [$gate_box yCenter])) / double($dbu)}]
     set routed "-"
     if {[$net getWire] ne "NULL"} {
-      utl::redirectStringBegin
-      report_wire_length -net [$net getName] -detailed_route
-      set text [utl::redirectStringEnd]
-      if {![regexp {wire length: ([0-9.]+)um} $text -> routed]} {
-        utl::error FLW 24 "No routed length for [$net getName]: $text"
-      }
+      set routed [format %.2f [expr {[wire_length [$net getWire]] / double($dbu)}]]
     }
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     puts [format "  %-24s %-18s %7.2f %7.2f %8.2f %8s %8.1f %8.1f %8.1f" \

@@ -252,11 +252,11 @@ on release-4.
 - Run release-4 was not one uninterrupted `make signoff`: its checkout was
   moved forward six times after faults of the ECO and views stages
   (Release 1.2, above).
-- The SRAM clock table of the views stage is a copy of the one in
-  `flow/corners.tcl` with the routed length taken from the wire, because
-  moving that into `flow/corners.tcl` would have changed the inputs of the
-  clock-tree and route stages of the release build. The copy in
-  `flow/corners.tcl` stops on a routed database inside a log tee.
+- After the release build, the SRAM clock table moved from the views stage
+  back into `flow/corners.tcl` (one copy, routed length from the wire), so
+  a build of this checkout redoes the clock-tree stage and the ones after
+  it; the stage reports change, the design does not. That build was not
+  run.
 - The sign-off's mutant run on the RTL of release 1.1 left one survivor in
   the top bit of a block-sum register (the carry vector of the tap-7 sum).
   It can change no output while `scan_en` is 0, by the argument in
