@@ -282,7 +282,16 @@ signals::
 Release bars
 ------------
 
-«RELEASE»
+``signoff run signoff/ncf.toml --release -j 6`` on the database of
+release-4, from the same clone as run signoff-5 (pending list with the
+``lms_convergence`` row only), ran beside it (2,020 s) and ended with the
+same verdict::
+
+    FAIL  goals        2 of 3 items passed, 0 s
+    SIGNOFF FAIL ncf (not signed off): 27 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+It fails on the port register skew, not on the open ``lms_convergence``
+row, which its output does not name.
 
 Continuous integration
 ----------------------
