@@ -257,6 +257,11 @@ on release-4.
   a build of this checkout redoes the clock-tree stage and the ones after
   it; the stage reports change, the design does not. That build was not
   run.
+- The worst slew at FF is 0.3189 ns against 0.32 ns, at an input of slice 2
+  (run release-4): a data net that the repairs made with a 25% margin on
+  their estimates, with 1 ps left after extraction.
+- The review of the candidate rule (`doc/design_review.rst`, section 5)
+  leaves F1 to F9 open, first of all its biased fixed point (F1).
 - The sign-off's mutant run on the RTL of release 1.1 left one survivor in
   the top bit of a block-sum register (the carry vector of the tap-7 sum).
   It can change no output while `scan_en` is 0, by the argument in
