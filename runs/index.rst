@@ -111,5 +111,6 @@ release-4       global route      +6.9    0     +15.0  0         -     -       r
 release-4       detailed route    -       -     -      0         0     -       release-1.2.rst
 release-4       make signoff      +37.7   0     +3.9   0         0     12,182  release-1.2.rst
 signoff-5       sign-off          +37.7   0     +3.9   -         0     12,182  release-1.2.rst
+signoff-6       sign-off          +37.7   0     +3.9   -         0     12,182  release-1.2.rst
 ci-1.2          make ci           -       -     -      -         -     -       release-1.2.rst
 ==============  ================  ======  ====  =====  ========  ====  ======  ==============

@@ -2,9 +2,9 @@
 .. release-1.2.rst  Build and sign-off of release 1.2
 .. ----------------------------------------------------------------------------
 
-=========================================================
-Release 1.2: runs cts-3, hold-1, release-4 and signoff-5
-=========================================================
+==================================================================
+Release 1.2: runs cts-3, hold-1, release-4, signoff-5 and signoff-6
+==================================================================
 
 Release 1.2 closes the physical design of the release 1.1 RTL, which is
 unchanged. The changes are in the clock-tree, route and ECO stages and in the
@@ -210,7 +210,12 @@ folder linked in (``signoff run signoff/ncf.toml -j 8``, 1,730 s)::
     SIGNOFF FAIL ncf (not signed off): 27 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 The row of the port skew entered the pending list after the run had read
-it. Run signoff-6 repeats the command with that row («SIGNOFF-6»).
+it. Run signoff-6 repeated the command with that row (commit 8699aba,
+1,540 s)::
+
+    OPEN  goals        2 of 3 items passed, 0 s
+            fail port_skew_ns: 0.032746 (at most 0.03) [open: ...]
+    SIGNOFF OPEN ncf (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 The figures of the release, against release-3, are given in the following
 table. Power, IR drop and the SRAM paths rest on the SRAM's typical-only

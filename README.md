@@ -61,7 +61,9 @@ The sign-off command on its database (run signoff-5) gives `SIGNOFF FAIL
 ncf (not signed off): 27 passed; failed: goals`: the skew at one port
 register is 32.7 ps at SS against the specification's 30 ps, which stays
 open in `signoff/pending`. Every other check passes, setup and hold in both
-modes at every corner among them. «SIGNOFF-6» The block is **not signed
+modes at every corner among them. With that row in the pending list the same command gives `SIGNOFF OPEN ncf
+(not signed off): 27 passed; open: goals` (run signoff-6), and the release
+run with `--release` gives the failure of signoff-5. The block is **not signed
 off**. Every own check passes but the listed `check-lms-convergence`, the
 scan check after its model of the ICGx4 was added (run by hand on the
 release database).
