@@ -204,6 +204,8 @@ $(PNR_RESULTS)/7_final.odb: $(PNR_RESULTS)/eco.inputs.sha
 	else \
 	  mv $(PNR_RESULTS)/logs/7_final.log $(PNR_RESULTS)/logs/7_final_failed.log; \
 	  grep -h 'ERROR' $(PNR_RESULTS)/logs/7_final_failed.log | head -3; \
+	  grep -q 'ERROR DRT-1231' $(PNR_RESULTS)/logs/7_final_failed.log \
+	    || { tail -40 $(PNR_RESULTS)/logs/7_final_failed.log; exit 1; }; \
 	  echo "ECO route failed, the routed database passes through unchanged"; \
 	  ECO_APPLY=0 NCF_SCAN_EN_FREE=1 $(BACKEND_RUN) $(PNR_FLOW)/eco.tcl > $(PNR_RESULTS)/logs/7_final.log 2>&1 \
 	    || { tail -40 $(PNR_RESULTS)/logs/7_final.log; exit 1; }; \
