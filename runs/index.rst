@@ -104,6 +104,8 @@ cts-3           clock tree        -0.3    -0.3  +12.2  -         -     -       r
 cts-3           global route      +8.6    0     -9.2   0         -     -       release-1.2.rst
 cts-3           detailed route    -       -     -      0         0     -       release-1.2.rst
 cts-3           ECO route         -       -     -      -         -     -       release-1.2.rst
+cts-4           clock tree        -0.3    -0.3  +12.2  -         -     -       release-1.2.rst
+cts-4           global route      +6.9    0     +15.0  0         -     -       release-1.2.rst
 hold-1          STA               -       -     +0.5   -         -     -       release-1.2.rst
 release-4       repair            +39.4   0     +36.1  -         -     -       release-1.2.rst
 release-4       clock tree        -0.3    -0.3  +12.2  -         -     -       release-1.2.rst

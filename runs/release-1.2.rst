@@ -2,9 +2,9 @@
 .. release-1.2.rst  Build and sign-off of release 1.2
 .. ----------------------------------------------------------------------------
 
-==================================================================
-Release 1.2: runs cts-3, hold-1, release-4, signoff-5 and signoff-6
-==================================================================
+=========================================================================
+Release 1.2: runs cts-3, cts-4, hold-1, release-4, signoff-5, signoff-6
+=========================================================================
 
 Release 1.2 closes the physical design of the release 1.1 RTL, which is
 unchanged. The changes are in the clock-tree, route and ECO stages and in the
@@ -50,9 +50,10 @@ of hold at FF::
     u_correlator/u_sram_b0_0/u_macro  (addr_in[0])  -9.2   slack (VIOLATED)
 
 The route stage now repairs hold a second time on the new routes, and the
-clock-tree stage holds the eight gates in place. A rerun of the clock-tree
-and route stages with both (4 threads) gave +6.9 ps of setup and +15.0 ps of
-hold at FF at global route.
+clock-tree stage holds the eight gates in place. Run cts-4 ran the
+clock-tree and route stages with both on the same placed database (4
+threads) and was stopped in detailed routing: +6.9 ps of setup and +15.0 ps
+of hold at FF at global route, the figures that release-4 then gave.
 
 The ECO of run cts-3
 --------------------
