@@ -45,6 +45,12 @@ export BACKEND_CLOCK_LAYERS  ?= M4-M6
 export BACKEND_HOLD_MARGIN ?= 15
 export BACKEND_SRAM_GATE    = ICGx4_ASAP7_75t_L
 
+# Port registers more than this many ps early against the mean register
+# arrival at SS get delay buffers on their clock pins, against sign-off's
+# 30 ps (specification, section 9.1)
+export BACKEND_PORT_EARLY  ?= 15
+export BACKEND_PORT_DELAY   = BUFx2_ASAP7_75t_L
+
 # Slew and capacitance margins of the route stage's repair, in percent. The
 # repair sees global-route parasitics, and the detailed route adds wire to
 # long nets, so the margin of the placement repair is kept here too.
@@ -66,6 +72,8 @@ export ECO_HOLD_DELAY  ?= 10
 ECO_MODES               = func shift
 export ECO_LISTS        = $(foreach mode,$(ECO_MODES),$(BACKEND_WORK)/eco_hold_$(mode).txt)
 export ECO_SPEF         = $(BACKEND_WORK)/6_final.spef
+export ECO_ACCESS_PINS  = $(BACKEND_WORK)/eco_access_pins.txt
+ECO_TRIES               = 4
 
 # Global route
 export BACKEND_LAYER_ADJUSTMENT  ?= 0.25
@@ -107,7 +115,8 @@ BACKEND_INPUTS = $(PNR_SDC) $(BACKEND_LIBS_SLOW) $(BACKEND_LIBS_FAST) $(PNR_RC_T
 
 cts_INPUTS      = $(PNR_RESULTS)/3_dpl.odb $(BACKEND_INPUTS) $(PNR_FLOW)/cts.tcl
 cts_SETTINGS    = $(PNR_DONT_USE) $(PNR_SETUP_MARGIN) $(PNR_SLVT_MAX) $(BACKEND_SIGNAL_LAYERS) \
-                  $(BACKEND_CLOCK_LAYERS) $(BACKEND_HOLD_MARGIN) $(BACKEND_SRAM_GATE)
+                  $(BACKEND_CLOCK_LAYERS) $(BACKEND_HOLD_MARGIN) $(BACKEND_SRAM_GATE) \
+                  $(BACKEND_PORT_EARLY) $(BACKEND_PORT_DELAY)
 route_INPUTS    = $(PNR_RESULTS)/4_cts.odb $(BACKEND_INPUTS) $(PNR_FLOW)/route.tcl
 route_SETTINGS  = $(PNR_DONT_USE) $(BACKEND_SIGNAL_LAYERS) $(BACKEND_CLOCK_LAYERS) \
                   $(BACKEND_HOLD_MARGIN) $(BACKEND_LAYER_ADJUSTMENT) $(BACKEND_ROUTE_SETUP_LIMIT) $(BACKEND_ROUTE_SETUP_MARGIN) \
@@ -121,7 +130,7 @@ eco_hold_INPUTS = $(PNR_RESULTS)/6_final.odb $(ECO_SPEF) $(BACKEND_INPUTS) $(PNR
                   $(ECO_SEQ_FAST) $(foreach mode,$(ECO_MODES),constraints/ncf_$(mode).sdc)
 eco_hold_SETTINGS = $(ECO_HOLD_MARGIN)
 eco_INPUTS      = $(PNR_RESULTS)/6_final.odb $(BACKEND_INPUTS) $(PNR_FLOW)/eco.tcl $(ECO_LISTS)
-eco_SETTINGS    = $(BACKEND_FILL_CELLS) $(ECO_HOLD_CELL) $(ECO_HOLD_MARGIN) $(ECO_HOLD_DELAY)
+eco_SETTINGS    = $(BACKEND_FILL_CELLS) $(ECO_HOLD_CELL) $(ECO_HOLD_MARGIN) $(ECO_HOLD_DELAY) $(ECO_TRIES)
 views_INPUTS    = $(PNR_RESULTS)/7_final.odb $(PNR_RESULTS)/7_final.gds $(BACKEND_VIEW_SPEF) $(BACKEND_INPUTS) \
                   $(BACKEND_LIBS_TYPICAL) $(PNR_FLOW)/views.tcl \
                   constraints/ncf_func.sdc constraints/ncf_shift.sdc scripts/check_views.sh
@@ -195,21 +204,28 @@ $(ECO_LISTS): $(PNR_RESULTS)/eco_hold.inputs.sha
 	  || { tail -40 $(PNR_RESULTS)/logs/7_eco_hold_$(eco_mode).log; rm -f $@; exit 1; }
 
 # The ECO's incremental route can stop on a pin without an access point
-# (DRT-1231) on a cell that it did not touch (run cts-3, three tries). The
-# routed database then passes through unchanged, and sign-off judges it.
+# (DRT-1231) on a cell that it did not touch (run cts-3, four times, and
+# release-4). Each such pin is listed, its cell's nets lose their wires in
+# the next try, and the router reaches it afresh. After the last try the
+# routed database passes through unchanged, and sign-off judges it.
 $(PNR_RESULTS)/7_final.odb: $(PNR_RESULTS)/eco.inputs.sha
 	@mkdir -p $(PNR_REPORTS) $(PNR_RESULTS)/logs
-	if ECO_APPLY=1 NCF_SCAN_EN_FREE=1 $(BACKEND_RUN) $(PNR_FLOW)/eco.tcl > $(PNR_RESULTS)/logs/7_final.log 2>&1; then \
-	  grep -h '^ECO:' $(PNR_RESULTS)/logs/7_final.log | tail -3; \
-	else \
-	  mv $(PNR_RESULTS)/logs/7_final.log $(PNR_RESULTS)/logs/7_final_failed.log; \
-	  grep -h 'ERROR' $(PNR_RESULTS)/logs/7_final_failed.log | head -3; \
-	  grep -q 'ERROR DRT-1231' $(PNR_RESULTS)/logs/7_final_failed.log \
-	    || { tail -40 $(PNR_RESULTS)/logs/7_final_failed.log; exit 1; }; \
-	  echo "ECO route failed, the routed database passes through unchanged"; \
-	  ECO_APPLY=0 NCF_SCAN_EN_FREE=1 $(BACKEND_RUN) $(PNR_FLOW)/eco.tcl > $(PNR_RESULTS)/logs/7_final.log 2>&1 \
-	    || { tail -40 $(PNR_RESULTS)/logs/7_final.log; exit 1; }; \
-	fi
+	rm -f $(ECO_ACCESS_PINS) $(PNR_RESULTS)/logs/7_final_failed_*.log
+	for try in $$(seq $(ECO_TRIES)); do \
+	  if ECO_APPLY=1 NCF_SCAN_EN_FREE=1 $(BACKEND_RUN) $(PNR_FLOW)/eco.tcl > $(PNR_RESULTS)/logs/7_final.log 2>&1; then \
+	    grep -h '^ECO:' $(PNR_RESULTS)/logs/7_final.log | tail -4; \
+	    exit 0; \
+	  fi; \
+	  failed=$(PNR_RESULTS)/logs/7_final_failed_$$try.log; \
+	  mv $(PNR_RESULTS)/logs/7_final.log $$failed; \
+	  grep -h 'ERROR' $$failed | head -3; \
+	  grep -q 'ERROR DRT-1231' $$failed || { tail -40 $$failed; exit 1; }; \
+	  sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$failed >> $(ECO_ACCESS_PINS); \
+	  echo "ECO try $$try stopped on DRT-1231"; \
+	done; \
+	echo "ECO route failed $(ECO_TRIES) times, the routed database passes through unchanged"; \
+	ECO_APPLY=0 NCF_SCAN_EN_FREE=1 $(BACKEND_RUN) $(PNR_FLOW)/eco.tcl > $(PNR_RESULTS)/logs/7_final.log 2>&1 \
+	  || { tail -40 $(PNR_RESULTS)/logs/7_final.log; exit 1; }
 
 # ============================================================================
 # GDS

@@ -82,6 +82,41 @@ read_constraints $::env(PNR_SDC)
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 estimate_parasitics -placement
+
+# ============================================================================
+# Port registers
+# ============================================================================
+
+# Sign-off holds each port register within 30 ps of the mean register
+# arrival. The builder clocked one 33 ps early at SS (run release-4), so an
+# early port register gets delay buffers on its own clock pin until it is
+# within BACKEND_PORT_EARLY of the mean. A late one is only reported.
+set port_delays 0
+foreach clock {clk_mod clk_fe} {
+  set arrivals [lmap pin [register_clock_pins $clock] {get_property $pin arrival_max_rise}]
+  set mean     [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  foreach pin [port_registers $clock] {
+    set start [get_property $pin arrival_max_rise]
+    set count 0
+    while {[get_property $pin arrival_max_rise] < $mean - $::env(BACKEND_PORT_EARLY) && $count < 3} {
+      incr count
+      incr port_delays
+      insert_buffer -load_pins $pin \
+        -buffer_cell $::env(BACKEND_PORT_DELAY) \
+        -buffer_name port_delay_$port_delays \
+        -net_name    port_delay_net_$port_delays
+      estimate_parasitics -placement
+    }
+    if {$count > 0} {
+      puts [format "Port register %s: %d delay buffers, %.1f ps to %.1f ps against the mean %.1f ps at SS" \
+        [get_full_name $pin] $count [expr {$start - $mean}] \
+        [expr {[get_property $pin arrival_max_rise] - $mean}] $mean]
+    }
+  }
+}
+puts "Port register delay buffers: $port_delays"
+detailed_placement
+estimate_parasitics -placement
 report_backend_stage 4_cts_unrepaired "after the tree, before repair"
 
 # Setup at the slow corner, hold at the fast one

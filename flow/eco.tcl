@@ -98,6 +98,30 @@ foreach inst [$block getInsts] {
     incr rerouted
   }
 }
+
+# A pin that the router found without an access point in an earlier try
+# (DRT-1231) loses the wires of its cell's nets too, so that the router
+# reaches it afresh
+if {[file exists $::env(ECO_ACCESS_PINS)]} {
+  set file [open $::env(ECO_ACCESS_PINS)]
+  foreach name [split [string trim [read $file]] \n] {
+    set inst [$block findInst [string range $name 0 [string last / $name]-1]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 60 "ECO: no cell for the pin $name."
+    }
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+      }
+    }
+    puts "ECO: wires of [$inst getName] routed again, for $name"
+  }
+  close $file
+}
 puts "ECO: $rerouted nets to route again"
 
 global_route -end_incremental
