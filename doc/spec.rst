@@ -855,7 +855,15 @@ crossing logic.
 
 The port registers of each clock are kept within 30 ps of the mean clock
 arrival at that clock's registers, because the port budgets of section 12.2
-count from the mean arrival.
+count from the mean arrival. The tree builder does not balance them to that
+figure. In run release-4 it clocked eight correction-unit registers at the
+ends of scan chains 0 to 4 and 11 between 31 and 33 ps before the mean at
+SS. Once the tree is built, the clock-tree stage therefore gives every port
+register that arrives more than 15 ps before the mean at SS a BUFx2 (LVT)
+on its own clock pin, up to three in turn. One buffer delays the register by
+about 20 ps at SS. A late port register cannot be mended this way and is only
+reported. The latest are output registers of ``clk_fe``, about 20 ps after
+the mean at the clock-tree stage.
 
 Each clock gate is an ICGx1 behind the wrapper ``ncf_clock_gate``, except
 the eight SRAM gates, which the clock-tree stage turns into ICGx4 (section
@@ -1258,9 +1266,13 @@ run release-3 the worst endpoint that the ECO left alone read +0.4 ps there
 and +0.47 ps at sign-off). It puts delay buffers before every endpoint at or
 under its margin, as many as bring it to the margin at 10 ps each, and
 routes the cut nets again, every other net keeping its wires. In run cts-3
-that route stopped three times on a pin without an access point, each time
-on a cell that no buffer stood next to. The ECO then leaves the routed
-database unchanged, and sign-off judges it as it is.
+that route stopped three times on a pin without an access point (DRT-1231),
+each time on a cell that no buffer stood next to, and in run release-4 once
+more. The router stops at the first such pin. The ECO is then tried again
+with the wires of that pin's cell removed as well, so that the router reaches
+the pin afresh, and each further stop adds its pin to the list. After four
+stopped tries the ECO leaves the routed database unchanged, and sign-off
+judges it as it is.
 
 The margin is what the block keeps for the chip, where its hold is timed
 again with the chip's own extraction and port edges. Two extractions of one

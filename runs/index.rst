@@ -115,4 +115,6 @@ release-4       make signoff      +37.7   0     +3.9   0         0     12,182  r
 signoff-5       sign-off          +37.7   0     +3.9   -         0     12,182  release-1.2.rst
 signoff-6       sign-off          +37.7   0     +3.9   -         0     12,182  release-1.2.rst
 ci-1.2          make ci           -       -     -      -         -     -       release-1.2.rst
+cts-5           clock tree        -0.3    -0.3  +12.5  -         -     -       release-1.2.rst
+eco-5           ECO route         -       -     +7.8   -         0     -       release-1.2.rst
 ==============  ================  ======  ====  =====  ========  ====  ======  ==============

@@ -323,3 +323,54 @@ unchanged), ``runs/placed.png`` (repair stage) and ``runs/units_release.png``
 (``make unit-picture`` on the repair stage's database, whose unit boxes
 equal those of release-3) are those of release-4, reduced in colours with
 ImageMagick's ``convert``.
+
+Run cts-5: delay buffers at early port registers
+------------------------------------------------
+
+The clock-tree stage now gives every port register that arrives more than
+15 ps before the mean register arrival at SS a BUFx2 (LVT) on its own clock
+pin (specification, section 9). Run cts-5 ran the new stage on the placed
+database of release-4 in a folder of its own (4 threads, 14.2 min). Nine
+registers got one buffer each, which delayed them by 20 to 23 ps::
+
+    Port register u_correlator/u_correction/correction_n[112]$_SDFF_PP1_/CLK: 1 delay buffers, -33.2 ps to -12.8 ps against the mean 335.9 ps at SS
+    Port register u_correlator/u_power/power_sum[13]$_SDFF_PP0_/CLK: 1 delay buffers, -17.5 ps to 5.7 ps against the mean 335.9 ps at SS
+    Port register delay buffers: 9
+
+After the repair the worst port registers lie within 20 ps of the mean,
+against 35.4 ps at the same stage of release-4::
+
+    clk_mod  late  port registers  101  worst offset from mean   16.9 ps at u_aligner/s2_port[16]$_SDFF_PP0_/CLK
+    clk_fe   late  port registers  109  worst offset from mean   20.0 ps at u_output_crossing/fe_out_data[25]$_DFFE_PP_/CLK
+
+Setup (-0.3 ps at one endpoint), hold at FF (+12.5 ps) and the SRAM clock
+table equal those of release-4 at this stage, with 4,075 hold buffers
+against 4,068.
+
+Run eco-5: the ECO tried again after DRT-1231
+---------------------------------------------
+
+The make recipe of the ECO now lists the pin of each DRT-1231 stop, and the
+next try removes the wires of that pin's cell as well as those of the cut
+nets, up to four tries (specification, section 12.8). Run eco-5 ran the
+recipe's loop by hand on the finished database of release-4 (10 threads).
+The first try stopped on the same pin as in release-4 after 953 s. The
+second routed ten nets to 0 violations in 1,105 s::
+
+    try 1 stopped on DRT-1231 after 953 s
+    ECO: wires of u_cancel/u_slice_3/taps\[110\]$_SDFF_PP0_ routed again, for u_cancel/u_slice_3/taps\[110\]$_SDFF_PP0_/SE
+    ECO: 10 nets to route again
+    [INFO DRT-0199]   Number of violations = 0.
+
+The database was extracted with ``flow/extract.tcl`` and timed at FF with
+``flow/eco_hold.tcl`` in both modes, listing every endpoint under 20 ps. The
+worst hold is +7.8 ps, above the 6 ps margin. Of the three endpoints that
+release-4 left under it, the scan input of ``read_word[25]`` reads +18.6 ps
+and the other two are over 20 ps::
+
+    u_correlator/u_sram_b1_2/u_macro/wd_in[20] 7.8
+    u_correlator/u_buffer_control/read_word[25]$_SDFF_PP0_/SI 18.6
+    fast  clk_mod  hold  WNS      7.8 ps  TNS        0.0 ps  failing endpoints 0
+
+The lowest endpoint, ``wd_in[20]`` of SRAM b1_2, was not under the margin in
+release-4 either. The database of run eco-5 is a trial and is not released.
