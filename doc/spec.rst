@@ -919,7 +919,7 @@ least 461 ps of setup slack, the read paths at least 298 ps and the SRAM
 inputs at least 14.9 ps of hold at FF after the tree's repair, so the SRAM
 clocks need no closer balance than the tree gives.
 
-The following table gives each SRAM's gate and clock in run release-4, at
+The following table gives each SRAM's gate and clock in run release-5, at
 the clock-tree stage (estimated wires) and on the extracted routing of the
 final database (the hand-off views' sessions, one corner each). Slew is at
 SS. Arrival is against the mean arrival at the ``clk_mod`` registers, late
@@ -930,20 +930,20 @@ placed them. The figures rest on the SRAM's typical-only view and are estimates.
 SRAM   Gate at (um)     Gate to pin  Routed  Tree   Tree    Tree    Final  Final   Final
                         (um)         (um)    slew   late    early   slew   late    early
 =====  ===============  ===========  ======  =====  ======  ======  =====  ======  ======
-b0_0   10.88, 81.57     2.24         2.10    63.0   -25.9   -8.2    62.5   -30.6   -12.5
-b0_1   15.58, 81.57     1.41         1.24    61.6   -30.4   -9.3    61.6   -20.9   -4.7
-b0_2   35.61, 81.57     2.25         2.11    62.4   -11.7   -0.0    62.5   -3.6    3.5
-b0_3   40.31, 81.57     1.40         1.23    61.5   -12.5   -0.6    61.5   -4.5    2.9
-b1_0   292.33, 81.57    2.21         2.07    62.4   -13.3   -8.4    62.1   -9.2    -8.1
-b1_1   297.02, 81.57    1.43         1.26    61.6   -11.0   -3.5    61.5   16.5    15.7
-b1_2   317.06, 81.57    2.22         2.09    62.4   -25.7   -10.4   62.5   3.6     10.1
-b1_3   321.76, 81.57    1.42         1.25    61.6   -26.0   -10.5   61.6   3.5     10.1
+b0_0   10.88, 81.57     2.24         2.10    63.0   -25.9   -8.2    62.6   -25.4   -9.0
+b0_1   15.58, 81.57     1.41         1.24    61.6   -30.4   -9.3    61.6   -17.4   -2.5
+b0_2   35.61, 81.57     2.25         2.11    62.4   -11.7   -0.0    62.5   -0.3    5.7
+b0_3   40.31, 81.57     1.40         1.23    61.5   -12.6   -0.6    61.5   -1.2    5.0
+b1_0   292.33, 81.57    2.21         2.07    62.4   -13.3   -8.4    62.1   -8.9    -7.8
+b1_1   297.02, 81.57    1.43         1.26    61.6   -11.0   -3.5    61.5   17.4    16.4
+b1_2   317.06, 81.57    2.22         2.09    62.4   -25.7   -10.4   62.5   4.5     10.8
+b1_3   321.76, 81.57    1.42         1.25    61.6   -26.0   -10.5   61.6   4.4     10.8
 =====  ===============  ===========  ======  =====  ======  ======  =====  ======  ======
 
 At the clock-tree stage the slowest clock pin of the ``clk_mod`` tree is that
 of SRAM b0_0 at 63.0 ps, and that of the ``clk_fe`` tree a synchronizer's
-first stage in the output crossing at 48.6 ps. On the extracted routing they
-are the same pins at 62.5 ps and 47.5 ps. Every stage report from the clock
+first stage in the output crossing at 48.6 ps. On the extracted routing of
+run release-5 they are the same pins at 62.6 ps and 47.5 ps. Every stage report from the clock
 tree on prints this table, the hand-off views with the routed lengths.
 
 10. Power grid
@@ -1272,7 +1272,8 @@ more. The router stops at the first such pin. The ECO is then tried again
 with the wires of that pin's cell removed as well, so that the router reaches
 the pin afresh, and each further stop adds its pin to the list. After four
 stopped tries the ECO leaves the routed database unchanged, and sign-off
-judges it as it is.
+judges it as it is. In run release-5 the first two tries stopped, each on a
+pin of another cell, and the third routed.
 
 The margin is what the block keeps for the chip, where its hold is timed
 again with the chip's own extraction and port edges. Two extractions of one

@@ -117,4 +117,11 @@ signoff-6       sign-off          +37.7   0     +3.9   -         0     12,182  r
 ci-1.2          make ci           -       -     -      -         -     -       release-1.2.rst
 cts-5           clock tree        -0.3    -0.3  +12.5  -         -     -       release-1.2.rst
 eco-5           ECO route         -       -     +7.8   -         0     -       release-1.2.rst
+ci-1.2b         make ci           -       -     -      -         -     -       release-1.2.rst
+release-5       repair            +39.4   0     +36.1  -         -     -       release-1.2.rst
+release-5       clock tree        -0.3    -0.3  +12.5  -         -     -       release-1.2.rst
+release-5       global route      +6.7    0     +15.0  0         -     -       release-1.2.rst
+release-5       detailed route    -       -     -      0         0     -       release-1.2.rst
+release-5       make signoff      +35.1   0     +7.1   0         0     12,184  release-1.2.rst
+signoff-7       sign-off          +35.1   0     +7.1   -         0     12,184  release-1.2.rst
 ==============  ================  ======  ====  =====  ========  ====  ======  ==============

@@ -2,9 +2,9 @@
 .. release-1.2.rst  Build and sign-off of release 1.2
 .. ----------------------------------------------------------------------------
 
-=========================================================================
-Release 1.2: runs cts-3, cts-4, hold-1, release-4, signoff-5, signoff-6
-=========================================================================
+=============================================================================================
+Release 1.2: runs cts-3, cts-4, hold-1, release-4, signoff-5, signoff-6, cts-5, eco-5, release-5
+=============================================================================================
 
 Release 1.2 closes the physical design of the release 1.1 RTL, which is
 unchanged. The changes are in the clock-tree, route and ECO stages and in the
@@ -374,3 +374,170 @@ and the other two are over 20 ps::
 
 The lowest endpoint, ``wd_in[20]`` of SRAM b1_2, was not under the margin in
 release-4 either. The database of run eco-5 is a trial and is not released.
+
+Run release-5: make signoff of release 1.2
+------------------------------------------
+
+Run release-5 is ``make signoff`` of one clean clone of commit ecec87b with
+an empty HOME, started at 03:38 and run once to its end, with no stage
+reused and nothing else writing into its folder. Its commit adds the port
+register delays of run cts-5 and the ECO tries of run eco-5 to the flow of
+release-4, and takes the port skew row out of ``signoff/pending``. The
+stages and their figures are given in the following table.
+
+==============  =======  ======================================================
+Stage           Minutes  Figures
+==============  =======  ======================================================
+synthesis       4        82,529 cells (the RTL of release 1.1)
+floorplan       0.3      332 x 83 um, start 51.2%
+placement       14       stage report equal to release-4's
+scan            0.5      16 chains
+repair          6        setup +39.4 ps, hold +36.1 ps (SS, estimate); stage
+                         report equal to release-4's
+clock tree      11.2     9 port register delays; setup -0.3 ps (one
+                         endpoint), hold +12.5 ps at FF; 4,075 hold buffers;
+                         port registers within 20.0 ps of the mean
+route           43.1     global route setup +6.7 ps, hold +15.0 ps at FF
+                         (416 then 86 hold buffers); detailed route 0 markers
+                         in 7 passes (22,987, 2,789, 1,866, 71, 6, 6, 0),
+                         429,746 um of wire, 551 um on M7
+finish          2.0      fill and GDS
+ECO lists       5        2 endpoints under 6 ps at FF: the scan input of
+                         ``square_sum[0]`` (-1.3 ps) and ``wd_in[22]`` of
+                         SRAM b1_1 (+5.3 ps)
+ECO             41       one BUFx2 before each; tries 1 and 2 stopped on
+                         DRT-1231, try 3 routed 12 nets to 0 violations
+views           12       VIEWS PASS: 10 views; GDS LAYERS PASS
+sign-off        30       SIGNOFF PASS (below)
+==============  =======  ======================================================
+
+The ECO's tries stopped on pins of cells far from both buffers, as in runs
+cts-3 and release-4. Each try added its pin's cell to the ones routed again::
+
+    [ERROR DRT-1231] Pin u_decimator/u_halfband1/g_phase\[3\].total_high\[0\]$_SDFF_PP0_/SE does not have access point
+    ECO try 1 stopped on DRT-1231
+    [ERROR DRT-1231] Pin u_correlator/g_running\[2\].g_stepped.value\[13\]$_SDFF_PP0_/D does not have access point
+    ECO try 2 stopped on DRT-1231
+    ECO: 12 nets to route again
+    [INFO DRT-0199]   Number of violations = 0.
+
+The hand-off views' sessions, one corner each on the extracted routing, read
++35.1 ps of setup at SS and +7.1 ps of hold at FF, and the port registers
+within 21.7 ps of the mean arrival at every corner::
+
+    slow  clk_mod  setup WNS     35.1 ps  TNS        0.0 ps  failing endpoints 0
+    fast  clk_mod  hold  WNS      7.1 ps  TNS        0.0 ps  failing endpoints 0
+    clk_fe   late  port registers  109  worst offset from mean   21.7 ps at u_output_crossing/fe_out_valid$_SDFF_PN0_/CLK
+
+Sign-off of release-5
+---------------------
+
+``make signoff`` ran the sign-off command on the database after the views
+(``signoff run signoff/ncf.toml -j 8``, 1,503 s) and gave::
+
+    PASS  electrical   13 of 13 items passed, 335 s
+    PASS  slack        39 of 39 items passed, 345 s
+    PASS  clocks       16 of 16 items passed, 817 s
+    PASS  drc          3 of 3 items passed, 1474 s
+    PASS  mutants      2 of 2 items passed, 1503 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ncf: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The pending list held only the ``lms_convergence`` row of the project's own
+convergence check, which the command does not judge. The figures of the
+release, against release-3 and release-4, are given in the following table.
+Power, IR drop and the SRAM paths rest on the SRAM's typical-only view and
+are estimates.
+
+============================  ==============  ==============  ==============
+Figure                        release-3       release-4       release-5
+============================  ==============  ==============  ==============
+Setup slack, SS               +25.1 ps        +37.7 ps        +35.1 ps
+Hold slack, FF                +0.5 ps         +3.9 ps         +7.1 ps
+Worst slew, SS                0.337 ns        0.307 ns        0.285 ns
+Worst slew, FF                -               0.3189 ns       0.282 ns
+SRAM clock pin slew, SS       0.337 ns        0.0625 ns       0.0626 ns
+Port register skew, SS        21.1 ps         32.7 ps         20.3 ps
+Clock skew                    -               -               62.4 ps
+Static IR drop                0.80%           0.83% (5.78 mV) 0.83% (5.78 mV)
+Power                         64.9 mW         64.9 mW         64.9 mW
+Placed cells                  86,639          86,744          86,771
+Cell area                     12,174 um2      12,182 um2      12,184 um2
+Wire                          430,192 um      429,704 um      429,751 um
+Coverage, lines / branches    99.2 / 98.8%    99.2 / 98.8%    99.2 / 98.8%
+Mutants, all / control        96.7 / 100%     96.7 / 100%     96.7 / 100%
+============================  ==============  ==============  ==============
+
+The mutant run leaves the survivor of release 1.1 (``held_carry_n[33]``,
+above and in ``runs/release-1.1.rst``). The worst slew at FF fell from
+0.3189 ns to 0.282 ns at the same input of slice 2; the routes of the two
+releases were not compared to find why.
+
+Own checks of release-5
+-----------------------
+
+``make signoff`` ran the own checks after its sign-off step and ended with
+exit code 0 after 10,455 s in all::
+
+    SCAN traced 16 chains holding 9415 of 9415 scan flops
+    SCAN PASS: 16 chains, 2064 shift cycles each
+    RESET X PASS
+    TAP LATENCY PASS: 4 updates, worst 6 cycles, limit 6
+    SLVT: 228 of 86771 standard cells (0.3%) in build/ncf/7_final.odb, limit 32%
+    UTILIZATION start: 82521 synthesized cells 11012.6 um2 + SRAM 2809.0 um2 over core 26982.6 um2 = 51.2% (target 50% +- 2.5)
+    UTILIZATION placed: 7_final.odb, 86771 cells 12183.6 um2 + taps 103.2 um2 + SRAM 2809.0 um2 over core 26982.6 um2 = 55.9% (limit 65%)
+    GDS LAYERS PASS: no shape above M7
+    TRACKS PASS: 86455 routed signal nets, table in build/checks/tracks.txt
+    VIEWS PASS: 10 views in /var/cache/ncf_rel5/build/ncf/views
+    LMS CONVERGENCE FAIL
+    ACQUISITION PASS: 1051200 cycles, taps and counts as the model's through decision 2050, 61 s
+    Own checks passed but for the listed misses (signoff/pending): check-lms-convergence
+    make signoff: 10455 s
+
+The convergence check misses the three listed cases with the figures of run
+lms-13, as in release 1.1 and run release-4. The tracks of M5 to M7 taken by
+power and by signals::
+
+    layer  direction  pitch_um  tracks  straps power_tracks  power_% signal_tracks  signal_%   free_%
+    M5     vertical      0.048    6917     357       1564.0     22.6         153.8       2.2     75.2
+    M6     horizontal    0.064    1297      59        424.2     32.7          99.2       7.6     59.6
+    M7     vertical      0.064    5188     282       3102.0     59.8           6.7       0.1     40.1
+
+Release bars of release-5
+-------------------------
+
+Run signoff-7 is ``signoff run signoff/ncf.toml --release -j 6`` on the
+database of release-5, from a clone of commit 08f7924 (documents after
+ecec87b, the same pending list and sign-off configuration) with the build
+folder linked in and an output folder of its own. It ran beside the
+release's own sign-off step (1,940 s) and gave::
+
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ncf: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The release bars pass with the ``lms_convergence`` row in the pending list,
+since that row names one of the project's own checks and not an item of the
+command.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of commit ecec87b with an empty HOME, beside
+the release build: ``ci: 13 passed, 0 failed`` in 1,501 s (run ci-1.2b).
+
+Not run or not met
+------------------
+
+- The LMS convergence target on three of the nine cases, the listed miss.
+- The ECO needed three tries. The router's stop on pins that the ECO did
+  not touch (DRT-1231) was not traced to its cause in the router, and the
+  recipe passes the routed database through after a fourth stop.
+- The worst slew at FF fell from 0.3189 ns in release-4 to 0.282 ns at the
+  same pin in release-5; why was not examined.
+
+The pictures ``runs/routed.png`` (finish stage, before the ECO's two
+buffers), ``runs/placed.png`` (repair stage) and ``runs/units_release.png``
+(``make unit-picture`` on the repair stage's database) are those of
+release-5, reduced in colours with ImageMagick's ``convert``.

@@ -15,58 +15,61 @@ with the metal stack cut to M7.
 
 The following table gives each target of the specification against the
 measured figure and the run that gave it. The figures come from run
-release-4, the build of release 1.2 (`runs/release-1.2.rst`), finished from
-commit c9f7cb2 with the RTL of release 1.1, and from the sign-off command
-and the own checks on its database. Power, IR drop and the SRAM paths rest
-on the SRAM's typical-only view and are estimates.
+release-5, the build of release 1.2 (`runs/release-1.2.rst`): `make
+signoff` of a clean checkout of commit ecec87b with the RTL of release 1.1,
+with the sign-off command and the own checks that it ran on its database.
+Power, IR drop and the SRAM paths rest on the SRAM's typical-only view and
+are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_mod setup, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, 30 ps uncertainty | +37.7 ps routed and extracted (+39.4 ps placed, +6.9 ps at global route) | release-4 |
-| clk_fe setup | 500 MHz, 60 ps uncertainty | met at every corner and mode (+584.6 ps in shift at SS) | release-4 |
-| Hold, every corner and mode | 8 ps uncertainty | +3.9 ps at FF; three endpoints under the ECO's 6 ps margin, which the ECO could not route | release-4 |
-| Throughput | at least 999 samples per 1,000 cycles | 1,000 in every bench run | release-4 (bench) |
-| Tap update latency | at most 6 cycles, all slices on one edge | 6 cycles, one edge | check-tap-latency on release-4 |
+| clk_mod setup, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, 30 ps uncertainty | +35.1 ps routed and extracted (+39.4 ps placed, +6.7 ps at global route) | release-5 |
+| clk_fe setup | 500 MHz, 60 ps uncertainty | met at every corner and mode (+584.8 ps in shift at SS) | release-5 |
+| Hold, every corner and mode | 8 ps uncertainty | +7.1 ps at FF, above the ECO's 6 ps margin | release-5 |
+| Throughput | at least 999 samples per 1,000 cycles | 1,000 in every bench run | release-5 (bench) |
+| Tap update latency | at most 6 cycles, all slices on one edge | 6 cycles, one edge | check-tap-latency on release-5 |
 | LMS convergence (specification, section 3.5) | within 3 dB of the ideal taps after 4,000 updates, within 1 dB from them | **met on six of nine cases, missed on three**: near the band edge 74.1 dB against 81.2 (from 0) and 80.3 against 83.2 (from ideal), with a blocker 69.3 against 69.6 (from ideal), set C 78.7 against 82.3 (from 0) | lms-13 |
-| Cells | about 50,000 (8 to 16 taps) | 82,529 synthesized at 8 taps | release-4 |
-| Outline, starting utilization | 4:1, 50%; die area goal at most 27,556 um2 | 332 x 83 um (27,556 um2), 51.2% | release-4 |
-| SLVT share | at most 32% | 0.3% (228 of 86,744 cells) | check-slvt on release-4 |
-| Port registers against mean arrival | within 30 ps | **32.7 ps** at one register of the correction unit, at SS | release-4 |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits | worst slew 0.307 ns at SS and 0.3189 ns at FF against 0.32 ns; SRAM clock pins 61.5 to 62.5 ps at SS | release-4 (electrical) |
-| Static IR drop, 1.5 mW added per SRAM | at most 3% per rail | 0.83% (5.78 mV), estimate | release-4 |
-| Power | reported | 64.9 mW, of which SRAMs 23.7 mW, estimate | release-4 |
-| DRC and LVS | no error beyond a stock block's | 0 violations, LVS passes | release-4 |
-| No shape above M7 | none | none | check-gds-layers on release-4 |
-| Coverage | 90% of lines and branches | 99.2% of lines and 98.8% of branches | release-4 |
-| Mutants | 85% of all, 70% in control | 96.7% of all and 100% in control | release-4 |
-| Scan | 16 chains, none across a domain | 16 chains, shift passes on the final netlist (2,064 shift cycles each), run by hand after the check in `make signoff` stopped for want of a model of the ICGx4 | check-scan on release-4 |
-| M5 to M7 tracks, power against signals | reported | M5 22.6% / 2.2%, M6 32.7% / 7.6%, M7 59.8% / 0.1% (505 um of signal wire) | check-tracks on release-4 |
+| Cells | about 50,000 (8 to 16 taps) | 82,529 synthesized at 8 taps | release-5 |
+| Outline, starting utilization | 4:1, 50%; die area goal at most 27,556 um2 | 332 x 83 um (27,556 um2), 51.2% | release-5 |
+| SLVT share | at most 32% | 0.3% (228 of 86,771 cells) | check-slvt on release-5 |
+| Port registers against mean arrival | within 30 ps | 20.3 ps at SS | release-5 |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits | worst slew 0.285 ns at SS and 0.282 ns at FF against 0.32 ns; SRAM clock pins 61.5 to 62.6 ps at SS | release-5 (electrical) |
+| Static IR drop, 1.5 mW added per SRAM | at most 3% per rail | 0.83% (5.78 mV), estimate | release-5 |
+| Power | reported | 64.9 mW, of which SRAMs 23.7 mW, estimate | release-5 |
+| DRC and LVS | no error beyond a stock block's | 0 violations, LVS passes | release-5 |
+| No shape above M7 | none | none | check-gds-layers on release-5 |
+| Coverage | 90% of lines and branches | 99.2% of lines and 98.8% of branches | release-5 |
+| Mutants | 85% of all, 70% in control | 96.7% of all and 100% in control | release-5 |
+| Scan | 16 chains, none across a domain | 16 chains, shift passes on the final netlist (2,064 shift cycles each) | check-scan on release-5 |
+| M5 to M7 tracks, power against signals | reported | M5 22.6% / 2.2%, M6 32.7% / 7.6%, M7 59.8% / 0.1% (551 um of signal wire) | check-tracks on release-5 |
 
 ## Release 1.2
 
-Release 1.2 is the build of run release-4: `make signoff` of one clean
-checkout with an empty HOME, started at 22:37 from commit a34c949 and
-finished from commit c9f7cb2. The build folder was never emptied. The
-checkout was moved forward six times and `make signoff` was started again
-five times, each time after a fault of the build's own stages: the ECO
-route (the incremental route stopped in run cts-3), the ECO margin
-(20 ps listed 4,625 endpoints, back to 6 ps), the ECO route (a full route
-moved hold by 12.8 ps in run cts-3, so the incremental route stays, with a
-pass-through when it stops) and two faults of the new SRAM clock table in
-the views stage. The content stamps kept every stage whose inputs had not
-changed, so synthesis to the route stage ran once, from inputs equal to
-those of c9f7cb2, and the finish, ECO and views stages ran again
-(`runs/release-1.2.rst`). The RTL is that of release 1.1 (commit 552fce4).
-The sign-off command on its database (run signoff-5) gives `SIGNOFF FAIL
-ncf (not signed off): 27 passed; failed: goals`: the skew at one port
-register is 32.7 ps at SS against the specification's 30 ps, which stays
-open in `signoff/pending`. Every other check passes, setup and hold in both
-modes at every corner among them. With that row in the pending list the same command gives `SIGNOFF OPEN ncf
-(not signed off): 27 passed; open: goals` (run signoff-6), and the release
-run with `--release` gives the failure of signoff-5. The block is **not signed
-off**. Every own check passes but the listed `check-lms-convergence`, the
-scan check after its model of the ICGx4 was added (run by hand on the
-release database).
+Release 1.2 is the build of run release-5: `make signoff` of one clean
+checkout of commit ecec87b with an empty HOME, started at 03:38 and run
+once to its end, every stage rebuilt and none reused. The RTL is that of
+release 1.1 (commit 552fce4). Its sign-off step gives `SIGNOFF PASS ncf: 28
+passed`, and `signoff run signoff/ncf.toml --release` on the same database
+gives `SIGNOFF PASS ncf: 28 passed` as well (run signoff-7). Every own check
+passes but the listed `check-lms-convergence`, whose row stays in
+`signoff/pending`. The block is signed off by the sign-off command, with
+the LMS convergence target of the specification, section 3.5, still open.
+
+An earlier build of the same release, run release-4 (commit c9f7cb2), was
+restarted five times after faults of its own ECO and views stages and
+failed the port skew goal (32.7 ps against 30 ps, runs signoff-5 and
+signoff-6). Release-5 differs from it in two changes to the flow, both
+tried first on release-4's databases (runs cts-5 and eco-5):
+
+- The clock-tree stage gives every port register that arrives more than
+  15 ps before the mean register arrival at SS a BUFx2 on its own clock pin
+  (specification, section 9). Nine registers got one each, and the worst
+  port register lies 20.3 ps from the mean at sign-off.
+- The ECO is tried again when its incremental route stops on a pin without
+  an access point (DRT-1231), with the wires of that pin's cell removed as
+  well, up to four tries (specification, section 12.8). In release-5 the
+  third try routed, and the two endpoints under the margin (-1.3 and
+  +5.3 ps) each got a buffer.
 
 Closed in this release:
 
@@ -74,18 +77,18 @@ Closed in this release:
   SRAM loads 25 fF, into which the wrapper's ICGx1 reached 0.337 ns at SS.
   The clock-tree stage turns each SRAM's gate into an ICGx4, places it in
   the channel 1 um from the clock pin and holds it there. The eight SRAM
-  clock pins are driven at 61.5 to 62.5 ps at SS on the extracted routing
+  clock pins are driven at 61.5 to 62.6 ps at SS on the extracted routing
   (limit 320 ps, 240 ps with the data nets' 25% margin), with the stubs
-  1.2 to 2.1 um long, and arrive 30.6 ps before to 16.5 ps after the mean
-  register arrival at SS (run release-4).
+  1.2 to 2.1 um long, and arrive 25.4 ps before to 17.4 ps after the mean
+  register arrival at SS (run release-5).
 - Setup at global route: the repair keeps a margin of 10 ps, and the route
   stage repairs hold a second time on the routes that its legalization
-  leaves: +6.9 ps of setup and +15.0 ps of hold at FF at global route
+  leaves: +6.7 ps of setup and +15.0 ps of hold at FF at global route
   (release-3: -4.3 ps and +10.4 ps).
 - The hold margin of the ECO is derived in the specification (section
   12.8): 6 ps, which the block keeps for the chip. The released database
-  has +3.9 ps at FF; three endpoints stay under the margin, because the
-  ECO's route stopped (Open, below).
+  has +7.1 ps at FF.
+- The skew at the port registers, 20.3 ps at SS against 30 ps.
 - The surviving mutant of release 1.1: no input reaches it while `scan_en`
   is 0, by the argument in `runs/release-1.1.rst` (by hand, not a formal
   proof); it stays counted as a survivor.
@@ -95,7 +98,7 @@ Closed in this release:
   signoff` (run acquisition-1, `runs/acquisition.rst`).
 - `tests/faults/late_strobe.patch` applies with no fuzz and no offset, and
   the tap latency check's fault mode refuses a patch that does not.
-- The integration notes' figures are renewed from run release-4, each
+- The integration notes' figures are renewed from run release-5, each
   with its run, and where a figure cannot come from a release build (two
   extractions of one layout, run eco-1) the notes say so.
 - The next update rule is prepared in the model only (`runs/lms.rst`, runs
@@ -222,48 +225,35 @@ notes (`doc/integration.rst`).
 
 ## Deliverables
 
-Every view below was built by run release-4 (`make views`) and checked by
+Every view below was built by run release-5 (`make views`) and checked by
 `check-views` (VIEWS PASS: 10 views), `check-gds-layers` and `check-tracks`
-on release-4.
+on release-5.
 
 | Deliverable | Where | Run |
 |---|---|---|
-| Routed GDS, no shape above M7 | `build/ncf/views/ncf.gds` from `make views`; checked by `check-gds-layers` (`scripts/check_gds_layers.py`) | release-4 |
-| LEF abstract, pins on the specified edges, supply pins on the M7 strap ends | `build/ncf/views/ncf.lef` (`flow/views.tcl`) | release-4 |
-| Timing models at SS, TT and FF, one corner a session | `build/ncf/views/ncf_slow.lib`, `ncf_typical.lib`, `ncf_fast.lib` | release-4 |
-| Netlists with and without supply pins, SPEF of sign-off's extraction, SDC per mode | `build/ncf/views/ncf_pg.v`, `ncf.v`, `ncf.spef`, `ncf_func.sdc`, `ncf_shift.sdc`; `make views` fails on a missing or empty view (`scripts/check_views.sh`) | release-4 |
-| Kit derivation and its diff against the stock kit, removals only | `flow/derive_platform.py`, `flow/platform.diff` (M8, M9, V7 to V9 and Pad removed) | release-4 (`make platform`) |
-| M5 to M7 tracks taken by power and by signals | `scripts/check_tracks.tcl`; table in `runs/release-1.2.rst` | release-4 |
-| Integration notes | `doc/integration.rst` | release-4 |
+| Routed GDS, no shape above M7 | `build/ncf/views/ncf.gds` from `make views`; checked by `check-gds-layers` (`scripts/check_gds_layers.py`) | release-5 |
+| LEF abstract, pins on the specified edges, supply pins on the M7 strap ends | `build/ncf/views/ncf.lef` (`flow/views.tcl`) | release-5 |
+| Timing models at SS, TT and FF, one corner a session | `build/ncf/views/ncf_slow.lib`, `ncf_typical.lib`, `ncf_fast.lib` | release-5 |
+| Netlists with and without supply pins, SPEF of sign-off's extraction, SDC per mode | `build/ncf/views/ncf_pg.v`, `ncf.v`, `ncf.spef`, `ncf_func.sdc`, `ncf_shift.sdc`; `make views` fails on a missing or empty view (`scripts/check_views.sh`) | release-5 |
+| Kit derivation and its diff against the stock kit, removals only | `flow/derive_platform.py`, `flow/platform.diff` (M8, M9, V7 to V9 and Pad removed) | release-5 (`make platform`) |
+| M5 to M7 tracks taken by power and by signals | `scripts/check_tracks.tcl`; table in `runs/release-1.2.rst` | release-5 |
+| Integration notes | `doc/integration.rst` | release-5 |
 
 ## Open
 
-- The skew at the port registers, 32.7 ps at SS against the
-  specification's 30 ps (run release-4), in `signoff/pending`: the clock
-  tree rebuilt around the resized SRAM gates clocks one register of the
-  correction unit, the first of scan chain 11, early. A delay on its clock
-  branch at the clock-tree stage is the fix, and it needs the route again.
 - The LMS convergence target on three of the nine cases (Release 1.1,
   below), in `signoff/pending`. The candidate for the next rule (Release
-  1.2, above) fails its review.
-- The ECO keeps the 6 ps hold margin only where it can route: in run
-  release-4 its incremental route stopped on a pin without an access point
-  (DRT-1231) on a cell that it had not touched, so three endpoints keep
-  +3.9, +4.3 and +5.1 ps at FF. Routing every wire again avoids the stop
-  but moved hold by up to 12.8 ps (run cts-3).
-- Run release-4 was not one uninterrupted `make signoff`: its checkout was
-  moved forward six times after faults of the ECO and views stages
-  (Release 1.2, above).
-- After the release build, the SRAM clock table moved from the views stage
-  back into `flow/corners.tcl` (one copy, routed length from the wire), so
-  a build of this checkout redoes the clock-tree stage and the ones after
-  it; the stage reports change, the design does not. That build was not
-  run.
-- The worst slew at FF is 0.3189 ns against 0.32 ns, at an input of slice 2
-  (run release-4): a data net that the repairs made with a 25% margin on
-  their estimates, with 1 ps left after extraction.
-- The review of the candidate rule (`doc/design_review.rst`, section 5)
-  leaves F1 to F9 open, first of all its biased fixed point (F1).
+  1.2, above) fails its review, whose findings F1 to F9
+  (`doc/design_review.rst`, section 5) stay open, first of all its biased
+  fixed point (F1).
+- The ECO's incremental route stops on pins without an access point
+  (DRT-1231) on cells that it did not touch. The recipe's tries mend it by
+  routing those cells again (three tries in release-5), but the cause in
+  the router was not found, and a fifth stop would pass the routed database
+  through unchanged.
+- The worst slew is 0.285 ns at SS against 0.32 ns (run release-5). In
+  release-4 the same input of slice 2 reached 0.3189 ns at FF, 1 ps under
+  the limit; the routes of the two releases were not compared to find why.
 - The sign-off's mutant run on the RTL of release 1.1 left one survivor in
   the top bit of a block-sum register (the carry vector of the tap-7 sum).
   It can change no output while `scan_en` is 0, by the argument in
@@ -276,7 +266,8 @@ on release-4.
 - The floorplan of release-1 inserted 236 tie cells, not traced since.
 - Skew at the port registers is held by a sign-off goal on the command's own
   figure; no separate script of the project measures it, since it would
-  repeat a check that the sign-off command makes.
+  repeat a check that the sign-off command makes. The clock-tree stage
+  reports it on estimated wires.
 - Verilator's lint of the RTL is clean at 8 and 16 taps, but the clock-gate
   model in sim/ gives one LATCH warning per gate.
 
