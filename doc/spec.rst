@@ -1029,16 +1029,16 @@ horizontal layers M2, M4 and M6. The short north-south hops are served by M3
 and M5 at a finer pitch than the 64 nm of M7. The supply enters at both ends
 of every M7 strap on the north and south edges, so no point of a strap is
 more than 40 um from a feed point. M7 is therefore given to the grid first.
-Its straps take 59.8% of its tracks (3,102 of 5,188, run release-4). With
-signals allowed on M7, the routed block has 505 um of wire on M7 (run
-release-4), which shows that the signals lose little by this choice.
+Its straps take 59.8% of its tracks (3,102 of 5,188, run release-5). With
+signals allowed on M7, the routed block has 551 um of wire on M7 (run
+release-5), which shows that the signals lose little by this choice.
 
 The static drop limit of 3% of the supply on each rail (21 mV at 0.7 V)
 applies to the whole path from the chip's supply bumps to the cell rails,
 and the drop in the chip's grid down to the block's M7 pins adds to the drop
 inside the block. The block takes 0.83% (5.78 mV) on its worst rail, counted
 from its M7 pins with the specification's 1.5 mW added to each SRAM (run
-release-4). This figure is an estimate, because the SRAM power comes from
+release-5). This figure is an estimate, because the SRAM power comes from
 its typical-only view. The remaining 2.17% (15.2 mV) on each rail is left to
 the chip's grid between its bumps and the M7 pins of the four block
 instances.
