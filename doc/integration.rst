@@ -16,40 +16,41 @@ registers and resets are those of the Maypop-NCF interface. The budgets come
 from the specification, section 12.
 
 Every figure below names the run that made it. The figures of the layout,
-the views, the sign-off and the own checks come from run release-4, the
-``make signoff`` of release 1.2 (commit c9f7cb2). Release 1.2 changed the
-SRAM clock gates, which are now ICGx4 cells placed beside each SRAM clock
-pin at the clock-tree stage (section 4.2), and gave the hold ECO a margin of
-6 ps (section 5.2). Release 1.1 had changed the LMS update and the outline
-(section 2.1).
+the views, the sign-off and the own checks come from run release-5, the
+``make signoff`` of commit ecec87b. That commit keeps the RTL of
+release 1.2. Of its changes to the flow, two bear on the figures below. The
+clock-tree stage gives each port register that the tree clocks early a
+delay buffer on its own clock pin (section 4.2), and the hold ECO tries its
+incremental route again when it stops on a pin without an access point
+(section 5.2). Release 1.2 had changed the SRAM clock gates, which are now
+ICGx4 cells placed beside each SRAM clock pin at the clock-tree stage
+(section 4.2), and given the hold ECO a margin of 6 ps (section 5.2).
+Release 1.1 had changed the LMS update and the outline (section 2.1).
 
-Release-4 started from a clean clone of commit a34c949. While it ran, the
-checkout was moved on to commit c9f7cb2, by changes to the ECO stage and the
-views alone, and ``make signoff`` was started again in the same folder after
-each move. The stamps of the build are content-based, so the synthesis,
-floorplan, placement, scan, clock tree and route stages of a34c949 were
-kept, their inputs being those of c9f7cb2, and the finish, ECO and views
-stages, the sign-off command and the own checks ran again. Release-4 is
-therefore not a build from a clean checkout of c9f7cb2. The files of
-release-4 that the figures were read from are given in the following table,
-with the one earlier run whose figure is still quoted.
+Release-5 is one uninterrupted ``make signoff`` of a clean clone of commit
+ecec87b with an empty HOME. Every stage from synthesis to the views ran in
+it, none kept from an earlier build, and the sign-off command and the own
+checks followed. The files of release-5 that the figures were read from are
+given in the following table, with the one earlier run whose figure is still
+quoted.
 
 ====================  =============================================  ==========================================
 Run                   What it gave                                   Where a rebuild renews it
 ====================  =============================================  ==========================================
-release-4, stages     outline, scan chains, wire on M7, hold of the  ``build/ncf/logs/2_floorplan.log``,
-                      ECO stage                                      ``build/ncf/reports/scan_chains.rpt``,
+release-5, stages     outline, scan chains, delay buffers of the     ``build/ncf/logs/2_floorplan.log``,
+                      port registers, wire on M7, hold of the ECO    ``build/ncf/reports/scan_chains.rpt``,
+                      stage                                          ``build/ncf/logs/4_cts.log``,
                                                                      ``build/ncf/logs/5_route.log``,
                                                                      ``build/ncf/logs/7_eco_hold_*.log``,
                                                                      ``build/ncf/logs/7_final*.log``,
                                                                      ``build/ncf/7_final.def``
-release-4, views      the views, pins, supply pins, clock            ``build/ncf/reports/7_views_*.rpt``,
+release-5, views      the views, pins, supply pins, clock            ``build/ncf/reports/7_views_*.rpt``,
                       arrivals, SRAM clocks, port timing per corner  ``build/ncf/logs/7_views_abstract.log``,
                       and input capacitance                          ``build/ncf/views``
-release-4, sign-off   timing with port drivers, skew at the port     ``build/signoff/ncf/report.json``,
+release-5, sign-off   timing with port drivers, skew at the port     ``build/signoff/ncf/report.json``,
                       registers, slew, power, static IR drop,        ``build/signoff/ncf/timing``,
                       parasitics                                     ``build/signoff/ncf/parasitics``
-release-4, checks     scan chains traced, tracks on M5 to M7,        ``build/checks/scan.log``,
+release-5, checks     scan chains traced, tracks on M5 to M7,        ``build/checks/scan.log``,
                       convergence of the LMS update on the           ``build/checks/tracks.txt``,
                       bit-exact model and the end of the             ``build/checks/lms_convergence.log``,
                       acquisition (section 6.4)                      ``build/checks/acquisition_long.log``
@@ -57,30 +58,29 @@ eco-1                 hold of one layout with two extractions        not renewed
                       (section 5.3)                                  layout before release 1.0
 ====================  =============================================  ==========================================
 
-The sign-off command of release-4 ended with the following line::
+The sign-off command of release-5 ended with the following line::
 
-    SIGNOFF FAIL ncf (not signed off): 26 passed; failed: electrical, goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ncf: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-No pin is over the slew limit of 0.32 ns at any corner, and the worst slew
-is 0.307 ns at the slow corner and 0.319 ns at the fast corner, at an input
-of slice 2 (``u_cancel/u_slice_2/_3580_/A2``). The SRAM clock gates, one of
-which failed in release 1.1, now give 62.5 ps at most (section 4.2). The
-electrical check fails only because the block's list of pending items still
-holds the slew row of release 1.1, under which nothing fails now. The goals
-check fails on the skew at the port registers, 32.7 ps against the goal of
-30 ps (section 4.2). The 26 checks that passed include setup and hold in
-both modes at every corner, the static IR drop, DRC and LVS. The block is
-therefore not signed off in release 1.2.
+No pin is over the slew limit of 0.32 ns at any corner. The worst slew is
+0.285 ns at the slow corner, at an input in the buffer control
+(``u_correlator/u_buffer_control/_1686_/A2``), and 0.282 ns at the fast
+corner, at an input of slice 2 (``u_cancel/u_slice_2/_3580_/A2``). The SRAM
+clock gates, one of which failed in release 1.1, now give 62.6 ps at most
+(section 4.2). The block's list of pending items no longer holds the slew
+row of release 1.1, and the electrical check passes. The goals check passes
+with a skew of 20.3 ps at the port registers against the goal of 30 ps
+(section 4.2). The 28 checks that passed include setup and hold in both
+modes at every corner, the static IR drop, DRC and LVS.
 
-The own checks of ``make signoff`` ran after the sign-off command. The scan
-check traced every chain but failed before the shift, because its cell
-models lacked the ICGx4 (section 6.2). With the model added, the scan check
-was run by hand on the release database and passed (16 chains, 2,064 shift
-cycles each, no error). The reset, tap latency, SLVT,
-utilization, GDS layer, track and views checks passed. The convergence check
-of the LMS update failed as in release 1.1, with the same figures (section
-6.4), and the block's list of pending items holds it. The long bench run of
-the acquisition passed (section 6.4).
+The own checks of ``make signoff`` ran after the sign-off command. The scan,
+reset, tap latency, SLVT, utilization, GDS layer, track and views checks
+passed, the scan check with a shift through every chain (section 6.2). The
+convergence check of the LMS update failed as in release 1.1, with the same
+figures (section 6.4), and the block's list of pending items holds it. The
+long bench run of the acquisition passed (section 6.4). ``make signoff``
+ended with exit code 0, because the one failing check is a listed miss.
+Until that row is closed the block is not signed off.
 
 After a rebuild, ``make views`` and the sign-off write the same files
 again, and each table below is renewed from the file named in its run's row.
@@ -96,7 +96,7 @@ marked so.
 The block is a rectangle of 332 um by 83 um (27,556 um2), with its origin at
 the south-west corner. The core is 330.912 um by 81.54 um, from (0.540,
 0.540) to (331.452, 82.080) um, so its top lies 0.92 um below the north edge
-(release-4, floorplan log). The outline is larger than the 328 um by 82 um
+(release-5, floorplan log). The outline is larger than the 328 um by 82 um
 of release 1.0 (run release-2), because the LMS update of release 1.1 needs
 more logic (the specification, section 8.1). The block's own goal is this
 outline's area of 27,556 um2.
@@ -105,7 +105,7 @@ outline's area of 27,556 um2.
 ---------------
 
 Every signal pin is a rectangle on the die edge, 0.024 um wide and 0.192 um
-deep. The pin groups are given in the following table (release-4, views,
+deep. The pin groups are given in the following table (release-5, views,
 abstract log and LEF).
 
 =====  =====  =====  =========================================================
@@ -135,19 +135,19 @@ stage-2 samples of every lane, and they gather in the middle of the strip
 2.3 Layers
 ----------
 
-The block uses M1 to M7 and holds no shape above M7 (release-4, the check of
+The block uses M1 to M7 and holds no shape above M7 (release-5, the check of
 the copied GDS in ``make views`` and the own check of ``7_final.gds``).
 Signals are routed on M2 to M7, and clock trees on M4 to M6. M7 carries the
-power grid and, in the gaps between its straps, 505 um of the block's wire
-(release-4, route log). This wire lies on 40 nets, with 89 vias from M6, and
-none of them is a clock net (release-4, ``7_final.def`` read by a report
+power grid and, in the gaps between its straps, 551 um of the block's wire
+(release-5, route log). This wire lies on 42 nets, with 94 vias from M6, and
+none of them is a clock net (release-5, ``7_final.def`` read by a report
 script).
 
 No layer is free over the block. Its LEF abstract blocks M1 to M7 over the
 whole outline, to the edge on all four sides, so the chip must route around
 the block. Inside the block the M7 straps take 59.8% of the M7 tracks and
-its signals the length of 6.1 tracks (0.1%), which leaves 40.1% unused
-(release-4, the track check). These tracks lie in the gaps between the
+its signals the length of 6.7 tracks (0.1%), which leaves 40.1% unused
+(release-5, the track check). These tracks lie in the gaps between the
 straps, 0.42 um wide over the SRAM buffers, 0.74 um over the centre and
 1.95 um at the two places where the pitch changes, next to the block's
 own M7 wires and over its M6 signal and clock wires. Chip wires there would
@@ -167,7 +167,7 @@ the M5 pins there underneath them.
 
 ``VDD`` and ``VSS`` are the ends of the block's vertical M7 straps on the
 north and south edges. Each strap runs over the whole height and is a pin at
-both ends. The straps are given in the following table (release-4, views,
+both ends. The straps are given in the following table (release-5, views,
 abstract log and LEF).
 
 ========================  ===========================================
@@ -198,7 +198,7 @@ south of each copy. The chip extends every strap across the edge with an M7
 wire of the same x and width and joins these extensions to its own M6
 horizontal supply wires in the channel, one per net on each side. Every
 strap end of both edges must be connected, because the block's IR analysis
-took all 564 pin shapes of each net at the supply voltage (release-4,
+took all 564 pin shapes of each net at the supply voltage (release-5,
 sign-off). A strap that is fed at one end only, or not at all, raises the
 drop inside the block above the figures of section 3.3.
 
@@ -206,7 +206,7 @@ drop inside the block above the figures of section 3.3.
 ----------------------------
 
 The static drop and the power of one copy are given in the following table
-(release-4, sign-off). Both rest on the SRAM's typical-only view and the
+(release-5, sign-off). Both rest on the SRAM's typical-only view and the
 specification's added 1.5 mW for each SRAM, and are estimates. Power is that
 of the testbench's workload run in func mode at the typical corner.
 
@@ -214,7 +214,7 @@ of the testbench's workload run in func mode at the typical corner.
 Item                                  Value (estimate)
 ====================================  =======================================
 Drop on ``VDD``                       5.78 mV, 0.83% of 0.7 V
-Drop on ``VSS``                       5.36 mV, 0.77% of 0.7 V
+Drop on ``VSS``                       5.33 mV, 0.76% of 0.7 V
 Total power                           64.89 mW
   of which SRAMs                      23.74 mW, with the 8 x 1.5 mW added
   of which clock network              7.30 mW
@@ -246,35 +246,44 @@ The insertion delay is the clock arrival at the block's registers, counted
 from the clock pin with an ideal edge there. The following table gives the
 mean, least and greatest arrival over the registers (SRAMs aside) at each
 corner, with the late derate of 1.05, each from a session with one corner
-loaded (release-4, views, ``7_views_slow.rpt``, ``7_views_typical.rpt`` and
+loaded (release-5, views, ``7_views_slow.rpt``, ``7_views_typical.rpt`` and
 ``7_views_fast.rpt``).
 
 ========  ========  =========  =========  ==========  =======
 Clock     Corner    Mean (ps)  Least      Greatest    Spread
 ========  ========  =========  =========  ==========  =======
-clk_mod   slow      290.6      253.4      319.1       65.7
-clk_mod   typical   217.5      191.0      241.8       50.8
-clk_mod   fast      176.5      155.5      199.3       43.8
-clk_fe    slow      118.4      107.1      167.6       60.5
-clk_fe    typical   90.4       80.7       131.4       50.7
-clk_fe    fast      75.7       64.6       112.5       47.9
+clk_mod   slow      291.2      255.3      322.4       67.1
+clk_mod   typical   218.1      191.9      240.8       48.9
+clk_mod   fast      177.1      156.4      200.2       43.8
+clk_fe    slow      118.6      106.9      167.5       60.6
+clk_fe    typical   90.5       79.9       131.0       51.1
+clk_fe    fast      75.8       63.8       112.2       48.4
 ========  ========  =========  =========  ==========  =======
 
 ``clk_mod`` reaches 9,002 registers and the eight SRAMs, ``clk_fe`` 417
-registers (release-4, views). Each SRAM clock pin is driven by its own ICGx4,
+registers (release-5, views). Each SRAM clock pin is driven by its own ICGx4,
 placed 1.4 um to 2.3 um from the pin and joined to it by 1.2 um to 2.1 um of
-wire. At the slow corner the SRAM clock pins see a slew of at most 62.5 ps,
-and their clock arrives from 30.6 ps before to 16.5 ps after the mean arrival
-at the registers (release-4, views). The slew is an estimate, because the
+wire. At the slow corner the SRAM clock pins see a slew of at most 62.6 ps,
+and their clock arrives from 25.4 ps before to 17.4 ps after the mean arrival
+at the registers (release-5, views). The slew is an estimate, because the
 pin's load comes from the SRAM's typical-only view.
 
-The port registers lie within 32.7 ps of the mean arrival of ``clk_mod`` at
-the slow corner and 18.3 ps at the fast corner, and within 19.9 ps and
-16.6 ps of that of ``clk_fe``, against the specification's 30 ps (release-4,
-sign-off). The register over 30 ps is the first flip-flop of scan chain 11
-(``u_correlator/u_correction/correction_n[112]``), behind ``scan_in[11]``,
-whose clock arrives 32.7 ps early at the slow corner. This is the miss of the
-goals check (section 1).
+The clock-tree stage gives every port register that the tree clocks more
+than 15 ps before the mean arrival at the slow corner a BUFx2 (LVT) on its
+own clock pin (the specification, section 9). In release-5 nine registers
+got one buffer each (release-5, clock-tree log). Eight of them are
+registers of the correction unit at the ends of scan chains 0 to 4 and 11,
+which moved from 30.8 to 33.2 ps early to 9.6 to 12.8 ps early. The ninth,
+``u_correlator/u_power/power_sum[13]``, moved from 17.5 ps early to 5.7 ps
+late.
+
+After the route the port registers lie within 18.3 ps of the mean arrival
+of ``clk_mod`` at the slow corner and 19.4 ps at the fast corner, and within
+20.3 ps and 17.0 ps of that of ``clk_fe``, against the specification's
+30 ps (release-5, sign-off). The worst are registers that the tree clocks
+late and that carry no delay buffer, ``u_aligner/s2_port[16]`` on
+``clk_mod`` and ``u_output_crossing/fe_out_valid`` on ``clk_fe`` at the
+slow corner.
 
 4.3 What the chip's clock trees must give
 -----------------------------------------
@@ -282,7 +291,7 @@ goals check (section 1).
 The port budgets count from the mean clock arrival at the block's registers.
 The chip's tree must therefore deliver each clock to the block's pin earlier
 than to the chip's own registers on the other side of a port, by the mean
-insertion delay of section 4.2 (290.6 ps for ``clk_mod`` at the slow
+insertion delay of section 4.2 (291.2 ps for ``clk_mod`` at the slow
 corner). In clock tree synthesis the clock pin is a sink with that
 insertion delay. The Liberty models of section 8 state it as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin.
@@ -292,7 +301,7 @@ against each other. Each copy needs its own ``clk_mod`` and ``clk_fe`` at
 the frequencies of the specification, with jitter inside the block's
 uncertainties (30 ps setup and 8 ps hold on ``clk_mod``, 60 ps and 8 ps on
 ``clk_fe``). The block was timed with a BUFx4 (LVT) driving each clock pin
-directly, with no wire load outside the pin (release-4, the sign-off's
+directly, with no wire load outside the pin (release-5, the sign-off's
 constraints), and the chip's driver must give an edge at least as fast.
 
 5. Port timing
@@ -302,7 +311,7 @@ constraints), and the chip's driver must give an edge at least as fast.
 -----------
 
 The delays outside the block in func mode are given in the following table,
-as the hand-off constraints of release-4 state them (section 8). They count
+as the hand-off constraints of release-5 state them (section 8). They count
 from the clock edge at the mean register arrival, and the least outside
 delay is 0 for every port.
 
@@ -326,15 +335,15 @@ maximum delay of one period of their domain to the reset synchronizers.
 The budgets assume a BUFx4 (LVT) driving each input and a load of 10 fF on
 each output, which is the receiving cell and about 50 um of chip wire. The
 input capacitance that the driver sees is under 1 fF on every data pin (at
-most 0.70 fF), and 18.5 fF on ``scan_en`` and 21.1 fF on ``test_mode``
-(release-4, views, ``ncf_slow.lib``).
+most 0.70 fF), and 18.5 fF on ``scan_en`` and 21.3 fF on ``test_mode``
+(release-5, views, ``ncf_slow.lib``).
 
 5.2 Slack at the ports
 ----------------------
 
 The following table gives the worst slack of each port group against the
 budgets at each corner, without port drivers, as the timing models see the
-ports (release-4, views). Setup and hold are from the block's own
+ports (release-5, views). Setup and hold are from the block's own
 constraints at the mean arrival, each corner in a session of its own. Each
 session reads the extracted parasitics before the constraints, so the
 register at the mean arrival, from which the budgets count, is chosen on the
@@ -344,49 +353,54 @@ extracted clock tree, as in sign-off.
 Group          Slow, setup      Typical, setup   Fast, hold
                and hold (ps)    and hold (ps)    (ps)
 =============  ===============  ===============  ===============
-mod inputs     368.2, 40.5      442.4, 19.7      9.2
-mod outputs    350.1, 108.7     426.5, 73.5      52.9
-fe inputs      612.5, 39.9      749.6, 23.2      12.7
-fe outputs     767.0, 115.2     852.7, 73.2      48.6
-scan inputs    260.8, 22.0      329.4, 10.5      1.9
-scan outputs   222.7, 128.6     304.8, 85.7      60.4
+mod inputs     366.5, 37.5      442.7, 19.1      7.7
+mod outputs    349.8, 108.8     424.2, 71.7      52.2
+fe inputs      612.6, 41.1      749.0, 24.3      13.4
+fe outputs     768.1, 114.5     853.6, 72.5      47.8
+scan inputs    257.1, 26.9      327.7, 17.7      8.1
+scan outputs   206.4, 149.5     293.5, 100.6     73.3
 =============  ===============  ===============  ===============
 
-With a BUFx4 on each input, the worst hold of the block is +3.9 ps at the
-fast corner, at ``scan_in[13]`` (release-4, sign-off). Inside the block the
-worst hold is +5.1 ps at the fast corner, at a write-data pin of SRAM 1 of
-buffer 1 (``u_correlator/u_sram_b1_1/u_macro/wd_in[22]``), and the worst
-setup +37.7 ps at the slow corner, at the coarse step register of tap 5
-(``u_correlator/g_step[5].u_tap/coarse_step[37]``) (release-4, sign-off).
-Paths into the SRAMs rest on the SRAM's typical-only view and are estimates.
+With a BUFx4 on each input, the worst hold at an input of the block is
++9.4 ps at the fast corner, at ``mod_s2_data[6]`` (release-5, sign-off).
+Inside the block the worst hold is +7.1 ps (estimate) at the fast corner, at
+a write-data pin of SRAM 2 of buffer 1
+(``u_correlator/u_sram_b1_2/u_macro/wd_in[20]``), and the worst setup
++35.1 ps at the slow corner, at a response register of the configuration
+port (``u_config/response_data[4]``) (release-5, sign-off). Paths into the
+SRAMs rest on the SRAM's typical-only view and are estimates.
 
 The hold ECO stage, which times hold at the fast corner as sign-off does,
-read +3.9 ps in both modes and listed three endpoints under its margin of
-6 ps: the first flip-flops of the chains behind ``scan_in[13]`` (+3.9 ps)
-and ``scan_in[9]`` (+4.3 ps) and the SRAM pin above (+5.1 ps). Its
-incremental route then stopped on a pin without an access point
-(``u_cancel/u_slice_3/taps[110]$_SDFF_PP0_/SE``), so the stage passed the
-routed database through without the three buffers (release-4, ECO logs).
-These three endpoints therefore keep less hold than the margin.
+read the finished database at -1.3 ps in both modes and listed two endpoints
+under its margin of 6 ps: the first flip-flop of the chain behind
+``scan_in[13]`` (``u_correlator/u_power/square_sum[0]``, -1.3 ps) and
+``wd_in[22]`` of SRAM 1 of buffer 1 (+5.3 ps). It placed a BUFx2 (RVT)
+before each. Its incremental route stopped twice on a pin without an access
+point (DRT-1231), first at
+``u_decimator/u_halfband1/g_phase[3].total_high[0]$_SDFF_PP0_/SE`` and then
+at ``u_correlator/g_running[2].g_stepped.value[13]$_SDFF_PP0_/D``, and each
+next try removed the wires of that pin's cell as well. The third try routed
+12 nets to 0 violations (release-5, ECO logs). At sign-off the two
+endpoints read +21.6 ps and +25.1 ps (estimate) at the fast corner
+(release-5, sign-off).
 
 5.3 Hold margin at the top
 --------------------------
 
 The block meets hold at its inputs with only a few ps of its own at the fast
-corner. An input edge faster than that of the assumed BUFx4 takes 2.0 ps
-from it (release-4, views against sign-off, at ``scan_in[13]``). In
-release-4 the extraction of the flow and the sign-off's own give every net
-the same capacitance (section 8), and the ECO stage on the one and the
-sign-off on the other both read the worst hold as +3.9 ps. Two extractions
-of one earlier layout, one of them made with the platform's RC script
-loaded, differed by 4.2 ps in hold (run eco-1, the runs record of the ECO
-stage). That figure comes from a development run before release 1.0, and no
-release build repeats the comparison. Timed flat in the chip with another
-extraction, a block's hold can therefore read a few ps worse than in its own
-sign-off. The chip must keep at least 6 ps of hold slack on every path that
-ends at a block input, in its own timing with the block's models. The two
-effects above add to 6.2 ps in release-4 (2.0 ps and 4.2 ps), so this
-margin no longer covers both in full.
+corner. An input edge faster than that of the assumed BUFx4 takes 1.7 ps
+from it (release-5, views against sign-off, at ``mod_s2_data[6]``). In
+release-5 the extraction of the flow and the sign-off's own give every net
+the same capacitance (section 8). Two extractions of one earlier layout, one
+of them made with the platform's RC script loaded, differed by 4.2 ps in
+hold (run eco-1, the runs record of the ECO stage). That figure comes from a
+development run before release 1.0, and no release build repeats the
+comparison. Timed flat in the chip with another extraction, a block's hold
+can therefore read a few ps worse than in its own sign-off. The chip must
+keep at least 6 ps of hold slack on every path that ends at a block input,
+in its own timing with the block's models. The two effects above add to
+5.9 ps (1.7 ps in release-5 and 4.2 ps in run eco-1), just inside this
+margin.
 
 6. Resets, test and configuration
 =================================
@@ -418,15 +432,12 @@ directly. ``scan_en`` is 0 in operation and 1 while the chains shift, which
 also opens every clock gate. In shift both clocks run at 100 MHz, and the
 reset pins are held high.
 
-The 16 chains are given in the following table (release-4, the chain report
-of the scan stage, ``scan_chains.rpt``). The scan check of release-4 traced
-the same chains in ``7_final``, holding 9,415 of 9,415 scan flip-flops, but
-failed before the shift, because its cell models held no two-state model of
-the ICGx4 that release 1.2 places at each SRAM. With that model added
-(``tests/scan/scan_cells.v``), the check run by hand on the release database
+The 16 chains are given in the following table (release-5, the chain report
+of the scan stage, ``scan_chains.rpt``). The scan check of release-5 traced
+the same chains in ``7_final``, holding 9,415 of 9,415 scan flip-flops, and
 shifted a pattern through every chain without error (``SCAN PASS: 16
-chains, 2064 shift cycles each``). No chain crosses a clock domain. Only the four
-flip-flops of the two reset synchronizers are outside the chains.
+chains, 2064 shift cycles each``). No chain crosses a clock domain. Only the
+four flip-flops of the two reset synchronizers are outside the chains.
 
 =========  ========  ================  ====================================
 Chains     Clock     Flip-flops each   Total
@@ -497,12 +508,12 @@ the shift ``mu - 3`` to acquire the taps, about 1.05 ms at two updates per
 1,024 ``clk_mod`` cycles. After that, and from a commit on, every update
 uses ``mu``. The long bench run of 1,051,200 cycles matches the model's taps
 and update counts through update decision 2,050, past the end of the
-acquisition (release-4, the acquisition check). The reset value ``mu = 18``
+acquisition (release-5, the acquisition check). The reset value ``mu = 18``
 suits the target. The update is stable for ``mu`` of 11 and more (8 without
 the acquisition) and stalls above about 24 (the specification, section 3.3).
 A smaller ``mu`` follows a drifting modulator faster but keeps more of the
 step's noise in the taps. The following table gives the in-band SNR that the
-bit-exact model gives with the reset settings (release-4, the convergence
+bit-exact model gives with the reset settings (release-5, the convergence
 check, whose figures equal those of run lms-13). Figures rest on the model's
 modulator, not on a measured one.
 
@@ -570,25 +581,25 @@ limits are listed below.
 database ``7_final`` and its extraction, and fails when any view is missing
 or empty, when a hand-off constraint file sources a file or names an inner
 pin, or when the GDS holds a shape above M7. No view is committed. The views
-are given in the following table, with their sizes in release-4. The SPEF
+are given in the following table, with their sizes in release-5. The SPEF
 gives the same total capacitance as the sign-off's own extraction to each of
-its 86,428 nets, once the hierarchy dividers of the two files are made
-alike, and the same sum of 67.44 pF (release-4, views against sign-off,
+its 86,455 nets, once the hierarchy dividers of the two files are made
+alike, and the same sum of 67.48 pF (release-5, views against sign-off,
 compared by a report script).
 
 ===================  ============  =================================================
 File                 Size (bytes)  Content
 ===================  ============  =================================================
-``ncf.gds``          127,793,648   layout, streamed from ``7_final``; the SRAMs are
+``ncf.gds``          127,855,268   layout, streamed from ``7_final``; the SRAMs are
                                    empty cells of their abstract's name
 ``ncf.lef``          95,874        abstract with pins and supply pins, every layer
                                    blocked over the outline
-``ncf_slow.lib``     168,739       timing model, SS 0.63 V 100 C
-``ncf_typical.lib``  168,516       timing model, TT
-``ncf_fast.lib``     168,292       timing model, FF
-``ncf.v``            20,650,418    netlist without supply pins, fill and taps removed
-``ncf_pg.v``         23,253,020    netlist with supply pins
-``ncf.spef``         126,573,008   parasitics of ``7_final``, extracted as sign-off
+``ncf_slow.lib``     168,729       timing model, SS 0.63 V 100 C
+``ncf_typical.lib``  168,522       timing model, TT
+``ncf_fast.lib``     168,287       timing model, FF
+``ncf.v``            20,653,849    netlist without supply pins, fill and taps removed
+``ncf_pg.v``         23,257,261    netlist with supply pins
+``ncf.spef``         126,663,590   parasitics of ``7_final``, extracted as sign-off
                                    extracts them
 ``ncf_func.sdc``     5,727         constraints of func mode
 ``ncf_shift.sdc``    5,219         constraints of shift mode
