@@ -17,15 +17,14 @@ from the specification, section 12.
 
 Every figure below names the run that made it. The figures of the layout,
 the views, the sign-off and the own checks come from run release-5, the
-``make signoff`` of commit ecec87b. That commit keeps the RTL of
-release 1.2. Of its changes to the flow, two bear on the figures below. The
-clock-tree stage gives each port register that the tree clocks early a
-delay buffer on its own clock pin (section 4.2), and the hold ECO tries its
-incremental route again when it stops on a pin without an access point
-(section 5.2). Release 1.2 had changed the SRAM clock gates, which are now
-ICGx4 cells placed beside each SRAM clock pin at the clock-tree stage
-(section 4.2), and given the hold ECO a margin of 6 ps (section 5.2).
-Release 1.1 had changed the LMS update and the outline (section 2.1).
+``make signoff`` of release 1.2 (commit ecec87b), whose RTL is that of
+release 1.1. Release 1.2 changed the SRAM clock gates, which are now ICGx4
+cells placed beside each SRAM clock pin at the clock-tree stage (section
+4.2), gave each port register that the tree clocks early a delay buffer on
+its own clock pin (section 4.2), and gave the hold ECO a margin of 6 ps and
+further tries of its incremental route when it stops on a pin without an
+access point (section 5.2). Release 1.1 had changed the LMS update and the
+outline (section 2.1).
 
 Release-5 is one uninterrupted ``make signoff`` of a clean clone of commit
 ecec87b with an empty HOME. Every stage from synthesis to the views ran in

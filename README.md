@@ -52,8 +52,10 @@ release 1.1 (commit 552fce4). Its sign-off step gives `SIGNOFF PASS ncf: 28
 passed`, and `signoff run signoff/ncf.toml --release` on the same database
 gives `SIGNOFF PASS ncf: 28 passed` as well (run signoff-7). Every own check
 passes but the listed `check-lms-convergence`, whose row stays in
-`signoff/pending`. The block is signed off by the sign-off command, with
-the LMS convergence target of the specification, section 3.5, still open.
+`signoff/pending`. The sign-off command passes, but the block is **not
+signed off** as a whole while that own check fails: the LMS convergence
+target of the specification, section 3.5, is still missed on three of nine
+cases.
 
 An earlier build of the same release, run release-4 (commit c9f7cb2), was
 restarted five times after faults of its own ECO and views stages and
