@@ -124,4 +124,5 @@ release-5       global route      +6.7    0     +15.0  0         -     -       r
 release-5       detailed route    -       -     -      0         0     -       release-1.2.rst
 release-5       make signoff      +35.1   0     +7.1   0         0     12,184  release-1.2.rst
 signoff-7       sign-off          +35.1   0     +7.1   -         0     12,184  release-1.2.rst
+signoff-8       sign-off          +35.1   0     +7.1   -         0     12,184  release-1.2.rst
 ==============  ================  ======  ====  =====  ========  ====  ======  ==============

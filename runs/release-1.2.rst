@@ -521,6 +521,13 @@ The release bars pass with the ``lms_convergence`` row in the pending list,
 since that row names one of the project's own checks and not an item of the
 command.
 
+Run signoff-8 is ``signoff run signoff/ncf.toml --record -j 8`` on the same
+database from the same clone (1,427 s). It wrote release-5's figures to
+``runs/signoff.csv``, against which later runs are compared, and gave::
+
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ncf: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
 Continuous integration
 ----------------------
 

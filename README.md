@@ -57,6 +57,10 @@ signed off** as a whole while that own check fails: the LMS convergence
 target of the specification, section 3.5, is still missed on three of nine
 cases.
 
+The commits after ecec87b change documents, pictures and
+`runs/signoff.csv`, which the sign-off command wrote from release-5's
+database with `--record` (run signoff-8).
+
 An earlier build of the same release, run release-4 (commit c9f7cb2), was
 restarted five times after faults of its own ECO and views stages and
 failed the port skew goal (32.7 ps against 30 ps, runs signoff-5 and
