@@ -125,4 +125,5 @@ release-5       detailed route    -       -     -      0         0     -       r
 release-5       make signoff      +35.1   0     +7.1   0         0     12,184  release-1.2.rst
 signoff-7       sign-off          +35.1   0     +7.1   -         0     12,184  release-1.2.rst
 signoff-8       sign-off          +35.1   0     +7.1   -         0     12,184  release-1.2.rst
+ci-1.2c         make ci           -       -     -      -         -     -       release-1.2.rst
 ==============  ================  ======  ====  =====  ========  ====  ======  ==============

@@ -533,6 +533,8 @@ Continuous integration
 
 ``.ci/run`` on a clean clone of commit ecec87b with an empty HOME, beside
 the release build: ``ci: 13 passed, 0 failed`` in 1,501 s (run ci-1.2b).
+Again on a clean clone of commit a3ea94a, after the documents, pictures and
+record of release-5: ``ci: 13 passed, 0 failed`` in 1,546 s (run ci-1.2c).
 
 Not run or not met
 ------------------
