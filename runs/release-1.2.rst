@@ -2,9 +2,9 @@
 .. release-1.2.rst  Build and sign-off of release 1.2
 .. ----------------------------------------------------------------------------
 
-=============================================================================================
+================================================================================================
 Release 1.2: runs cts-3, cts-4, hold-1, release-4, signoff-5, signoff-6, cts-5, eco-5, release-5
-=============================================================================================
+================================================================================================
 
 Release 1.2 closes the physical design of the release 1.1 RTL, which is
 unchanged. The changes are in the clock-tree, route and ECO stages and in the
@@ -408,7 +408,7 @@ ECO lists       5        2 endpoints under 6 ps at FF: the scan input of
 ECO             41       one BUFx2 before each; tries 1 and 2 stopped on
                          DRT-1231, try 3 routed 12 nets to 0 violations
 views           12       VIEWS PASS: 10 views; GDS LAYERS PASS
-sign-off        30       SIGNOFF PASS (below)
+sign-off        25       SIGNOFF PASS (below)
 ==============  =======  ======================================================
 
 The ECO's tries stopped on pins of cells far from both buffers, as in runs
@@ -450,24 +450,24 @@ release, against release-3 and release-4, are given in the following table.
 Power, IR drop and the SRAM paths rest on the SRAM's typical-only view and
 are estimates.
 
-============================  ==============  ==============  ==============
-Figure                        release-3       release-4       release-5
-============================  ==============  ==============  ==============
-Setup slack, SS               +25.1 ps        +37.7 ps        +35.1 ps
-Hold slack, FF                +0.5 ps         +3.9 ps         +7.1 ps
-Worst slew, SS                0.337 ns        0.307 ns        0.285 ns
-Worst slew, FF                -               0.3189 ns       0.282 ns
-SRAM clock pin slew, SS       0.337 ns        0.0625 ns       0.0626 ns
-Port register skew, SS        21.1 ps         32.7 ps         20.3 ps
-Clock skew                    -               -               62.4 ps
-Static IR drop                0.80%           0.83% (5.78 mV) 0.83% (5.78 mV)
-Power                         64.9 mW         64.9 mW         64.9 mW
-Placed cells                  86,639          86,744          86,771
-Cell area                     12,174 um2      12,182 um2      12,184 um2
-Wire                          430,192 um      429,704 um      429,751 um
-Coverage, lines / branches    99.2 / 98.8%    99.2 / 98.8%    99.2 / 98.8%
-Mutants, all / control        96.7 / 100%     96.7 / 100%     96.7 / 100%
-============================  ==============  ==============  ==============
+============================  ================  ================  ================
+Figure                        release-3         release-4         release-5
+============================  ================  ================  ================
+Setup slack, SS               +25.1 ps          +37.7 ps          +35.1 ps
+Hold slack, FF                +0.5 ps           +3.9 ps           +7.1 ps
+Worst slew, SS                0.337 ns          0.307 ns          0.285 ns
+Worst slew, FF                -                 0.3189 ns         0.282 ns
+SRAM clock pin slew, SS       0.337 ns          0.0625 ns         0.0626 ns
+Port register skew, SS        21.1 ps           32.7 ps           20.3 ps
+Clock skew                    -                 -                 62.4 ps
+Static IR drop                0.80%             0.83% (5.78 mV)   0.83% (5.78 mV)
+Power                         64.9 mW           64.9 mW           64.9 mW
+Placed cells                  86,639            86,744            86,771
+Cell area                     12,174 um2        12,182 um2        12,184 um2
+Wire                          430,192 um        429,704 um        429,751 um
+Coverage, lines / branches    99.2 / 98.8%      99.2 / 98.8%      99.2 / 98.8%
+Mutants, all / control        96.7 / 100%       96.7 / 100%       96.7 / 100%
+============================  ================  ================  ================
 
 The mutant run leaves the survivor of release 1.1 (``held_carry_n[33]``,
 above and in ``runs/release-1.1.rst``). The worst slew at FF fell from
