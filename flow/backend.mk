@@ -47,7 +47,7 @@ export BACKEND_SRAM_GATE    = ICGx4_ASAP7_75t_L
 
 # Port registers more than this many ps early against the mean register
 # arrival at SS get delay buffers on their clock pins, against sign-off's
-# 30 ps (specification, section 9.1)
+# 30 ps (specification, section 9)
 export BACKEND_PORT_EARLY  ?= 15
 export BACKEND_PORT_DELAY   = BUFx2_ASAP7_75t_L
 

@@ -255,8 +255,8 @@ on release-5.
 - The ECO's incremental route stops on pins without an access point
   (DRT-1231) on cells that it did not touch. The recipe's tries mend it by
   routing those cells again (three tries in release-5), but the cause in
-  the router was not found, and a fifth stop would pass the routed database
-  through unchanged.
+  the router was not found, and a fourth stop would pass the routed
+  database through unchanged.
 - The worst slew is 0.285 ns at SS against 0.32 ns (run release-5). In
   release-4 the same input of slice 2 reached 0.3189 ns at FF, 1 ps under
   the limit; the routes of the two releases were not compared to find why.
