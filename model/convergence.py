@@ -38,6 +38,7 @@ FROM_ZERO_DB   = 3.0
 FROM_IDEAL_DB  = 1.0
 UPDATES        = 4000
 FREEZE_BLOCKS  = 40
+MEDIAN_UPDATES = 1000
 SCATTER_BLOCKS = 600
 RULES          = getattr(ncf_model, "RULES", ("dual", "shaping", "dither", "fullband"))
 
@@ -53,23 +54,26 @@ BUILT_RULE     = inspect.signature(ncf_model.run).parameters["rule"].default
 # blocker is (amplitude, bin). idle is the number of updates from blocks
 # without the sine ahead of the case's updates. Every case runs from taps at
 # 0 and from the ideal taps of its own mismatch set, and each tap set is
-# judged on the case's sine.
+# judged on the case's sine. The blocker runs with a second seed as well,
+# because its figure after the last update swings by several dB with the
+# draw.
 Case = collections.namedtuple("Case", "key label amplitude signal_bin seed mismatch dither blocker idle")
 
 CASES = (
-    #    key          label                amplitude  bin   seed  set  dither  blocker      idle
-    Case("inband-6",  "-6 dBFS",           0.5,       127,  1,    "A", True,   None,        0),
-    Case("inband-20", "-20 dBFS",          0.1,       301,  2,    "A", True,   None,        0),
-    Case("edge",      "-6 dBFS edge",      0.5,       2617, 3,    "A", True,   None,        0),
-    Case("blocker",   "-20 dBFS blocker",  0.1,       301,  4,    "A", True,   (0.5, 9829), 0),
-    Case("idle",      "-6 dBFS idle",      0.5,       127,  5,    "A", True,   None,        1000),
-    Case("no-dither", "-6 dBFS no dither", 0.5,       127,  6,    "A", False,  None,        0),
-    Case("set-b",     "-6 dBFS set B",     0.5,       127,  7,    "B", True,   None,        0),
-    Case("set-c",     "-6 dBFS set C",     0.5,       127,  8,    "C", True,   None,        0),
-    Case("set-d",     "-6 dBFS set D",     0.5,       127,  9,    "D", True,   None,        0),
+    #    key          label                 amplitude  bin   seed  set  dither  blocker      idle
+    Case("inband-6",  "-6 dBFS",            0.5,       127,  1,    "A", True,   None,        0),
+    Case("inband-20", "-20 dBFS",           0.1,       301,  2,    "A", True,   None,        0),
+    Case("edge",      "-6 dBFS edge",       0.5,       2617, 3,    "A", True,   None,        0),
+    Case("blocker",   "-20 dBFS blocker",   0.1,       301,  4,    "A", True,   (0.5, 9829), 0),
+    Case("blocker-2", "-20 dBFS blocker 2", 0.1,       301,  11,   "A", True,   (0.5, 9829), 0),
+    Case("idle",      "-6 dBFS idle",       0.5,       127,  5,    "A", True,   None,        1000),
+    Case("no-dither", "-6 dBFS no dither",  0.5,       127,  6,    "A", False,  None,        0),
+    Case("set-b",     "-6 dBFS set B",      0.5,       127,  7,    "B", True,   None,        0),
+    Case("set-c",     "-6 dBFS set C",      0.5,       127,  8,    "C", True,   None,        0),
+    Case("set-d",     "-6 dBFS set D",      0.5,       127,  9,    "D", True,   None,        0),
 )
 
-# Cases outside the nine of the check, run with --extra or by key. Set E
+# Cases outside the check, run with --extra or by key. Set E
 # has a stage-2 loop error, which no rule's stage-2 noise term follows.
 EXTRA_CASES = (
     Case("set-e",     "-6 dBFS set E",     0.5,       127,  10,   "E", True,   None,        0),
@@ -259,6 +263,13 @@ def report_from_zero(case, figure, track, misses):
           "within from update %s on, median of the last half %.1f dB"
           % (case.label, figure, len(track), final, FROM_ZERO_DB, within[0] if within else "none",
              stays if stays else "none", np.median(track[len(track) // 2:]) if track else float("nan")))
+
+    # The median of the last updates is printed but not judged. It shows
+    # whether the figure after the last update is typical of the taps.
+    last = track[-MEDIAN_UPDATES:]
+    print("%-18s from 0      median of updates %d to %d %.1f dB, %.1f dB from the ideal taps"
+          % (case.label, len(track) - len(last) + 1, len(track),
+             np.median(last) if last else float("nan"), np.median(last) - figure if last else float("nan")))
     if not final >= target:
         misses.append("%s from 0: %.1f dB after %d updates, target %.1f dB" % (case.label, final, len(track), target))
 
@@ -291,7 +302,7 @@ def arguments():
                         % (ncf_model.MU_RESET, ncf_model.FILTERED_MU))
     parser.add_argument("--jobs", type=int, default=4, help="processes")
     parser.add_argument("--cases", nargs="+", choices=[case.key for case in CASES + EXTRA_CASES],
-                        help="cases to run, the nine of the check by default")
+                        help="cases to run, those of the check by default")
     parser.add_argument("--extra", action="store_true", help="add the cases outside the check (set E)")
     parser.add_argument("--subset", choices=sorted(SUBSETS), help="named subset, from the ideal taps only")
     return parser.parse_args()

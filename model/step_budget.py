@@ -33,6 +33,7 @@ BLOCKS        = 400
 BAND_EDGE     = 0.05
 BAND_POINTS   = 64
 LSB_PER_DB    = 1.9
+CLOCK_HZ      = 1.0e9
 SOURCES       = ("input", "stage-2 noise", "leakage", "rounding", "control sum", "correction term", "all")
 
 # name, amplitude, signal bin of the 8192-point output window, seed, blocker
@@ -202,6 +203,48 @@ def budget(name, sums, covariance, rule, mu):
 
 
 # ----------------------------------------------------------------------------
+# Loop gains and time constants
+# ----------------------------------------------------------------------------
+
+def direction_bases():
+    # Orthonormal bases of the built rule's three rates and of the tap sum.
+    # The gain direction and the differences of taps 1 to 5 span the zero-sum
+    # vectors of taps 0 to 5.
+    unit = np.eye(TAPS)
+    gain = np.zeros(TAPS)
+    gain[:3] = ncf_model.GAIN_DIRECTION
+    vectors = [gain] + [unit[j] - unit[j + 1] for j in range(1, TAPS - 1)]
+    q, _ = np.linalg.qr(np.array(vectors).T)
+    return (("gain", q[:, :1]), ("model", q[:, 1:ncf_model.MODEL_TAPS - 1]),
+            ("rest", q[:, ncf_model.MODEL_TAPS - 1:]), ("sum", np.full((TAPS, 1), 1.0 / np.sqrt(TAPS))))
+
+
+def loop_gains(covariance, rule, mu):
+    # Tap error x changes by gain J x a block, so each eigenvalue of gain J
+    # is the loop gain of one direction. The tap sum is not adapted and gives
+    # the zero eigenvalue, which is left out.
+    lag_map, scale = rule_map(rule)
+    gain = scale / 2.0 ** mu / 2.0 ** ncf_model.FRACTION_BITS
+    values, vectors = np.linalg.eig(gain * jacobian(lag_map, covariance))
+    order = np.argsort(np.real(values))
+    rows = []
+    for index in order[:TAPS if rule == "dual" else TAPS - 1]:
+        vector = np.real(vectors[:, index])
+        vector /= np.linalg.norm(vector)
+        shares = [float(np.sum((basis.T @ vector) ** 2)) for _, basis in direction_bases()]
+        rows.append((-float(np.real(values[index])), shares))
+    return rows
+
+
+def print_loop_gains(name, covariance, rule, mu):
+    block_seconds = ncf_model.BUFFER_OFFSET / CLOCK_HZ
+    for loop_gain, shares in loop_gains(covariance, rule, mu):
+        print("%-10s %-9s %3d %12.3e %12.0f %10.2f %s"
+              % (name, rule, mu, loop_gain, 1.0 / loop_gain, 1e3 * block_seconds / loop_gain,
+                 " ".join("%6.2f" % share for share in shares)))
+
+
+# ----------------------------------------------------------------------------
 # In-band SNR near the ideal taps
 # ----------------------------------------------------------------------------
 
@@ -249,6 +292,8 @@ def main():
                              "the built rule and %d for the filtered rule" % ncf_model.FILTERED_MU)
     parser.add_argument("--rules", nargs="+", choices=("dual", "subspace", "filtered"), default=("dual", "subspace"))
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--loop", action="store_true",
+                        help="also give the loop gain a block and the time constant of each direction of the taps")
     parser.add_argument("--sensitivity", action="store_true",
                         help="also give the in-band SNR of the ideal taps with small offsets")
     arguments = parser.parse_args()
@@ -270,6 +315,16 @@ def main():
             cost = 10.0 * np.log10(1.0 + (10.0 ** 0.1 - 1.0) * (spread / LSB_PER_DB) ** 2)
             print("%-10s %-9s %s %10.2f %8.2f" % (name, rule, " ".join(
                 "%14s" % ("-" if row[source] is None else "%.1f" % row[source]) for source in SOURCES), spread, cost))
+    if arguments.loop:
+        print("loop gain a block of each direction of the taps, with its time constant in blocks and in ms at two "
+              "blocks per %d cycles of %.1f GHz, and its share of the gain, model, rest and sum directions"
+              % (2 * ncf_model.BUFFER_OFFSET, CLOCK_HZ / 1e9))
+        print("%-10s %-9s %3s %12s %12s %10s %6s %6s %6s %6s"
+              % ("case", "rule", "mu", "loop gain", "blocks", "ms", "gain", "model", "rest", "sum"))
+        for name, sums, covariance in results:
+            for rule in arguments.rules:
+                default = {"dual": 14, "subspace": ncf_model.MU_RESET, "filtered": ncf_model.FILTERED_MU}[rule]
+                print_loop_gains(name, covariance, rule, arguments.mu if arguments.mu is not None else default)
     if arguments.sensitivity:
         sensitivity()
     return 0
