@@ -126,4 +126,12 @@ release-5       make signoff      +35.1   0     +7.1   0         0     12,184  r
 signoff-7       sign-off          +35.1   0     +7.1   -         0     12,184  release-1.2.rst
 signoff-8       sign-off          +35.1   0     +7.1   -         0     12,184  release-1.2.rst
 ci-1.2c         make ci           -       -     -      -         -     -       release-1.2.rst
+lms-32          model             -       -     -      -         -     -       lms.rst
+lms-33          model             -       -     -      -         -     -       lms.rst
+lms-34          model             -       -     -      -         -     -       lms.rst
+lms-35          model             -       -     -      -         -     -       lms.rst
+lms-36          model             -       -     -      -         -     -       lms.rst
+lms-37          model             -       -     -      -         -     -       lms.rst
+lms-38          model             -       -     -      -         -     -       lms.rst
+lms-39          model             -       -     -      -         -     -       lms.rst
 ==============  ================  ======  ====  =====  ========  ====  ======  ==============

@@ -631,3 +631,198 @@ for sets A to D but which no run at the settled shift has reached. The
 capture path was not placed or routed, and the candidate has no RTL, so the
 cell figures stay estimates. Tracking was run for one leak drift and one
 gain drift of set A only.
+
+==========================================================================
+Runs lms-32 to lms-39: the built rule's median, time constants and leak
+==========================================================================
+
+These runs measure the built zero-sum rule on the model of the commit that
+adds this record, whose rule code they leave as it is. Runs lms-32, lms-33
+and lms-35 are commands of the repository. The others used scripts kept
+outside it, which run ``ncf_model.run`` on a stimulus from
+``convergence.make_stimulus`` with the writes of the run and judge tap sets
+with ``convergence.snr_of_taps``, as in runs lms-23 to lms-30. Every run used
+at most four processes.
+
+Check
+-----
+
+The check now prints, for every case from 0, the median of updates 3,001 to
+4,000, which it does not judge. It also has a case ``blocker-2``, the
+blocker case with seed 11, which is judged like the others. The check so has
+ten cases and 20 targets instead of nine and 18. Run lms-32 is ``python3 -B
+model/convergence.py --jobs 4`` (296 s, exit status 1). The
+``check-lms-convergence`` target runs the same command with ``--jobs 6``.
+Its lines for the two blocker seeds and its misses::
+
+    -20 dBFS blocker   from 0      ideal 70.6 dB, after update 4000 71.1 dB, first within 3 dB at 1466, within from update 1788 on, median of the last half 71.0 dB
+    -20 dBFS blocker   from 0      median of updates 3001 to 4000 71.2 dB, 0.6 dB from the ideal taps
+    -20 dBFS blocker 2 from 0      ideal 70.6 dB, after update 4000 64.9 dB, first within 3 dB at 704, within from update none on, median of the last half 63.8 dB
+    -20 dBFS blocker 2 from 0      median of updates 3001 to 4000 64.3 dB, -6.3 dB from the ideal taps
+    -20 dBFS blocker 2 from ideal  ideal 70.6 dB, lowest 70.3 dB at update 403, 0 of 4000 updates more than 1 dB below, median 70.9 dB
+    miss       -6 dBFS edge from 0: 74.1 dB after 4000 updates, target 81.2 dB
+    miss       -6 dBFS edge from ideal: lowest 80.3 dB, target 83.2 dB
+    miss       -20 dBFS blocker from ideal: lowest 69.3 dB, target 69.6 dB
+    miss       -20 dBFS blocker 2 from 0: 64.9 dB after 4000 updates, target 67.6 dB
+    miss       -6 dBFS set C from 0: 78.7 dB after 4000 updates, target 82.3 dB
+    LMS CONVERGENCE FAIL
+
+The nine cases of run lms-13 give its figures. The following table gives the figures from 0 after update 4,000 and
+the new median, in dB.
+
+==================  =====  ======  ============  ======  ===========
+Case                Ideal  Target  After update  Median  Median less
+                                   4,000                 ideal
+==================  =====  ======  ============  ======  ===========
+-6 dBFS             84.3   81.3    84.0          84.0    -0.3
+-20 dBFS            70.7   67.7    69.9          69.9    -0.9
+-6 dBFS edge        84.2   81.2    74.1          74.6    -9.6
+Blocker, seed 4     70.6   67.6    71.1          71.2    +0.6
+Blocker, seed 11    70.6   67.6    64.9          64.3    -6.3
+-6 dBFS idle        84.2   81.2    83.3          83.3    -0.8
+-6 dBFS no dither   84.5   81.5    83.2          83.1    -1.3
+-6 dBFS set B       84.6   81.6    81.7          81.4    -3.2
+-6 dBFS set C       85.3   82.3    78.7          78.8    -6.5
+-6 dBFS set D       85.2   82.2    83.2          83.0    -2.1
+==================  =====  ======  ============  ======  ===========
+
+The median agrees with the last update within 0.6 dB in every case. Set B
+passes on its last update by 0.1 dB while its median lies 0.2 dB under the
+target, so that pass rests on the draw. The second
+seed adds one miss, the blocker from 0, and it passes from the ideal taps,
+where the first seed misses.
+
+Run lms-33 is ``make check-lms-convergence-bad`` (133 s), which still fails
+as it should on the rule of release 1.0::
+
+    miss       -6 dBFS from ideal: lowest 61.9 dB, target 83.3 dB
+    lms_convergence_bad: failed as expected
+
+Its log gives 72.5 dB after update 4,000 from 0 and a median of updates
+3,001 to 4,000 of 74.0 dB. The short subset (``python3 -B
+model/convergence.py --jobs 4 --subset short``, 14 s) passes with the
+figures of before.
+
+Run lms-39 judged the final taps of both blocker seeds on both seeds'
+inputs. Seed 11's taps give 64.9 dB on either input and seed 4's 71.1 dB,
+so the taps and not the judged window set the figure. Both tap sets lie
+about 290 tap LSBs off the ideal ones along the middle directions and 13 to
+14 along the slowest. Their in-band tap error is 2.0 tap LSBs for seed 4 and
+7.4 for seed 11.
+
+Time constants
+--------------
+
+Run lms-35 is ``python3 -B model/step_budget.py --jobs 4 --rules subspace
+--loop`` (7 s). The new ``--loop`` part takes the Jacobian of the step at the
+ideal taps, as the budget does, times the gain of the shift, and gives each
+eigenvalue as the loop gain of one direction a block, with the direction's
+shares of the rule's three rates and of the tap sum. The budget lines are
+those of budget-2. Its lines for the -6 dBFS case::
+
+    case       rule       mu    loop gain       blocks         ms   gain  model   rest    sum
+    -6 dBFS    subspace   18    5.738e-04         1743       0.89   1.00   0.00   0.00   0.00
+    -6 dBFS    subspace   18    4.420e-05        22624      11.58   0.00   1.00   0.00   0.00
+    -6 dBFS    subspace   18    4.346e-05        23007      11.78   0.00   1.00   0.00   0.00
+    -6 dBFS    subspace   18    1.101e-05        90825      46.50   0.00   0.00   1.00   0.00
+    -6 dBFS    subspace   18    1.088e-05        91938      47.07   0.00   0.00   1.00   0.00
+
+Over the four cases the loop gain is 5.61e-4 to 5.74e-4 along ``d``,
+4.31e-5 to 4.43e-5 along the four middle directions and 1.08e-5 to 1.10e-5
+along the two slowest, each eigenvector wholly within its rate. The ratios
+of 13 and 4 between the rates are those of the weights (416, 32 and 8). The
+same command with ``--rules dual subspace filtered`` gives the candidate's
+loop gains at shift 22 as 3.7e-5 to 1.28e-6 a block (27,000 to 780,000
+blocks), those that run lms-24 took from a script outside the repository.
+
+Run lms-37 checks them on the model. It commits the ideal taps of set A
+plus an offset of about 200 tap LSBs along one eigenvector of the -6 dBFS
+case, runs 4,000 updates at shift 18 on the check's -6 dBFS input and
+projects the difference from a run from the ideal taps onto the same
+eigenvector (54 s)::
+
+    direction 0: predicted 5.738e-04 a block (1743 blocks), ... measured 5.747e-04 a block (1740 blocks)
+    direction 1: predicted 4.420e-05 a block (22624 blocks), ... measured 4.516e-05 a block (22141 blocks)
+    direction 5: predicted 1.101e-05 a block (90825 blocks), ... measured 9.507e-06 a block (105188 blocks)
+    direction 6: predicted 1.088e-05 a block (91938 blocks), ... measured 1.084e-05 a block (92251 blocks)
+
+The offsets along the slowest directions fell by only 2% to 4% in 4,000
+updates, so their measured figures are coarse. The specification, section
+3.3, gives the time constants from lms-35.
+
+Leaky modulator
+---------------
+
+Run lms-34 repeats run lms-28 for the built rule (set A with a leak of 0.95,
+seed 5, a -6 dBFS sine in bin 127, ideal taps -2018 3874 -1680 -387 190 38
+-21 -4 with a sum of -8) and adds two writes of ``MU``. It gives the figures
+of lms-28 exactly (98 s). A first try on an input six blocks longer gave
+figures within 0.2 dB of these.
+
+================================================  ============  ==============
+Procedure                                         After 4,000   Median, 3,001
+                                                  updates       to 4,000
+================================================  ============  ==============
+Reset, sum 0                                      76.1          75.7
+Commit of 0 0 0 0 0 0 0 -8, ``MU`` 18             66.7          66.3
+The same with ``MU`` 15, 18 after update 2,048    72.8          72.4
+The same with ``MU`` 15 throughout                79.0          77.0
+================================================  ============  ==============
+
+The commit ends the acquisition, so after it the update runs at the
+written ``MU`` from the first block. The middle directions (22,600 blocks at
+shift 18, 2,800 at 15) are far from settled after 4,000 updates in every
+row. Run lms-36 ran the same input over 8,000 updates (119 s), with the taps
+judged every 50 updates and at every update from 3,001 to 4,000 and 7,001
+to 8,000. The ideal taps give 83.1 dB.
+
+==  ========================================  =======  =======  =======  ===========
+Id  Procedure                                 Update   Update   Update   First
+                                              1,000    4,000    8,000    within 1 dB
+==  ========================================  =======  =======  =======  ===========
+a   Reset, sum 0                              70.6     76.4     78.9     never
+b   Commit of the sum, ``MU`` 18              61.7     66.9     68.5     never
+c   Commit of the sum, ``MU`` 15, 18 after    68.3     72.9     74.7     never
+    update 2,048
+d   Commit of the sum, ``MU`` 12, 15 after    82.2     83.0     83.3     850
+    update 2,048, 18 after 4,096
+e   Commit of the ideal taps, ``MU`` 18       83.1     83.1     83.1     1
+f   Reset, sum 0, ``MU`` 15 (shift 12 in the  81.7     80.7     80.8     550, not
+    acquisition), 18 after update 4,096                                  kept
+==  ========================================  =======  =======  =======  ===========
+
+Procedure d settles in the middle directions at shift 12 (about 360
+blocks) and ends at -2019 3874 -1681 -387 188 39 -18 -4, within 3 LSBs of
+the ideal taps. Procedure f takes the same shifts with the sum at 0 and ends 2.4 dB
+lower, which is the cost of the sum alone. The lowest figure of e over the
+judged updates is 82.8 dB.
+
+Run lms-38 ran a, d (without the write of 18, which falls after update
+4,000) and e on the same leak with the sine at 0.8 of the band edge (bin
+2617, seed 3) and with the -20 dBFS sine and the -6 dBFS blocker (seed 4),
+over 4,000 updates (72 s). The following table gives the median of updates
+3,001 to 4,000.
+
+=====================  =====  =====  =====  =====
+Input                  Ideal  a      d      e
+=====================  =====  =====  =====  =====
+-6 dBFS band edge      83.2   80.7   76.2   83.2
+-20 dBFS with blocker  69.1   57.6   62.4   68.5
+=====================  =====  =====  =====  =====
+
+At shift 15 the input's share of the step keeps more noise in the taps,
+and d loses 4.5 dB against a at the band edge. With the blocker a has not
+settled, and d gains 4.8 dB over it. With the blocker e falls to 67.6 dB at
+its lowest over updates 3,001 to 4,000, 1.5 dB under the ideal taps. The integration notes, section 6.4, give the procedures from
+these runs.
+
+Not checked
+-----------
+
+``make check-lms-convergence`` itself was not run, because it asks for six
+processes; its command was run with four. The leak procedures ran on one
+leak of 0.95 and one seed for each input, and the calibration that gives the sum
+or the taps is not modelled. No bench run on the RTL covers the writes of
+``MU`` after a commit. The convergence check still has no drift case and no
+case from a committed sum (the design review, section 5, F6 and F7), and
+the check was not run on the filtered candidate or with ``--extra``.
