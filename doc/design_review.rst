@@ -704,8 +704,9 @@ wire was not timed. The findings are listed in the following table.
      - The blocker case is counted as missed by about 5 dB. The check judges
        the last update only, and should also judge the median of the last
        1,000 updates from 0, so that no rule passes or fails on one block.
-     - ``check-lms-convergence`` case ``blocker`` with a second seed (open);
-       run lms-29
+     - ``check-lms-convergence`` case ``blocker-2`` (seed 11, judged) and
+       the median of updates 3,001 to 4,000 from 0 (printed, not judged),
+       run lms-32 on the built rule; runs lms-29 and lms-39
    * - F3
      - The record puts set B's miss from 0 (79.8 dB against 81.6) on the tap
        sum, which the rule keeps at 0 while set B's ideal taps sum to 2. Set
@@ -764,7 +765,9 @@ wire was not timed. The findings are listed in the following table.
        taps. Specification section 4.3, the integration notes and the model
        change.
      - a convergence case from a committed sum on a modulator with a leak of
-       0.95 (open); run lms-28
+       0.95 (open); runs lms-28 and lms-34, and for the built rule the
+       procedure of the integration notes, section 6.4 (runs lms-36 and
+       lms-38)
    * - F7
      - No run followed the modulator after convergence. With set A's taps
        committed and the leak moved to set D's 0.975, the taps lose 8.1 dB,
@@ -778,7 +781,9 @@ wire was not timed. The findings are listed in the following table.
      - The specification states the time constants at the settled shift, so
        that a drift rate can be judged against them, and the convergence
        check gets a drift case (set A's taps on set D).
-     - a drift case in ``check-lms-convergence`` (open); run lms-27
+     - a drift case in ``check-lms-convergence`` (open); run lms-27, and
+       the built rule's time constants in the specification, section 3.3
+       (runs lms-35 and lms-37)
    * - F8
      - Lane 0 of row 0 holds the stage-2 sample of the input cycle before
        the block (frame cycle 1023 or 511), which enters the sum of tap

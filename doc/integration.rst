@@ -498,9 +498,7 @@ The update adapts the taps in the zero-sum vectors only, so it never changes
 the sum of the taps: reset sets it to 0 and a commit to the committed taps'
 sum (the specification, section 3.3). For a stage-1 loop whose integrator
 leak factor is at least about 0.975, 0 is close enough to the best sum. A
-modulator with more leak needs its sum, ``-H(1) 2^14 / g``, committed once
-from a calibration of the stage-1 loop, after which the update adapts the
-rest.
+modulator with more leak needs its sum committed (below).
 
 The update has two phases. After reset, the first 2,048 applied updates use
 the shift ``mu - 3`` to acquire the taps, about 1.05 ms at two updates per
@@ -510,11 +508,18 @@ and update counts through update decision 2,050, past the end of the
 acquisition (release-5, the acquisition check). The reset value ``mu = 18``
 suits the target. The update is stable for ``mu`` of 11 and more (8 without
 the acquisition) and stalls above about 24 (the specification, section 3.3).
-A smaller ``mu`` follows a drifting modulator faster but keeps more of the
-step's noise in the taps. The following table gives the in-band SNR that the
-bit-exact model gives with the reset settings (release-5, the convergence
-check, whose figures equal those of run lms-13). Figures rest on the model's
-modulator, not on a measured one.
+The specification, section 3.3, gives the time constants of the update's
+directions. At ``mu`` 18 they are about 0.9 ms along the stage-2 gain
+direction, 11.7 ms for the other directions of taps 0 to 5 and 47 ms for
+the tails on taps 6 and 7, and each step of ``mu`` halves or doubles them.
+The update lags a drift of the modulator by about the drift rate times the
+time constant of the directions that the drift moves, and a drift of the
+stage-1 loop's leak or feedback moves mostly taps 0 to 5. A smaller ``mu``
+follows a drift faster but keeps more of the step's noise in the taps. The
+following table gives the in-band SNR that the bit-exact model gives with
+the reset settings (release-5, the convergence check, whose figures equal
+those of run lms-13, and run lms-32 for the blocker's second seed). Figures
+rest on the model's modulator, not on a measured one.
 
 =================================  =========  ============  ============  ============
 Case                               Ideal      From reset,   From reset,   From a commit
@@ -525,17 +530,56 @@ Case                               Ideal      From reset,   From reset,   From a
 -20 dBFS in-band sine              70.7 dB    update 1,300  69.9 dB       70.4 dB
 -6 dBFS at 0.8 of the band edge    84.2 dB    update 953    74.1 dB       80.3 dB
 -20 dBFS sine, -6 dBFS blocker     70.6 dB    update 1,466  71.1 dB       69.3 dB
+The same, second seed              70.6 dB    update 704    64.9 dB       70.3 dB
 1,000 idle blocks, then -6 dBFS    84.2 dB    update 874    83.3 dB       84.2 dB
 -6 dBFS, dither off                84.5 dB    update 931    83.2 dB       84.4 dB
 =================================  =========  ============  ============  ============
 
-From reset, the taps settle within 3 dB of the ideal taps after about 1,000
-updates (0.5 ms) and stay there. From a commit of good taps the update keeps
-them within 1 dB, except near the band edge and with a strong blocker (the
-specification, section 3.5, and the block's list of pending items). With a
-signal that stays near the band edge for milliseconds, the taps should be
-committed and ``freeze`` set, or the update run only while the signal lies
-lower in the band.
+From reset with the signal in the band, the taps settle within 3 dB of the
+ideal taps after about 1,000 updates (0.5 ms) and stay there. At the band
+edge, and with the blocker on its second seed, they reach 3 dB but do not
+stay. From a commit of good taps the update keeps them within 1 dB, except
+near the band edge and with a strong blocker (the specification, section
+3.5, and the block's list of pending items). With a signal that stays near
+the band edge for milliseconds, the taps should be committed and ``freeze``
+set, or the update run only while the signal lies lower in the band.
+
+A modulator with more leak needs its sum, ``-H(1) 2^14 / g``, from a
+calibration of the stage-1 loop. A commit ends the acquisition, so a commit
+of the sum alone leaves the update at ``mu``, where the middle directions of
+the taps take about 11.7 ms (the specification, section 3.3), and the taps
+end far from the ideal ones. The following table gives the procedures that
+were run on the model for a leak of 0.95 (sum -8) with a -6 dBFS sine in the
+band, whose ideal taps give 83.1 dB (run lms-36, in-band SNR in dB). Run
+lms-28 gives 76.1 and 66.7 dB for the fourth and the last row on a shorter
+input.
+
+=========================================================  ============  ============
+Procedure                                                  After 4,000   After 8,000
+                                                           updates       updates
+=========================================================  ============  ============
+Commit of the calibrated taps, ``mu`` 18                   83.1          83.1
+Commit of the sum with ``MU`` 12, 15 after 2,048 applied   83.0          83.3
+updates, 18 after 4,096
+Reset (sum 0), ``MU`` 15 from reset (shift 12 in the       80.7          80.8
+acquisition), 18 after 4,096 updates
+Reset (sum 0), reset value of ``MU``                       76.4          78.9
+Commit of the sum with ``MU`` 15, 18 after 2,048 applied   72.9          74.7
+updates
+Commit of the sum, ``MU`` 18                               66.9          68.5
+=========================================================  ============  ============
+
+The whole tap set is best committed when the calibration gives it: the update
+then holds it, with a lowest figure of 82.8 dB over 8,000 updates. When only
+the sum is known, ``MU`` is written to 12 with the commit, to 15 after 2,048
+applied updates and to 18 after 4,096, with the applied updates read from
+``UPDATES``. The taps were then first within 1 dB of the ideal ones at update
+850 (0.44 ms, judged every 50 updates). The low shifts take more of the
+input's noise, so this procedure should run with the signal low in the band.
+At 0.8 of the band edge the median of updates 3,001 to 4,000 was 76.2 dB
+against 80.7 dB from reset, and with a -6 dBFS blocker at 0.15 of the input
+rate 62.4 dB against 57.6 dB (ideal taps 83.2 and 69.1 dB, run lms-38). The
+third row shows what the sum of 0 alone costs, about 2.4 dB for this leak.
 
 ``freeze`` must be set while taps are written and committed, to read a
 consistent tap set, and whenever the front end wants the taps held. Writes to

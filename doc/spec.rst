@@ -306,12 +306,52 @@ per LSB of tap error and block, times ``2 e / 256 / 2^s`` for a direction of
 the rule's weight ``e``: 416 along ``d``, 32 over the zero-sum vectors of
 taps 0 to 5 and 8 over the others. Along ``d`` that is about ``150 / 2^s``,
 so the update is stable for shifts of 8 and more, ``mu`` of 11 and more with
-the acquisition; smaller values are legal but do not converge. At the reset
-value the time constant along ``d`` is about 1,750 blocks, and 220 blocks in
-the acquisition. Above a shift of about 24 the fraction bits no longer hold
-the steps, and the update stalls. ``TAP`` reads the central register when the
-read is issued, so a read of several taps that meets an update can return
-taps from before and after it; with ``freeze`` set the taps are one set.
+the acquisition; smaller values are legal but do not converge. Above a shift
+of about 24 the fraction bits no longer hold the steps, and the update
+stalls.
+
+The time constants were derived from the model as the eigenvalues of the
+loop's Jacobian at the ideal taps, formed from the regressor covariance and
+the correction term over 399 blocks of each of four inputs: -6 and -20 dBFS in
+the band, -6 dBFS at 0.8 of the band edge and -20 dBFS with a -6 dBFS blocker
+(run lms-35, ``model/step_budget.py --loop``). Each eigenvector lies within
+one of the three rates, and the loop gains differ by less than 3% between the
+inputs. Offsets of about 200 tap LSBs committed on the model along four of the
+eigenvectors decayed over 4,000 updates at shift 18 with time constants within
+3% of the derived ones along ``d`` and the middle rate, and within 16% along
+the slowest, whose offsets fell by only 2% to 4% (run lms-37). The following
+table gives the time constants at the reset value of ``mu`` and in the
+acquisition, for ``d``, the middle directions (the other zero-sum vectors of
+taps 0 to 5) and the slowest (taps 6 and 7 against taps 0 to 5). The times
+assume that every block is applied, two in 1,024 ``clk_mod`` cycles, so a
+block takes 0.512 us.
+
+==========  =====  ===========  =============================  ============================
+Direction   Count  Loop gain,   Time constant, shift 18        Time constant, shift 15
+                   shift 18
+==========  =====  ===========  =============================  ============================
+``d``       1      5.6e-4 to    1,740 to 1,780 blocks          220 blocks (0.11 ms)
+                   5.7e-4       (0.9 ms)
+Middle      4      4.3e-5 to    22,600 to 23,200 blocks        2,800 to 2,900 blocks
+                   4.4e-5       (11.6 to 11.9 ms)              (1.5 ms)
+Slowest     2      1.1e-5       90,700 to 92,400 blocks        11,300 to 11,500 blocks
+                                (46 to 47 ms)                  (5.8 ms)
+Tap sum     1      0            not adapted                    not adapted
+==========  =====  ===========  =============================  ============================
+
+A drift of the modulator moves the ideal taps along the derivatives of
+section 3.5. The stage-2 gain moves them along ``d``, the leak, the feedback
+coefficients and the excess loop delay mostly in taps 0 to 5, and a DAC
+pulse error also in taps 6 and 7. The update follows a drift that is slow
+against the time constant of the direction it moves, and lags it by about
+the drift rate times that time constant. In 4,000 updates at shift 18 the
+middle rate removes about 16% of an error. A change of the leak from 0.985
+to 0.975 after convergence costs 8.1 dB, of which the update recovered 1.0
+dB in 4,000 updates (run lms-27).
+
+``TAP`` reads the central register when the read is issued, so a read of
+several taps that meets an update can return taps from before and after it.
+With ``freeze`` set the taps are one set.
 
 3.4 Update timing
 -----------------
@@ -452,39 +492,51 @@ lie along the all-ones vector. With dither off the update converges as with
 it (case no-dither). The dither is still needed to decorrelate the stage-1
 quantization error for small and idle inputs.
 
-**Results.** ``model/convergence.py`` runs the specification's target on nine
+**Results.** ``model/convergence.py`` runs the specification's target on ten
 cases, each from taps at 0 and from the ideal taps of its own mismatch set:
 with the taps after 4,000 updates from 0 within 3 dB of the ideal taps'
 in-band SNR, and no update from the ideal taps more than 1 dB below it, and
-with ``freeze`` set no tap moves. The following table gives the built rule's
-figures (run lms-11) against the targets, in dB.
+with ``freeze`` set no tap moves. The blocker case runs with two seeds,
+because its figure after one update is one draw from taps that still move.
+From 0 the check also prints the median of updates 3,001 to 4,000, which it
+does not judge. The following table gives the built rule's figures (run
+lms-32, whose first nine cases repeat runs lms-11 and lms-13) against the
+targets, in dB.
 
-==================  =====  ==============  ==============
-Case                Ideal  From 0          From ideal
-                           (target)        (target)
-==================  =====  ==============  ==============
--6 dBFS             84.3   84.0 (81.3)     83.9 (83.3)
--20 dBFS            70.7   69.9 (67.7)     70.4 (69.7)
--6 dBFS band edge   84.2   74.1 (81.2)     80.3 (83.2)
--20 dBFS, blocker   70.6   71.1 (67.6)     69.3 (69.6)
--6 dBFS after idle  84.2   83.3 (81.2)     84.2 (83.2)
--6 dBFS no dither   84.5   83.2 (81.5)     84.4 (83.5)
--6 dBFS set B       84.6   81.7 (81.6)     84.2 (83.6)
--6 dBFS set C       85.3   78.7 (82.3)     85.3 (84.3)
--6 dBFS set D       85.2   83.2 (82.2)     85.0 (84.2)
-==================  =====  ==============  ==============
+==================  =====  ==============  ========  ==============
+Case                Ideal  From 0          From 0,   From ideal
+                           (target)        median    (target)
+==================  =====  ==============  ========  ==============
+-6 dBFS             84.3   84.0 (81.3)     84.0      83.9 (83.3)
+-20 dBFS            70.7   69.9 (67.7)     69.9      70.4 (69.7)
+-6 dBFS band edge   84.2   74.1 (81.2)     74.6      80.3 (83.2)
+-20 dBFS, blocker   70.6   71.1 (67.6)     71.2      69.3 (69.6)
+Blocker, seed 11    70.6   64.9 (67.6)     64.3      70.3 (69.6)
+-6 dBFS after idle  84.2   83.3 (81.2)     83.3      84.2 (83.2)
+-6 dBFS no dither   84.5   83.2 (81.5)     83.1      84.4 (83.5)
+-6 dBFS set B       84.6   81.7 (81.6)     81.4      84.2 (83.6)
+-6 dBFS set C       85.3   78.7 (82.3)     78.8      85.3 (84.3)
+-6 dBFS set D       85.2   83.2 (82.2)     83.0      85.0 (84.2)
+==================  =====  ==============  ========  ==============
 
 Set A is the modulator of the first cases, set B has other leak, feedback,
 gain errors and an excess loop delay of 0.03, set C adds a DAC pulse error of
 0.02 to set A, and set D is set A with an integrator leak of 0.975. The
 blocker is a -6 dBFS tone at 0.15 of the input rate, whose image (about 75
-dB down after the decimator) is left out of the noise. Three targets are
-missed. At the band edge the input's share of the step, 746 LSBs a block,
-lies along taps with a large in-band response, so the update keeps about 2.2
-LSBs rms of it (budget-1). The blocker costs 1.3 dB from the ideal taps for
-the same reason. Set C's DAC pulse error puts a tail on taps 6 and 7 that the
-slowest rate does not learn within 4,000 updates. The rule of release 1.0
-misses 15 of the 16 targets of the first eight cases (run lms-6).
+dB down after the decimator) is left out of the noise. Five of the 20
+targets are missed. At the band edge the input's share of the step, 746 LSBs
+a block, lies along taps with a large in-band response, so the update keeps
+about 2.2 LSBs rms of it (budget-1). The blocker costs 1.3 dB from the ideal
+taps for the same reason. From 0 the taps of both blocker seeds still lie
+about 290 tap LSBs off the ideal ones along the middle directions after
+4,000 updates, and the blocker's step noise sets how much of that error
+falls in the band: 2.0 tap LSBs for seed 4 and 7.4 for seed 11, whose final
+taps give 64.9 dB on the input of either seed against 71.1 dB for those of
+seed 4 (run lms-39). Set C's DAC pulse error puts a tail on taps 6 and 7 that
+the slowest rate does not learn within 4,000 updates. Set B from 0 meets its
+target after the last update, but its median lies 0.2 dB under it. The rule
+of release 1.0 misses 15 of the 16 targets of the first eight cases (run
+lms-6).
 
 4. Configuration
 ================
