@@ -76,8 +76,12 @@ check-derive-bad-fails:
 # ============================================================================
 
 # DFFHQx4 has no scan twin, so plain flops map to DFFHQN. The platform sets
-# this list with '=', so it goes on make's command line.
-DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# this list with '=', so it goes on make's command line. The platform also
+# bars the fractional-drive cells (*xp*), and ABC then maps every XOR,
+# majority and NAND gate at x1 or x2: 17% more cell area at synthesis (run
+# area-2). Synthesis uses them, and the repairs of the later stages do not
+# (PNR_DONT_USE), so every cell that a repair adds or resizes is at least x1.
+DONT_USE_CELLS = *x1p*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS_WORK    = $(abspath $(BUILD))/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/asap7/$(DESIGN)/base

@@ -69,6 +69,13 @@ proc port_registers {clock} {
   return $pins
 }
 
+# Mean arrival of a set of clock pins, late (arrival_max_rise) or early
+# (arrival_min_rise)
+proc mean_arrival {pins property} {
+  set times [lmap pin $pins {get_property $pin $property}]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
 # Late arrival (slow corner) and early arrival (fast corner) of each clock.
 # With both corners loaded, the late arrival is the slow corner's and the
 # early one the fast corner's.
@@ -79,7 +86,7 @@ proc report_clock_arrivals {} {
     set port [port_registers $clock]
     foreach {side property} {late arrival_max_rise early arrival_min_rise} {
       set times [lmap pin $all {get_property $pin $property}]
-      set mean  [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set mean  [mean_arrival $all $property]
       set low   [tcl::mathfunc::min {*}$times]
       set high  [tcl::mathfunc::max {*}$times]
       set worst 0.0

@@ -88,13 +88,13 @@ estimate_parasitics -placement
 # ============================================================================
 
 # Sign-off holds each port register within 30 ps of the mean register
-# arrival. The builder clocked one 33 ps early at SS (run release-4), so an
-# early port register gets delay buffers on its own clock pin until it is
-# within BACKEND_PORT_EARLY of the mean. A late one is only reported.
+# arrival. The builder clocked eight 31 to 33 ps early at SS (run
+# release-4), so an early port register gets delay buffers on its own clock
+# pin until it is within BACKEND_PORT_EARLY of the mean. A late one is only
+# reported.
 set port_delays 0
 foreach clock {clk_mod clk_fe} {
-  set arrivals [lmap pin [register_clock_pins $clock] {get_property $pin arrival_max_rise}]
-  set mean     [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set mean [mean_arrival [register_clock_pins $clock] arrival_max_rise]
   foreach pin [port_registers $clock] {
     set start [get_property $pin arrival_max_rise]
     set count 0

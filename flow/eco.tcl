@@ -50,7 +50,7 @@ global_route -start_incremental
 set before [dict create]
 set locked {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
+  dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -77,6 +77,15 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+    incr moved
+    puts "ECO: $name moved in the legalization"
+  }
+}
+puts "ECO: $moved cells of the routed database moved in the legalization"
 if {[catch {check_placement -verbose} message]} {
   fail_check "Placement: $message"
 }
@@ -85,9 +94,8 @@ if {[catch {check_placement -verbose} message]} {
 # its wires, which the router then takes as its starting point. Routing every
 # wire again avoids the stop described in the make recipe, but moved hold by
 # up to 12.8 ps in run cts-3, more than the margin.
-set rerouted 0
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} continue
+proc route_cell_again {inst rerouted} {
+  upvar $rerouted nets
   foreach term [$inst getITerms] {
     set net [$term getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
@@ -95,13 +103,21 @@ foreach inst [$block getInsts] {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    incr rerouted
+    dict set nets [$net getName] 1
   }
+}
+
+set rerouted [dict create]
+set buffers {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  route_cell_again $inst rerouted
+  lappend buffers $inst
 }
 
 # A pin that the router found without an access point in an earlier try
 # (DRT-1231) loses the wires of its cell's nets too, so that the router
-# reaches it afresh
+# reaches it afresh. The log gives what the cell's neighbourhood saw.
 if {[file exists $::env(ECO_ACCESS_PINS)]} {
   set file [open $::env(ECO_ACCESS_PINS)]
   foreach name [split [string trim [read $file]] \n] {
@@ -109,20 +125,28 @@ if {[file exists $::env(ECO_ACCESS_PINS)]} {
     if {$inst eq "NULL"} {
       utl::error FLW 60 "ECO: no cell for the pin $name."
     }
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-      }
+    route_cell_again $inst rerouted
+    lassign [$inst getLocation] x y
+    if {![dict exists $before [$inst getName]]} {
+      set moved new
+    } elseif {[dict get $before [$inst getName]] ne [list $x $y [$inst getOrient]]} {
+      set moved yes
+    } else {
+      set moved no
     }
-    puts "ECO: wires of [$inst getName] routed again, for $name"
+    set nearest inf
+    foreach buffer $buffers {
+      lassign [$buffer getLocation] bx by
+      set nearest [expr {min($nearest, (abs($bx - $x) + abs($by - $y)) / double([$block getDbUnitsPerMicron]))}]
+    }
+    puts [format "ECO: wires of %s routed again, for %s (%s %s at %.3f %.3f, %s, moved %s, nearest new buffer %.2f um)" \
+      [$inst getName] $name [[$inst getMaster] getName] [$inst getOrient] \
+      [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}] \
+      [$inst getPlacementStatus] $moved $nearest]
   }
   close $file
 }
-puts "ECO: $rerouted nets to route again"
+puts "ECO: [dict size $rerouted] nets to route again"
 
 global_route -end_incremental
 detailed_route \

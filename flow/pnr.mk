@@ -35,12 +35,11 @@ export PNR_TRACKS_TCL = $(PNR_PLATFORM_DIR)/openRoad/make_tracks.tcl
 export PNR_THREADS            = 4
 
 # Floorplan
-# Fixed from the synthesis of the block with the zero-sum update: 10,987 um2
-# of cells and 2,809 um2 of SRAMs would start at 52.9% on the 328 um by 82
-# um die of release 1.0, outside 50% +- 2.5%. The die follows the
-# specification's 4:1 near 50%: 332 um by 83 um starts at 51.1% (run fp-11).
-# "auto" sizes it from the netlist.
-export PNR_DIE_HEIGHT        ?= 83
+# Fixed from the synthesis of release 1.3: 9,145.8 um2 of cells and 2,809 um2
+# of SRAMs over a core at 50% need a die 78.4 um high, rounded up to 79. The
+# 316 um by 79 um die starts at 49.2% (specification, section 8.1). "auto"
+# sizes it from the netlist in the same way.
+export PNR_DIE_HEIGHT        ?= 79
 export PNR_CORE_MARGIN       ?= 0.54
 export PNR_UTILIZATION       ?= 0.50
 export PNR_SITE               = asap7sc7p5t
@@ -168,3 +167,24 @@ unit-picture:
 	  || { tail -20 $(PNR_REPORTS)/units.rpt; exit 1; }
 	grep -E '^(REGION|UNIT|SLICE) ' $(PNR_REPORTS)/units.rpt
 	$(UNITS_PY) $(PNR_ROOT)/scripts/unit_picture.py $(UNITS_BOXES) $(UNITS_PICTURE) --title "$(UNITS_TITLE)"
+
+# ============================================================================
+# Area by unit
+# ============================================================================
+
+# Cells and area of each unit by kind at synthesis, and what the flow added
+# by the final database
+AREA_NETLIST ?= $(BUILD)/1_synth.v
+AREA_DB      ?= $(BUILD)/7_final.odb
+AREA_LIST     = $(PNR_REPORTS)/instances_$(basename $(notdir $(AREA_DB))).txt
+AREA_PY       = $(PYTHON) $(PNR_ROOT)/scripts/unit_area.py $(AREA_NETLIST) --lib $(PNR_PLATFORM_DIR)/lib/NLDM
+
+.PHONY: unit-area flow-area
+
+unit-area: $(AREA_NETLIST)
+	$(AREA_PY)
+
+flow-area: $(AREA_NETLIST)
+	@mkdir -p $(PNR_REPORTS)
+	LIST_DB=$(AREA_DB) LIST_OUT=$(AREA_LIST) $(OPENROAD) -no_init -exit -threads 1 $(PNR_ROOT)/scripts/instance_list.tcl
+	$(AREA_PY) --added $(AREA_LIST)
