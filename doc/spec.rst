@@ -771,22 +771,20 @@ phases (run ``fifo_phase``) and the flag under an offset (run
 
 The die is a 4:1 rectangle sized for a starting utilization of 50%, counted
 as synthesized cell area plus SRAM area over the core. The eight SRAMs take
-8 x 8.36 x 42 um = 2,809 um2. At RTL freeze the synthesis at 8 taps (run
-synth-t8) gave 9,442 um2 of cells, and the floorplan script, which rounds the
-die height up to whole micrometres, gave a die of 320 um by 80 um, whose core
-of 24,623 um2 started at 49.8%. The first floorplan, 280 um by 70 um, came
-from the plan's estimate of 55,000 cells and was replaced by that outline.
+8 x 8.36 x 42 um = 2,809 um2. The synthesis of release 1.3, which maps with
+the kit's fractional-drive cells, gives 9,145.8 um2 of cells (run area-2).
+A core at 50% then needs 23,910 um2, which a 4:1 die reaches at a height of
+78.4 um, and the floorplan rounds the height up to whole micrometres. The
+die is therefore 316 um by 79 um (24,964 um2). The core is inset by 0.54 um
+from the west, south and east die edges. Its top is at y = 77.76 um, the
+highest row boundary on the M4 track grid, because the SRAM pins reach the
+M4 tracks only when the macro origin lies on that grid. The core of
+314.87 um by 77.22 um (24,315 um2) starts at 49.2%, and at 52.0% once the
+floorplan stage has turned the flip-flops into scan flip-flops.
 
-The update rule of release 1.0 and the merge of the adder modules at
-synthesis gave 10,187.5 um2 of cells, and the die of release 1.0 was 328 um by
-82 um (26,896 um2, run fp-r17-2). The zero-sum update of section 3.3, with its
-running-sum register, acquisition and hold, gives 10,987 um2 of cells, which
-would start at 52.9% on that die. The die is therefore 332 um by 83 um
-(27,556 um2, run fp-11). The core is inset by 0.54 um from the west, south
-and east die edges. Its top is at y = 82.08 um, the highest row boundary on
-the M4 track grid, because the SRAM pins reach the M4 tracks only when the
-macro origin lies on that grid. The core of 330.91 um by 81.54 um starts at
-51.1%.
+The die of release 1.2 was 332 um by 83 um (27,556 um2) for 11,012.6 um2 of
+cells (run release-5). The first floorplan, 280 um by 70 um, came from the
+plan's estimate of 55,000 cells.
 
 8.2 Arrangement
 ---------------
@@ -1043,11 +1041,13 @@ idle.
 M7 is about 0.4 ohm per square (12.5 ohm/um at the 32 nm minimum width). A
 simple estimate treats the M7 straps over a buffer as one sheet 50 um wide
 that covers a fraction ``c`` of the width for each net, fed at both ends of
-the 80 um height of the first pass. The SRAM current enters evenly from y = 35.76 to 77.76 um,
-2.24 um below the north edge. The current in the sheet then changes
-direction 12.2 um above the SRAMs' lower edge, and the drop there is
+the 79 um height of the die. The SRAM current enters evenly from y = 35.76
+to 77.76 um, 1.24 um below the north edge. The current in the sheet then
+changes direction 11.8 um above the SRAMs' lower edge, where the south
+feed's path of 35.76 + 11.8 um carries the current of 11.8 um of SRAM, and
+the drop there is
 
-    V = (0.4 / (50 c)) x 24.7 mA x 12.2 um = 2.40 mV / c
+    V = (0.4 / (50 c)) x (24.7 mA / 42 um) x (11.8 x 35.76 + 11.8^2 / 2) um^2 = 2.32 mV / c
 
 For M7 to take no more than 14 mV (2%), leaving 7 mV for M6 down to the macro
 pins and cell rails, ``c`` must be at least 0.17 for the SRAMs alone. The
@@ -1272,6 +1272,26 @@ planned size. ``NCF_TAPS`` is therefore 8 by default. At 8 taps synthesis gives
 70,051 cells and 12,194 um2, of which 2,752 um2 is SRAM (run synth-t8). The
 model's ideal taps give an in-band SNR of 84.4 dB at 8 taps against 86.0 dB at
 12 taps, so little is lost.
+
+The update rule of section 3.3, the FIFOs of sections 5 and 7 and the
+alignment registers of the slices took the block past the plan. The
+following table gives each unit at 8 taps as release 1.2 synthesizes it
+(run area-1) and as release 1.3 does (run area-2), which maps with the
+kit's fractional-drive cells and is otherwise the same netlist. Areas are
+in um2 without the SRAMs. ``runs/area.rst`` gives the causes unit by unit.
+
+==========================  =========  ======  ========  ======  =======
+Unit                        Estimate   Cells   Area      Cells   Area
+                            (12 taps)  1.2     1.2       1.3     1.3
+==========================  =========  ======  ========  ======  =======
+Input aligner               1,500      416     69.9      417     69.7
+Stage-1 path                4,000      8,212   1,059.8   7,121   744.5
+Cancellation FIR            22,000     20,370  2,919.8   19,857  2,486.2
+Decimator                   9,000      13,433  1,857.5   13,143  1,580.8
+LMS correlator              14,000     30,635  3,895.4   29,237  3,170.8
+Configuration and crossing  4,500      9,437   1,209.0   8,981   1,092.6
+Total, with the top level   55,000     82,521  11,012.6  78,774  9,145.8
+==========================  =========  ======  ========  ======  =======
 
 12.7 Threshold voltages
 -----------------------

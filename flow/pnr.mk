@@ -179,7 +179,7 @@ AREA_DB      ?= $(BUILD)/7_final.odb
 AREA_LIST     = $(PNR_REPORTS)/instances_$(basename $(notdir $(AREA_DB))).txt
 AREA_PY       = $(PYTHON) $(PNR_ROOT)/scripts/unit_area.py $(AREA_NETLIST) --lib $(PNR_PLATFORM_DIR)/lib/NLDM
 
-.PHONY: unit-area flow-area
+.PHONY: unit-area flow-area unit-slack
 
 unit-area: $(AREA_NETLIST)
 	$(AREA_PY)
@@ -188,3 +188,10 @@ flow-area: $(AREA_NETLIST)
 	@mkdir -p $(PNR_REPORTS)
 	LIST_DB=$(AREA_DB) LIST_OUT=$(AREA_LIST) $(OPENROAD) -no_init -exit -threads 1 $(PNR_ROOT)/scripts/instance_list.tcl
 	$(AREA_PY) --added $(AREA_LIST)
+
+# Worst setup slack of each unit at SS on a placed database
+UNIT_SLACK_DB ?= $(BUILD)/3_dpl.odb
+
+unit-slack:
+	UNIT_SLACK_DB=$(UNIT_SLACK_DB) $(OPENROAD) -no_init -exit -threads 4 $(PNR_ROOT)/scripts/unit_slack.tcl \
+	  | grep '^UNIT SLACK'

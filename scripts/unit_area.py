@@ -114,7 +114,7 @@ ORIGINS = [
     (r"^TAPCELL", "taps", "master"),
     (r"^(FILLER|DECAP)", "fill and decap", "master"),
     (r"^TIE", "ties", "master"),
-    (r"^(clkbuf|clkload|clkinv|cts)", "clock tree"),
+    (r"^(clkbuf|clkload|clkinv|cts|delaybuf)|(clk|clock)(_mod|_fe)?$", "clock tree"),
     (r"^port_delay_", "port register delay"),
     (r"^eco_hold_", "ECO hold buffers"),
     (r"^hold", "hold repair"),
@@ -128,7 +128,7 @@ def origin_of(name, master):
     leaf = name.split("/")[-1]
     for pattern, label, *field in ORIGINS:
         text = master if field else leaf
-        if re.match(pattern, text):
+        if re.search(pattern, text):
             return label
     return "other added"
 
