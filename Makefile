@@ -81,7 +81,11 @@ check-derive-bad-fails:
 # majority and NAND gate at x1 or x2: 17% more cell area at synthesis (run
 # area-2). Synthesis uses them, and the repairs of the later stages do not
 # (PNR_DONT_USE), so every cell that a repair adds or resizes is at least x1.
-DONT_USE_CELLS = *x1p*_ASAP7* SDF* ICG* DFFHQx4*
+# The five-input xp2 cells stay barred: NAND5xp2's output pin lies 9 nm from
+# its west edge on M1, where the kit's other cells keep 17 to 18 nm, and
+# beside a MAJIxp5 it left an M1 spacing marker that 64 router passes could
+# not clear (run candidate-1).
+DONT_USE_CELLS = *x1p*_ASAP7* *5xp2_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS_WORK    = $(abspath $(BUILD))/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/asap7/$(DESIGN)/base

@@ -289,7 +289,9 @@ Not run
 
 - The per-unit figures of the final netlist of release 1.3 come from the
   release build, not from these runs.
-- Run trial-1 stopped after global route; its detailed route and ECO were
-  not judged here.
+- Run trial-1's detailed route was ended by the machine's memory limit in
+  its fourth pass (2,519 violations half-way, after 26,520, 4,547 and
+  3,375), while three other builds ran. The candidate build of release 1.3
+  routes the same placement (``runs/release-1.3.rst``).
 - Run area-2's netlist was not run through ``check-scan`` or
   ``check-reset-x``; both run on the release build.

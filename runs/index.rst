@@ -134,4 +134,20 @@ lms-36          model             -       -     -      -         -     -       l
 lms-37          model             -       -     -      -         -     -       lms.rst
 lms-38          model             -       -     -      -         -     -       lms.rst
 lms-39          model             -       -     -      -         -     -       lms.rst
+rebuild-1.2     repair            +39.4   0     +36.1  -         -     11,707  area.rst
+rebuild-1.2     clock tree        -0.3    -0.3  +12.5  -         -     12,245  area.rst
+rebuild-1.2     global route      +6.7    0     +15.0  0         -     12,287  area.rst
+rebuild-1.2     detailed route    -       -     -      0         0     -       area.rst
+area-1          synthesis         -       -     -      -         -     11,013  area.rst
+area-2          synthesis         -       -     -      -         -     9,146   area.rst
+area-3          synthesis         -       -     -      -         -     13,620  area.rst
+area-4          synthesis         -       -     -      -         -     11,013  area.rst
+area-5          synthesis         -       -     -      -         -     9,450   area.rst
+area-6          synthesis         -       -     -      -         -     9,508   area.rst
+gatesim-1       gate-level bench  -       -     -      -         -     -       area.rst
+trial-1         placement         +18.1   0     +10.1  -         -     9,900   area.rst
+trial-1         repair            +10.4   0     +35.2  -         -     9,963   area.rst
+trial-1         clock tree        +6.6    0     +13.0  -         -     10,556  area.rst
+trial-1         global route      +3.2    0     +15.0  0         -     10,590  area.rst
+early-1         early sign-off    -       -     -      -         -     -       area.rst
 ==============  ================  ======  ====  =====  ========  ====  ======  ==============
