@@ -772,14 +772,14 @@ phases (run ``fifo_phase``) and the flag under an offset (run
 The die is a 4:1 rectangle sized for a starting utilization of 50%, counted
 as synthesized cell area plus SRAM area over the core. The eight SRAMs take
 8 x 8.36 x 42 um = 2,809 um2. The synthesis of release 1.3, which maps with
-the kit's fractional-drive cells, gives 9,145.8 um2 of cells (run area-2).
-A core at 50% then needs 23,910 um2, which a 4:1 die reaches at a height of
+the kit's fractional-drive cells, gives 9,139.0 um2 of cells (run area-7).
+A core at 50% then needs 23,896 um2, which a 4:1 die reaches at a height of
 78.4 um, and the floorplan rounds the height up to whole micrometres. The
 die is therefore 316 um by 79 um (24,964 um2). The core is inset by 0.54 um
 from the west, south and east die edges. Its top is at y = 77.76 um, the
 highest row boundary on the M4 track grid, because the SRAM pins reach the
 M4 tracks only when the macro origin lies on that grid. The core of
-314.87 um by 77.22 um (24,315 um2) starts at 49.2%, and at 52.0% once the
+314.87 um by 77.22 um (24,315 um2) starts at 49.1%, and at 52.0% once the
 floorplan stage has turned the flip-flops into scan flip-flops.
 
 The die of release 1.2 was 332 um by 83 um (27,556 um2) for 11,012.6 um2 of
@@ -1276,7 +1276,7 @@ model's ideal taps give an in-band SNR of 84.4 dB at 8 taps against 86.0 dB at
 The update rule of section 3.3, the FIFOs of sections 5 and 7 and the
 alignment registers of the slices took the block past the plan. The
 following table gives each unit at 8 taps as release 1.2 synthesizes it
-(run area-1) and as release 1.3 does (run area-2), which maps with the
+(run area-1) and as release 1.3 does (run area-7), which maps with the
 kit's fractional-drive cells and is otherwise the same netlist. Areas are
 in um2 without the SRAMs. ``runs/area.rst`` gives the causes unit by unit.
 
@@ -1285,12 +1285,12 @@ Unit                        Estimate   Cells   Area      Cells   Area
                             (12 taps)  1.2     1.2       1.3     1.3
 ==========================  =========  ======  ========  ======  =======
 Input aligner               1,500      416     69.9      417     69.7
-Stage-1 path                4,000      8,212   1,059.8   7,121   744.5
-Cancellation FIR            22,000     20,370  2,919.8   19,857  2,486.2
-Decimator                   9,000      13,433  1,857.5   13,143  1,580.8
-LMS correlator              14,000     30,635  3,895.4   29,237  3,170.8
-Configuration and crossing  4,500      9,437   1,209.0   8,981   1,092.6
-Total, with the top level   55,000     82,521  11,012.6  78,774  9,145.8
+Stage-1 path                4,000      8,212   1,059.8   7,070   743.2
+Cancellation FIR            22,000     20,370  2,919.8   19,817  2,476.4
+Decimator                   9,000      13,433  1,857.5   13,135  1,581.3
+LMS correlator              14,000     30,635  3,895.4   29,226  3,175.4
+Configuration and crossing  4,500      9,437   1,209.0   8,976   1,091.6
+Total, with the top level   55,000     82,521  11,012.6  78,659  9,139.0
 ==========================  =========  ======  ========  ======  =======
 
 12.7 Threshold voltages

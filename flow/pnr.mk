@@ -35,9 +35,9 @@ export PNR_TRACKS_TCL = $(PNR_PLATFORM_DIR)/openRoad/make_tracks.tcl
 export PNR_THREADS            = 4
 
 # Floorplan
-# Fixed from the synthesis of release 1.3: 9,145.8 um2 of cells and 2,809 um2
+# Fixed from the synthesis of release 1.3: 9,139.0 um2 of cells and 2,809 um2
 # of SRAMs over a core at 50% need a die 78.4 um high, rounded up to 79. The
-# 316 um by 79 um die starts at 49.2% (specification, section 8.1). "auto"
+# 316 um by 79 um die starts at 49.1% (specification, section 8.1). "auto"
 # sizes it from the netlist in the same way.
 export PNR_DIE_HEIGHT        ?= 79
 export PNR_CORE_MARGIN       ?= 0.54

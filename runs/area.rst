@@ -3,7 +3,7 @@
 .. ----------------------------------------------------------------------------
 
 ==============================================================================
-Area recovery: runs rebuild-1.2, area-1 to area-6, trial-1, gatesim-1, early-1
+Area recovery: runs rebuild-1.2, area-1 to area-7, trial-1, gatesim-1, early-1
 ==============================================================================
 
 Release 1.2 synthesizes to 82,521 standard cells and 11,012.6 um2 at 8 taps,
@@ -165,6 +165,7 @@ area-3  ABC area script (``ABC_AREA = 1``)               113,282  13,620.3  +23.
 area-4  ABC delay target of 3,000 ps                     82,521   11,012.6  0
 area-5  as area-2, without the ``*xp33*`` cells          79,291   9,449.8   -14.2%
 area-6  as area-5, without the ``*xp25*`` cells          80,379   9,507.9   -13.7%
+area-7  as area-2, without the ``*5xp2*`` cells          78,659   9,139.0   -17.0%
 ======  ===============================================  =======  ========  ======
 
 ABC's delay target does not change the mapping (area-4), and its area
@@ -174,24 +175,31 @@ move the area. Without the weakest class, xp33, the recovery falls short of
 (area-2). The placement and route repairs keep the platform's bar
 (``PNR_DONT_USE``), so every cell that they add or resize is x1 or larger.
 
-Run area-2 by unit is given in the following table, in um2.
+Run candidate-1 (``runs/release-1.3.rst``) then found one cell of that
+class, NAND5xp2, whose output pin lies 9 nm from its edge on M1 and which
+left a spacing marker that detailed routing could not clear. Run area-7 is
+the synthesis of release 1.3, which also bars the two five-input xp2 cells:
+78,659 cells and 9,139.0 um2, -17.0% against area-1 and 6.8 um2 less than
+area-2.
+
+Run area-7 by unit is given in the following table, in um2.
 
 ==========================  ======  =======  ========  ======
 Unit                        Cells   Area     Area-1    Change
 ==========================  ======  =======  ========  ======
 Input aligner               417     69.7     69.9      -0.3%
-Stage-1 path                7,121   744.5    1,059.8   -29.8%
-Cancellation FIR            19,857  2,486.2  2,919.8   -14.9%
-Decimator                   13,143  1,580.8  1,857.5   -14.9%
-LMS correlator              29,237  3,170.8  3,895.4   -18.6%
-Configuration and crossing  8,981   1,092.6  1,209.0   -9.6%
+Stage-1 path                7,070   743.2    1,059.8   -29.9%
+Cancellation FIR            19,817  2,476.4  2,919.8   -15.2%
+Decimator                   13,135  1,581.3  1,857.5   -14.9%
+LMS correlator              29,226  3,175.4  3,895.4   -18.5%
+Configuration and crossing  8,976   1,091.6  1,209.0   -9.7%
 Top level                   18      1.3      1.3       0
-Total                       78,774  9,145.8  11,012.6  -17.0%
+Total                       78,659  9,139.0  11,012.6  -17.0%
 ==========================  ======  =======  ========  ======
 
 The flip-flops and clock gates are unchanged. The adders and compressors
-fall from 3,575.3 to 2,880.0 um2, the buffers and inverters from 737.6 to
-591.9 um2, and the other logic from 3,423.5 to 2,887.0 um2.
+fall from 3,575.3 to 2,883.6 um2, the buffers and inverters from 737.6 to
+583.5 um2, and the other logic from 3,423.5 to 2,884.8 um2.
 
 Bit-exact
 ~~~~~~~~~

@@ -144,6 +144,7 @@ area-3          synthesis         -       -     -      -         -     13,620  a
 area-4          synthesis         -       -     -      -         -     11,013  area.rst
 area-5          synthesis         -       -     -      -         -     9,450   area.rst
 area-6          synthesis         -       -     -      -         -     9,508   area.rst
+area-7          synthesis         -       -     -      -         -     9,139   area.rst
 gatesim-1       gate-level bench  -       -     -      -         -     -       area.rst
 trial-1         placement         +18.1   0     +10.1  -         -     9,900   area.rst
 trial-1         repair            +10.4   0     +35.2  -         -     9,963   area.rst
