@@ -1337,15 +1337,23 @@ The ECO times hold at FF in both modes on the parasitics that
 run release-3 the worst endpoint that the ECO left alone read +0.4 ps there
 and +0.47 ps at sign-off). It puts delay buffers before every endpoint at or
 under its margin, as many as bring it to the margin at 10 ps each, and
-routes the cut nets again, every other net keeping its wires. In run cts-3
-that route stopped three times on a pin without an access point (DRT-1231),
-each time on a cell that no buffer stood next to, and in run release-4 once
-more. The router stops at the first such pin. The ECO is then tried again
-with the wires of that pin's cell removed as well, so that the router reaches
-the pin afresh, and each further stop adds its pin to the list. After four
-stopped tries the ECO leaves the routed database unchanged, and sign-off
-judges it as it is. In run release-5 the first two tries stopped, each on a
-pin of another cell, and the third routed.
+routes the cut nets again, every other net keeping its wires. In runs cts-3,
+release-4 and release-5 that route stopped on a pin without an access point
+(DRT-1231), each time on a cell that no buffer stood next to. The stopped
+cells had not moved, since the ECO holds every placed cell in place while it
+legalizes the buffers, and the router computed the same pin access as in the
+route stage (run eco-6). The stops come from the route stage's wires. The
+detailed router writes each wire back split at the edges of its work boxes,
+which lie on the gcell lines. Where such a split falls on a pin's M2 shape,
+a later detailed route whose box ends on that line finds the pin through the
+split but none of the pin's access points inside the box, and stops. A
+rebuild of release 1.2 left 76 nets split so, among them both pins at which
+release-5's ECO had stopped (run eco-6). The ECO therefore routes these nets
+again with the cut nets. In run eco-6 it then routed 80 nets in one try, and
+hold at FF read +7.7 ps. Should the route still stop, the ECO is tried again
+with the wires of the stopped pin's cell removed as well, and after four
+stopped tries it leaves the routed database unchanged, and sign-off judges
+it as it is.
 
 The margin is what the block keeps for the chip, where its hold is timed
 again with the chip's own extraction and port edges. Two extractions of one

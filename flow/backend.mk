@@ -203,10 +203,13 @@ $(ECO_LISTS): $(PNR_RESULTS)/eco_hold.inputs.sha
 	  $(BACKEND_RUN) $(PNR_FLOW)/eco_hold.tcl > $(PNR_RESULTS)/logs/7_eco_hold_$(eco_mode).log 2>&1 \
 	  || { tail -40 $(PNR_RESULTS)/logs/7_eco_hold_$(eco_mode).log; rm -f $@; exit 1; }
 
-# The ECO's incremental route can stop on a pin without an access point
-# (DRT-1231) on a cell that it did not touch (run cts-3, four times, and
-# release-4). Each such pin is listed, its cell's nets lose their wires in
-# the next try, and the router reaches it afresh. After the last try the
+# The ECO's incremental route stopped on pins without an access point
+# (DRT-1231) on cells that it did not touch (runs cts-3, release-4 and
+# release-5), at wires that the route stage left split on the pins' M2
+# shapes (run eco-6). The ECO now routes those nets again before its first
+# try.
+# Should it still stop, the pin is listed, its cell's nets lose their wires
+# in the next try, and the router reaches it afresh. After the last try the
 # routed database passes through unchanged, and sign-off judges it.
 $(PNR_RESULTS)/7_final.odb: $(PNR_RESULTS)/eco.inputs.sha
 	@mkdir -p $(PNR_REPORTS) $(PNR_RESULTS)/logs
@@ -219,6 +222,7 @@ $(PNR_RESULTS)/7_final.odb: $(PNR_RESULTS)/eco.inputs.sha
 	  failed=$(PNR_RESULTS)/logs/7_final_failed_$$try.log; \
 	  mv $(PNR_RESULTS)/logs/7_final.log $$failed; \
 	  grep -h 'ERROR' $$failed | head -3; \
+	  grep -h '^ECO stop' $$failed; \
 	  grep -q 'ERROR DRT-1231' $$failed || { tail -40 $$failed; exit 1; }; \
 	  sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$failed >> $(ECO_ACCESS_PINS); \
 	  echo "ECO try $$try stopped on DRT-1231"; \

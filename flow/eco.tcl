@@ -50,7 +50,7 @@ global_route -start_incremental
 set before [dict create]
 set locked {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+  dict set before [$inst getName] [$inst getOrigin]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -77,25 +77,30 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
-    incr moved
-    puts "ECO: $name moved in the legalization"
-  }
-}
-puts "ECO: $moved cells of the routed database moved in the legalization"
 if {[catch {check_placement -verbose} message]} {
   fail_check "Placement: $message"
 }
 
-# The cut nets lose their wires and are routed again. Every other net keeps
-# its wires, which the router then takes as its starting point. Routing every
-# wire again avoids the stop described in the make recipe, but moved hold by
-# up to 12.8 ps in run cts-3, more than the margin.
-proc route_cell_again {inst rerouted} {
-  upvar $rerouted nets
+# Cells that the legalization placed or moved
+set moved [dict create]
+set buffers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend buffers $inst
+  } elseif {[$inst getOrigin] ne [dict get $before $name]} {
+    dict set moved $name [dict get $before $name]
+  }
+}
+puts "ECO: legalization moved [dict size $moved] cells besides the [llength $buffers] new buffers"
+
+# ============================================================================
+# Incremental route
+# ============================================================================
+
+# Signal nets of a cell, which lose their wires
+proc unroute_cell {inst} {
+  set nets {}
   foreach term [$inst getITerms] {
     set net [$term getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
@@ -103,21 +108,25 @@ proc route_cell_again {inst rerouted} {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    dict set nets [$net getName] 1
+    lappend nets [$net getName]
   }
+  return $nets
 }
 
+# The cut nets lose their wires and are routed again. Every other net keeps
+# its wires, which the router then takes as its starting point. Routing every
+# wire again avoids the stop described in the make recipe, but moved hold by
+# up to 12.8 ps in run cts-3, more than the margin.
 set rerouted [dict create]
-set buffers {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} continue
-  route_cell_again $inst rerouted
-  lappend buffers $inst
+foreach inst $buffers {
+  foreach name [unroute_cell $inst] {
+    dict set rerouted $name 1
+  }
 }
 
 # A pin that the router found without an access point in an earlier try
 # (DRT-1231) loses the wires of its cell's nets too, so that the router
-# reaches it afresh. The log gives what the cell's neighbourhood saw.
+# reaches it afresh
 if {[file exists $::env(ECO_ACCESS_PINS)]} {
   set file [open $::env(ECO_ACCESS_PINS)]
   foreach name [split [string trim [read $file]] \n] {
@@ -125,34 +134,138 @@ if {[file exists $::env(ECO_ACCESS_PINS)]} {
     if {$inst eq "NULL"} {
       utl::error FLW 60 "ECO: no cell for the pin $name."
     }
-    route_cell_again $inst rerouted
-    lassign [$inst getLocation] x y
-    if {![dict exists $before [$inst getName]]} {
-      set moved new
-    } elseif {[dict get $before [$inst getName]] ne [list $x $y [$inst getOrient]]} {
-      set moved yes
-    } else {
-      set moved no
+    foreach net [unroute_cell $inst] {
+      dict set rerouted $net 1
     }
-    set nearest inf
-    foreach buffer $buffers {
-      lassign [$buffer getLocation] bx by
-      set nearest [expr {min($nearest, (abs($bx - $x) + abs($by - $y)) / double([$block getDbUnitsPerMicron]))}]
-    }
-    puts [format "ECO: wires of %s routed again, for %s (%s %s at %.3f %.3f, %s, moved %s, nearest new buffer %.2f um)" \
-      [$inst getName] $name [[$inst getMaster] getName] [$inst getOrient] \
-      [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}] \
-      [$inst getPlacementStatus] $moved $nearest]
+    puts "ECO: wires of [$inst getName] routed again, for $name"
   }
   close $file
 }
+
+# The router writes its wires back split at the edges of its work boxes,
+# which lie on the gcell lines. Where such a split falls on a pin's M2 shape,
+# a later detailed_route whose box ends on that line can find the pin through
+# the split but none of its access points inside the box, and stop
+# (DRT-1231). Every net with such a split is routed again as well.
+set dbu     [$block getDbUnitsPerMicron]
+set grid    [$block getGCellGrid]
+set lines_x [dict create]
+set lines_y [dict create]
+foreach x [$grid getGridX] {
+  dict set lines_x $x 1
+}
+foreach y [$grid getGridY] {
+  dict set lines_y $y 1
+}
+set decoder [odb::dbWireDecoder]
+set splits  0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [dict exists $rerouted [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+
+  # Path points on a gcell line
+  set points {}
+  $decoder begin $wire
+  set layer ""
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                         $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set layer [[$decoder getLayer] getName]
+    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      lassign [$decoder getPoint] x y
+      if {[dict exists $lines_x $x] || [dict exists $lines_y $y]} {
+        lappend points $layer $x $y
+      }
+    }
+  }
+  if {[llength $points] == 0} continue
+
+  set pin ""
+  foreach term [$net getITerms] {
+    foreach shape [$term getGeometries] {
+      lassign $shape shape_layer box
+      set shape_layer [$shape_layer getName]
+      foreach {layer x y} $points {
+        if {$layer eq $shape_layer && [$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+          set pin [format "%s/%s at %.3f, %.3f um on %s" [[$term getInst] getName] [[$term getMTerm] getName] \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $layer]
+          break
+        }
+      }
+      if {$pin ne ""} break
+    }
+    if {$pin ne ""} break
+  }
+  if {$pin eq ""} continue
+  odb::dbWire_destroy $wire
+  dict set rerouted [$net getName] 1
+  incr splits
+  puts "ECO: net [$net getName] split on the pin $pin, routed again"
+}
+puts "ECO: $splits nets split on a pin's shape at a gcell line"
 puts "ECO: [dict size $rerouted] nets to route again"
 
 global_route -end_incremental
-detailed_route \
-  -output_drc           $reports/7_eco_drc.rpt \
-  -drc_report_iter_step 5 \
-  -verbose              1
+
+# The router's log is kept, so that a stop on a pin without an access point
+# can be traced to the pin's cell and its neighbours
+utl::teeStringBegin
+set stopped [catch {
+  detailed_route \
+    -output_drc           $reports/7_eco_drc.rpt \
+    -drc_report_iter_step 5 \
+    -verbose              1
+} message]
+set route_log [utl::teeStringEnd]
+
+if {$stopped} {
+  set radius [expr {5 * $dbu}]
+  foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
+    set inst [$block findInst [string range $pin 0 [string last / $pin]-1]]
+    if {$inst eq "NULL"} {
+      puts "ECO stop: no cell for the pin $pin"
+      continue
+    }
+    set name [$inst getName]
+    lassign [$inst getOrigin] x y
+    set net  [[$inst findITerm [string range $pin [string last / $pin]+1 end]] getNet]
+    if {[dict exists $moved $name]} {
+      lassign [dict get $moved $name] x0 y0
+      set shift [format "moved by %.3f, %.3f um" [expr {($x - $x0) / double($dbu)}] [expr {($y - $y0) / double($dbu)}]]
+    } else {
+      set shift "not moved"
+    }
+    puts [format "ECO stop: pin %s, cell %s (%s) at %.3f, %.3f um, %s, %s in the legalization, net %s %s" \
+      $pin $name [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+      [$inst getOrient] $shift [$net getName] \
+      [expr {[dict exists $rerouted [$net getName]] ? "routed again" : "keeping its wires"}]]
+
+    # Cells within the radius that the legalization placed or moved
+    set box   [$inst getBBox]
+    set count 0
+    foreach other [concat $buffers [lmap other_name [dict keys $moved] {$block findInst $other_name}]] {
+      set other_name [$other getName]
+      if {$other_name eq $name} continue
+      set other_box [$other getBBox]
+      set dx [expr {max(0, max([$other_box xMin] - [$box xMax], [$box xMin] - [$other_box xMax]))}]
+      set dy [expr {max(0, max([$other_box yMin] - [$box yMax], [$box yMin] - [$other_box yMax]))}]
+      if {$dx > $radius || $dy > $radius} continue
+      if {[dict exists $moved $other_name]} {
+        lassign [dict get $moved $other_name] x0 y0
+        lassign [$other getOrigin] x1 y1
+        set how [format "moved by %.3f, %.3f um" [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}]]
+      } else {
+        set how "new"
+      }
+      puts [format "ECO stop:   neighbour %s (%s), %s, %.3f um apart in x and %.3f um in y" \
+        $other_name [[$other getMaster] getName] $how [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}]]
+      incr count
+    }
+    puts "ECO stop:   $count cells within 5 um placed or moved by the legalization"
+  }
+  utl::error FLW 61 "ECO: detailed route stopped ($message)."
+}
 
 check_router_markers $reports/7_eco_drc.rpt
 

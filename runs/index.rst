@@ -151,4 +151,6 @@ trial-1         repair            +10.4   0     +35.2  -         -     9,963   a
 trial-1         clock tree        +6.6    0     +13.0  -         -     10,556  area.rst
 trial-1         global route      +3.2    0     +15.0  0         -     10,590  area.rst
 early-1         early sign-off    -       -     -      -         -     -       area.rst
+eco-6           ECO try A         -       -     -      -         -     -       eco-6.rst
+eco-6           ECO try B         -       -     +7.7   -         0     -       eco-6.rst
 ==============  ================  ======  ====  =====  ========  ====  ======  ==============
