@@ -792,22 +792,22 @@ plan's estimate of 55,000 cells.
 The SRAMs stand in the two north corners (section 8.3), the 64 input bits
 enter along the south edge and the output and the packet links leave on the
 north edge over the centre. Between them the units lie as the following table
-gives. The figures are those of the placed database of run release-3, as
+gives. The figures are those of the placed database of run candidate-2, as
 ``make unit-picture`` measures them (the span of the middle 90% of each unit's
 cell centres, and its cell area), and ``runs/units_release.png`` draws them.
 
 =====================  ============  ==========  ======  ==============================================
 Unit                   x (um)        y (um)      Area    Place
 =====================  ============  ==========  ======  ==============================================
-LMS correlator         34 to 142     6 to 71     4,035   west, under and beside buffer 0
-Cancellation slices    150 to 250    3 to 81     3,083   middle, as horizontal bands, slice 7 at the
-                                                         south edge and slice 2 at the north
-Input aligner          136 to 263    1 to 15     80      south edge, behind the ``mod_`` pins
-Stage-1 path           188 to 249    5 to 41     1,070   south middle, above the aligner
-Decimator              253 to 324    9 to 61     1,958   east, under buffer 1
-Configuration and      90 to 294     37 to 81    1,296   north band under the ``fe_`` pins
+LMS correlator         38 to 136     6 to 67     3,381   west, under and beside buffer 0
+Cancellation slices    144 to 228    10 to 76    2,658   middle, as horizontal bands, slice 0 at the
+                                                         south edge and slice 5 at the north
+Input aligner          127 to 241    1 to 12     80      south edge, behind the ``mod_`` pins
+Stage-1 path           171 to 234    3 to 29     769     south middle, above the aligner
+Decimator              233 to 306    10 to 55    1,696   east, under buffer 1
+Configuration and      94 to 264     33 to 76    1,194   north band under the ``fe_`` pins
 crossings
-SRAM input registers,  72 to 281     58 to 80    55      north centre, between the correlator and the
+SRAM input registers,  72 to 265     54 to 75    53      north centre, between the correlator and the
 clock gates, buffers                                     configuration unit
 =====================  ============  ==========  ======  ==============================================
 
@@ -833,10 +833,10 @@ south-west corner. The picture draws the units against them.
 ==========  ================  =============
 Region      x (um)            y (um)
 ==========  ================  =============
-South band  0 to 332          0 to 40.08
-Buffer 0    0 to 49.98        40.08 to 83
-Buffer 1    282.01 to 332     40.08 to 83
-Centre      49.98 to 282.01   40.08 to 83
+South band  0 to 316          0 to 35.76
+Buffer 0    0 to 49.98        35.76 to 79
+Buffer 1    265.97 to 316     35.76 to 79
+Centre      49.98 to 265.97   35.76 to 79
 ==========  ================  =============
 
 8.3 SRAMs
@@ -849,8 +849,8 @@ SRAMs form two pairs, and the two SRAMs of a pair face each other across a
 channel of 8 um, so every pin faces logic. The channel holds the SRAM input
 registers and their hold buffers. The following table gives the positions in
 buffer 0, from the west core edge at x = 0.54 um. Buffer 1 has the same
-arrangement from x = 282.01 um and ends at the east core edge. Every SRAM
-spans y = 40.08 to 82.08 um.
+arrangement from x = 265.97 um and ends at the east core edge. Every SRAM
+spans y = 35.76 to 77.76 um.
 
 =========  ===============  =============  ====================
 Position   x (um)           Orientation    Pins face
@@ -882,10 +882,10 @@ pin groups are given in the following table.
 Edge   Layer  Pins   Placement
 =====  =====  =====  ===========================================================
 South  M5     73     ``mod_s1_data``, ``mod_s2_data`` and ``mod_dither`` bits
-                     of lane ``p`` between x = 41p and 41p + 41 um, ``clk_mod``
-                     at the centre, x = 164 um
+                     of lane ``p`` between x = 39.5p and 39.5p + 39.5 um,
+                     ``clk_mod`` at the centre, x = 158 um
 North  M5     102    ``fe_`` ports over the centre, spread over about 120 um
-                     so that ``clk_fe`` lies at the centre, x = 164 um
+                     so that ``clk_fe`` lies at the centre, x = 158 um
 West   M4     36     resets, test controls and scan ports, below buffer 0
 =====  =====  =====  ===========================================================
 
