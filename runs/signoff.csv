@@ -1,16 +1,16 @@
 name,figure,value
 ncf,bench_cycles,12028
 ncf,bench_out_samples_per_kcycle,1000
-ncf,cell_area_um2,12183.6
-ncf,core_area_um2,26982.6
-ncf,die_area_um2,27556
+ncf,cell_area_um2,10488.6
+ncf,core_area_um2,24314.6
+ncf,die_area_um2,24964
 ncf,excepted_endpoints,488
 ncf,exceptions,16
-ncf,hold_slack_ns,0.007056
+ncf,hold_slack_ns,0.008083
 ncf,max_delays_ns,3
 ncf,period_ns,1
-ncf,power_mw,64.8942
-ncf,setup_slack_ns,0.035133
-ncf,synth_cells,82521
+ncf,power_mw,58.3381
+ncf,setup_slack_ns,0.04507
+ncf,synth_cells,78659
 ncf,timed_endpoints,38593
-ncf,wire_length_um,429751
+ncf,wire_length_um,385900
