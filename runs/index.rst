@@ -153,4 +153,15 @@ trial-1         global route      +3.2    0     +15.0  0         -     10,590  a
 early-1         early sign-off    -       -     -      -         -     -       area.rst
 eco-6           ECO try A         -       -     -      -         -     -       eco-6.rst
 eco-6           ECO try B         -       -     +7.7   -         0     -       eco-6.rst
+candidate-1     repair            +10.4   0     +35.2  -         -     9,963   release-1.3.rst
+candidate-1     clock tree        +6.6    0     +13.0  -         -     10,556  release-1.3.rst
+candidate-1     global route      +3.2    0     +15.0  0         -     10,590  release-1.3.rst
+candidate-1     detailed route    -       -     -      0         1     -       release-1.3.rst
+ci-1.3a         make ci           -       -     -      -         -     -       release-1.3.rst
+candidate-2     repair            -5.7    -5.7  +35.2  -         -     9,964   release-1.3.rst
+candidate-2     clock tree        +3.5    0     +11.3  -         -     -       release-1.3.rst
+candidate-2     global route      -5.8    -7.4  +15.0  0         -     -       release-1.3.rst
+candidate-2     detailed route    -       -     -      0         0     -       release-1.3.rst
+candidate-2     ECO               -       -     -      -         0     -       release-1.3.rst
+candidate-2     sign-off          +45.1   0     +8.1   -         0     10,489  release-1.3.rst
 ==============  ================  ======  ====  =====  ========  ====  ======  ==============

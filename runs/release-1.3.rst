@@ -3,7 +3,7 @@
 .. ----------------------------------------------------------------------------
 
 ============================================================
-Release 1.3: runs candidate-1 and candidate-2
+Release 1.3: runs candidate-1, ci-1.3a, candidate-2, ci-1.3b
 ============================================================
 
 Release 1.3 keeps the RTL of release 1.2 and synthesizes it with the kit's
@@ -47,4 +47,103 @@ fractional-drive cell.
 Run candidate-2
 ---------------
 
-CANDIDATE-2 PENDING
+Run candidate-2 is the stages of a clean clone of commit 8cf3a3a with an
+empty HOME (``make platform synth floorplan place scan dpl cts route finish
+eco views``, 12 threads in the back end). ``flow/eco.tcl`` of commit
+2c9422d, which routes again the nets that the route stage left split on a
+pin (run eco-6, ``runs/eco-6.rst``), was copied into the clone before its
+ECO stage began. The stages took 7,597 s. Sign-off on its database is
+``signoff run signoff/ncf.toml --record -j 8`` in the same clone, 1,407 s,
+and the own checks ran with ``make -k own-checks`` beside it::
+
+    SIGNOFF PASS ncf: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock check found no lock beside that clone, and the record check wrote
+``runs/signoff.csv`` instead of comparing it. The synthesis is run area-7
+(9,139.0 um2). The repair after placement left one endpoint of the
+correlator's update path at -5.7 ps, the path from the ``pending`` register
+through a tap difference into the correction unit, whose gates are now
+xp33 cells. The tree's repair closed it (+3.5 ps, 8 port register delay
+buffers), and the global route's repair left two endpoints of the step
+logic at -5.8 ps, against a capture clock behind a gated branch 34 ps
+earlier than its launch::
+
+    slow  clk_mod  setup WNS     -5.8 ps  TNS       -7.4 ps  failing endpoints 2
+
+Detailed routing fell from 25,790 violations to 4,537, 3,681, 156, 7 and 0
+in six passes (50 min for the route stage), with 385,896 um of wire. The
+ECO found six SRAM inputs under its 6 ps margin (+2.5 to +5.5 ps), routed
+the 6 cut nets and 63 split nets again (74 nets) to 0 violations in one try
+of 16.8 min, and moved no cell of the routed database. Sign-off reads the
+extracted routing 50.9 ps better in setup than the global route.
+
+The figures are compared with release-5 in the following table. Power and
+IR drop rest on the SRAM's typical-only view and are estimates.
+
+=============================================  ==================  ====================
+Figure                                         release-5 (1.2)     candidate-2 (1.3)
+=============================================  ==================  ====================
+Cells at synthesis                             82,521              78,659
+Cell area at synthesis (um2)                   11,012.6            9,139.0
+Cell area, final, without taps and fill (um2)  12,183.6            10,488.6
+Die (um)                                       332 x 83            316 x 79
+Starting and final utilization                 51.2%, 55.9%        49.1%, 55.1%
+Setup after placement's repair (ps)            +39.4               -5.7
+Setup after the tree (ps)                      -0.3                +3.5
+Setup at global route, repaired (ps)           +6.7                -5.8
+Setup at sign-off, SS (ps)                     +35.1               +45.1
+Hold at sign-off, FF (ps)                      +7.1                +8.1
+ECO                                            3 tries, 2 buffers  1 try, 6 buffers
+Port register delay buffers                    9                   8
+Port skew (ps)                                 20.3                15.1
+Clock skew (ps)                                62.4                77.2
+Worst slew SS, FF (ns)                         0.285, 0.282        0.280, 0.269
+IR drop, worst rail (estimate)                 0.83% (5.78 mV)     0.90% (6.27 mV), VDD
+Power (estimate, mW)                           64.9                58.3
+Wire (um), on M7                               429,746, 551        385,900, 140
+M7 tracks, power and signals                   59.8%, 0.1%         61.2%, 0.0%
+DRC, LVS                                       0, pass             0, pass
+Coverage, lines and branches                   99.2%, 98.8%        99.2%, 98.8%
+Mutants, all and control                       96.7%, 100%         96.7%, 100%
+=============================================  ==================  ====================
+
+The worst IR drop lies on VDD at a clock buffer at (285.66, 34.83) um,
+beside the lower edge of buffer 1, and on VSS 5.15 mV (0.74%). The block
+keeps 2.1% of the 3% for the chip's grid. The own checks on candidate-2:
+scan (16 chains, 2,064 shift cycles each), reset-x, tap latency (6
+cycles), SLVT (433 of 84,589 cells, 0.5%), utilization, GDS layers, tracks
+and views pass, and the long acquisition run (1,051,200 cycles) matches the
+model. ``check-lms-convergence`` fails with the figures of run lms-32, as
+``signoff/pending`` lists it::
+
+    Own checks passed but for the listed misses (signoff/pending): check-lms-convergence
+
+The tracks that power and signals take on M5 to M7 (``check-tracks``) are
+given in the following table, in percent of each layer's tracks.
+
+=====  ==========  =====  =======  =======
+Layer  Direction   Power  Signals  Free
+=====  ==========  =====  =======  =======
+M5     vertical    22.8   2.4      74.8
+M6     horizontal  32.4   9.5      58.0
+M7     vertical    61.2   0.0      38.8
+=====  ==========  =====  =======  =======
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of commit 07c9339 with an empty HOME (run
+ci-1.3a), after the synthesis with the fractional-drive cells and the new
+outline had landed: ``ci: 13 passed, 0 failed`` in 1,582 s. @CI2@
+
+Not run or not met
+------------------
+
+- The release build of release 1.3, one clean ``make signoff`` of the
+  release commit, was not run. Candidate-2 ran the same stages but as
+  separate commands, with its ECO script copied in, and not ``make
+  signoff`` itself.
+- ``signoff run --release`` was not run on candidate-2.
+- The integration notes keep the figures of release-5, which they name.
+- The SRAM clock table of the specification (section 9.1) keeps the
+  figures of release-5; candidate-2's stage reports hold the new table.
