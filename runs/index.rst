@@ -164,4 +164,5 @@ candidate-2     global route      -5.8    -7.4  +15.0  0         -     -       r
 candidate-2     detailed route    -       -     -      0         0     -       release-1.3.rst
 candidate-2     ECO               -       -     -      -         0     -       release-1.3.rst
 candidate-2     sign-off          +45.1   0     +8.1   -         0     10,489  release-1.3.rst
+ci-1.3b         make ci           -       -     -      -         -     -       release-1.3.rst
 ==============  ================  ======  ====  =====  ========  ====  ======  ==============

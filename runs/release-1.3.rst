@@ -134,7 +134,9 @@ Continuous integration
 
 ``.ci/run`` on a clean clone of commit 07c9339 with an empty HOME (run
 ci-1.3a), after the synthesis with the fractional-drive cells and the new
-outline had landed: ``ci: 13 passed, 0 failed`` in 1,582 s. @CI2@
+outline had landed: ``ci: 13 passed, 0 failed`` in 1,582 s. Again on a clean clone of commit 25d9507, after
+candidate-2's record (run ci-1.3b): ``ci: 13 passed, 0 failed`` in 1,551 s.
+The commits after it change documents only.
 
 Not run or not met
 ------------------
