@@ -165,4 +165,8 @@ candidate-2     detailed route    -       -     -      0         0     -       r
 candidate-2     ECO               -       -     -      -         0     -       release-1.3.rst
 candidate-2     sign-off          +45.1   0     +8.1   -         0     10,489  release-1.3.rst
 ci-1.3b         make ci           -       -     -      -         -     -       release-1.3.rst
+rebuild-1.2     placement         +44.7   0     +10.5  -         -     11,643  area.rst
+rebuild-1.2     ECO route         -       -     -      -         -     -       area.rst
+trial-1         detailed route    -       -     -      -         -     -       area.rst
+candidate-2     placement         +7.8    0     +10.1  -         -     9,899   release-1.3.rst
 ==============  ================  ======  ====  =====  ========  ====  ======  ==============

@@ -118,6 +118,36 @@ model. ``check-lms-convergence`` fails with the figures of run lms-32, as
 
     Own checks passed but for the listed misses (signoff/pending): check-lms-convergence
 
+``make flow-area`` on candidate-2's final database gives what the flow added
+to the synthesized netlist, in the following table (release-5's is in
+``runs/area.rst``). Without taps and fill the final cell area is 10,488.6
+um2, 13.9% under release-5's 12,183.6 um2, against 17.0% at synthesis: the
+hold repair grew from 333.7 to 373.3 um2 and the setup repair from 225.1 to
+245.5 um2.
+
+=====================================  =======  ==========
+Origin                                 Cells    Area (um2)
+=====================================  =======  ==========
+Synthesized cells kept                 74,890   9,562.0
+of which at synthesis                           8,859.0
+Synthesized cells removed by the flow  3,769    280.0
+Hold repair                            5,121    373.3
+Setup, slew and capacitance repair     2,622    245.5
+Clock trees                            1,110    229.5
+Taps                                   3,258    95.0
+Scan enable buffers                    341      49.7
+Port buffers                           206      15.0
+Ties                                   285      12.5
+Port register delay                    8        0.6
+ECO hold buffers                       6        0.4
+Fill and decap                         106,212  10,439.1
+=====================================  =======  ==========
+
+``make unit-slack`` on candidate-2's repaired placement gives the tightest
+units as the correlator (-5.7 ps, 40 endpoints under 50 ps), the
+configuration unit (+24.5 ps, 11) and the cancellation FIR (+42.3 ps, 3);
+every other unit has more than 170 ps.
+
 The tracks that power and signals take on M5 to M7 (``check-tracks``) are
 given in the following table, in percent of each layer's tracks.
 
