@@ -193,5 +193,5 @@ flow-area: $(AREA_NETLIST)
 UNIT_SLACK_DB ?= $(BUILD)/3_dpl.odb
 
 unit-slack:
-	UNIT_SLACK_DB=$(UNIT_SLACK_DB) $(OPENROAD) -no_init -exit -threads 4 $(PNR_ROOT)/scripts/unit_slack.tcl \
+	UNIT_SLACK_DB=$(UNIT_SLACK_DB) $(OPENROAD) -no_init -exit $(PNR_ROOT)/scripts/unit_slack.tcl \
 	  | grep '^UNIT SLACK'
