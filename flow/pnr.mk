@@ -193,5 +193,7 @@ flow-area: $(AREA_NETLIST)
 UNIT_SLACK_DB ?= $(BUILD)/3_dpl.odb
 
 unit-slack:
+	@mkdir -p $(PNR_REPORTS)
 	UNIT_SLACK_DB=$(UNIT_SLACK_DB) $(OPENROAD) -no_init -exit $(PNR_ROOT)/scripts/unit_slack.tcl \
-	  | grep '^UNIT SLACK'
+	  > $(PNR_REPORTS)/unit_slack.rpt 2>&1 || { tail -20 $(PNR_REPORTS)/unit_slack.rpt; exit 1; }
+	grep '^UNIT SLACK' $(PNR_REPORTS)/unit_slack.rpt
