@@ -16,40 +16,47 @@ registers and resets are those of the Maypop-NCF interface. The budgets come
 from the specification, section 12.
 
 Every figure below names the run that made it. The figures of the layout,
-the views, the sign-off and the own checks come from run release-5, the
-``make signoff`` of release 1.2 (commit ecec87b), whose RTL is that of
-release 1.1. Release 1.2 changed the SRAM clock gates, which are now ICGx4
-cells placed beside each SRAM clock pin at the clock-tree stage (section
-4.2), gave each port register that the tree clocks early a delay buffer on
-its own clock pin (section 4.2), and gave the hold ECO a margin of 6 ps and
-further tries of its incremental route when it stops on a pin without an
-access point (section 5.2). Release 1.1 had changed the LMS update and the
-outline (section 2.1).
+the views, the sign-off and the own checks come from run release-6, the
+``make signoff`` of release 1.3 (commit e8f65e4). Release 1.3 keeps the RTL,
+and so the function, of release 1.2 and changes its implementation.
+Synthesis now maps with the kit's fractional-drive cells and gives
+9,139.0 um2 of cells, 17% less than the 11,012.6 um2 of release 1.2
+(release-6, floorplan log, against run area-1). The outline shrinks from
+332 um by 83 um to 316 um by 79 um (section 2.1), and the floorplan is
+derived again for it: the pins (section 2.2), the SRAM positions in the two
+north corners (the specification, section 8.3) and the M7 straps (section
+3.1). The hold ECO now first routes again the nets that the route stage left
+split on a pin's shape at a gcell line, which had stopped its incremental
+route in release 1.2, and keeps its further tries as a fallback (section
+5.2). Release 1.2 had placed each SRAM's clock gate, an
+ICGx4, beside its clock pin and given each port register that the tree
+clocks early a delay buffer on its own clock pin (section 4.2). Release 1.1
+had changed the LMS update.
 
-Release-5 is one uninterrupted ``make signoff`` of a clean clone of commit
-ecec87b with an empty HOME. Every stage from synthesis to the views ran in
+Release-6 is one uninterrupted ``make signoff`` of a clean clone of commit
+e8f65e4 with an empty HOME. Every stage from synthesis to the views ran in
 it, none kept from an earlier build, and the sign-off command and the own
-checks followed. The files of release-5 that the figures were read from are
+checks followed. The files of release-6 that the figures were read from are
 given in the following table, with the one earlier run whose figure is still
 quoted.
 
 ====================  =============================================  ==========================================
 Run                   What it gave                                   Where a rebuild renews it
 ====================  =============================================  ==========================================
-release-5, stages     outline, scan chains, delay buffers of the     ``build/ncf/logs/2_floorplan.log``,
+release-6, stages     outline, scan chains, delay buffers of the     ``build/ncf/logs/2_floorplan.log``,
                       port registers, wire on M7, hold of the ECO    ``build/ncf/reports/scan_chains.rpt``,
                       stage                                          ``build/ncf/logs/4_cts.log``,
                                                                      ``build/ncf/logs/5_route.log``,
                                                                      ``build/ncf/logs/7_eco_hold_*.log``,
                                                                      ``build/ncf/logs/7_final*.log``,
                                                                      ``build/ncf/7_final.def``
-release-5, views      the views, pins, supply pins, clock            ``build/ncf/reports/7_views_*.rpt``,
+release-6, views      the views, pins, supply pins, clock            ``build/ncf/reports/7_views_*.rpt``,
                       arrivals, SRAM clocks, port timing per corner  ``build/ncf/logs/7_views_abstract.log``,
                       and input capacitance                          ``build/ncf/views``
-release-5, sign-off   timing with port drivers, skew at the port     ``build/signoff/ncf/report.json``,
+release-6, sign-off   timing with port drivers, skew at the port     ``build/signoff/ncf/report.json``,
                       registers, slew, power, static IR drop,        ``build/signoff/ncf/timing``,
                       parasitics                                     ``build/signoff/ncf/parasitics``
-release-5, checks     scan chains traced, tracks on M5 to M7,        ``build/checks/scan.log``,
+release-6, checks     scan chains traced, tracks on M5 to M7,        ``build/checks/scan.log``,
                       convergence of the LMS update on the           ``build/checks/tracks.txt``,
                       bit-exact model and the end of the             ``build/checks/lms_convergence.log``,
                       acquisition (section 6.4)                      ``build/checks/acquisition_long.log``
@@ -57,29 +64,28 @@ eco-1                 hold of one layout with two extractions        not renewed
                       (section 5.3)                                  layout before release 1.0
 ====================  =============================================  ==========================================
 
-The sign-off command of release-5 ended with the following line::
+The sign-off command of release-6 ended with the following line::
 
-    SIGNOFF PASS ncf: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF_LINE
 
 No pin is over the slew limit of 0.32 ns at any corner. The worst slew is
-0.285 ns at the slow corner, at an input in the buffer control
-(``u_correlator/u_buffer_control/_1686_/A2``), and 0.282 ns at the fast
-corner, at an input of slice 2 (``u_cancel/u_slice_2/_3580_/A2``). The SRAM
-clock gates, one of which failed in release 1.1, now give 62.6 ps at most
-(section 4.2). The block's list of pending items no longer holds the slew
-row of release 1.1, and the electrical check passes. The goals check passes
-with a skew of 20.3 ps at the port registers against the goal of 30 ps
-(section 4.2). The 28 checks that passed include setup and hold in both
-modes at every corner, the static IR drop, DRC and LVS.
+0.280 ns at the slow corner, at an input of slice 4
+(``u_cancel/u_slice_4/partial_rows[83]$_SDFF_PP0_/D``), and 0.269 ns at the
+fast corner, at an input of slice 0 (``u_cancel/u_slice_0/_3683_/A2``). The
+SRAM clock pins see a slew of 63.1 ps at most (section 4.2). The goals check
+passes with a skew of 15.1 ps at the port registers against the goal of
+30 ps (section 4.2), and with a die area of 24,964 um2 against the goal of at
+most 27,556 um2 (section 2.1). The checks that passed include setup and hold
+in both modes at every corner, the static IR drop, DRC and LVS.
 
 The own checks of ``make signoff`` ran after the sign-off command. The scan,
 reset, tap latency, SLVT, utilization, GDS layer, track and views checks
 passed, the scan check with a shift through every chain (section 6.2). The
-convergence check of the LMS update failed as in release 1.1, with the same
-figures (section 6.4), and the block's list of pending items holds it. The
-long bench run of the acquisition passed (section 6.4). ``make signoff``
-ended with exit code 0, because the one failing check is a listed miss.
-Until that row is closed the block is not signed off.
+convergence check of the LMS update failed with the figures of run lms-32
+(section 6.4), and the block's list of pending items holds it. The long
+bench run of the acquisition passed (section 6.4). ``make signoff`` ended
+with exit code 0, because the one failing check is a listed miss. Until that
+row is closed the block is not signed off.
 
 After a rebuild, ``make views`` and the sign-off write the same files
 again, and each table below is renewed from the file named in its run's row.
@@ -92,36 +98,38 @@ marked so.
 2.1 Outline
 -----------
 
-The block is a rectangle of 332 um by 83 um (27,556 um2), with its origin at
-the south-west corner. The core is 330.912 um by 81.54 um, from (0.540,
-0.540) to (331.452, 82.080) um, so its top lies 0.92 um below the north edge
-(release-5, floorplan log). The outline is larger than the 328 um by 82 um
-of release 1.0 (run release-2), because the LMS update of release 1.1 needs
-more logic (the specification, section 8.1). The block's own goal is this
-outline's area of 27,556 um2.
+The block is a rectangle of 316 um by 79 um (24,964 um2), with its origin at
+the south-west corner. The core is 314.874 um by 77.22 um, from (0.540,
+0.540) to (315.414, 77.760) um, so its top lies 1.24 um below the north edge
+(release-6, floorplan log). The core ends at the highest row boundary on the
+M4 track grid, so that the SRAMs, which stand flush with it, reach the M4
+tracks with their pins. The outline is sized for a starting utilization of
+50% from the synthesized cell area of release 1.3 (the specification,
+section 8.1). The block's own goal is a die area of at most 27,556 um2,
+which release-6 meets (section 1).
 
 2.2 Signal pins
 ---------------
 
 Every signal pin is a rectangle on the die edge, 0.024 um wide and 0.192 um
-deep. The pin groups are given in the following table (release-5, views,
-abstract log and LEF).
+deep. The pin groups are given in the following table, with the positions of
+the pin centres (release-6, views, abstract log and LEF).
 
 =====  =====  =====  =========================================================
 Edge   Layer  Pins   Ports and position
 =====  =====  =====  =========================================================
-South  M5     73     ``clk_mod`` at x = 166.0 um. ``mod_s1_data``,
+South  M5     73     ``clk_mod`` at x = 158.0 um. ``mod_s1_data``,
                      ``mod_s2_data`` and ``mod_dither`` of lane ``p`` in the
-                     41.5 um column ``p`` of the edge
-                     (x = 41.5p to 41.5p + 41.5 um), from x = 2.3 to 329.7 um
-North  M5     102    ``clk_fe`` at x = 166.0 um. ``fe_cfg_data`` from x = 86.0
-                     to 122.5 um, ``fe_rsp_data`` from 123.7 to 160.1 um,
+                     39.5 um column ``p`` of the edge
+                     (x = 39.5p to 39.5p + 39.5 um), from x = 2.2 to 313.8 um
+North  M5     102    ``clk_fe`` at x = 158.0 um. ``fe_cfg_data`` from x = 78.0
+                     to 114.4 um, ``fe_rsp_data`` from 115.6 to 152.1 um,
                      ``fe_cfg_valid``, ``fe_cfg_ready``, ``fe_rsp_valid``,
-                     ``fe_rsp_ready`` from 161.3 to 164.8 um, ``fe_out_valid``
-                     and ``fe_out_data`` from 167.2 to 204.8 um
-West   M4     36     ``scan_in`` and ``scan_out`` from y = 1.1 to 34.3 um,
+                     ``fe_rsp_ready`` from 153.3 to 156.8 um, ``fe_out_valid``
+                     and ``fe_out_data`` from 159.2 to 196.8 um
+West   M4     36     ``scan_in`` and ``scan_out`` from y = 1.0 to 30.5 um,
                      ``scan_en``, ``test_mode``, ``rst_mod_n`` and
-                     ``rst_fe_n`` from 35.3 to 38.6 um
+                     ``rst_fe_n`` from 31.5 to 34.3 um
 East   -      0      none
 =====  =====  =====  =========================================================
 
@@ -134,21 +142,23 @@ stage-2 samples of every lane, and they gather in the middle of the strip
 2.3 Layers
 ----------
 
-The block uses M1 to M7 and holds no shape above M7 (release-5, the check of
+The block uses M1 to M7 and holds no shape above M7 (release-6, the check of
 the copied GDS in ``make views`` and the own check of ``7_final.gds``).
-Signals are routed on M2 to M7, and clock trees on M4 to M6. M7 carries the
-power grid and, in the gaps between its straps, 551 um of the block's wire
-(release-5, route log). This wire lies on 42 nets, with 94 vias from M6, and
-none of them is a clock net (release-5, ``7_final.def`` read by a report
-script).
+Signals are routed on M2 to M7. Clock nets are given M4 to M6 in global
+routing and reach their register pins on M2 and M3, and they hold 6.6 mm of
+wire on M4 to M6 and 11.8 mm on M2 and M3 (release-6, ``7_final.def`` read
+by a report script). M7 carries the power grid and, in the gaps between its
+straps, 139.7 um of the block's wire (release-6, sign-off). This wire lies
+on 22 nets, with 46 vias from M6, and none of them is a clock net
+(release-6, ``7_final.def`` read by a report script).
 
 No layer is free over the block. Its LEF abstract blocks M1 to M7 over the
 whole outline, to the edge on all four sides, so the chip must route around
-the block. Inside the block the M7 straps take 59.8% of the M7 tracks and
-its signals the length of 6.7 tracks (0.1%), which leaves 40.1% unused
-(release-5, the track check). These tracks lie in the gaps between the
+the block. Inside the block the M7 straps take 61.2% of the M7 tracks and
+its signals the length of 1.8 tracks (under 0.1%), which leaves 38.8% unused
+(release-6, the track check). These tracks lie in the gaps between the
 straps, 0.42 um wide over the SRAM buffers, 0.74 um over the centre and
-1.95 um at the two places where the pitch changes, next to the block's
+1.61 um at the two places where the pitch changes, next to the block's
 own M7 wires and over its M6 signal and clock wires. Chip wires there would
 couple into them, which the block's sign-off did not see, so the gaps are
 not offered to the chip.
@@ -166,27 +176,27 @@ the M5 pins there underneath them.
 
 ``VDD`` and ``VSS`` are the ends of the block's vertical M7 straps on the
 north and south edges. Each strap runs over the whole height and is a pin at
-both ends. The straps are given in the following table (release-5, views,
+both ends. The straps are given in the following table (release-6, views,
 abstract log and LEF).
 
 ========================  ===========================================
 Item                      Value
 ========================  ===========================================
-Straps per net            141, each with a pin at the north and the
+Straps per net            135, each with a pin at the north and the
                           south edge
 Width                     0.544 um
 Pitch of one net          1.920 um over the SRAM buffers at both
                           ends (26 straps each), 2.560 um over the
-                          centre (89 straps), 3.456 um and 3.776 um
+                          centre (83 straps), 3.117 um and 3.437 um
                           where the two pitches meet
 First strap               ``VSS`` at x = 0.716 um, ``VDD`` at 1.676 um
-Last strap                ``VSS`` at x = 329.228 um, ``VDD`` at 330.188 um
+Last strap                ``VSS`` at x = 313.190 um, ``VDD`` at 314.150 um
 Pin depth                 1.0 um from the die edge
 ========================  ===========================================
 
 ``VDD`` and ``VSS`` straps alternate. The database and the LEF hold each
 strap end as two pin rectangles at the same x, one 1.0 um and one 0.032 um
-deep, so each net has 564 pin shapes.
+deep, so each net has 540 pin shapes.
 
 3.2 Connection of the chip's grid
 ---------------------------------
@@ -197,7 +207,7 @@ south of each copy. The chip extends every strap across the edge with an M7
 wire of the same x and width and joins these extensions to its own M6
 horizontal supply wires in the channel, one per net on each side. Every
 strap end of both edges must be connected, because the block's IR analysis
-took all 564 pin shapes of each net at the supply voltage (release-5,
+took all 540 pin shapes of each net at the supply voltage (release-6,
 sign-off). A strap that is fed at one end only, or not at all, raises the
 drop inside the block above the figures of section 3.3.
 
@@ -205,25 +215,25 @@ drop inside the block above the figures of section 3.3.
 ----------------------------
 
 The static drop and the power of one copy are given in the following table
-(release-5, sign-off). Both rest on the SRAM's typical-only view and the
+(release-6, sign-off). Both rest on the SRAM's typical-only view and the
 specification's added 1.5 mW for each SRAM, and are estimates. Power is that
 of the testbench's workload run in func mode at the typical corner.
 
 ====================================  =======================================
 Item                                  Value (estimate)
 ====================================  =======================================
-Drop on ``VDD``                       5.78 mV, 0.83% of 0.7 V
-Drop on ``VSS``                       5.33 mV, 0.76% of 0.7 V
-Total power                           64.89 mW
-  of which SRAMs                      23.74 mW, with the 8 x 1.5 mW added
-  of which clock network              7.30 mW
-  of which leakage                    1.10 mW
+Drop on ``VDD``                       6.27 mV, 0.90% of 0.7 V
+Drop on ``VSS``                       5.15 mV, 0.74% of 0.7 V
+Total power                           58.34 mW
+  of which SRAMs                      23.75 mW, with the 8 x 1.5 mW added
+  of which clock network              6.92 mW
+  of which leakage                    1.09 mW
 ====================================  =======================================
 
 The limit of 3% (21 mV) holds from the chip's supply to every cell, and the
-drops of the two levels add. The block takes 0.83%, so 2.17% (15.2 mV) of
+drops of the two levels add. The block takes 0.90%, so 2.10% (14.7 mV) of
 each rail remains for the chip's grid between its supply and the strap ends
-of each copy. The four copies draw about 260 mW together.
+of each copy. The four copies draw about 233 mW together.
 
 4. Clocks
 =========
@@ -245,43 +255,41 @@ The insertion delay is the clock arrival at the block's registers, counted
 from the clock pin with an ideal edge there. The following table gives the
 mean, least and greatest arrival over the registers (SRAMs aside) at each
 corner, with the late derate of 1.05, each from a session with one corner
-loaded (release-5, views, ``7_views_slow.rpt``, ``7_views_typical.rpt`` and
+loaded (release-6, views, ``7_views_slow.rpt``, ``7_views_typical.rpt`` and
 ``7_views_fast.rpt``).
 
 ========  ========  =========  =========  ==========  =======
 Clock     Corner    Mean (ps)  Least      Greatest    Spread
 ========  ========  =========  =========  ==========  =======
-clk_mod   slow      291.2      255.3      322.4       67.1
-clk_mod   typical   218.1      191.9      240.8       48.9
-clk_mod   fast      177.1      156.4      200.2       43.8
-clk_fe    slow      118.6      106.9      167.5       60.6
-clk_fe    typical   90.5       79.9       131.0       51.1
-clk_fe    fast      75.8       63.8       112.2       48.4
+clk_mod   slow      296.3      249.9      330.4       80.5
+clk_mod   typical   221.6      186.6      247.7       61.1
+clk_mod   fast      179.4      151.0      200.5       49.5
+clk_fe    slow      118.4      103.9      134.1       30.2
+clk_fe    typical   89.2       75.8       103.2       27.4
+clk_fe    fast      74.0       61.0       86.7        25.7
 ========  ========  =========  =========  ==========  =======
 
 ``clk_mod`` reaches 9,002 registers and the eight SRAMs, ``clk_fe`` 417
-registers (release-5, views). Each SRAM clock pin is driven by its own ICGx4,
-placed 1.4 um to 2.3 um from the pin and joined to it by 1.2 um to 2.1 um of
-wire. At the slow corner the SRAM clock pins see a slew of at most 62.6 ps,
-and their clock arrives from 25.4 ps before to 17.4 ps after the mean arrival
-at the registers (release-5, views). The slew is an estimate, because the
-pin's load comes from the SRAM's typical-only view.
+registers (release-6, views). Each SRAM clock pin is driven by its own ICGx4,
+placed 1.40 um to 2.25 um from the pin and joined to it by 1.23 um to
+2.15 um of wire. At the slow corner the SRAM clock pins see a slew of at most
+63.1 ps, and their clock arrives from 25.3 ps to 1.4 ps before the mean
+arrival at the registers (release-6, views). The slew is an estimate,
+because the pin's load comes from the SRAM's typical-only view.
 
 The clock-tree stage gives every port register that the tree clocks more
 than 15 ps before the mean arrival at the slow corner a BUFx2 (LVT) on its
-own clock pin (the specification, section 9). In release-5 nine registers
-got one buffer each (release-5, clock-tree log). Eight of them are
-registers of the correction unit at the ends of scan chains 0 to 4 and 11,
-which moved from 30.8 to 33.2 ps early to 9.6 to 12.8 ps early. The ninth,
-``u_correlator/u_power/power_sum[13]``, moved from 17.5 ps early to 5.7 ps
-late.
+own clock pin (the specification, section 9). In release-6 eight registers
+got one buffer each (release-6, clock-tree log). All are registers of the
+correction unit at the ends of scan chains 0 to 5, and they moved from
+20.5 to 23.4 ps early to between 3.4 ps early and 0.5 ps late.
 
-After the route the port registers lie within 18.3 ps of the mean arrival
-of ``clk_mod`` at the slow corner and 19.4 ps at the fast corner, and within
-20.3 ps and 17.0 ps of that of ``clk_fe``, against the specification's
-30 ps (release-5, sign-off). The worst are registers that the tree clocks
-late and that carry no delay buffer, ``u_aligner/s2_port[16]`` on
-``clk_mod`` and ``u_output_crossing/fe_out_valid`` on ``clk_fe`` at the
+After the route the port registers lie within 15.1 ps of the mean arrival
+of ``clk_mod`` at the slow corner and 14.5 ps at the fast corner, and within
+14.8 ps and 11.9 ps of that of ``clk_fe``, against the specification's
+30 ps (release-6, sign-off). The worst are registers that the tree clocks
+late and that carry no delay buffer, ``u_aligner/s2_port[18]`` on
+``clk_mod`` and ``u_output_crossing/fe_out_data[0]`` on ``clk_fe`` at the
 slow corner.
 
 4.3 What the chip's clock trees must give
@@ -290,7 +298,7 @@ slow corner.
 The port budgets count from the mean clock arrival at the block's registers.
 The chip's tree must therefore deliver each clock to the block's pin earlier
 than to the chip's own registers on the other side of a port, by the mean
-insertion delay of section 4.2 (291.2 ps for ``clk_mod`` at the slow
+insertion delay of section 4.2 (296.3 ps for ``clk_mod`` at the slow
 corner). In clock tree synthesis the clock pin is a sink with that
 insertion delay. The Liberty models of section 8 state it as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin.
@@ -300,7 +308,7 @@ against each other. Each copy needs its own ``clk_mod`` and ``clk_fe`` at
 the frequencies of the specification, with jitter inside the block's
 uncertainties (30 ps setup and 8 ps hold on ``clk_mod``, 60 ps and 8 ps on
 ``clk_fe``). The block was timed with a BUFx4 (LVT) driving each clock pin
-directly, with no wire load outside the pin (release-5, the sign-off's
+directly, with no wire load outside the pin (release-6, the sign-off's
 constraints), and the chip's driver must give an edge at least as fast.
 
 5. Port timing
@@ -310,7 +318,7 @@ constraints), and the chip's driver must give an edge at least as fast.
 -----------
 
 The delays outside the block in func mode are given in the following table,
-as the hand-off constraints of release-5 state them (section 8). They count
+as the hand-off constraints of release-6 state them (section 8). They count
 from the clock edge at the mean register arrival, and the least outside
 delay is 0 for every port.
 
@@ -334,15 +342,15 @@ maximum delay of one period of their domain to the reset synchronizers.
 The budgets assume a BUFx4 (LVT) driving each input and a load of 10 fF on
 each output, which is the receiving cell and about 50 um of chip wire. The
 input capacitance that the driver sees is under 1 fF on every data pin (at
-most 0.70 fF), and 18.5 fF on ``scan_en`` and 21.3 fF on ``test_mode``
-(release-5, views, ``ncf_slow.lib``).
+most 0.71 fF), and 14.1 fF on ``scan_en`` and 14.9 fF on ``test_mode``
+(release-6, views, ``ncf_slow.lib``).
 
 5.2 Slack at the ports
 ----------------------
 
 The following table gives the worst slack of each port group against the
 budgets at each corner, without port drivers, as the timing models see the
-ports (release-5, views). Setup and hold are from the block's own
+ports (release-6, views). Setup and hold are from the block's own
 constraints at the mean arrival, each corner in a session of its own. Each
 session reads the extracted parasitics before the constraints, so the
 register at the mean arrival, from which the budgets count, is chosen on the
@@ -352,54 +360,50 @@ extracted clock tree, as in sign-off.
 Group          Slow, setup      Typical, setup   Fast, hold
                and hold (ps)    and hold (ps)    (ps)
 =============  ===============  ===============  ===============
-mod inputs     366.5, 37.5      442.7, 19.1      7.7
-mod outputs    349.8, 108.8     424.2, 71.7      52.2
-fe inputs      612.6, 41.1      749.0, 24.3      13.4
-fe outputs     768.1, 114.5     853.6, 72.5      47.8
-scan inputs    257.1, 26.9      327.7, 17.7      8.1
-scan outputs   206.4, 149.5     293.5, 100.6     73.3
+mod inputs     377.6, 50.3      449.7, 26.9      15.0
+mod outputs    321.6, 109.8     410.6, 73.0      50.2
+fe inputs      542.0, 58.9      694.3, 33.7      19.2
+fe outputs     776.1, 116.9     863.8, 73.1      48.2
+scan inputs    263.8, 40.1      332.0, 24.7      12.3
+scan outputs   201.1, 143.7     285.3, 96.5      68.8
 =============  ===============  ===============  ===============
 
 With a BUFx4 on each input, the worst hold at an input of the block is
-+9.4 ps at the fast corner, at ``mod_s2_data[6]`` (release-5, sign-off).
-Inside the block the worst hold is +7.1 ps (estimate) at the fast corner, at
-a write-data pin of SRAM 2 of buffer 1
-(``u_correlator/u_sram_b1_2/u_macro/wd_in[20]``), and the worst setup
-+35.1 ps at the slow corner, at a response register of the configuration
-port (``u_config/response_data[4]``) (release-5, sign-off). Paths into the
-SRAMs rest on the SRAM's typical-only view and are estimates.
++13.3 ps at the fast corner, at ``scan_in[14]``, and +15.9 ps at a modulator
+input, ``mod_s2_data[3]`` (release-6, sign-off). Inside the block the worst
+hold is +8.1 ps (estimate) at the fast corner, at a write-data pin of SRAM 1
+of buffer 1 (``u_correlator/u_sram_b1_1/u_macro/wd_in[14]``), and the worst
+setup +45.1 ps at the slow corner, at a response register of the
+configuration port (``u_config/response_data[10]``) (release-6, sign-off).
+Paths into the SRAMs rest on the SRAM's typical-only view and are estimates.
 
 The hold ECO stage, which times hold at the fast corner as sign-off does,
-read the finished database at -1.3 ps in both modes and listed two endpoints
-under its margin of 6 ps: the first flip-flop of the chain behind
-``scan_in[13]`` (``u_correlator/u_power/square_sum[0]``, -1.3 ps) and
-``wd_in[22]`` of SRAM 1 of buffer 1 (+5.3 ps). It placed a BUFx2 (RVT)
-before each. Its incremental route stopped twice on a pin without an access
-point (DRT-1231), first at
-``u_decimator/u_halfband1/g_phase[3].total_high[0]$_SDFF_PP0_/SE`` and then
-at ``u_correlator/g_running[2].g_stepped.value[13]$_SDFF_PP0_/D``, and each
-next try removed the wires of that pin's cell as well. The third try routed
-12 nets to 0 violations (release-5, ECO logs). At sign-off the two
-endpoints read +21.6 ps and +25.1 ps (estimate) at the fast corner
-(release-5, sign-off).
+read the finished database at +2.5 ps in both modes and listed six
+endpoints under its margin of 6 ps, all SRAM inputs: four write-data pins of
+SRAMs 1 and 3 of buffer 1 and the address pin ``addr_in[7]`` of SRAMs 0 and
+1 of buffer 0, from +2.5 ps to +5.5 ps. It placed a BUFx2 (RVT) before each,
+and its legalization moved no other cell. It routed the cut nets again
+together with the 63 nets that the route stage had left split on a pin's
+shape at a gcell line, 74 nets in all, to 0 violations in one try
+(release-6, ECO logs). At sign-off the six endpoints read +11.1 ps to
++23.5 ps (estimate) at the fast corner (release-6, sign-off).
 
 5.3 Hold margin at the top
 --------------------------
 
-The block meets hold at its inputs with only a few ps of its own at the fast
-corner. An input edge faster than that of the assumed BUFx4 takes 1.7 ps
-from it (release-5, views against sign-off, at ``mod_s2_data[6]``). In
-release-5 the extraction of the flow and the sign-off's own give every net
+The block meets hold at its inputs with about 12 ps of its own at the fast
+corner (section 5.2). An input edge faster than that of the assumed BUFx4
+takes 1.0 ps from it (release-6, views against sign-off, at ``scan_in[14]``).
+In release-6 the extraction of the flow and the sign-off's own give every net
 the same capacitance (section 8). Two extractions of one earlier layout, one
-of them made with the platform's RC script loaded, differed by 4.2 ps in
-hold (run eco-1, the runs record of the ECO stage). That figure comes from a
+of them made with the platform's RC script loaded, differed by 4.2 ps in hold
+(run eco-1, the runs record of the ECO stage). That figure comes from a
 development run before release 1.0, and no release build repeats the
-comparison. Timed flat in the chip with another extraction, a block's hold
-can therefore read a few ps worse than in its own sign-off. The chip must
-keep at least 6 ps of hold slack on every path that ends at a block input,
-in its own timing with the block's models. The two effects above add to
-5.9 ps (1.7 ps in release-5 and 4.2 ps in run eco-1), just inside this
-margin.
+comparison. Timed flat in the chip with another extraction, a block's hold can
+therefore read a few ps worse than in its own sign-off. The chip must keep at
+least 6 ps of hold slack on every path that ends at a block input, in its own
+timing with the block's models. The two effects above add to 5.2 ps (1.0 ps in
+release-6 and 4.2 ps in run eco-1), inside this margin.
 
 6. Resets, test and configuration
 =================================
@@ -431,8 +435,8 @@ directly. ``scan_en`` is 0 in operation and 1 while the chains shift, which
 also opens every clock gate. In shift both clocks run at 100 MHz, and the
 reset pins are held high.
 
-The 16 chains are given in the following table (release-5, the chain report
-of the scan stage, ``scan_chains.rpt``). The scan check of release-5 traced
+The 16 chains are given in the following table (release-6, the chain report
+of the scan stage, ``scan_chains.rpt``). The scan check of release-6 traced
 the same chains in ``7_final``, holding 9,415 of 9,415 scan flip-flops, and
 shifted a pattern through every chain without error (``SCAN PASS: 16
 chains, 2064 shift cycles each``). No chain crosses a clock domain. Only the
@@ -441,12 +445,12 @@ four flip-flops of the two reset synchronizers are outside the chains.
 =========  ========  ================  ====================================
 Chains     Clock     Flip-flops each   Total
 =========  ========  ================  ====================================
-0 to 14    clk_mod   599 to 601        9,000
+0 to 14    clk_mod   595 to 605        9,000
 15         clk_fe    415               415
 =========  ========  ================  ====================================
 
-The longest chain has 601 flip-flops, so one load takes 601 shift cycles,
-6.01 us at 100 MHz. ASAP7's scan flip-flop has only an inverted output, so
+The longest chain has 605 flip-flops, so one load takes 605 shift cycles,
+6.05 us at 100 MHz. ASAP7's scan flip-flop has only an inverted output, so
 the data inverts at each flip-flop along a chain. The chain order of each
 copy is in ``build/ncf/reports/scan_chains.rpt`` of the build.
 
@@ -505,7 +509,7 @@ the shift ``mu - 3`` to acquire the taps, about 1.05 ms at two updates per
 1,024 ``clk_mod`` cycles. After that, and from a commit on, every update
 uses ``mu``. The long bench run of 1,051,200 cycles matches the model's taps
 and update counts through update decision 2,050, past the end of the
-acquisition (release-5, the acquisition check). The reset value ``mu = 18``
+acquisition (release-6, the acquisition check). The reset value ``mu = 18``
 suits the target. The update is stable for ``mu`` of 11 and more (8 without
 the acquisition) and stalls above about 24 (the specification, section 3.3).
 The specification, section 3.3, gives the time constants of the update's
@@ -517,9 +521,9 @@ time constant of the directions that the drift moves, and a drift of the
 stage-1 loop's leak or feedback moves mostly taps 0 to 5. A smaller ``mu``
 follows a drift faster but keeps more of the step's noise in the taps. The
 following table gives the in-band SNR that the bit-exact model gives with
-the reset settings (release-5, the convergence check, whose figures equal
-those of run lms-13, and run lms-32 for the blocker's second seed). Figures
-rest on the model's modulator, not on a measured one.
+the reset settings (release-6, the convergence check, whose figures equal
+those of run lms-32). Figures rest on the model's modulator, not on a
+measured one.
 
 =================================  =========  ============  ============  ============
 Case                               Ideal      From reset,   From reset,   From a commit
@@ -624,25 +628,25 @@ limits are listed below.
 database ``7_final`` and its extraction, and fails when any view is missing
 or empty, when a hand-off constraint file sources a file or names an inner
 pin, or when the GDS holds a shape above M7. No view is committed. The views
-are given in the following table, with their sizes in release-5. The SPEF
+are given in the following table, with their sizes in release-6. The SPEF
 gives the same total capacitance as the sign-off's own extraction to each of
-its 86,455 nets, once the hierarchy dividers of the two files are made
-alike, and the same sum of 67.48 pF (release-5, views against sign-off,
+its 84,297 nets, once the hierarchy dividers of the two files are made
+alike, and the same sum of 61.36 pF (release-6, views against sign-off,
 compared by a report script).
 
 ===================  ============  =================================================
 File                 Size (bytes)  Content
 ===================  ============  =================================================
-``ncf.gds``          127,855,268   layout, streamed from ``7_final``; the SRAMs are
+``ncf.gds``          122,321,772   layout, streamed from ``7_final``; the SRAMs are
                                    empty cells of their abstract's name
-``ncf.lef``          95,874        abstract with pins and supply pins, every layer
+``ncf.lef``          92,956        abstract with pins and supply pins, every layer
                                    blocked over the outline
-``ncf_slow.lib``     168,729       timing model, SS 0.63 V 100 C
-``ncf_typical.lib``  168,522       timing model, TT
-``ncf_fast.lib``     168,287       timing model, FF
-``ncf.v``            20,653,849    netlist without supply pins, fill and taps removed
-``ncf_pg.v``         23,257,261    netlist with supply pins
-``ncf.spef``         126,663,590   parasitics of ``7_final``, extracted as sign-off
+``ncf_slow.lib``     168,776       timing model, SS 0.63 V 100 C
+``ncf_typical.lib``  168,520       timing model, TT
+``ncf_fast.lib``     168,226       timing model, FF
+``ncf.v``            20,177,910    netlist without supply pins, fill and taps removed
+``ncf_pg.v``         22,715,862    netlist with supply pins
+``ncf.spef``         122,884,540   parasitics of ``7_final``, extracted as sign-off
                                    extracts them
 ``ncf_func.sdc``     5,727         constraints of func mode
 ``ncf_shift.sdc``    5,219         constraints of shift mode
