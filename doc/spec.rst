@@ -969,7 +969,7 @@ least 461 ps of setup slack, the read paths at least 298 ps and the SRAM
 inputs at least 14.9 ps of hold at FF after the tree's repair, so the SRAM
 clocks need no closer balance than the tree gives.
 
-The following table gives each SRAM's gate and clock in run release-5, at
+The following table gives each SRAM's gate and clock in run release-6, at
 the clock-tree stage (estimated wires) and on the extracted routing of the
 final database (the hand-off views' sessions, one corner each). Slew is at
 SS. Arrival is against the mean arrival at the ``clk_mod`` registers, late
@@ -980,21 +980,23 @@ placed them. The figures rest on the SRAM's typical-only view and are estimates.
 SRAM   Gate at (um)     Gate to pin  Routed  Tree   Tree    Tree    Final  Final   Final
                         (um)         (um)    slew   late    early   slew   late    early
 =====  ===============  ===========  ======  =====  ======  ======  =====  ======  ======
-b0_0   10.88, 81.57     2.24         2.10    63.0   -25.9   -8.2    62.6   -25.4   -9.0
-b0_1   15.58, 81.57     1.41         1.24    61.6   -30.4   -9.3    61.6   -17.4   -2.5
-b0_2   35.61, 81.57     2.25         2.11    62.4   -11.7   -0.0    62.5   -0.3    5.7
-b0_3   40.31, 81.57     1.40         1.23    61.5   -12.6   -0.6    61.5   -1.2    5.0
-b1_0   292.33, 81.57    2.21         2.07    62.4   -13.3   -8.4    62.1   -8.9    -7.8
-b1_1   297.02, 81.57    1.43         1.26    61.6   -11.0   -3.5    61.5   17.4    16.4
-b1_2   317.06, 81.57    2.22         2.09    62.4   -25.7   -10.4   62.5   4.5     10.8
-b1_3   321.76, 81.57    1.42         1.25    61.6   -26.0   -10.5   61.6   4.4     10.8
+b0_0   10.88, 77.25     2.24         2.10    62.4   -9.6    -2.0    62.4   -1.5    2.8
+b0_1   15.58, 77.25     1.41         1.24    61.6   -10.4   -2.5    61.7   -2.3    2.3
+b0_2   35.61, 77.25     2.25         2.15    62.4   -13.0   -4.7    63.1   -6.6    -1.3
+b0_3   40.31, 77.25     1.40         1.23    61.6   -13.3   -4.9    61.7   -7.3    -1.8
+b1_0   276.29, 77.25    2.21         2.09    62.4   -32.4   -17.1   62.1   -25.3   -14.0
+b1_1   280.99, 77.25    1.43         1.28    61.6   -18.3   -6.3    61.6   -6.3    0.7
+b1_2   301.02, 77.25    2.22         2.10    62.4   -14.8   -3.6    62.6   -1.4    4.5
+b1_3   305.72, 77.25    1.42         1.27    61.6   -15.0   -3.8    61.7   -1.8    4.3
 =====  ===============  ===========  ======  =====  ======  ======  =====  ======  ======
 
 At the clock-tree stage the slowest clock pin of the ``clk_mod`` tree is that
-of SRAM b0_0 at 63.0 ps, and that of the ``clk_fe`` tree a synchronizer's
-first stage in the output crossing at 48.6 ps. On the extracted routing of
-run release-5 they are the same pins at 62.6 ps and 47.5 ps. Every stage report from the clock
-tree on prints this table, the hand-off views with the routed lengths.
+of SRAM b0_0 at 62.4 ps, and that of the ``clk_fe`` tree a register of the
+response link's output, ``u_response_crossing/output_data[29]``, at 40.0 ps.
+On the extracted routing of run release-6 the slowest are the clock pin of
+SRAM b0_2 at 63.1 ps and the same ``clk_fe`` register at 38.8 ps. Every
+stage report from the clock tree on prints this table, the hand-off views
+with the routed lengths.
 
 10. Power grid
 ==============
@@ -1073,26 +1075,26 @@ from the power and drop of the first full sign-off run.
 10.3 M7 and the chip's grid
 ---------------------------
 
-M7 is a vertical layer, so on the 328 um by 82 um die every M7 wire runs
-north to south across the 82 um height and no further. The long signal paths
+M7 is a vertical layer, so on the 316 um by 79 um die every M7 wire runs
+north to south across the 79 um height and no further. The long signal paths
 of the block run along the strip, from the lane columns at the south edge to
 the centre and from the centre out to the eight slices, and they use the
 horizontal layers M2, M4 and M6. The short north-south hops are served by M3
 and M5 at a finer pitch than the 64 nm of M7. The supply enters at both ends
 of every M7 strap on the north and south edges, so no point of a strap is
-more than 40 um from a feed point. M7 is therefore given to the grid first.
-Its straps take 59.8% of its tracks (3,102 of 5,188, run release-5). With
-signals allowed on M7, the routed block has 551 um of wire on M7 (run
-release-5), which shows that the signals lose little by this choice.
+more than 39.5 um from a feed point. M7 is therefore given to the grid first.
+Its straps take 61.2% of its tracks (3,022 of 4,938, run release-6). With
+signals allowed on M7, the routed block has 139.7 um of wire on M7 (run
+release-6), which shows that the signals lose little by this choice.
 
 The static drop limit of 3% of the supply on each rail (21 mV at 0.7 V)
 applies to the whole path from the chip's supply bumps to the cell rails,
 and the drop in the chip's grid down to the block's M7 pins adds to the drop
-inside the block. The block takes 0.83% (5.78 mV) on its worst rail, counted
-from its M7 pins with the specification's 1.5 mW added to each SRAM (run
-release-5). This figure is an estimate, because the SRAM power comes from
-its typical-only view. The remaining 2.17% (15.2 mV) on each rail is left to
-the chip's grid between its bumps and the M7 pins of the four block
+inside the block. The block takes 0.90% (6.27 mV) on its worst rail, VDD,
+counted from its M7 pins with the specification's 1.5 mW added to each SRAM
+(run release-6). This figure is an estimate, because the SRAM power comes
+from its typical-only view. The remaining 2.10% (14.7 mV) on each rail is
+left to the chip's grid between its bumps and the M7 pins of the four block
 instances.
 
 11. Test
