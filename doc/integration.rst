@@ -279,10 +279,10 @@ because the pin's load comes from the SRAM's typical-only view.
 
 The clock-tree stage gives every port register that the tree clocks more
 than 15 ps before the mean arrival at the slow corner a BUFx2 (LVT) on its
-own clock pin (the specification, section 9). In release-6 eight registers
-got one buffer each (release-6, clock-tree log). All are registers of the
-correction unit at the ends of scan chains 0 to 5, and they moved from
-20.5 to 23.4 ps early to between 3.4 ps early and 0.5 ps late.
+own clock pin (the specification, section 9). Eight registers got one
+buffer each (release-6, clock-tree log). All are registers of the correction
+unit at the ends of scan chains 0 to 5, and they moved from 20.5 to 23.4 ps
+early to between 3.4 ps early and 0.5 ps late.
 
 After the route the port registers lie within 15.1 ps of the mean arrival
 of ``clk_mod`` at the slow corner and 14.5 ps at the fast corner, and within
