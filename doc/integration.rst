@@ -66,7 +66,7 @@ eco-1                 hold of one layout with two extractions        not renewed
 
 The sign-off command of release-6 ended with the following line::
 
-    SIGNOFF_LINE
+    SIGNOFF PASS ncf: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 No pin is over the slew limit of 0.32 ns at any corner. The worst slew is
 0.280 ns at the slow corner, at an input of slice 4
@@ -75,7 +75,7 @@ fast corner, at an input of slice 0 (``u_cancel/u_slice_0/_3683_/A2``). The
 SRAM clock pins see a slew of 63.1 ps at most (section 4.2). The goals check
 passes with a skew of 15.1 ps at the port registers against the goal of
 30 ps (section 4.2), and with a die area of 24,964 um2 against the goal of at
-most 27,556 um2 (section 2.1). The checks that passed include setup and hold
+most 27,556 um2 (section 2.1). The 28 checks that passed include setup and hold
 in both modes at every corner, the static IR drop, DRC and LVS.
 
 The own checks of ``make signoff`` ran after the sign-off command. The scan,

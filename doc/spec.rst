@@ -792,7 +792,7 @@ plan's estimate of 55,000 cells.
 The SRAMs stand in the two north corners (section 8.3), the 64 input bits
 enter along the south edge and the output and the packet links leave on the
 north edge over the centre. Between them the units lie as the following table
-gives. The figures are those of the placed database of run candidate-2, as
+gives. The figures are those of the placed database of run release-6, as
 ``make unit-picture`` measures them (the span of the middle 90% of each unit's
 cell centres, and its cell area), and ``runs/units_release.png`` draws them.
 
