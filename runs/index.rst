@@ -169,4 +169,13 @@ rebuild-1.2     placement         +44.7   0     +10.5  -         -     11,643  a
 rebuild-1.2     ECO route         -       -     -      -         -     -       area.rst
 trial-1         detailed route    -       -     -      -         -     -       area.rst
 candidate-2     placement         +7.8    0     +10.1  -         -     9,899   release-1.3.rst
+release-6       placement         +7.8    0     +10.1  -         -     9,899   release-1.3.rst
+release-6       repair            -5.7    -5.7  +35.2  -         -     9,964   release-1.3.rst
+release-6       clock tree        +3.5    0     +11.3  -         -     -       release-1.3.rst
+release-6       global route      -5.8    -7.4  +15.0  0         -     -       release-1.3.rst
+release-6       detailed route    -       -     -      0         0     -       release-1.3.rst
+release-6       ECO               -       -     -      -         0     -       release-1.3.rst
+release-6       make signoff      +45.1   0     +8.1   -         0     10,489  release-1.3.rst
+signoff-9       release bars      +45.1   0     +8.1   -         0     10,489  release-1.3.rst
+signoff-10      record            +45.1   0     +8.1   -         0     10,489  release-1.3.rst
 ==============  ================  ======  ====  =====  ========  ====  ======  ==============

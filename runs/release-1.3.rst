@@ -1,16 +1,18 @@
 .. ----------------------------------------------------------------------------
-.. release-1.3.rst  Candidate builds of release 1.3
+.. release-1.3.rst  Candidate and release builds of release 1.3
 .. ----------------------------------------------------------------------------
 
-============================================================
-Release 1.3: runs candidate-1, ci-1.3a, candidate-2, ci-1.3b
-============================================================
+==================
+Release 1.3 builds
+==================
 
 Release 1.3 keeps the RTL of release 1.2 and synthesizes it with the kit's
 fractional-drive cells, 17% less cell area (``runs/area.rst``), in a die of
-316 um by 79 um (specification, section 8.1). These runs build that design
-from a clean checkout, to find what the new cells and the smaller outline
-do to the later stages before the release build.
+316 um by 79 um (specification, section 8.1). Runs candidate-1 and
+candidate-2 built that design from a clean checkout, to find what the new
+cells and the smaller outline do to the later stages before the release
+build. Run release-6 is the release build, and runs signoff-9 and
+signoff-10 are the release bars and the record on its database.
 
 Run candidate-1: an M1 marker that routing could not clear
 ----------------------------------------------------------
@@ -77,14 +79,88 @@ the 6 cut nets and 63 split nets again (74 nets) to 0 violations in one try
 of 16.8 min, and moved no cell of the routed database. Sign-off reads the
 extracted routing 50.9 ps better in setup than the global route.
 
-The figures are compared with release-5 in the following table. Power and
-IR drop rest on the SRAM's typical-only view and are estimates.
+Every stage report, view, sign-off figure and own check of candidate-2
+equals that of the release build, run release-6 (below), which gives the
+figures of the release.
+
+Run release-6: the release build
+--------------------------------
+
+Run release-6 is ``make signoff`` of one clean clone of commit e8f65e4 with
+an empty HOME, started at 21:50 UTC and run once to its end (9,327 s), with
+no stage reused and nothing else writing into its folder. Its stage inputs
+are those of candidate-2, with the ECO script of commit 2c9422d in the
+repository, and the back end ran on the same 12 threads. Every stage
+report and every figure of the views, the sign-off and the own checks
+equals candidate-2's. The stages and their figures are given in the
+following table.
+
+==============  =======  ======================================================
+Stage           Minutes  Figures
+==============  =======  ======================================================
+synthesis       4.4      78,659 cells, 9,139.0 um2 (the RTL of release 1.2)
+floorplan       0.5      316 x 79 um, start 49.1%
+placement       14.2     setup +7.8 ps (estimated wires)
+scan            1.1      16 chains
+repair          5.6      setup -5.7 ps (one endpoint), hold +35.2 ps (SS)
+clock tree      14.2     8 port register delays; setup +3.5 ps, hold +11.3 ps
+                         at FF
+route           44.0     global route: setup -5.8 ps (two endpoints), hold
+                         +15.0 ps at FF, no overflow; detailed route 0
+                         markers in 6 passes (25,790, 4,537, 3,681, 156, 7,
+                         0), 385,896 um of wire, 140 um on M7
+finish          3.4      fill, GDS and extraction
+ECO lists       4.3      6 SRAM inputs under 6 ps at FF (+2.5 to +5.5 ps)
+ECO             18.3     one BUFx2 before each, 6 cut and 63 split nets
+                         (74) routed again to 0 violations in one try of
+                         17.0 min; no other cell moved
+views           10.2     10 views
+sign-off        21.4     SIGNOFF PASS (below)
+own checks      14.0     all pass but the listed ``check-lms-convergence``
+==============  =======  ======================================================
+
+The ECO's log gives the buffers and the first of the split nets::
+
+    ECO: 6 hold endpoints
+    ECO: BUFx2_ASAP7_75t_R eco_hold_1 before u_correlator/u_sram_b1_1/u_macro/wd_in[19] (2.5 ps)
+    ECO: legalization moved 0 cells besides the 6 new buffers
+    ECO: 63 nets split on a pin's shape at a gcell line
+    ECO: 74 nets to route again
+
+``make signoff`` ran the sign-off command on the database after the views
+(``signoff run signoff/ncf.toml -j 8``, 1,282 s), then the own checks, and
+ended with exit code 0::
+
+    PASS  slack        39 of 39 items passed, 322 s
+    PASS  drc          3 of 3 items passed, 1248 s
+    PASS  mutants      2 of 2 items passed, 1275 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ncf: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    Own checks passed but for the listed misses (signoff/pending): check-lms-convergence
+    make signoff: 9327 s
+
+The goals check gives the die area as 24,964 um2 against the goal of at most
+27,556 um2 and the port skew as 15.1 ps against 30 ps. The record check
+compared release-6's figures with those of candidate-2 in
+``runs/signoff.csv`` and found all 17 within its tolerance.
+
+The pictures ``runs/routed.png`` (finish stage, before the ECO's six
+buffers), ``runs/placed.png`` (repair stage) and ``runs/units_release.png``
+(``make unit-picture`` on the repair stage's database) are those of
+release-6. The first two are the stage reports' own files and equal
+candidate-2's byte for byte.
+
+The figures of the release are compared with release-5 in the following
+table. Power and IR drop rest on the SRAM's typical-only view and are
+estimates.
 
 =============================================  ==================  ====================
-Figure                                         release-5 (1.2)     candidate-2 (1.3)
+Figure                                         release-5 (1.2)     release-6 (1.3)
 =============================================  ==================  ====================
 Cells at synthesis                             82,521              78,659
 Cell area at synthesis (um2)                   11,012.6            9,139.0
+Cells, final, without taps and fill            86,771              84,589
 Cell area, final, without taps and fill (um2)  12,183.6            10,488.6
 Die (um)                                       332 x 83            316 x 79
 Starting and final utilization                 51.2%, 55.9%        49.1%, 55.1%
@@ -109,16 +185,16 @@ Mutants, all and control                       96.7%, 100%         96.7%, 100%
 
 The worst IR drop lies on VDD at a clock buffer at (285.66, 34.83) um,
 beside the lower edge of buffer 1, and on VSS 5.15 mV (0.74%). The block
-keeps 2.1% of the 3% for the chip's grid. The own checks on candidate-2:
+keeps 2.1% of the 3% for the chip's grid. The own checks of release-6:
 scan (16 chains, 2,064 shift cycles each), reset-x, tap latency (6
-cycles), SLVT (433 of 84,589 cells, 0.5%), utilization, GDS layers, tracks
+cycles), SLVT (433 of 84,589 cells, 0.5%; release-5: 228 of 86,771, 0.3%), utilization, GDS layers, tracks
 and views pass, and the long acquisition run (1,051,200 cycles) matches the
 model. ``check-lms-convergence`` fails with the figures of run lms-32, as
 ``signoff/pending`` lists it::
 
     Own checks passed but for the listed misses (signoff/pending): check-lms-convergence
 
-``make flow-area`` on candidate-2's final database gives what the flow added
+``make flow-area`` on release-6's final database gives what the flow added
 to the synthesized netlist, in the following table (release-5's is in
 ``runs/area.rst``). Without taps and fill the final cell area is 10,488.6
 um2, 13.9% under release-5's 12,183.6 um2, against 17.0% at synthesis: the
@@ -143,7 +219,7 @@ ECO hold buffers                       6        0.4
 Fill and decap                         106,212  10,439.1
 =====================================  =======  ==========
 
-``make unit-slack`` on candidate-2's repaired placement gives the tightest
+``make unit-slack`` on release-6's repaired placement gives the tightest
 units as the correlator (-5.7 ps, 40 endpoints under 50 ps), the
 configuration unit (+24.5 ps, 11) and the cancellation FIR (+42.3 ps, 3);
 every other unit has more than 170 ps.
@@ -159,23 +235,43 @@ M6     horizontal  32.4   9.5      58.0
 M7     vertical    61.2   0.0      38.8
 =====  ==========  =====  =======  =======
 
+Release bars and record of release-6
+------------------------------------
+
+Run signoff-9 is ``signoff run signoff/ncf.toml --release -j 7`` on the
+database of release-6, in the same clone with an output folder of its own
+(1,524 s). It ran beside run signoff-10 and gave::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ncf: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The release bars pass with the ``lms_convergence`` row in the pending list,
+since that row names one of the project's own checks and not an item of the
+command. The lock is compared in the project's own checkout, where
+``signoff lock`` gives ``LOCK PASS``.
+
+Run signoff-10 is ``signoff run signoff/ncf.toml --record -j 8`` on the same
+database (1,378 s). It wrote release-6's figures to ``runs/signoff.csv``,
+which came out byte for byte as candidate-2's record, and gave::
+
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ncf: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
 Continuous integration
 ----------------------
 
 ``.ci/run`` on a clean clone of commit 07c9339 with an empty HOME (run
 ci-1.3a), after the synthesis with the fractional-drive cells and the new
-outline had landed: ``ci: 13 passed, 0 failed`` in 1,582 s. Again on a clean clone of commit 25d9507, after
-candidate-2's record (run ci-1.3b): ``ci: 13 passed, 0 failed`` in 1,551 s.
-The commits after it change documents only.
+outline had landed: ``ci: 13 passed, 0 failed`` in 1,582 s. Again on a
+clean clone of commit 25d9507, after candidate-2's record (run ci-1.3b):
+``ci: 13 passed, 0 failed`` in 1,551 s. CI_RELEASE
 
 Not run or not met
 ------------------
 
-- The release build of release 1.3, one clean ``make signoff`` of the
-  release commit, was not run. Candidate-2 ran the same stages but as
-  separate commands, with its ECO script copied in, and not ``make
-  signoff`` itself.
-- ``signoff run --release`` was not run on candidate-2.
-- The integration notes keep the figures of release-5, which they name.
-- The SRAM clock table of the specification (section 9.1) keeps the
-  figures of release-5; candidate-2's stage reports hold the new table.
+- The LMS convergence target, the listed miss (15 of 20 targets, run
+  lms-32).
+- The lock check is not applicable in a clone without the lock beside it;
+  it was run in the project's own checkout only.

@@ -15,35 +15,33 @@ with the metal stack cut to M7.
 
 The following table gives each target of the specification against the
 measured figure and the run that gave it. The figures come from run
-candidate-2 (`runs/release-1.3.rst`): the stages of a clean checkout of
-commit 8cf3a3a, the design of release 1.3, with the ECO script of commit
-2c9422d, and the sign-off command (`--record`) and the own checks on its
-database. Release 1.3's release
-build, one clean `make signoff` of its commit, has not been run yet (below).
-Power, IR drop and the SRAM paths rest on the SRAM's typical-only view and
-are estimates.
+release-6 (`runs/release-1.3.rst`), the release build of release 1.3: one
+clean `make signoff` of commit e8f65e4 with an empty HOME, which gave
+`SIGNOFF PASS ncf: 28 passed`. Power, IR drop and the SRAM paths rest on the
+SRAM's typical-only view and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_mod setup, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, 30 ps uncertainty | +45.1 ps routed and extracted (-5.7 ps after the placement's repair, -5.8 ps at global route) | candidate-2 |
-| clk_fe setup | 500 MHz, 60 ps uncertainty | met at every corner and mode | candidate-2 |
-| Hold, every corner and mode | 8 ps uncertainty | +8.1 ps at FF, the ECO's margin being 6 ps | candidate-2 |
-| Throughput | at least 999 samples per 1,000 cycles | 1,000 in every bench run | candidate-2 (bench) |
-| Tap update latency | at most 6 cycles, all slices on one edge | 6 cycles, one edge | check-tap-latency on candidate-2 |
+| clk_mod setup, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, 30 ps uncertainty | +45.1 ps routed and extracted (-5.7 ps after the placement's repair, -5.8 ps at global route) | release-6 |
+| clk_fe setup | 500 MHz, 60 ps uncertainty | met at every corner and mode | release-6 |
+| Hold, every corner and mode | 8 ps uncertainty | +8.1 ps at FF, the ECO's margin being 6 ps | release-6 |
+| Throughput | at least 999 samples per 1,000 cycles | 1,000 in every bench run | release-6 (bench) |
+| Tap update latency | at most 6 cycles, all slices on one edge | 6 cycles, one edge | check-tap-latency on release-6 |
 | LMS convergence (specification, section 3.5) | within 3 dB of the ideal taps after 4,000 updates, within 1 dB from them | **met on 15 of 20 targets, missed on five**: near the band edge 74.1 dB against 81.2 (from 0) and 80.3 against 83.2 (from ideal), with a blocker 69.3 against 69.6 (from ideal) and, on its second seed, 64.9 against 67.6 (from 0), set C 78.7 against 82.3 (from 0) | lms-32 |
 | Cells and area at synthesis | about 50,000 (8 to 16 taps); release 1.3: 15% less area than release 1.2 | 78,659 cells, 9,139.0 um2 (-17.0% against 11,012.6 um2) | area-7 |
-| Outline, starting utilization | 4:1, 50%; die area goal at most 27,556 um2 | 316 x 79 um (24,964 um2), 49.1% | candidate-2 |
-| SLVT share | at most 32% | 0.5% (433 of 84,589 cells) | check-slvt on candidate-2 |
-| Port registers against mean arrival | within 30 ps | 15.1 ps at SS | candidate-2 |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits | worst slew 0.280 ns at SS and 0.269 ns at FF against 0.32 ns | candidate-2 (electrical) |
-| Static IR drop, 1.5 mW added per SRAM | at most 3% per rail | 0.90% on VDD (6.27 mV) and 0.74% on VSS, estimate | candidate-2 |
-| Power | reported | 58.3 mW, of which SRAMs 23.7 mW, estimate | candidate-2 |
-| DRC and LVS | no error beyond a stock block's | 0 violations, LVS passes | candidate-2 |
-| No shape above M7 | none | none | check-gds-layers on candidate-2 |
-| Coverage | 90% of lines and branches | 99.2% of lines and 98.8% of branches (RTL of release 1.2) | candidate-2 |
-| Mutants | 85% of all, 70% in control | 96.7% of all and 100% in control | candidate-2 |
-| Scan | 16 chains, none across a domain | 16 chains, shift passes on the final netlist (2,064 shift cycles each) | check-scan on candidate-2 |
-| M5 to M7 tracks, power against signals | reported | M5 22.8% / 2.4%, M6 32.4% / 9.5%, M7 61.2% / 0.0% (140 um of signal wire) | check-tracks on candidate-2 |
+| Cell area, final | reported | 84,589 cells, 10,488.6 um2 without taps and fill (-13.9% against release 1.2's 12,183.6 um2) | release-6 (`make flow-area`) |
+| Outline, starting utilization | 4:1, 50%; die area goal at most 27,556 um2 | 316 x 79 um (24,964 um2), 49.1% | release-6 |
+| SLVT share | at most 32% | 0.5% (433 of 84,589 cells) | check-slvt on release-6 |
+| Port registers against mean arrival | within 30 ps | 15.1 ps at SS | release-6 |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits | worst slew 0.280 ns at SS and 0.269 ns at FF against 0.32 ns | release-6 (electrical) |
+| Static IR drop, 1.5 mW added per SRAM | at most 3% per rail | 0.90% on VDD (6.27 mV) and 0.74% on VSS, estimate | release-6 |
+| Power | reported | 58.3 mW, of which SRAMs 23.7 mW, estimate | release-6 |
+| DRC and LVS | no error beyond a stock block's | 0 violations, LVS passes | release-6 |
+| No shape above M7 | none | none | check-gds-layers on release-6 |
+| Coverage | 90% of lines and branches | 99.2% of lines and 98.8% of branches (RTL of release 1.2) | release-6 |
+| Mutants | 85% of all, 70% in control | 96.7% of all and 100% in control | release-6 |
+| Scan | 16 chains, none across a domain | 16 chains, shift passes on the final netlist (2,064 shift cycles each) | check-scan on release-6 |
+| M5 to M7 tracks, power against signals | reported | M5 22.8% / 2.4%, M6 32.4% / 9.5%, M7 61.2% / 0.0% (140 um of signal wire) | check-tracks on release-6 |
 
 ## Release 1.3
 
@@ -84,21 +82,22 @@ the model are those of release 1.2. The bench and its data are locked.
   for a leaky modulator, and the specification (section 3.3) the built
   rule's time constants (runs lms-32 to lms-39).
 
-Run candidate-2 (`runs/release-1.3.rst`) built this design from a clean
-checkout: routed to 0 violations in six passes, the ECO routed in one try,
-and `signoff run signoff/ncf.toml --record` on its database gives `SIGNOFF
-PASS ncf: 27 passed`, with setup +45.1 ps at SS, hold +8.1 ps at FF and a
-final cell area of 10,488.6 um2 (release-5: 12,183.6 um2). Every own check
-passes but the listed `check-lms-convergence`. `runs/signoff.csv` holds
-its figures, so the release build's record check compares against them.
+Run release-6 (`runs/release-1.3.rst`) is the release build: one clean
+`make signoff` of commit e8f65e4, 9,327 s from synthesis to the last own
+check. Detailed routing reached 0 violations in six passes, the ECO routed
+in one try, and the sign-off command gave `SIGNOFF PASS ncf: 28 passed`,
+with setup +45.1 ps at SS, hold +8.1 ps at FF and a final cell area of
+10,488.6 um2 (release-5: 12,183.6 um2). Every own check passes but the
+listed `check-lms-convergence`. The release bars pass
+(`signoff run signoff/ncf.toml --release`, run signoff-9), and run
+signoff-10 (`--record`) wrote release-6's figures to `runs/signoff.csv`.
+Run candidate-2, the same stages run as separate commands before the
+release, gave the same figures in every report.
 
-The block is **not signed off**: the convergence target is missed, and the
-release build has not run. Still open in this release: the release build itself, `make signoff` of the
-release commit in one run, then `signoff run signoff/ncf.toml --release`
-and `--record`; the convergence target (below); and the items of the Open
-list.
+The block is **not signed off**, because the convergence target is missed
+(below). Every other target of the specification is met.
 
-## Earlier releases
+## Releases
 
 Each release rebuilds from its commit: clone the repository, `git checkout
 COMMIT`, and run `make signoff` with the tools of the Use section. Run
@@ -108,41 +107,38 @@ ecec87b, gave the stage reports of release-5 exactly up to the ECO
 
 | Release | Commit | Build | Sign-off | Record |
 |---|---|---|---|---|
+| 1.3 | e8f65e4 | release-6 | `SIGNOFF PASS ncf: 28 passed`, also with `--release` (signoff-9); every own check passes but `check-lms-convergence` | `runs/release-1.3.rst` |
 | 1.2 | ecec87b | release-5 | `SIGNOFF PASS ncf: 28 passed`, also with `--release` (signoff-7); every own check passes but `check-lms-convergence` | `runs/release-1.2.rst` |
 | 1.1 | 552fce4 | release-3 | `SIGNOFF FAIL`: the SRAM clock slew (0.337 ns against 0.32 ns); die area goal open | `runs/release-1.1.rst` |
 | 1.0 | fa4eb8b | release-2 | `SIGNOFF OPEN`: die area goal | `runs/release.rst` |
 
-Release 1.2 closed the SRAM clock slew (each SRAM's gate an ICGx4 beside
-its clock pin, specification, section 9.1), the setup margin at global
-route, the ECO's hold margin of 6 ps (section 12.8), the skew at the port
-registers (delay buffers on early port registers' clocks, section 9) and
-the ECO's retries after DRT-1231. Release 1.1 built the zero-sum update
-rule and its review, and release 1.0 the first complete layout on M1 to
-M7.
+Release 1.3 recovered 17% of the cell area at synthesis and shrank the
+outline to 24,964 um2 (above). Release 1.2 closed the SRAM clock slew (each
+SRAM's gate an ICGx4 beside its clock pin, specification, section 9.1), the
+setup margin at global route, the ECO's hold margin of 6 ps (section 12.8),
+the skew at the port registers (delay buffers on early port registers'
+clocks, section 9) and the ECO's retries after DRT-1231. Release 1.1 built
+the zero-sum update rule and its review, and release 1.0 the first complete
+layout on M1 to M7.
 
 ## Deliverables
 
-Every view below was built by run candidate-2 (`make views`) and checked by
-`check-views`, `check-gds-layers` and `check-tracks` on candidate-2. The
-release build will build them again from the release commit.
+Every view below was built by run release-6 (`make views`) and checked by
+`check-views`, `check-gds-layers` and `check-tracks` in the same run.
 
 | Deliverable | Where | Run |
 |---|---|---|
-| Routed GDS, no shape above M7 | `build/ncf/views/ncf.gds` from `make views`; checked by `check-gds-layers` (`scripts/check_gds_layers.py`) | candidate-2 |
-| LEF abstract, pins on the specified edges, supply pins on the M7 strap ends | `build/ncf/views/ncf.lef` (`flow/views.tcl`) | candidate-2 |
-| Timing models at SS, TT and FF, one corner a session | `build/ncf/views/ncf_slow.lib`, `ncf_typical.lib`, `ncf_fast.lib` | candidate-2 |
-| Netlists with and without supply pins, SPEF of sign-off's extraction, SDC per mode | `build/ncf/views/ncf_pg.v`, `ncf.v`, `ncf.spef`, `ncf_func.sdc`, `ncf_shift.sdc`; `make views` fails on a missing or empty view (`scripts/check_views.sh`) | candidate-2 |
-| Kit derivation and its diff against the stock kit, removals only | `flow/derive_platform.py`, `flow/platform.diff` (M8, M9, V7 to V9 and Pad removed) | candidate-2 (`make platform`) |
-| M5 to M7 tracks taken by power and by signals | `scripts/check_tracks.tcl`; table in `runs/release-1.3.rst` | candidate-2 |
-| Area by unit and what the flow adds | `make unit-area`, `make flow-area` (`scripts/unit_area.py`); `runs/area.rst` | area-1, area-7, rebuild-1.2 |
-| Integration notes | `doc/integration.rst` (figures of release-5 where the notes name it) | release-5 |
+| Routed GDS, no shape above M7 | `build/ncf/views/ncf.gds` from `make views`; checked by `check-gds-layers` (`scripts/check_gds_layers.py`) | release-6 |
+| LEF abstract, pins on the specified edges, supply pins on the M7 strap ends | `build/ncf/views/ncf.lef` (`flow/views.tcl`) | release-6 |
+| Timing models at SS, TT and FF, one corner a session | `build/ncf/views/ncf_slow.lib`, `ncf_typical.lib`, `ncf_fast.lib` | release-6 |
+| Netlists with and without supply pins, SPEF of sign-off's extraction, SDC per mode | `build/ncf/views/ncf_pg.v`, `ncf.v`, `ncf.spef`, `ncf_func.sdc`, `ncf_shift.sdc`; `make views` fails on a missing or empty view (`scripts/check_views.sh`) | release-6 |
+| Kit derivation and its diff against the stock kit, removals only | `flow/derive_platform.py`, `flow/platform.diff` (M8, M9, V7 to V9 and Pad removed) | release-6 (`make platform`) |
+| M5 to M7 tracks taken by power and by signals | `scripts/check_tracks.tcl`; table in `runs/release-1.3.rst` | release-6 |
+| Area by unit and what the flow adds | `make unit-area`, `make flow-area` (`scripts/unit_area.py`); `runs/area.rst` | area-1, area-7, rebuild-1.2, release-6 |
+| Integration notes | `doc/integration.rst` | release-6 |
 
 ## Open
 
-- Release 1.3's release build: one clean `make signoff` of the release
-  commit, run once to its end, then `signoff run signoff/ncf.toml
-  --release` and `--record`. Run candidate-2 built the same design with
-  the same flow (above), and `runs/signoff.csv` holds its figures.
 - The LMS convergence target: three update rules have missed it, and the
   built rule meets 15 of the 20 targets of the extended check (run lms-32).
   `signoff/pending` gives each rule's best figures and what limits it. The
@@ -155,11 +151,18 @@ release build will build them again from the release commit.
 - The correlator's update path is the tightest in the new cells: -5.7 ps
   after the placement's repair and -5.8 ps after the global route's, against
   +39.4 and +6.7 ps in release-5. The tree's and the route's repairs close
-  it, and sign-off reads +45.1 ps (run candidate-2).
+  it, and sign-off reads +45.1 ps (run release-6).
 - The router leaves wires split on pins' M2 shapes at its box edges, which
   stopped the ECO's route (DRT-1231, run eco-6). The ECO now routes those
-  nets again first; the split itself lies in the router. The retries stay
-  as a fallback.
+  nets again first; the split itself lies in the router. The ECO routes
+  every split net again (63 in release-6), although only some of them block
+  a pin's access. The retries stay as a fallback.
+- NAND5xp2 and NOR5xp2 are barred at synthesis, because NAND5xp2's output
+  pin lies 9 nm from its edge and the detailed placer does not know the M1
+  spacing that an abutting cell then needs (run candidate-1). A placement
+  rule for that abutment would be the deeper fix. MAJIxp5 and NOR5xp2 keep
+  pins 17 nm from the edge, against 18 nm elsewhere, and routing cleared
+  every MAJIxp5 abutment in release-6.
 - The sign-off's mutant run on the RTL leaves one survivor in the top bit of
   a block-sum register (the carry vector of the tap-7 sum). It can change no
   output while `scan_en` is 0, by the argument in `runs/release-1.1.rst`
@@ -175,6 +178,9 @@ release build will build them again from the release commit.
 - Why the worst slew at FF, on an input of slice 2, fell from 0.3189 ns in
   release-4 to 0.282 ns in release-5 was not examined.
 - The floorplan of release-1 inserted 236 tie cells, not traced since.
+- Small repeats in the scripts: `flow/eco.tcl` formats a cell's move twice
+  in its stop report and walks the result of `unroute_cell` twice, and
+  `scripts/unit_slack.tcl` repeats the unit names of `scripts/unit_area.py`.
 - Verilator's lint of the RTL is clean at 8 and 16 taps, but the clock-gate
   model in sim/ gives one LATCH warning per gate.
 
