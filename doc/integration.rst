@@ -637,16 +637,16 @@ compared by a report script).
 ===================  ============  =================================================
 File                 Size (bytes)  Content
 ===================  ============  =================================================
-``ncf.gds``          122,321,772   layout, streamed from ``7_final``; the SRAMs are
+``ncf.gds``          122,321,892   layout, streamed from ``7_final``; the SRAMs are
                                    empty cells of their abstract's name
 ``ncf.lef``          92,956        abstract with pins and supply pins, every layer
                                    blocked over the outline
 ``ncf_slow.lib``     168,776       timing model, SS 0.63 V 100 C
 ``ncf_typical.lib``  168,520       timing model, TT
 ``ncf_fast.lib``     168,226       timing model, FF
-``ncf.v``            20,177,910    netlist without supply pins, fill and taps removed
-``ncf_pg.v``         22,715,862    netlist with supply pins
-``ncf.spef``         122,884,540   parasitics of ``7_final``, extracted as sign-off
+``ncf.v``            20,177,974    netlist without supply pins, fill and taps removed
+``ncf_pg.v``         22,715,926    netlist with supply pins
+``ncf.spef``         122,884,552   parasitics of ``7_final``, extracted as sign-off
                                    extracts them
 ``ncf_func.sdc``     5,727         constraints of func mode
 ``ncf_shift.sdc``    5,219         constraints of shift mode
