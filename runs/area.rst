@@ -295,8 +295,8 @@ the function or needs a proof that this release does not have.
 Not run
 -------
 
-- The per-unit figures of the final netlist of release 1.3 come from the
-  release build, not from these runs.
+- What the flow added to release 1.3's netlist comes from its release build
+  (run release-6, ``runs/release-1.3.rst``), not from these runs.
 - Run trial-1's detailed route was ended by the machine's memory limit in
   its fourth pass (2,519 violations half-way, after 26,520, 4,547 and
   3,375), while three other builds ran. The candidate build of release 1.3

@@ -242,15 +242,15 @@ Run signoff-9 is ``signoff run signoff/ncf.toml --release -j 7`` on the
 database of release-6, in the same clone with an output folder of its own
 (1,524 s). It ran beside run signoff-10 and gave::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  goals        3 of 3 items passed, 0 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS ncf: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 The release bars pass with the ``lms_convergence`` row in the pending list,
 since that row names one of the project's own checks and not an item of the
-command. The lock is compared in the project's own checkout, where
-``signoff lock`` gives ``LOCK PASS``.
+command. The lock check is not applicable in the clone, which has no lock
+beside it. In the project's own checkout ``signoff lock`` gives ``LOCK
+PASS``.
 
 Run signoff-10 is ``signoff run signoff/ncf.toml --record -j 8`` on the same
 database (1,378 s). It wrote release-6's figures to ``runs/signoff.csv``,
