@@ -176,7 +176,7 @@ Clock skew (ps)                                62.4                77.2
 Worst slew SS, FF (ns)                         0.285, 0.282        0.280, 0.269
 IR drop, worst rail (estimate)                 0.83% (5.78 mV)     0.90% (6.27 mV), VDD
 Power (estimate, mW)                           64.9                58.3
-Wire (um), on M7                               429,746, 551        385,900, 140
+Wire (um), on M7, route log                    429,746, 551        385,896, 140
 M7 tracks, power and signals                   59.8%, 0.1%         61.2%, 0.0%
 DRC, LVS                                       0, pass             0, pass
 Coverage, lines and branches                   99.2%, 98.8%        99.2%, 98.8%

@@ -94,6 +94,24 @@ signoff-10 (`--record`) wrote release-6's figures to `runs/signoff.csv`.
 Run candidate-2, the same stages run as separate commands before the
 release, gave the same figures in every report.
 
+The following table compares release 1.3 with release 1.2. Power and IR
+drop rest on the SRAM's typical-only view and are estimates.
+
+| Figure | Release 1.2 (release-5) | Release 1.3 (release-6) |
+|---|---|---|
+| Cells and cell area at synthesis | 82,521, 11,012.6 um2 | 78,659, 9,139.0 um2 |
+| Cells and cell area, final, without taps and fill | 86,771, 12,183.6 um2 | 84,589, 10,488.6 um2 |
+| Die, starting and final utilization | 332 x 83 um (27,556 um2), 51.2%, 55.9% | 316 x 79 um (24,964 um2), 49.1%, 55.1% |
+| Setup after placement's repair, at global route, at sign-off (SS) | +39.4, +6.7, +35.1 ps | -5.7, -5.8, +45.1 ps |
+| Hold at sign-off (FF), ECO | +7.1 ps, 2 buffers in 3 tries | +8.1 ps, 6 buffers in 1 try |
+| Port skew, clock skew | 20.3 ps, 62.4 ps | 15.1 ps, 77.2 ps |
+| Worst slew, SS and FF | 0.285, 0.282 ns | 0.280, 0.269 ns |
+| IR drop, worst rail | 0.83% (5.78 mV) | 0.90% (6.27 mV) |
+| Power | 64.9 mW | 58.3 mW |
+| Wire (route log), of which on M7 | 429,746 um, 551 um | 385,896 um, 140 um |
+| M7 tracks, power and signals | 59.8%, 0.1% | 61.2%, 0.0% |
+| Coverage, lines and branches; mutants, all and control | 99.2%, 98.8%; 96.7%, 100% | 99.2%, 98.8%; 96.7%, 100% |
+
 The block is **not signed off**, because the convergence target is missed
 (below). Every other target of the specification is met.
 
