@@ -266,7 +266,10 @@ Continuous integration
 ci-1.3a), after the synthesis with the fractional-drive cells and the new
 outline had landed: ``ci: 13 passed, 0 failed`` in 1,582 s. Again on a
 clean clone of commit 25d9507, after candidate-2's record (run ci-1.3b):
-``ci: 13 passed, 0 failed`` in 1,551 s. CI_RELEASE
+``ci: 13 passed, 0 failed`` in 1,551 s.
+Again on a clean clone of commit 5fd3698, after release-6 and the
+integration notes (run ci-1.3c): ``ci: 13 passed, 0 failed`` in 1,576 s.
+The commits after it change documents only.
 
 Not run or not met
 ------------------
