@@ -179,4 +179,5 @@ release-6       make signoff      +45.1   0     +8.1   -         0     10,489  r
 signoff-9       release bars      +45.1   0     +8.1   -         0     10,489  release-1.3.rst
 signoff-10      record            +45.1   0     +8.1   -         0     10,489  release-1.3.rst
 ci-1.3c         make ci           -       -     -      -         -     -       release-1.3.rst
+ci-1.3d         make ci           -       -     -      -         -     -       release-1.3.rst
 ==============  ================  ======  ====  =====  ========  ====  ======  ==============

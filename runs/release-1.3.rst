@@ -269,7 +269,9 @@ clean clone of commit 25d9507, after candidate-2's record (run ci-1.3b):
 ``ci: 13 passed, 0 failed`` in 1,551 s.
 Again on a clean clone of commit 5fd3698, after release-6 and the
 integration notes (run ci-1.3c): ``ci: 13 passed, 0 failed`` in 1,576 s.
-The commits after it change documents only.
+Again on a clean clone of commit 8f33578, with the release records complete
+(run ci-1.3d): ``ci: 13 passed, 0 failed`` in 1,474 s. The commit after it
+adds this line and the runs table row only.
 
 Not run or not met
 ------------------
