@@ -79,9 +79,7 @@ the 6 cut nets and 63 split nets again (74 nets) to 0 violations in one try
 of 16.8 min, and moved no cell of the routed database. Sign-off reads the
 extracted routing 50.9 ps better in setup than the global route.
 
-Every stage report, view, sign-off figure and own check of candidate-2
-equals that of the release build, run release-6 (below), which gives the
-figures of the release.
+The figures of the release are given with run release-6 below.
 
 Run release-6: the release build
 --------------------------------
@@ -185,12 +183,12 @@ Mutants, all and control                       96.7%, 100%         96.7%, 100%
 
 The worst IR drop lies on VDD at a clock buffer at (285.66, 34.83) um,
 beside the lower edge of buffer 1, and on VSS 5.15 mV (0.74%). The block
-keeps 2.1% of the 3% for the chip's grid. The own checks of release-6:
-scan (16 chains, 2,064 shift cycles each), reset-x, tap latency (6
-cycles), SLVT (433 of 84,589 cells, 0.5%; release-5: 228 of 86,771, 0.3%), utilization, GDS layers, tracks
-and views pass, and the long acquisition run (1,051,200 cycles) matches the
-model. ``check-lms-convergence`` fails with the figures of run lms-32, as
-``signoff/pending`` lists it::
+keeps 2.1% of the 3% for the chip's grid. The own checks of release-6: scan
+(16 chains, 2,064 shift cycles each), reset-x, tap latency (6 cycles), SLVT
+(433 of 84,589 cells, 0.5%; release-5: 228 of 86,771, 0.3%), utilization,
+GDS layers, tracks and views pass, and the long acquisition run (1,051,200
+cycles) matches the model. ``check-lms-convergence`` fails with the figures
+of run lms-32, as ``signoff/pending`` lists it::
 
     Own checks passed but for the listed misses (signoff/pending): check-lms-convergence
 
@@ -262,16 +260,19 @@ which came out byte for byte as candidate-2's record, and gave::
 Continuous integration
 ----------------------
 
-``.ci/run`` on a clean clone of commit 07c9339 with an empty HOME (run
-ci-1.3a), after the synthesis with the fractional-drive cells and the new
-outline had landed: ``ci: 13 passed, 0 failed`` in 1,582 s. Again on a
-clean clone of commit 25d9507, after candidate-2's record (run ci-1.3b):
-``ci: 13 passed, 0 failed`` in 1,551 s.
-Again on a clean clone of commit 5fd3698, after release-6 and the
-integration notes (run ci-1.3c): ``ci: 13 passed, 0 failed`` in 1,576 s.
-Again on a clean clone of commit 8f33578, with the release records complete
-(run ci-1.3d): ``ci: 13 passed, 0 failed`` in 1,474 s. The commit after it
-adds this line and the runs table row only.
+``.ci/run`` ran on clean clones with an empty HOME, as given in the
+following table.
+
+=======  =======  ==========================================  =====================  ========
+Run      Commit   After                                       Result                 Time (s)
+=======  =======  ==========================================  =====================  ========
+ci-1.3a  07c9339  the new synthesis and outline               13 passed, 0 failed    1,582
+ci-1.3b  25d9507  candidate-2's record                        13 passed, 0 failed    1,551
+ci-1.3c  5fd3698  release-6 and the integration notes         13 passed, 0 failed    1,576
+ci-1.3d  8f33578  the complete release records                13 passed, 0 failed    1,474
+=======  =======  ==========================================  =====================  ========
+
+The commit after ci-1.3d adds only its row here and in the runs table.
 
 Not run or not met
 ------------------
