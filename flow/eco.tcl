@@ -3,11 +3,13 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] reroute.tcl]
 load_corners {fast} $::env(PNR_RESULTS)/6_final.odb
 set ::clock_tree_built 1
 read_constraints $::env(PNR_SDC)
 
-set block [ord::get_db_block]
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
 set reports $::env(PNR_REPORTS)
 
 # ============================================================================
@@ -98,30 +100,13 @@ puts "ECO: legalization moved [dict size $moved] cells besides the [llength $buf
 # Incremental route
 # ============================================================================
 
-# Signal nets of a cell, which lose their wires
-proc unroute_cell {inst} {
-  set nets {}
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    lappend nets [$net getName]
-  }
-  return $nets
-}
-
 # The cut nets lose their wires and are routed again. Every other net keeps
 # its wires, which the router then takes as its starting point. Routing every
 # wire again avoids the stop described in the make recipe, but moved hold by
 # up to 12.8 ps in run cts-3, more than the margin.
 set rerouted [dict create]
 foreach inst $buffers {
-  foreach name [unroute_cell $inst] {
-    dict set rerouted $name 1
-  }
+  unroute_cell $inst
 }
 
 # A pin that the router found without an access point in an earlier try
@@ -134,75 +119,14 @@ if {[file exists $::env(ECO_ACCESS_PINS)]} {
     if {$inst eq "NULL"} {
       utl::error FLW 60 "ECO: no cell for the pin $name."
     }
-    foreach net [unroute_cell $inst] {
-      dict set rerouted $net 1
-    }
+    unroute_cell $inst
     puts "ECO: wires of [$inst getName] routed again, for $name"
   }
   close $file
 }
 
-# The router writes its wires back split at the edges of its work boxes,
-# which lie on the gcell lines. Where such a split falls on a pin's M2 shape,
-# a later detailed_route whose box ends on that line can find the pin through
-# the split but none of its access points inside the box, and stop
-# (DRT-1231). Every net with such a split is routed again as well.
-set dbu     [$block getDbUnitsPerMicron]
-set grid    [$block getGCellGrid]
-set lines_x [dict create]
-set lines_y [dict create]
-foreach x [$grid getGridX] {
-  dict set lines_x $x 1
-}
-foreach y [$grid getGridY] {
-  dict set lines_y $y 1
-}
-set decoder [odb::dbWireDecoder]
-set splits  0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [dict exists $rerouted [$net getName]]} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-
-  # Path points on a gcell line
-  set points {}
-  $decoder begin $wire
-  set layer ""
-  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
-                         $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-      set layer [[$decoder getLayer] getName]
-    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-      lassign [$decoder getPoint] x y
-      if {[dict exists $lines_x $x] || [dict exists $lines_y $y]} {
-        lappend points $layer $x $y
-      }
-    }
-  }
-  if {[llength $points] == 0} continue
-
-  set pin ""
-  foreach term [$net getITerms] {
-    foreach shape [$term getGeometries] {
-      lassign $shape shape_layer box
-      set shape_layer [$shape_layer getName]
-      foreach {layer x y} $points {
-        if {$layer eq $shape_layer && [$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
-          set pin [format "%s/%s at %.3f, %.3f um on %s" [[$term getInst] getName] [[$term getMTerm] getName] \
-            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $layer]
-          break
-        }
-      }
-      if {$pin ne ""} break
-    }
-    if {$pin ne ""} break
-  }
-  if {$pin eq ""} continue
-  odb::dbWire_destroy $wire
-  dict set rerouted [$net getName] 1
-  incr splits
-  puts "ECO: net [$net getName] split on the pin $pin, routed again"
-}
+# Nets split on a pin's shape at a gcell line (DRT-1231)
+set splits [unroute_split_nets]
 puts "ECO: $splits nets split on a pin's shape at a gcell line"
 puts "ECO: [dict size $rerouted] nets to route again"
 
@@ -219,6 +143,18 @@ set stopped [catch {
 } message]
 set route_log [utl::teeStringEnd]
 
+# Shift of a cell in the legalization, or the given text for a cell that it
+# did not move
+proc shift_text {inst unmoved} {
+  set name [$inst getName]
+  if {![dict exists $::moved $name]} {
+    return $unmoved
+  }
+  lassign [dict get $::moved $name] x0 y0
+  lassign [$inst getOrigin] x y
+  format "moved by %.3f, %.3f um" [expr {($x - $x0) / double($::dbu)}] [expr {($y - $y0) / double($::dbu)}]
+}
+
 if {$stopped} {
   set radius [expr {5 * $dbu}]
   foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
@@ -230,15 +166,9 @@ if {$stopped} {
     set name [$inst getName]
     lassign [$inst getOrigin] x y
     set net  [[$inst findITerm [string range $pin [string last / $pin]+1 end]] getNet]
-    if {[dict exists $moved $name]} {
-      lassign [dict get $moved $name] x0 y0
-      set shift [format "moved by %.3f, %.3f um" [expr {($x - $x0) / double($dbu)}] [expr {($y - $y0) / double($dbu)}]]
-    } else {
-      set shift "not moved"
-    }
     puts [format "ECO stop: pin %s, cell %s (%s) at %.3f, %.3f um, %s, %s in the legalization, net %s %s" \
       $pin $name [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
-      [$inst getOrient] $shift [$net getName] \
+      [$inst getOrient] [shift_text $inst "not moved"] [$net getName] \
       [expr {[dict exists $rerouted [$net getName]] ? "routed again" : "keeping its wires"}]]
 
     # Cells within the radius that the legalization placed or moved
@@ -251,15 +181,9 @@ if {$stopped} {
       set dx [expr {max(0, max([$other_box xMin] - [$box xMax], [$box xMin] - [$other_box xMax]))}]
       set dy [expr {max(0, max([$other_box yMin] - [$box yMax], [$box yMin] - [$other_box yMax]))}]
       if {$dx > $radius || $dy > $radius} continue
-      if {[dict exists $moved $other_name]} {
-        lassign [dict get $moved $other_name] x0 y0
-        lassign [$other getOrigin] x1 y1
-        set how [format "moved by %.3f, %.3f um" [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}]]
-      } else {
-        set how "new"
-      }
       puts [format "ECO stop:   neighbour %s (%s), %s, %.3f um apart in x and %.3f um in y" \
-        $other_name [[$other getMaster] getName] $how [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}]]
+        $other_name [[$other getMaster] getName] [shift_text $other "new"] \
+        [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}]]
       incr count
     }
     puts "ECO stop:   $count cells within 5 um placed or moved by the legalization"

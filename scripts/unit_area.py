@@ -111,6 +111,7 @@ def flatten(modules, module, prefix, out, separator="."):
 # ============================================================================
 
 ORIGINS = [
+    (r"^spare_", "spare cells"),
     (r"^TAPCELL", "taps", "master"),
     (r"^(FILLER|DECAP)", "fill and decap", "master"),
     (r"^TIE", "ties", "master"),
@@ -170,11 +171,19 @@ def report_added(cells, areas, listing):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("netlist")
-    parser.add_argument("--lib", required=True, help="folder of the platform's Liberty files")
+    parser.add_argument("netlist", nargs="?")
+    parser.add_argument("--lib", help="folder of the platform's Liberty files")
     parser.add_argument("--top", default="ncf")
     parser.add_argument("--added", help="instance list of a later database (scripts/instance_list.tcl)")
+    parser.add_argument("--units", action="store_true", help="print each unit's label and instance prefixes")
     args = parser.parse_args()
+
+    if args.units:
+        for prefixes, label in UNITS:
+            print(f"{label}\t{prefixes}")
+        return
+    if not args.netlist or not args.lib:
+        parser.error("a netlist and --lib are needed")
 
     areas = read_areas(args.lib)
     modules = read_netlist(args.netlist)

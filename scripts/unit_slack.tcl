@@ -26,17 +26,24 @@ estimate_parasitics -placement
 # Endpoints by unit
 # ============================================================================
 
-set units {u_aligner u_stage1 u_cancel u_decimator u_correlator u_config u_config_crossing
-           u_response_crossing u_output_crossing u_mod_reset_control u_fe_link_control}
+# Units and their instance prefixes, as scripts/unit_area.py groups them
+set units {}
+set unit_of [dict create]
+foreach line [split [string trim [exec $::env(PYTHON) [file join [file dirname [info script]] unit_area.py] --units]] \n] {
+  lassign [split $line \t] label prefixes
+  lappend units $label
+  foreach prefix $prefixes {
+    dict set unit_of $prefix $label
+  }
+}
+
 set worst [dict create]
 set near  [dict create]
 set paths [find_timing_paths -path_group clk_mod -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
 foreach path $paths {
-  set name [get_full_name [get_property $path endpoint]]
-  set unit [lindex [split $name /] 0]
-  if {$unit ni $units} {
-    set unit other
-  }
+  set name   [get_full_name [get_property $path endpoint]]
+  set prefix [lindex [split $name /] 0]
+  set unit   [expr {[dict exists $unit_of $prefix] ? [dict get $unit_of $prefix] : "Top level and wrappers"}]
   set slack [get_property $path slack]
   if {![dict exists $worst $unit] || $slack < [dict get $worst $unit]} {
     dict set worst $unit $slack
@@ -47,8 +54,8 @@ foreach path $paths {
 }
 puts [format "UNIT SLACK %s, clk_mod setup at SS, %s clocks, %d endpoints" [file tail $database] \
   [expr {$::clock_tree_built ? "propagated" : "ideal"}] [llength $paths]]
-foreach unit [concat $units other] {
+foreach unit [concat $units {{Top level and wrappers}}] {
   if {![dict exists $worst $unit]} continue
-  puts [format "UNIT SLACK %-22s worst %7.1f ps  endpoints under 50 ps %5d" $unit [dict get $worst $unit] \
+  puts [format "UNIT SLACK %-28s worst %7.1f ps  endpoints under 50 ps %5d" $unit [dict get $worst $unit] \
     [expr {[dict exists $near $unit] ? [dict get $near $unit] : 0}]]
 }
