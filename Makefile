@@ -23,7 +23,7 @@ ci:
 signoff:
 	mkdir -p $(BUILD)
 	date +%s > $(BUILD)/signoff.start
-	$(MAKE) platform synth floorplan place scan dpl cts route finish eco views
+	$(MAKE) platform synth floorplan spares place scan dpl cts route finish eco views
 	signoff run signoff/ncf.toml -j 8; echo $$? > $(BUILD)/signoff.status
 	$(MAKE) -k own-checks; echo $$? > $(BUILD)/own-checks.status
 	echo "make signoff: $$(( $$(date +%s) - $$(cat $(BUILD)/signoff.start) )) s"
@@ -125,7 +125,7 @@ $(BUILD)/1_synth.v: $(BUILD)/synth.inputs.sha build/platform/platform.done
 -include mk/checks.mk
 
 ifeq ($(wildcard flow/pnr.mk),)
-floorplan place cts route finish:
+floorplan spares place cts route finish:
 	@echo "make $@: flow/pnr.mk is not in this checkout" >&2
 	@exit 1
 endif

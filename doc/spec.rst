@@ -892,6 +892,107 @@ West   M4     36     resets, test controls and scan ports, below buffer 0
 The supply pins are the ends of the M7 straps on the north and south edges
 (section 10).
 
+8.5 Spare cells
+---------------
+
+The block is placed four times in the chip, so a fix after tape-out must be
+metal-only. Groups of spare cells are therefore placed with the floorplan,
+before global placement, as fixed cells (``flow/spares.tcl``). Every spare
+instance is named ``spare_NN_KIND_I``, where ``NN`` is the group, and every tie
+net ``spare_NN_tie_net_I``.
+
+A metal-only fix is expected in the control logic rather than the data path.
+The following table gives the likely fixes by unit and the cells that serve
+them.
+
+==================================  ===========================================  ==========================
+Logic                               Likely fix                                   Cells
+==================================  ===========================================  ==========================
+Configuration and crossings         an enable, select or polarity of a           NAND2, NOR2, INV, AOI22,
+                                    ``CTRL`` or ``STATUS`` field, a read-back    ``clk_fe`` flip-flop
+                                    select, a ready or valid qualifier
+Correlator update and freeze        a further skip condition on the update,      NAND2, NOR2, INV,
+                                    the update strobe delayed by a cycle         flip-flop
+Capture and SRAM access control     an access enable or write strobe gated, a    NAND2, NOR2, AOI22, XOR2
+                                    bank select swapped
+Aligner and dither                  the dither bit gated or inverted, a lane     XOR2, AOI22, INV
+                                    select changed
+Response path                       a response field selected or qualified       AOI22, OAI22, NAND2
+Any unit                            a state bit, a long rewired net              flip-flop, BUFx4
+==================================  ===========================================  ==========================
+
+Each group holds the cells of the following table, all in LVT like the
+function's first threshold voltage. The gates are x1, which loads a rewired
+source least. The inverters are x2 and the buffers x4, to drive the longer
+legs of a rewire.
+
+=============  =====  ==========================================================
+Cell           Count  Purpose
+=============  =====  ==========================================================
+DFFHQNx1       2      a state bit on ``clk_mod``: a sticky flag or a delayed
+                      strobe. Its output is inverted, as on the scan flip-flops.
+DFFHQNx1       1      a state bit on ``clk_fe``, only in the seven groups of the
+                      upper centre row under the ``fe_`` pins
+NAND2x1        3      enables and qualifiers
+NOR2x1         3      enables and qualifiers of active-low signals
+INVx2          3      polarity, and the inverter of a multiplexer
+AOI22x1        2      a 2:1 multiplexer with an inverter, or an and-or term
+OAI22x1        2      an or-and term
+XOR2x1         1      a polarity under control, or a compare bit
+BUFx4          2      a long rewired net, or a split load
+TIELOx1        4      the group's inputs, one tie cell for each 12 of them
+=============  =====  ==========================================================
+
+A group is 22 cells and 2.42 um2, or 23 cells and 2.71 um2 with the
+``clk_fe`` flip-flop. The 37 groups come to 821 cells and 91.6 um2, 1.0% of
+the synthesized cell area. They are reported on their own by the stage
+(``reports/2_spares.rpt``) and by ``make flow-area``. They are not part of the
+synthesized netlist, so the cell count of the specification and the area
+figures of earlier releases leave them out.
+
+The groups stand on a grid. A rewire takes a signal from its net to a group
+and from the group to the register that it changes. An x1 gate at SS has
+about 21 ps of delay plus 7.6 ps/fF of load, and a signal wire loads it with
+0.17 fF/um, so a leg of L um costs about 24 + 1.3L ps. Two legs of L and a
+second gate in the group take about 63 + 2.6L ps. With 150 ps of a cycle
+given to a rewire, a leg can be 33 um long, and no register may lie further
+than that from a group, counted in x plus y. The base grid has one group at
+the middle of each lane column (39.5 um apart) in two rows of the south band,
+at 12 um above the core edge and 8 um under the SRAMs, and in two rows of the
+centre, 10.5 um from its top and bottom. Its farthest point is 31.8 um from a
+group. The control grid adds groups on the lane boundaries where the control
+logic lies: five in the upper centre row, over the SRAM access control, the
+configuration registers and both link crossings, and four in the lower south
+row, over the aligner, dither and stage-1 controls. There the distance falls
+to about 20 um, or 116 ps for a rewire. No group stands in an SRAM buffer,
+whose channels keep the hold buffers and the SRAM clock gates, and the lower
+south row stays above the port registers behind the ``mod_`` pins. In the
+south-west corner under lane 0 the two base groups of lane 0 take free rows.
+
+Every input is tied low by a tie cell of its own group, at most 12 inputs to
+a tie cell (about 7 fF and under 5 um of wire). The kit's Liberty gives the
+tie cell no load limit. Every output is left unconnected. The gates, buffers
+and tie cells are don't-touch, so the repairs, buffer removal and the tree
+keep them. The flip-flops are only fixed, because the tree builder stops on a
+don't-touch flip-flop.
+
+The spare flip-flops are clocked by the tree. A flip-flop that is held would
+need its clock pin joined to a leaf net of the tree in the fix, which loads
+the leaf and moves its registers' arrivals after sign-off. A clocked one is
+already balanced, and it costs only its clock pin's power, since its data is
+constant. The spare flip-flops are not on a scan chain. They are the plain
+DFFHQNx1, so a used spare flip-flop is not scanned, and the fix must bring
+its own test.
+
+Equivalence and the netlist checks see the spares as cells whose inputs are
+constant and whose outputs nobody reads. The gate-level bench starts them
+from random values, and nothing observes them. The scan shift simulation
+traces only the scan flip-flops. Coverage and mutants are of the RTL, which
+has no spares. ``make check-floorplan`` holds the groups to this section:
+their count, fixed places outside the SRAM buffers, tied inputs, unloaded
+outputs, clocks from a clock port, and the largest distance from a register
+outside the SRAM buffers to a group.
+
 9. Clocking
 ===========
 

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] stage_checks.tcl]
-load_stage $::env(PNR_RESULTS)/2_floorplan.odb
+load_stage $::env(PNR_RESULTS)/2_spares.odb
 
 # Global placement
 global_placement \

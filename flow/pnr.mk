@@ -89,7 +89,9 @@ floorplan_SETTINGS = $(PNR_DIE_HEIGHT) $(PNR_CORE_MARGIN) $(PNR_UTILIZATION) $(P
                      $(PNR_MIN_ROUTING_LAYER) $(PNR_MIN_CLOCK_LAYER) $(PNR_MAX_ROUTING_LAYER) \
                      $(PNR_PIN_LAYER_NS) $(PNR_PIN_LAYER_WEST) $(PNR_PIN_LENGTH) $(PNR_NORTH_PIN_SPAN) \
                      $(PNR_SUPPLY_PIN_LENGTH) $(PNR_TIE_SEPARATION)
-place_INPUTS       = $(PNR_RESULTS)/2_floorplan.odb $(STAGE_INPUTS) $(PNR_FLOW)/place.tcl
+spares_INPUTS      = $(PNR_RESULTS)/2_floorplan.odb $(STAGE_INPUTS) $(PNR_FLOW)/spares.tcl
+spares_SETTINGS    = $(PNR_NORTH_PIN_SPAN)
+place_INPUTS       = $(PNR_RESULTS)/2_spares.odb $(STAGE_INPUTS) $(PNR_FLOW)/place.tcl
 place_SETTINGS     = $(PNR_PLACE_DENSITY) $(PNR_DONT_USE)
 scan_INPUTS        = $(PNR_RESULTS)/3_place.odb $(STAGE_INPUTS) $(PNR_FLOW)/scan_stitch.tcl
 scan_SETTINGS      = $(PNR_DONT_USE)
@@ -104,20 +106,24 @@ define run_stage
 	  || { tail -40 $(PNR_RESULTS)/logs/$(2).log; exit 1; }
 endef
 
-.PHONY: floorplan place scan dpl check-floorplan check-floorplan-bad
+.PHONY: floorplan spares place scan dpl check-floorplan check-floorplan-bad
 
 floorplan: $(BUILD)/2_floorplan.odb
+spares:    $(BUILD)/2_spares.odb
 place:     $(BUILD)/3_place.odb
 scan:      $(BUILD)/3_scan.odb
 dpl:       $(BUILD)/3_dpl.odb
 
 $(BUILD)/floorplan.inputs.sha: $(BUILD)/1_synth.v
-$(BUILD)/place.inputs.sha:     $(BUILD)/2_floorplan.odb
+$(BUILD)/spares.inputs.sha:    $(BUILD)/2_floorplan.odb
+$(BUILD)/place.inputs.sha:     $(BUILD)/2_spares.odb
 $(BUILD)/scan.inputs.sha:      $(BUILD)/3_place.odb
 $(BUILD)/dpl.inputs.sha:       $(BUILD)/3_scan.odb
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.inputs.sha
 	$(call run_stage,floorplan.tcl,2_floorplan)
+$(BUILD)/2_spares.odb: $(BUILD)/spares.inputs.sha
+	$(call run_stage,spares.tcl,2_spares)
 $(BUILD)/3_place.odb: $(BUILD)/place.inputs.sha
 	$(call run_stage,place.tcl,3_place)
 $(BUILD)/3_scan.odb: $(BUILD)/scan.inputs.sha
@@ -136,7 +142,8 @@ PNR_BAD      = $(PNR_RESULTS)/checks
 check-floorplan: $(PNR_CHECK_DB)
 	FLOORPLAN_DB=$(PNR_CHECK_DB) $(PNR_CHECK)
 
-# Passes only when the check rejects a turned SRAM and an M8 layer setting
+# Passes only when the check rejects a turned SRAM, an M8 layer setting and
+# a broken spare group
 check-floorplan-bad: $(PNR_CHECK_DB)
 	@mkdir -p $(PNR_BAD)
 	FLOORPLAN_DB=$(PNR_CHECK_DB) FLOORPLAN_BAD_DB=$(PNR_BAD)/turned_sram.odb \
@@ -145,6 +152,12 @@ check-floorplan-bad: $(PNR_CHECK_DB)
 	grep "u_sram_b0_1.*facing no channel" $(PNR_BAD)/turned_sram.log
 	! FLOORPLAN_DB=$(PNR_CHECK_DB) PNR_MAX_ROUTING_LAYER=M8 $(PNR_CHECK) > $(PNR_BAD)/layer_m8.log 2>&1
 	grep "PNR_MAX_ROUTING_LAYER = M8" $(PNR_BAD)/layer_m8.log
+	FLOORPLAN_DB=$(PNR_CHECK_DB) FLOORPLAN_BAD_DB=$(PNR_BAD)/spare_moved.odb \
+	  $(OPENROAD) -no_init -exit $(PNR_ROOT)/tests/cases/floorplan_spare_moved.tcl > $(PNR_BAD)/spare_moved_make.log 2>&1
+	! FLOORPLAN_DB=$(PNR_BAD)/spare_moved.odb $(PNR_CHECK) > $(PNR_BAD)/spare_moved.log 2>&1
+	grep "Spare spare_00_nand2_0 lies in an SRAM buffer" $(PNR_BAD)/spare_moved.log
+	grep "Spare input spare_00_nand2_1/A is not on a spare tie cell" $(PNR_BAD)/spare_moved.log
+	grep "Spare output spare_00_nand2_2/Y is loaded" $(PNR_BAD)/spare_moved.log
 
 # ============================================================================
 # Unit picture
@@ -165,7 +178,7 @@ unit-picture:
 	UNIT_DB=$(UNITS_DB) UNIT_BOXES=$(UNITS_BOXES) \
 	  $(OPENROAD) -no_init -exit -threads 1 $(PNR_ROOT)/scripts/unit_boxes.tcl > $(PNR_REPORTS)/units.rpt 2>&1 \
 	  || { tail -20 $(PNR_REPORTS)/units.rpt; exit 1; }
-	grep -E '^(REGION|UNIT|SLICE) ' $(PNR_REPORTS)/units.rpt
+	grep -E '^(REGION|UNIT|SLICE|SPARE) ' $(PNR_REPORTS)/units.rpt
 	$(UNITS_PY) $(PNR_ROOT)/scripts/unit_picture.py $(UNITS_BOXES) $(UNITS_PICTURE) --title "$(UNITS_TITLE)"
 
 # ============================================================================
@@ -194,6 +207,6 @@ UNIT_SLACK_DB ?= $(BUILD)/3_dpl.odb
 
 unit-slack:
 	@mkdir -p $(PNR_REPORTS)
-	UNIT_SLACK_DB=$(UNIT_SLACK_DB) $(OPENROAD) -no_init -exit $(PNR_ROOT)/scripts/unit_slack.tcl \
+	UNIT_SLACK_DB=$(UNIT_SLACK_DB) PYTHON=$(PYTHON) $(OPENROAD) -no_init -exit $(PNR_ROOT)/scripts/unit_slack.tcl \
 	  > $(PNR_REPORTS)/unit_slack.rpt 2>&1 || { tail -20 $(PNR_REPORTS)/unit_slack.rpt; exit 1; }
 	grep '^UNIT SLACK' $(PNR_REPORTS)/unit_slack.rpt

@@ -15,6 +15,8 @@ set channel_width        8.0
 set buffer_width         52.0
 set top_routing_level    7
 set edge_layers          {south M5 north M5 west M4}
+set spare_groups         37
+set spare_distance_max   33.0
 set chain_clocks         {clk_mod clk_mod clk_mod clk_mod clk_mod clk_mod clk_mod clk_mod
                           clk_mod clk_mod clk_mod clk_mod clk_mod clk_mod clk_mod clk_fe}
 
@@ -381,6 +383,109 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
 }
 if {$stitched != $scan_flops} {
   fail_check "Chains hold $stitched of $scan_flops scan flops."
+}
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# Groups of spare_ cells: fixed, clear of the SRAM buffers and their
+# channels, inputs on tie cells, outputs unloaded, and no register more than
+# the target distance from a group
+set sram_boxes [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  $inst getBBox
+}]
+set band_top [um [$core yMax]]
+set buffer0_ux 0.0
+set buffer1_lx [um [$die xMax]]
+foreach box $sram_boxes {
+  set band_top [expr {min($band_top, [um [$box yMin]])}]
+  if {[um [$box xMin]] < [um [$die xMax]] / 2} {
+    set buffer0_ux [expr {max($buffer0_ux, [um [$box xMax]])}]
+  } else {
+    set buffer1_lx [expr {min($buffer1_lx, [um [$box xMin]])}]
+  }
+}
+set groups [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} continue
+  set master [[$inst getMaster] getName]
+  if {![regexp {^spare_(\d+)_} $name -> group]} {
+    fail_check "Spare $name has no group number."
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend groups $group [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    fail_check "Spare $name is [$inst getPlacementStatus], not fixed."
+  }
+  if {![string match DFF* $master] && ![$inst isDoNotTouch]} {
+    fail_check "Spare $name is not don't-touch."
+  }
+  if {[um [$box yMin]] >= $band_top - 0.001 && ([um [$box xMax]] <= $buffer0_ux + 0.001 || [um [$box xMin]] >= $buffer1_lx - 0.001)} {
+    fail_check "Spare $name lies in an SRAM buffer at [um [$box xMin]], [um [$box yMin]] um."
+  }
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {[string match TIE* $master]} continue
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        fail_check "Spare output $name/[[$iterm getMTerm] getName] is loaded."
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      if {$net eq "NULL" || [source_port $iterm] ni {clk_mod clk_fe}} {
+        fail_check "Spare flop $name is not clocked from a clock port."
+      }
+    } else {
+      set driver [expr {$net eq "NULL" ? "NULL" : [net_driver $net]}]
+      if {$driver eq "NULL" || ![string match spare_*_tie_* [[$driver getInst] getName]]} {
+        fail_check "Spare input $name/[[$iterm getMTerm] getName] is not on a spare tie cell."
+      }
+    }
+  }
+}
+if {[dict size $groups] != $spare_groups} {
+  fail_check "[dict size $groups] spare groups, not $spare_groups."
+}
+
+# Group centres, and each register's distance to the nearest one, in the
+# metal's x plus y
+set centres [dict values [dict map {group cells} $groups {
+  set x [tcl::mathop::+ {*}[lmap cell $cells {lindex $cell 0}]]
+  set y [tcl::mathop::+ {*}[lmap cell $cells {lindex $cell 1}]]
+  list [expr {$x / [llength $cells]}] [expr {$y / [llength $cells]}]
+}]]
+# Registers that the placement put in the SRAM channels are only counted,
+# because no group may stand there.
+set farthest 0.0
+set farthest_name ""
+set channel_registers 0
+foreach inst [$block getInsts] {
+  if {![regexp {^SDFH} [[$inst getMaster] getName]] || ![$inst isPlaced]} continue
+  lassign [$inst getLocation] x y
+  set x [um $x]
+  set y [um $y]
+  if {$y >= $band_top && ($x < $buffer0_ux || $x >= $buffer1_lx)} {
+    incr channel_registers
+    continue
+  }
+  set nearest 1e9
+  foreach centre $centres {
+    set nearest [expr {min($nearest, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
+  }
+  if {$nearest > $farthest} {
+    set farthest $nearest
+    set farthest_name [$inst getName]
+  }
+}
+puts [format "Spares: %d groups, farthest register %.1f um from a group (%s), %d registers in the SRAM channels" \
+  [dict size $groups] $farthest $farthest_name $channel_registers]
+if {$farthest > $spare_distance_max} {
+  fail_check [format "Register %s lies %.1f um from the nearest spare group, over %.1f um." $farthest_name $farthest $spare_distance_max]
 }
 
 # ============================================================================

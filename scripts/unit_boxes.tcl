@@ -185,6 +185,8 @@ foreach sram $srams {
   puts $out "sram [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]"
 }
 
+set spare_cells [dict create]
+set unit_cells  {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
@@ -192,7 +194,14 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set bbox [$inst getBBox]
   set box  [list [um [$bbox xMin]] [um [$bbox yMin]] [um [$bbox xMax]] [um [$bbox yMax]]]
+  if {[regexp {^spare_(\d+)_} $name -> group]} {
+    puts $out "spare_cell [join $box]"
+    dict lappend spare_cells $group [list [expr {([lindex $box 0] + [lindex $box 2]) / 2}] [expr {([lindex $box 1] + [lindex $box 3]) / 2}]]
+    continue
+  }
   set unit [unit_of $name]
+  lappend unit_cells [list $unit [expr {([lindex $box 0] + [lindex $box 2]) / 2}] [expr {([lindex $box 1] + [lindex $box 3]) / 2}] \
+    [expr {([lindex $box 2] - [lindex $box 0]) * ([lindex $box 3] - [lindex $box 1])}]]
   set label $unit
   if {[regexp {^u_cancel/u_slice_(\d)/} $name -> lane]} {
     set label cancel$lane
@@ -243,4 +252,25 @@ for {set lane 0} {$lane < 8} {incr lane} {
   puts [format "SLICE %d centroid x %6.1f um, column centre %6.1f um, offset %+6.1f um" \
     $lane [expr {$sum_x / $total}] [expr {($lane + 0.5) * $column}] \
     [expr {$sum_x / $total - ($lane + 0.5) * $column}]]
+}
+
+# Units around each spare group: cell area within 15 um, in x plus y
+set radius 15.0
+foreach group [lsort [dict keys $spare_cells]] {
+  set cells [dict get $spare_cells $group]
+  set x [expr {[tcl::mathop::+ {*}[lmap cell $cells {lindex $cell 0}]] / [llength $cells]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap cell $cells {lindex $cell 1}]] / [llength $cells]}]
+  set near [dict create]
+  set total 0.0
+  foreach cell $unit_cells {
+    lassign $cell unit cx cy area
+    if {abs($cx - $x) + abs($cy - $y) > $radius} continue
+    dict set near $unit [expr {([dict exists $near $unit] ? [dict get $near $unit] : 0.0) + $area}]
+    set total [expr {$total + $area}]
+  }
+  set shares [lmap {unit area} [lsort -stride 2 -index 1 -real -decreasing $near] {
+    if {$area < 0.1 * $total} continue
+    format "%s %.0f%%" $unit [expr {100.0 * $area / $total}]
+  }]
+  puts [format "SPARE spare_%s  %6.1f, %5.1f um  %2d cells  %s" $group $x $y [llength $cells] [join $shares ", "]]
 }

@@ -40,7 +40,7 @@ def read_boxes(path):
             kind = fields[0]
             if kind in ("cell", "region"):
                 records.append((kind, fields[1], [float(value) for value in fields[2:6]]))
-            elif kind in ("die", "sram", "channel", "channel_cell"):
+            elif kind in ("die", "sram", "channel", "channel_cell", "spare_cell"):
                 records.append((kind, None, [float(value) for value in fields[1:5]]))
             else:
                 sys.exit(f"unit_picture: unknown line in {path}: {line.strip()}")
@@ -99,6 +99,7 @@ def main():
     layers["sram"] = add_layer(view, layout, 40, 0xe8e8e8, 0x000000, 0, 2)
     layers["channel_cell"] = add_layer(view, layout, 41, 0x000000, 0x000000, 0)
     layers["channel"] = add_layer(view, layout, 42, 0x000000, 0x000000, 1, 1)
+    layers["spare_cell"] = add_layer(view, layout, 47, 0xff00ff, 0xff00ff, 0, 3)
     layers["column"] = add_layer(view, layout, 46, 0x000000, 0x404040, 1, 1)
     layers["region"] = add_layer(view, layout, 43, 0x000000, 0x000000, 1, 2)
     layers["die"] = add_layer(view, layout, 44, 0x000000, 0x606060, 1, 1)
@@ -120,7 +121,7 @@ def main():
             else:
                 box("region", coordinates)
                 text(name, coordinates[0] + 1, coordinates[3] - 3)
-        elif kind in ("sram", "channel", "channel_cell", "die"):
+        elif kind in ("sram", "channel", "channel_cell", "spare_cell", "die"):
             box(kind, coordinates)
 
     # Legend under the die
@@ -134,6 +135,10 @@ def main():
         x += 12 + 1.9 * len(UNIT_NAMES[unit])
     box("channel_cell", (die[0], -17, die[0] + 4, -14))
     text("SRAM input registers, buffers and clock gates (channel logic)", die[0] + 9, -17)
+    if any(kind == "spare_cell" for kind, _, _ in records):
+        x = die[0] + 130
+        box("spare_cell", (x, -17, x + 4, -14))
+        text("spare cells", x + 9, -17)
     if args.title:
         text(args.title, die[0], die[3] + 5)
 
