@@ -129,7 +129,7 @@ extract7_INPUTS = $(PNR_RESULTS)/7_final.odb $(EXTRACT_INPUTS)
 eco_hold_INPUTS = $(PNR_RESULTS)/6_final.odb $(ECO_SPEF) $(BACKEND_INPUTS) $(PNR_FLOW)/eco_hold.tcl \
                   $(ECO_SEQ_FAST) $(foreach mode,$(ECO_MODES),constraints/ncf_$(mode).sdc)
 eco_hold_SETTINGS = $(ECO_HOLD_MARGIN)
-eco_INPUTS      = $(PNR_RESULTS)/6_final.odb $(BACKEND_INPUTS) $(PNR_FLOW)/eco.tcl $(ECO_LISTS)
+eco_INPUTS      = $(PNR_RESULTS)/6_final.odb $(BACKEND_INPUTS) $(PNR_FLOW)/eco.tcl $(PNR_FLOW)/reroute.tcl $(ECO_LISTS)
 eco_SETTINGS    = $(BACKEND_FILL_CELLS) $(ECO_HOLD_CELL) $(ECO_HOLD_MARGIN) $(ECO_HOLD_DELAY) $(ECO_TRIES)
 views_INPUTS    = $(PNR_RESULTS)/7_final.odb $(PNR_RESULTS)/7_final.gds $(BACKEND_VIEW_SPEF) $(BACKEND_INPUTS) \
                   $(BACKEND_LIBS_TYPICAL) $(PNR_FLOW)/views.tcl \
@@ -281,3 +281,57 @@ $(BACKEND_VIEWS)/views.done: $(PNR_RESULTS)/views.inputs.sha $(BACKEND_VIEW_SDC)
 	$(KLAYOUT_PY) scripts/check_gds_layers.py $(BACKEND_VIEWS)/$(DESIGN).gds \
 	  --stock $(STOCK_LYT) --derived $(DERIVED_LYT)
 	touch $@
+
+# ============================================================================
+# Clock spread
+# ============================================================================
+
+# Earliest and latest register clock pins at SS on the extracted routing,
+# with the worst slack of their paths
+SPREAD_DB    ?= $(PNR_RESULTS)/7_final.odb
+SPREAD_SPEF  ?= $(BACKEND_VIEW_SPEF)
+SPREAD_COUNT ?= 12
+
+.PHONY: clock-spread
+
+clock-spread:
+	@mkdir -p $(PNR_REPORTS)
+	SPREAD_DB=$(SPREAD_DB) SPREAD_SPEF=$(SPREAD_SPEF) SPREAD_COUNT=$(SPREAD_COUNT) \
+	  $(BACKEND_RUN) $(PNR_ROOT)/scripts/clock_spread.tcl > $(PNR_REPORTS)/clock_spread.rpt 2>&1 \
+	  || { tail -20 $(PNR_REPORTS)/clock_spread.rpt; exit 1; }
+	grep '^SPREAD' $(PNR_REPORTS)/clock_spread.rpt
+
+# ============================================================================
+# Spare rewire
+# ============================================================================
+
+# A metal-only change from spare cells on a copy of the final database: the
+# list's pins are moved, the changed nets routed incrementally, and the
+# rewired paths timed at SS and FF from the extracted routing, one session
+# a corner. Not part of make signoff.
+export REWIRE_DB   = $(PNR_RESULTS)/7_final.odb
+export REWIRE_LIST ?= $(PNR_ROOT)/eco/spare_trial.rewire
+export REWIRE_OUT  = $(PNR_RESULTS)/8_rewire_final.odb
+export REWIRE_SPEF = $(BACKEND_WORK)/8_rewire_final.spef
+
+rewire_INPUTS = $(REWIRE_DB) $(BACKEND_INPUTS) $(PNR_FLOW)/spare_rewire.tcl $(PNR_FLOW)/reroute.tcl $(REWIRE_LIST)
+
+.PHONY: spare-rewire
+
+$(PNR_RESULTS)/rewire.inputs.sha: $(REWIRE_DB)
+
+$(REWIRE_OUT): $(PNR_RESULTS)/rewire.inputs.sha
+	@mkdir -p $(PNR_REPORTS) $(PNR_RESULTS)/logs
+	$(BACKEND_RUN) $(PNR_FLOW)/spare_rewire.tcl > $(PNR_RESULTS)/logs/8_rewire.log 2>&1 \
+	  || { tail -40 $(PNR_RESULTS)/logs/8_rewire.log; exit 1; }
+
+$(REWIRE_SPEF): $(REWIRE_OUT)
+	$(call extract,8_rewire_final,$@)
+
+spare-rewire: $(PNR_RESULTS)/8_rewire_final.gds $(REWIRE_SPEF)
+	for corner in slow fast; do \
+	  REWIRE_CORNER=$$corner $(BACKEND_RUN) $(PNR_FLOW)/rewire_timing.tcl > $(PNR_RESULTS)/logs/8_rewire_timing_$$corner.log 2>&1 \
+	    || { tail -20 $(PNR_RESULTS)/logs/8_rewire_timing_$$corner.log; exit 1; }; \
+	done
+	grep -h '^Rewire:' $(PNR_REPORTS)/8_rewire_final.rpt
+	grep -h '^REWIRE' $(PNR_REPORTS)/8_rewire_final_timing_slow.rpt $(PNR_REPORTS)/8_rewire_final_timing_fast.rpt

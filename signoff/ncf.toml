@@ -5,10 +5,14 @@
 include = "signoff/ncf.limits.toml"
 design  = "design.json"
 
+# The final database by default; -D stage=3_dpl judges the placed one
+[vars]
+stage = "7_final"
+
 [files]
 synth = "build/ncf/1_synth.v"
-odb   = "build/ncf/7_final.odb"
-gds   = "build/ncf/7_final.gds"
+odb   = "build/ncf/$stage.odb"
+gds   = "build/ncf/$stage.gds"
 
 [[macro]]
 name = "fakeram7_256x32"

@@ -1,0 +1,52 @@
+# ----------------------------------------------------------------------------
+# rewire_timing.tcl  Slack of the rewired paths at one corner
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] corners.tcl]
+set corner $::env(REWIRE_CORNER)
+load_corners [list $corner] $::env(REWIRE_OUT)
+set ::clock_tree_built 1
+read_constraints $::env(PNR_SDC)
+read_spef $::env(REWIRE_SPEF)
+
+# Pins that the rewire moved, and the spare flip-flops that it used
+set pins {}
+set file [open $::env(REWIRE_LIST)]
+foreach line [split [read $file] \n] {
+  if {[string trim $line] eq "" || [string match "#*" [string trim $line]]} continue
+  lassign $line - load_name net_name
+  lappend pins $load_name
+  foreach name [list $load_name $net_name] {
+    set inst [string range $name 0 [string last / $name]-1]
+    if {[string match spare_*_dff_* $inst] && $inst ni $pins} {
+      lappend pins $inst/CLK
+    }
+  }
+}
+close $file
+
+utl::teeFileBegin [file join $::env(PNR_REPORTS) [file rootname [file tail $::env(REWIRE_OUT)]]_timing_$corner.rpt]
+foreach pin [lsort -unique $pins] {
+  set sta_pin [get_pins [string map {\\ {}} $pin]]
+  foreach {check delay} {setup max hold min} {
+    set side  [expr {[string match */CLK $pin] ? "-from" : "-through"}]
+    set paths [find_timing_paths $side $sta_pin -path_delay $delay]
+    if {[llength $paths] == 0} {
+      fail_check "Rewire: no $check path through $pin."
+      continue
+    }
+    set path [lindex $paths 0]
+    puts [format "REWIRE %-4s %-5s %8.1f ps  %s  from %s to %s" $corner $check [get_property $path slack] $pin \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+foreach pin [lsort -unique $pins] {
+  set sta_pin [get_pins [string map {\\ {}} $pin]]
+  set side [expr {[string match */CLK $pin] ? "-from" : "-through"}]
+  report_checks $side $sta_pin -path_delay max -fields {slew cap fanout} -digits 1
+}
+utl::teeFileEnd
+
+if {[llength $::stage_failures] > 0} {
+  utl::error FLW 95 "Rewire timing: [join $::stage_failures {; }]"
+}
