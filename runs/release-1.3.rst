@@ -14,6 +14,32 @@ cells and the smaller outline do to the later stages before the release
 build. Run release-6 is the release build, and runs signoff-9 and
 signoff-10 are the release bars and the record on its database.
 
+Changes of release 1.3
+----------------------
+
+The RTL, the bench, the vectors and the model are those of release 1.2.
+
+- Area. The synthesis maps with the kit's fractional-drive cells, which the
+  platform bars, so ABC had mapped every XOR, majority and NAND gate at x1
+  or x2. The synthesized cell area falls from 11,012.6 to 9,139.0 um2
+  (-17.0%, runs area-1 and area-7), and the cells from 82,521 to 78,659.
+  The repairs of the later stages still bar those cells, and the two
+  five-input xp2 cells stay barred (run candidate-1, below). The bench
+  passes on the synthesized netlist (run gatesim-1).
+- Outline. 316 um by 79 um (24,964 um2, 4:1), starting at 49.1%, with the
+  floorplan derived from the data flow as before (specification, sections 8
+  and 10).
+- Flow. The ECO routes again the nets that the route stage leaves split on
+  pins' M2 shapes at the router's box edges, which had stopped its route
+  with DRT-1231 (run eco-6). It logs what its legalization moved and
+  reports each stop with its cell and neighbours. The retries stay as a
+  fallback.
+- Convergence records. ``signoff/pending`` gives the best figures of the
+  three update rules with their runs and limits. The convergence check
+  reports the median of updates 3,001 to 4,000 and judges a second seed of
+  the blocker case, on which the built rule misses (run lms-32: 15 of 20
+  targets).
+
 Run candidate-1: an M1 marker that routing could not clear
 ----------------------------------------------------------
 
