@@ -15,15 +15,13 @@ read_spef $::env(SPREAD_SPEF)
 
 set count $::env(SPREAD_COUNT)
 
-# Worst setup and hold slack of the paths that a register launches or
-# captures, in ps
+# Worst setup (max) or hold (min) slack of the paths that a register
+# launches or captures, in ps, from its data and output pins
 proc register_slack {inst delay} {
   set worst ""
-  foreach side {-from -through} pins [list [get_pins -quiet $inst/CLK] [get_pins -quiet -filter "direction == input" $inst/D]] {
-    if {[llength $pins] == 0} continue
-    set paths [find_timing_paths $side $pins -path_delay $delay]
-    if {[llength $paths] == 0} continue
-    set slack [get_property [lindex $paths 0] slack]
+  foreach pin [get_pins -quiet [list $inst/D $inst/QN $inst/Q]] {
+    set slack [get_property $pin slack_$delay]
+    if {$slack eq "" || $slack eq "INF"} continue
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
     }
@@ -70,17 +68,24 @@ foreach clock {clk_mod clk_fe} {
 # Skew on the worst paths
 # ============================================================================
 
-# Capture less launch arrival: a negative figure costs the path setup slack
+# Capture less launch arrival, both late: a negative figure costs the path
+# setup slack.
+# The paths are read first, since a pin's arrival starts a new search, which
+# frees them.
 foreach clock {clk_mod clk_fe} {
+  set ends {}
   foreach path [find_timing_paths -path_group $clock -path_delay max -group_path_count $count -endpoint_path_count 1] {
     set start [get_property $path startpoint]
     set end   [get_property $path endpoint]
-    set launch  [get_pins -quiet [get_full_name [$start instance]]/CLK]
-    set capture [get_pins -quiet [get_full_name [$end instance]]/CLK]
-    if {[llength $launch] == 0 || [llength $capture] == 0} continue
-    set launch_at  [get_property $launch arrival_max_rise]
-    set capture_at [get_property $capture arrival_min_rise]
+    if {[get_property $start is_port] || [get_property $end is_port]} continue
+    lappend ends [list [get_full_name [$start instance]] [get_full_name [$end instance]] [get_property $path slack] \
+      [get_full_name $end]]
+  }
+  foreach item $ends {
+    lassign $item launch capture slack end
+    set launch_at  [get_property [get_pins $launch/CLK] arrival_max_rise]
+    set capture_at [get_property [get_pins $capture/CLK] arrival_max_rise]
     puts [format "SPREAD %s path  setup %6.1f ps  launch %6.1f  capture %6.1f  skew %+6.1f ps  %s" \
-      $clock [get_property $path slack] $launch_at $capture_at [expr {$capture_at - $launch_at}] [get_full_name $end]]
+      $clock $slack $launch_at $capture_at [expr {$capture_at - $launch_at}] $end]
   }
 }
