@@ -13,8 +13,9 @@ read_spef $::env(REWIRE_SPEF)
 set pins {}
 set file [open $::env(REWIRE_LIST)]
 foreach line [split [read $file] \n] {
-  if {[string trim $line] eq "" || [string match "#*" [string trim $line]]} continue
-  lassign $line - load_name net_name
+  set fields [regexp -all -inline {\S+} $line]
+  if {[llength $fields] == 0 || [string match "#*" [lindex $fields 0]]} continue
+  lassign $fields - load_name net_name
   lappend pins $load_name
   foreach name [list $load_name $net_name] {
     set inst [string range $name 0 [string last / $name]-1]
@@ -27,7 +28,7 @@ close $file
 
 utl::teeFileBegin [file join $::env(PNR_REPORTS) [file rootname [file tail $::env(REWIRE_OUT)]]_timing_$corner.rpt]
 foreach pin [lsort -unique $pins] {
-  set sta_pin [get_pins [string map {\\ {}} $pin]]
+  set sta_pin [get_pins $pin]
   foreach {check delay} {setup max hold min} {
     set side  [expr {[string match */CLK $pin] ? "-from" : "-through"}]
     set paths [find_timing_paths $side $sta_pin -path_delay $delay]
@@ -41,7 +42,7 @@ foreach pin [lsort -unique $pins] {
   }
 }
 foreach pin [lsort -unique $pins] {
-  set sta_pin [get_pins [string map {\\ {}} $pin]]
+  set sta_pin [get_pins $pin]
   set side [expr {[string match */CLK $pin] ? "-from" : "-through"}]
   report_checks $side $sta_pin -path_delay max -fields {slew cap fanout} -digits 1
 }

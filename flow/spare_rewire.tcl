@@ -26,10 +26,15 @@ foreach net [$block getNets] {
   dict set wire_before [$net getName] [net_wire $net]
 }
 
-# Pin named INSTANCE/PIN
+# Pin named INSTANCE/PIN. The database keeps a bus bit's brackets escaped,
+# and the list may give them plain.
 proc find_pin {name} {
   set slash [string last / $name]
-  set inst  [[ord::get_db_block] findInst [string range $name 0 $slash-1]]
+  set cell  [string range $name 0 $slash-1]
+  set inst  [[ord::get_db_block] findInst $cell]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $cell]]
+  }
   if {$inst eq "NULL"} {
     utl::error FLW 90 "Rewire: no cell for $name."
   }
@@ -64,11 +69,12 @@ set rerouted [dict create]
 set changed  {}
 set file [open $::env(REWIRE_LIST)]
 foreach line [split [read $file] \n] {
-  if {[string trim $line] eq "" || [string match "#*" [string trim $line]]} continue
-  if {[llength $line] != 3 || [lindex $line 0] ne "connect"} {
+  set fields [regexp -all -inline {\S+} $line]
+  if {[llength $fields] == 0 || [string match "#*" [lindex $fields 0]]} continue
+  if {[llength $fields] != 3 || [lindex $fields 0] ne "connect"} {
     utl::error FLW 92 "Rewire: unparsed line '$line'."
   }
-  lassign $line - load_name net_name
+  lassign $fields - load_name net_name
   set load [find_pin $load_name]
   set ref  [find_pin $net_name]
 
