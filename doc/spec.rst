@@ -1039,6 +1039,23 @@ correction unit (2 gates)       while it forms a block's correction terms,
 capture registers               during capture
 ==============================  ===============================================
 
+The gated branches set the spread of the ``clk_mod`` arrivals. In run
+release-6 the late arrivals at SS spread over 80.5 ps across 9,002
+registers (``make clock-spread``, run spread-1), and the sign-off command's
+clock skew rose from 62.4 ps in release 1.2 to 77.2 ps. The earliest
+registers, about 47 ps before the mean, are the correlator's accumulators
+behind the gate ``u_accumulate_gate``, whose three-level tree starts from a
+leaf of the main tree and is not balanced against it. 676 registers lie 40
+to 50 ps before the mean. The latest, about 31 ps after the mean, are the
+stage-1 coefficient registers ``g_coef[*].coef_value`` behind their gates,
+to which the tree builder added delay buffers ahead of the gate. Paths into
+the early accumulators lose about 36 ps of setup slack to the skew and keep
+at least 49 ps (``u_sums/u_shared/held_sum_n``). The worst path of the
+block, into ``u_config/response_data[10]`` at +45.1 ps, loses 15.6 ps, and
+the late coefficient registers keep at least 318 ps. Enable paths into the
+correlator's gates see their gate about 100 ps early, as every gate's
+enable does, and keep 45.5 ps. The skew therefore costs no path its margin.
+
 9.1 SRAM clocks
 ---------------
 
