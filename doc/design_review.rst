@@ -809,3 +809,113 @@ wire was not timed. The findings are listed in the following table.
        the capture does not clip at taps 0. A wider residual does not fit
        the 32-bit row.
      - bench vectors with ``S1_COEF0`` at 127 (open)
+
+6. Review of the spare cells
+============================
+
+The spare-cell plan of specification section 8.5 was reviewed against the
+Maypop-NCF Statement of Work and sections 8 and 9 of the specification, by
+a read that had no part in it, before the release build of release 1.4.
+The read worked cases in OpenSTA at SS on release-6's hand-off netlist,
+extraction and constraints with 5% OCV, adding the spare cells and their
+wires at 0.173 fF/um without resistance, and measured distances on the
+placed database of run spares-2. The following claims were checked and
+hold: 37 groups, 821 cells and 91.6 um2, seven ``clk_fe`` flip-flops, every
+spare fixed and every one but the 81 flip-flops don't-touch, four tie cells
+a group with 12, 12, 12 and 1 inputs, and the farthest register outside the
+SRAM channels 29.5 um from a group. By unit the farthest are
+``u_config`` 23.1 um, the three crossings 19.1 to 19.9 um, ``u_aligner``
+27.7 um and the correlator's update control 20.3 um. The findings are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run that must cover it
+   * - S1
+     - A fix is given 150 ps, but the registers of the response path have
+       less. ``u_config/response_data[13:0]`` keep 45.1 to 127.4 ps at SS,
+       13 of them under 116 ps. A 2:1 multiplexer (AOI22x1 and INVx2) from
+       group 14 gives ``response_data[1]`` (12.3 um away) -17.0 ps and
+       ``response_data[8]`` (21.9 um) -2.7 ps. Group 15 lies 2 to 14 um
+       from them but has four multiplexer cells, and a 14-bit read-back
+       select needs 14. Groups 14 to 16 give 12, and the next are 36.3 um
+       or more away.
+     - error
+     - Section 8.5 states that a fix on a path with less slack than the
+       rewire takes cannot be made in metal alone, names the response data
+       registers, and says that a wide select needs the cells of several
+       groups. Groups sized to the slack of such endpoints, or a spare
+       pipeline stage there, are left to a later release.
+     - the trial rewire (``make spare-rewire``) times its paths at SS and
+       FF; a slack floor for the response registers (open)
+   * - S2
+     - The spare flip-flops are the plain DFFHQNx1. A used spare, such as
+       the sticky status bit of section 8.5's table, stays outside every
+       scan chain, and no metal-only change can add the test that the plan
+       asks the fix to bring. Such a bit also has no reset and needs four
+       gates beside the flip-flop.
+     - warning
+     - SDFHx1 spares with SE and SI tied low would let a fix stitch a used
+       spare into a chain in metal (5.9 um2 more for 81 flip-flops). Not
+       built in release 1.4, whose release build had started; section 8.5
+       states the limit.
+     - the scan shift simulation after a fix that uses a spare flip-flop
+       (open)
+   * - S3
+     - The delay figures of the derivation are high. At SS with a sharp
+       input, NAND2x1 is 13 to 16 ps plus 5.1 ps/fF and INVx2 about 8 ps
+       plus 2.6 ps/fF. A source driven by a fractional-drive cell
+       (NAND2xp33, 15.2 ps/fF) is slower. Worked rewires cost 33 to 74 ps
+       at 3.5 to 21.9 um, against 72 to 120 ps from the formula.
+     - note
+     - Section 8.5 gives the figures with the slow input slew that a loaded
+       leg brings, and says that they bound the rewire, while its slack
+       depends on the source's driver and the path.
+     - the trial rewire's timing at SS
+   * - S4
+     - The distance of about 20 um at the control grid does not hold for
+       the aligner. ``u_aligner/mod_dither[0]`` at (36.40, 1.08) um is
+       27.7 um from group 00, and 18 aligner registers lie more than 20 um
+       from a group, since the lower south row has no control group at
+       x = 39.5 or 79 um. ``u_config/op_address[0]`` is 23.1 um away.
+     - note
+     - Section 8.5 gives the measured distances by unit.
+     - ``make check-floorplan`` (the largest distance)
+   * - S5
+     - 233 registers and clock gates lie in the SRAM channels, 12 of them
+       more than 33 um from a group (``u_buffer_control/sram_enable[3]``
+       50.6 um, the clock gate of ``u_sram_b0_0`` 58.0 um). The distance
+       rule of section 8.5 is stated without exception, and section 8.3
+       says the channels hold buffers and pin stubs. These paths keep 398
+       ps or more, and the SRAM gate enables 534 ps or more.
+     - note
+     - Section 8.5 states that the rule leaves out the registers in the
+       channels, where no group may stand, and why their slack allows the
+       longer legs.
+     - ``make check-floorplan`` (counts them)
+   * - S6
+     - The tie nets carry 10.3 to 13.4 fF of pins, not about 7 fF, and
+       span up to 5.41 um, not under 5 um. The kit gives the tie cell no
+       load limit, so nothing is violated.
+     - note
+     - The figures in section 8.5 are corrected.
+     - none needed
+   * - S7
+     - ``u_fe_link_control/u_reset_sync/stage1`` is 34.3 um from the
+       nearest ``clk_fe`` spare flip-flop. The check measures registers
+       against any group, not ``clk_fe`` registers against groups with a
+       ``clk_fe`` flip-flop.
+     - note
+     - Section 8.5 says that the ``clk_fe`` spares serve the registers under
+       the ``fe_`` pins, and that a synchronizer is not a fix target.
+     - none (open for the check)
+
+The read did not check that the tree builder stops on a don't-touch
+flip-flop, or that the repairs after the tree leave the fixed flip-flops
+alone, because no database after the tree held the spares at the time.

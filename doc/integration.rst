@@ -663,3 +663,25 @@ pin earlier by the insertion delay of section 4.2, as section 4.3 asks of
 the chip. Read without that offset, as ``make views`` reads them back on the
 block alone, the inputs gain the insertion delay and the outputs and hold
 checks lose it (``7_views_sdc_func.rpt``).
+
+9. Spare cells
+==============
+
+The block holds 37 groups of spare cells for metal-only changes after
+tape-out (specification, section 8.5). Every spare cell is named
+``spare_NN_KIND_I`` (group ``NN``), and every tie net of the spares
+``spare_NN_tie_net_I``. The netlists, the LEF abstract and the GDS hold them
+as ordinary cells. Their inputs are tied low and their outputs are open, so
+they add nothing to the timing models, and their flip-flops load only the
+block's own clock trees. The chip's flow must keep them, so a netlist
+optimization at the top must not remove a cell of that name.
+
+A fix is written as a list of pin moves (``eco/spare_trial.rewire`` gives
+the form) and applied by ``make spare-rewire`` to a copy of the final
+database. The stage moves the listed pins, routes the changed nets
+incrementally and fails when any cell is added, removed, moved or changed.
+It times the rewired paths at SS and FF from the new extraction. The block
+is then signed off again from that database with
+``signoff run signoff/ncf_rewire.toml -D stage=8_rewire_final``, whose
+``[frozen]`` table holds the cells, places, pins and outline of the
+released layout.

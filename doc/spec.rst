@@ -869,8 +869,9 @@ SRAMs cut these rows off from the rest of the core and a cell must lie within
 30 um of a tap. The floorplan script adds a tap to any channel row that the
 tap command leaves without one. A channel serves two SRAMs. It has room for their 84 input registers
 (about 31 um2) and about 420 hold buffers (about 25 um2), 22% of its 252 um2
-of rows, but the placement keeps the input registers near their sources in
-the north centre (section 8.2), so the channel holds buffers and pin stubs.
+of rows, but the placement keeps most input registers near their sources in
+the north centre (section 8.2). The channels hold the hold buffers, the pin
+stubs, the SRAM clock gates and, in run spares-2, 218 scan flip-flops.
 
 8.4 Pins
 --------
@@ -952,25 +953,43 @@ figures of earlier releases leave them out.
 
 The groups stand on a grid. A rewire takes a signal from its net to a group
 and from the group to the register that it changes. An x1 gate at SS has
-about 21 ps of delay plus 7.6 ps/fF of load, and a signal wire loads it with
-0.17 fF/um, so a leg of L um costs about 24 + 1.3L ps. Two legs of L and a
-second gate in the group take about 63 + 2.6L ps. With 150 ps of a cycle
-given to a rewire, a leg can be 33 um long, and no register may lie further
-than that from a group, counted in x plus y. The base grid has one group at
+about 21 ps of delay plus 7.6 ps/fF of load with the slow input slew that a
+loaded leg brings (13 to 16 ps plus 5.1 ps/fF with a sharp one), and a
+signal wire loads it with 0.17 fF/um, so a leg of L um costs about
+24 + 1.3L ps. Two legs of L and a second gate in the group take about
+63 + 2.6L ps. With 150 ps of a cycle given to a rewire, a leg can be 33 um
+long, and no register may lie further than that from a group, counted in x
+plus y. The figures bound the rewire. Its slack also depends on the
+source's driver and on the path it joins. The base grid has one group at
 the middle of each lane column (39.5 um apart) in two rows of the south band,
 at 12 um above the core edge and 8 um under the SRAMs, and in two rows of the
 centre, 10.5 um from its top and bottom. Its farthest point is 31.8 um from a
 group. The control grid adds groups on the lane boundaries where the control
 logic lies: five in the upper centre row, over the SRAM access control, the
 configuration registers and both link crossings, and four in the lower south
-row, over the aligner, dither and stage-1 controls. There the distance falls
-to about 20 um, or 116 ps for a rewire. No group stands in an SRAM buffer,
-whose channels keep the hold buffers and the SRAM clock gates, and the lower
-south row stays above the port registers behind the ``mod_`` pins. In the
-south-west corner under lane 0 the two base groups of lane 0 take free rows.
+row, over the aligner, dither and stage-1 controls. In the placed database
+of run spares-2 the farthest registers of the configuration unit lie
+23.1 um from a group, those of the crossings 19.1 to 19.9 um, those of the
+correlator's update control 20.3 um, and those of the aligner 27.7 um,
+because the lower south row has no control group west of x = 118.5 um. No
+group stands in an SRAM buffer, whose channels keep the hold buffers and the
+SRAM clock gates, and the lower south row stays above the port registers
+behind the ``mod_`` pins. The placement puts 233 registers and clock gates
+of the SRAM input and access logic in the channels, up to 58 um from a
+group, and the distance rule leaves them out. Their paths keep 398 ps or
+more at SS, which allows the longer legs. The ``clk_fe`` spares serve the
+registers under the ``fe_`` pins; the ``clk_fe`` reset synchronizer, which
+no fix is expected to change, lies 34.3 um from the nearest one.
+
+A fix on a path whose slack is under what its rewire takes cannot be made in
+metal alone. The response registers ``u_config/response_data[13:0]`` keep
+45.1 to 127.4 ps at SS (release-6), and a 2:1 multiplexer from group 14
+left two of them at -17.0 and -2.7 ps (design review, section 6, S1). A
+select over many bits also needs the multiplexer cells of several groups,
+four in each.
 
 Every input is tied low by a tie cell of its own group, at most 12 inputs to
-a tie cell (about 7 fF and under 5 um of wire). The kit's Liberty gives the
+a tie cell (10.3 to 13.4 fF of pins and at most 5.4 um of wire). The kit's Liberty gives the
 tie cell no load limit. Every output is left unconnected. The gates, buffers
 and tie cells are don't-touch, so the repairs, buffer removal and the tree
 keep them. The flip-flops are only fixed, because the tree builder stops on a
@@ -981,8 +1000,10 @@ need its clock pin joined to a leaf net of the tree in the fix, which loads
 the leaf and moves its registers' arrivals after sign-off. A clocked one is
 already balanced, and it costs only its clock pin's power, since its data is
 constant. The spare flip-flops are not on a scan chain. They are the plain
-DFFHQNx1, so a used spare flip-flop is not scanned, and the fix must bring
-its own test.
+DFFHQNx1, so a used spare flip-flop stays outside the chains, and its logic
+is tested only functionally. SDFHx1 spares with their scan pins tied low
+would let a fix stitch a used one into a chain in metal (design review,
+section 6, S2); they are not in release 1.4.
 
 Equivalence and the netlist checks see the spares as cells whose inputs are
 constant and whose outputs nobody reads. The gate-level bench starts them
@@ -991,7 +1012,7 @@ traces only the scan flip-flops. Coverage and mutants are of the RTL, which
 has no spares. ``make check-floorplan`` holds the groups to this section:
 their count, fixed places outside the SRAM buffers, tied inputs, unloaded
 outputs, clocks from a clock port, and the largest distance from a register
-outside the SRAM buffers to a group.
+outside the SRAM channels to a group.
 
 9. Clocking
 ===========
