@@ -45,6 +45,16 @@ global_route -start_incremental
 repair_timing -hold -hold_margin $::env(BACKEND_HOLD_MARGIN) -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_grt_hold_overflow.rpt
+
+# Setup once more. A hold buffer on an endpoint that also ends a long path
+# delays both: in run release-7 the hold passes took the correlator's
+# product registers from +10.1 to -91.1 ps of setup at SS. The last repair
+# resizes and buffers the long paths and leaves the hold buffers in place.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(BACKEND_ROUTE_SETUP_MARGIN) -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_grt_setup_overflow.rpt
 if {[catch {check_placement -verbose} message]} {
   fail_check "Placement: $message"
 }
