@@ -63,8 +63,10 @@ estimate_parasitics -global_routing
 report_backend_stage 5_grt "global route, repaired"
 write_db $::env(PNR_RESULTS)/5_grt.odb
 
-# Detailed routing starts only with setup nearly met at the slow corner
-set setup_slack [sta::worst_slack_cmd max]
+# Detailed routing starts only with setup nearly met at the slow corner. The
+# timer returns seconds, so the slack is converted to the ps of the limit;
+# compared unconverted, -91.1 ps passed the -50 ps limit in run release-7.
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 if {$setup_slack < -$::env(BACKEND_ROUTE_SETUP_LIMIT)} {
   fail_check [format "Setup slack %.1f ps at global route is below -%s ps." \
     $setup_slack $::env(BACKEND_ROUTE_SETUP_LIMIT)]
