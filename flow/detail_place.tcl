@@ -18,6 +18,7 @@ buffer_ports -inputs -outputs -buffer_cell $::env(PNR_PORT_BUFFER)
 # The margins split long nets here, where they are made, because the routed
 # wire of a net that only just meets the limit on its placement estimate can
 # exceed it after the detailed route.
+set_max_fanout $::env(PNR_MAX_FANOUT) [current_design]
 repair_design -slew_margin $::env(PNR_SLEW_MARGIN) -cap_margin $::env(PNR_CAP_MARGIN)
 
 # Setup at the slow corner, ahead of the clock tree

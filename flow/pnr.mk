@@ -72,6 +72,11 @@ export PNR_PORT_BUFFER       ?= BUFx2_ASAP7_75t_R
 export PNR_SLEW_MARGIN       ?= 25
 export PNR_CAP_MARGIN        ?= 25
 
+# Fanout limit of the repairs. In run release-7 a net of slice 7 with 116
+# loads on one BUFx10 met the slew limit on both estimates and reached
+# 0.48 ns at SS on its routed wire, whose resistance the estimates miss.
+export PNR_MAX_FANOUT        ?= 40
+
 # ============================================================================
 # Stages
 # ============================================================================
@@ -97,7 +102,7 @@ scan_INPUTS        = $(PNR_RESULTS)/3_place.odb $(STAGE_INPUTS) $(PNR_FLOW)/scan
 scan_SETTINGS      = $(PNR_DONT_USE)
 dpl_INPUTS         = $(PNR_RESULTS)/3_scan.odb $(STAGE_INPUTS) $(PNR_FLOW)/detail_place.tcl
 dpl_SETTINGS       = $(PNR_DONT_USE) $(PNR_SETUP_MARGIN) $(PNR_SLVT_MAX) $(PNR_PORT_BUFFER) \
-                     $(PNR_SLEW_MARGIN) $(PNR_CAP_MARGIN)
+                     $(PNR_SLEW_MARGIN) $(PNR_CAP_MARGIN) $(PNR_MAX_FANOUT)
 
 # run_stage SCRIPT LOG
 define run_stage

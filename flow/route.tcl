@@ -31,6 +31,7 @@ report_backend_stage 5_grt_initial "global route, before repair"
 # ============================================================================
 
 global_route -start_incremental
+set_max_fanout $::env(PNR_MAX_FANOUT) [current_design]
 repair_design -slew_margin $::env(BACKEND_SLEW_MARGIN) -cap_margin $::env(BACKEND_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(BACKEND_ROUTE_SETUP_MARGIN) -verbose
 repair_timing -hold  -hold_margin  $::env(BACKEND_HOLD_MARGIN) -verbose
