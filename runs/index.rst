@@ -188,4 +188,15 @@ early-2         early sign-off    -       -      -      -         -     -       
 signoff-11      logic checks      -       -      -      -         -     -       release-1.4.rst
 eco-7           ECO route         -       -      -      -         0     -       release-1.4.rst
 ci-1.4a         make ci           -       -      -      -         -     -       release-1.4.rst
+release-7       placement         -10.4   -10.4  +10.3  -         -     9,993   release-1.4.rst
+release-7       repair            +6.5    0      +35.3  -         -     10,057  release-1.4.rst
+release-7       clock tree        +1.6    0      +11.0  -         -     -       release-1.4.rst
+release-7       global route      -91.1   -273   +14.4  0         -     -       release-1.4.rst
+release-7       detailed route    -       -      -      0         0     -       release-1.4.rst
+release-7       ECO               -       -      -      -         0     -       release-1.4.rst
+release-7       make signoff      -64.1   -129   -0.77  -         0     10,608  release-1.4.rst
+spread-2        extracted route   -64.1   -      -      -         -     -       release-1.4.rst
+grt-r1          global route      +10.1   0      +10.9  0         -     -       release-1.4.rst
+rewire-1        ECO route         +292.0  0      +3.6   -         0     -       release-1.4.rst
+candidate-3     detailed route    -       -      -      0         0     -       release-1.4.rst
 ==============  ================  ======  =====  =====  ========  ====  ======  ==============

@@ -93,3 +93,235 @@ Run eco-7: the mended ECO on release-6
 copy of release-6's build, with the same 12 threads. Its ``7_final.def`` is
 byte-identical to release-6's, and its ``ECO:`` log lines are the same (63
 split nets, 74 nets routed again, one try).
+
+Run release-7: the release build, failed on setup
+-------------------------------------------------
+
+Run release-7 is ``make signoff`` of one clean clone of commit c5d8026 with
+an empty HOME, started at 03:43 UTC, 56 minutes into the session, and run
+once to its end. Its stages reproduced spares-2 exactly up to the repaired
+placement (the same database sizes and reports). The clock tree closed
+setup at +1.6 ps at SS and hold at +11.0 ps at FF, against +3.5 and +11.3 ps
+in release-6. The global route's repair then failed. Its setup pass reached
++10.1 ps, but the two hold passes that follow put 400 and 145 hold buffers
+in, against 268 and 62 in release-6, and the report after them read::
+
+    slow  clk_mod  setup WNS    -91.1 ps  TNS     -272.8 ps  failing endpoints 7
+
+The worst paths run from the port register ``u_correlator/history[13]``,
+clocked 27 ps after the mean, through two BUFx3 of 26 and 27 loads to the
+product registers of ``g_product[6]``, clocked 47 ps before it, which lie
+behind a correlator clock gate (specification, section 9). A hold buffer
+(``hold7886``, 45.1 ps) sits on ``product_sum_n[9]/D``, where a short path
+and this long one meet, so the hold pass delayed the long path too.
+
+The route stage should have stopped there, since it starts detailed routing
+only down to -50 ps. Its check compared the timer's worst slack, which is in
+seconds, with the limit in ps, so -91.1 ps (-9.11e-11) passed. The check
+now converts the slack first; on release-7's figure it fails the stage. On
+the extracted routing of ``6_final`` the same paths read -64.1 ps at SS
+(``make clock-spread`` on release-7's database, run spread-2), so the build
+cannot pass the slack check, and the ECO repairs hold only.
+
+Run grt-r1: a last setup repair at global route
+-----------------------------------------------
+
+Run grt-r1 took release-7's clock-tree database through the route stage's
+global route and repairs with one more setup repair after the two hold
+passes, and stopped before detailed routing (6 threads, against the flow's
+12). The setup pass resized 57 cells and added 6 buffers, and left the hold
+buffers in place. The following table gives the stage reports.
+
+==================================  ==========  ==========
+Figure at global route              release-7   grt-r1
+==================================  ==========  ==========
+Setup at SS, before repair          -65.0 ps    -65.0 ps
+Setup at SS, after the hold passes  -91.1 ps    -91.1 ps
+Setup at SS, repaired               -91.1 ps    +10.1 ps
+Hold at FF, repaired                +14.4 ps    +10.9 ps
+Hold buffers                        545         545
+==================================  ==========  ==========
+
+The hold margin of the route stage is 15 ps, and the last setup pass took
+3.5 ps of it at FF. The ECO's margin of 6 ps lies below, so the ECO repairs
+what the detailed route moves. The route stage now ends with that pass
+(commit 577bfbe).
+
+The following table gives release-7's stages with their minutes, which
+include the CI run ci-1.4a and run grt-r1 beside them.
+
+==============  =======  ======================================================
+Stage           Minutes  Figures
+==============  =======  ======================================================
+synthesis       5.7      78,659 cells, 9,139.0 um2, as release-6
+floorplan       0.4      316 x 79 um, start 49.1%
+spares          1.1      37 groups, 821 cells, 91.6 um2
+placement       15.9     setup -10.4 ps (ideal clocks)
+scan            1.1      16 chains
+repair          5.1      setup +6.5 ps, 10,057 um2
+clock tree      11.6     setup +1.6 ps at SS, hold +11.0 ps at FF
+route           57.4     global route -91.1 ps repaired; detailed route 0
+                         violations
+finish          2.5      fill, GDS
+ECO lists       3.4      3 SRAM inputs under 6 ps at FF
+ECO             21.4     3 buffers, 56 split nets, 61 nets routed again, 1 try
+views           14.4     10 views
+sign-off, own   53.2     sign-off 36.3, own checks 16.9
+checks
+==============  =======  ======================================================
+
+``make signoff`` took 11,583 s and ended with exit status 2. The sign-off
+command gave::
+
+    FAIL  electrical   7 of 13 items passed, 759 s
+            fail slew/func/SS: 104 pins over; worst u_cancel/u_slice_7/_2444_/A 0.4817 ns (at most 0.32)
+    FAIL  slack        36 of 39 items passed, 769 s
+            fail setup/func/SS: -0.064128 ns (at least 0), u_correlator/history[13]$_SDFF_PP0_/QN
+                 to u_correlator/g_product[6].u_product/product_sum_n[9]$_SDFF_PP1_/D; 4 of 19206 endpoints miss
+            fail hold/func/FF: -0.00077 ns (at least 0), u_correlator/u_buffer_control/sram_address[5]$_SDFF_PP0_/QN
+                 to u_correlator/u_sram_b0_0/u_macro/addr_in[5]; 2 of 19201 endpoints miss
+    FAIL  record       16 of 17 items passed, 0 s
+            fail setup_slack_ns: -0.064128, recorded as 0.04507 (within 0.02)
+    SIGNOFF FAIL ncf (not signed off): 25 passed; failed: slack, electrical, record
+
+Every own check passed but the listed ``check-lms-convergence``: scan (16
+chains, 2,064 shift cycles each), reset-x, tap latency (6 cycles), SLVT
+(347 of 85,756 cells, 0.4%), utilization (49.1% at the start, 55.6% final),
+GDS layers, tracks (M7 61.2% power, 0.1% signals), views and the long
+acquisition run. ``--release`` and ``--record`` were not run on a build
+that fails.
+
+The slew misses lie on one net of slice 7, ``u_cancel/u_slice_7/net5524``,
+which the placement's repair made: one BUFx10 drives 116 AND2 inputs of the
+synchronous reset in a box of 22 by 19 um, with 150.8 um of wire. The
+driver's output switches in 27.5 ps, but the routed wire's resistance gives
+154 ps of wire delay and 0.46 ns of slew at the far loads, which the
+placement and global-route estimates, with one mean resistance for every
+layer, did not show. Release-6's placement had made no such net. The hold
+misses lie on two SRAM address inputs that the ECO had buffered from
++1.7 ps by its own timing. The sign-off reads the path before that buffer
+about 28 ps shorter than the ECO's lists did; the cause was not found in
+this session.
+
+The figures against release-6, which passed, are given in the following
+table. Power and IR drop are estimates.
+
+=============================================  ==================  ====================
+Figure                                         release-6 (1.3)     release-7 (1.4)
+=============================================  ==================  ====================
+Cells, final, with spares                      84,589              85,756
+Cells, final, without spares                   84,589              84,935
+Cell area, final (um2), with spares            10,488.6            10,607.5
+Cell area, final (um2), without spares         10,488.6            10,515.9
+Utilization, start and final                   49.1%, 55.1%        49.1%, 55.6%
+Setup after placement's repair (ps)            -5.7                +6.5
+Setup after the tree (ps)                      +3.5                +1.6
+Setup at global route, repaired (ps)           -5.8                -91.1
+Setup at sign-off, SS (ps)                     +45.1               -64.1
+Hold at sign-off, FF (ps)                      +8.1                -0.77
+ECO                                            1 try, 6 buffers    1 try, 3 buffers
+Port skew, clock skew (ps)                     15.1, 77.2          24.1, 75.7
+Worst slew SS (ns)                             0.280               0.482
+IR drop, worst rail (estimate)                 0.90% (6.27 mV)     0.76% (5.33 mV)
+Power, of which clock (estimate, mW)           58.3, 6.9           58.8, 7.1
+Wire (um), on M7                               385,896, 140        393,436, 398
+M7 tracks, power and signals                   61.2%, 0.0%         61.2%, 0.1%
+DRC, LVS                                       0, pass             0, pass
+Coverage, lines and branches                   99.2%, 98.8%        99.2%, 98.8%
+Mutants, all and control                       96.7%, 100%         96.7%, 100%
+=============================================  ==================  ====================
+
+The spare flip-flops' clock pins and the tree's added branches put about
+0.2 mW on the clock power. The spare groups by unit, measured on release-7's
+repaired placement by ``make unit-picture``, are given in the following
+table (the share of cell area within 15 um of each group, shares under 10%
+left out). ``runs/units_release.png`` draws them.
+
+=========  ==============  =====  ========================================================================
+Group      Centre (um)     Cells  Units within 15 um                                                      
+=========  ==============  =====  ========================================================================
+spare_00     20.3,  12.7   22     LMS correlator 92%
+spare_01     20.3,  27.8   22     LMS correlator 97%
+spare_02     59.8,  12.7   22     LMS correlator 99%
+spare_03     59.8,  27.8   22     LMS correlator 100%
+spare_04     59.8,  46.5   22     LMS correlator 100%
+spare_05     59.8,  67.5   22     LMS correlator 99%
+spare_06     79.6,  67.5   22     LMS correlator 78%, configuration and crossing 21%
+spare_07     99.3,  12.7   22     LMS correlator 99%
+spare_08     99.3,  27.8   22     LMS correlator 100%
+spare_09     99.3,  46.5   22     LMS correlator 100%
+spare_10     99.2,  67.5   23     configuration and crossing 74%, LMS correlator 25%
+spare_11    118.9,  67.5   23     configuration and crossing 85%, LMS correlator 14%
+spare_12    119.0,  12.7   22     LMS correlator 95%
+spare_13    138.8,  12.7   22     cancellation FIR 46%, LMS correlator 40%
+spare_14    138.8,  27.8   22     LMS correlator 37%, cancellation FIR 34%, configuration and crossing 27%
+spare_15    138.8,  46.5   22     configuration and crossing 45%, LMS correlator 41%, cancellation FIR 11%
+spare_16    138.7,  67.5   23     configuration and crossing 95%
+spare_17    158.4,  67.5   23     cancellation FIR 76%, configuration and crossing 21%
+spare_18    158.6,  12.7   22     cancellation FIR 79%, stage-1 path 11%
+spare_19    178.3,  12.7   22     cancellation FIR 56%, stage-1 path 36%
+spare_20    178.3,  27.8   22     cancellation FIR 100%
+spare_21    178.5,  46.5   22     cancellation FIR 99%
+spare_22    178.3,  67.5   23     cancellation FIR 99%
+spare_23    197.9,  67.5   23     cancellation FIR 90%
+spare_24    198.0,  12.7   22     stage-1 path 77%, cancellation FIR 20%
+spare_25    217.8,  12.7   22     stage-1 path 96%
+spare_26    217.8,  27.8   22     stage-1 path 74%, cancellation FIR 25%
+spare_27    217.8,  46.5   22     cancellation FIR 83%
+spare_28    217.7,  67.5   23     cancellation FIR 66%, configuration and crossing 20%, LMS correlator 11%
+spare_29    237.6,  67.5   22     configuration and crossing 61%, cancellation FIR 15%, decimator 13%
+spare_30    237.6,  12.7   22     decimator 43%, stage-1 path 42%, cancellation FIR 13%
+spare_31    257.3,  12.7   22     decimator 99%
+spare_32    257.3,  27.8   22     decimator 99%
+spare_33    257.3,  46.5   22     decimator 98%
+spare_34    257.3,  67.5   22     configuration and crossing 83%, decimator 14%
+spare_35    296.8,  12.7   22     decimator 99%
+spare_36    296.8,  27.8   22     decimator 99%
+=========  ==============  =====  ========================================================================
+
+The upper centre's control groups at x = 158, 197.5 and 217.25 um (groups
+17, 23 and 28) lie mostly among slice cells, because the slices reach the
+north edge there. The configuration unit's registers around them are still
+within 23.1 um of a group.
+
+Run rewire-1: a metal-only change from spares
+---------------------------------------------
+
+Run rewire-1 applied ``eco/spare_trial.rewire`` to a copy of release-7's
+final database with ``flow/spare_rewire.tcl`` (4 threads). The change sets
+``dither_en`` while ``freeze`` is set, with an inverter and a NAND of group
+14 beside ``CTRL``, and delays ``tap_write_dropped`` by one cycle through a
+spare flip-flop and an inverter of group 15. It changes the function, so it
+is a trial only and ships in no release. The stage's log gives::
+
+    Rewire: spare_14_inv_0/A from spare_14_tie_net_1 to net4803
+    Rewire: spare_14_nand2_0/A from spare_14_tie_net_0 to eco_spare_14_inv_0_Y
+    Rewire: spare_14_nand2_0/B from spare_14_tie_net_0 to u_config/_0073_
+    Rewire: u_config/ctrl_value[1]$_SDFF_PP0_/D from net4803 to eco_spare_14_nand2_0_Y
+    Rewire: spare_15_dff_mod_0/D from spare_15_tie_net_0 to u_config/_0332_
+    Rewire: spare_15_inv_0/A from spare_15_tie_net_1 to eco_spare_15_dff_mod_0_QN
+    Rewire: u_config/status[0]$_SDFF_PP0_/D from u_config/_0332_ to eco_spare_15_inv_0_Y
+    Rewire: 23 nets split on a pin's shape at a gcell line
+    Rewire: 7 pins moved, 34 nets routed again, wire +38.47 um on them, +37.30 um in all (393473.7 um)
+    Rewire: 0 cells added, removed or changed
+    Router violations: 0 in .../reports/8_rewire_final_drc.rpt, 0 in the router's record
+
+The 11 changed nets and the 23 split ones were routed again, to 0
+violations, with 38.5 um more wire. No cell was added, moved or changed.
+The rewired paths were timed from the new extraction, one session a corner
+(``flow/rewire_timing.tcl``). Their worst slacks are given in the following
+table, in ps.
+
+=========================================  ==========  =========
+Rewired path                               Setup, SS   Hold, FF
+=========================================  ==========  =========
+into ``ctrl_value[1]`` (inverter, NAND)    +292.0      +31.5
+into the spare flip-flop's D               +390.8      +45.6
+spare flip-flop to ``status[0]``           +844.5      +3.6
+=========================================  ==========  =========
+
+The short path from the spare flip-flop through one inverter to
+``status[0]`` keeps +3.6 ps of hold at FF, under the ECO's 6 ps margin, so
+a real fix of that kind would also take a delay cell. The run took about 50
+minutes beside two other builds, most of it the router's pin access over
+the whole block.
