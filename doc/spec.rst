@@ -1471,7 +1471,16 @@ database
 The route stage repairs hold twice, the second time on the routes that the
 first repair's legalization and incremental route leave. In run cts-3 that
 legalization and route had taken three SRAM inputs of buffer 0 from +15 ps
-to -9.2 ps at FF.
+to -9.2 ps at FF. It then repairs setup once more to its 10 ps margin,
+because a hold buffer on an endpoint where a short path and a long one meet
+delays both. In run release-7 the hold passes took the correlator's product
+registers from +10.1 to -91.1 ps at SS, and the last pass brings them to
++10.1 ps at a cost of 3.5 ps of hold at FF (run grt-r1).
+
+Both the placement's and the route's repairs also hold every net to 40
+loads. Their estimates take one mean resistance for every layer, and in run
+release-7 a net of 116 loads on one BUFx10 met the slew limit on both and
+reached 0.48 ns at SS on its routed wire.
 
 The ECO times hold at FF in both modes on the parasitics that
 ``flow/extract.tcl`` gives, which equal sign-off's to 0.1 ps (run eco-1; in

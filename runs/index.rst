@@ -199,4 +199,7 @@ spread-2        extracted route   -64.1   -      -      -         -     -       
 grt-r1          global route      +10.1   0      +10.9  0         -     -       release-1.4.rst
 rewire-1        ECO route         +292.0  0      +3.6   -         0     -       release-1.4.rst
 candidate-3     detailed route    -       -      -      0         0     -       release-1.4.rst
+signoff-12      frozen, routing   -       -      -      -         0     -       release-1.4.rst
+grt-f1          repair            -2.8    -2.8   +35.3  -         -     10,088  release-1.4.rst
+grt-f1          global route      +10.0   0      +13.5  0         -     -       release-1.4.rst
 ==============  ================  ======  =====  =====  ========  ====  ======  ==============

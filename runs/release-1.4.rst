@@ -320,8 +320,54 @@ into the spare flip-flop's D               +390.8      +45.6
 spare flip-flop to ``status[0]``           +844.5      +3.6
 =========================================  ==========  =========
 
+The sign-off command judged the rewired database against release-7's final
+one with ``signoff run signoff/ncf_rewire.toml -D stage=8_rewire_final
+--only frozen,routing`` (run signoff-12)::
+
+    PASS  frozen       5 of 5 items passed, 342 s
+    PASS  routing      7 of 7 items passed, 752 s
+
+Its frozen figures are 0 cells added, removed, resized or moved, and 138
+nets rerouted: the 34 that the stage routed again and the neighbours whose
+wires the router moved. The placement, base layers, ports, pins and outline
+are those of release-7.
+
 The short path from the spare flip-flop through one inverter to
 ``status[0]`` keeps +3.6 ps of hold at FF, under the ECO's 6 ps margin, so
 a real fix of that kind would also take a delay cell. The run took about 50
 minutes beside two other builds, most of it the router's pin access over
 the whole block.
+
+Run candidate-3: a route stage that lost its script
+---------------------------------------------------
+
+Run candidate-3 rebuilt the route stage with the last setup repair on
+release-7's clock-tree database (12 threads). Global route gave +10.1 ps at
+SS after the repair, as grt-r1 did, and detailed routing reached 0
+violations in 54 minutes. The stage then stopped on its last lines::
+
+    [ERROR STA-0341] incomplete command at end of file.
+
+``flow/route.tcl`` had been edited, for the setup limit's units, while the
+stage ran, and the interpreter reads the script as it goes. The routed
+database was not written. No flow file is now edited while a stage that
+reads it runs.
+
+Run grt-f1: the fanout limit to global route
+--------------------------------------------
+
+Run grt-f1 rebuilt the repair stage with a fanout limit of 40 on
+release-7's scan database, then the clock tree and the route stage up to
+the repaired global route, with its last setup pass (4 threads). The
+placement's repair split 206 nets with 347 buffers, for 31 um2 more cell
+area. The following table compares the stage reports with release-7's.
+
+==================================  ==========  ==========
+Figure                              release-7   grt-f1
+==================================  ==========  ==========
+Setup after placement's repair      +6.5 ps     -2.8 ps
+Area after placement's repair       10,057 um2  10,088 um2
+Setup at global route, repaired     -91.1 ps    +10.0 ps
+Hold at FF at global route          +14.4 ps    +13.5 ps
+Largest net after global route      136 loads   40 loads
+==================================  ==========  ==========

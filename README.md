@@ -49,6 +49,8 @@ rewire-1, `runs/release-1.4.rst`) used an inverter and a NAND of spare group
 14 and a spare flip-flop and inverter of group 15. It moved 7 pins, routed
 34 nets again to 0 violations with 38.5 um more wire, changed no cell, and
 left the rewired paths +292.0 ps of setup at SS and +3.6 ps of hold at FF.
+The sign-off command's frozen check found the placement, base layers, pins
+and outline unchanged (run signoff-12).
 
 ## Releases
 
@@ -98,7 +100,9 @@ ASAP7 platform is read where it is installed and never copied.
     (+10.1 ps at global route on release-7's tree, run grt-r1), and its
     setup limit, which let -91.1 ps pass, now compares ps with ps.
   - Slew: a 116-load net of slice 7, driven by one BUFx10, met the limit
-    on its estimate and reached 0.48 ns on the routed wire. @@FANOUT
+    on its estimate and reached 0.48 ns on the routed wire. The repairs now
+    hold every net to 40 loads (run grt-f1: +10.0 ps at global route with
+    both changes).
   - Hold: two SRAM address pins that the ECO buffered from +1.7 ps by its
     own timing read -0.77 ps at sign-off, not yet explained.
   The release build of the mended flow is the next work.
