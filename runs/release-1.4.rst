@@ -199,9 +199,15 @@ driver's output switches in 27.5 ps, but the routed wire's resistance gives
 placement and global-route estimates, with one mean resistance for every
 layer, did not show. Release-6's placement had made no such net. The hold
 misses lie on two SRAM address inputs that the ECO had buffered from
-+1.7 ps by its own timing. The sign-off reads the path before that buffer
-about 28 ps shorter than the ECO's lists did; the cause was not found in
-this session.
++1.7 ps by its own timing. The project's own timing of ``6_final`` and
+``7_final`` at FF, each with its extraction, agrees with the ECO's list
+before and with the sign-off after (+1.7 and -0.77 ps). Before the ECO,
+``u_correlator/place5964`` drove 20.7 fF over a long wire to both SRAMs'
+``addr_in[5]``, with 32.5 ps of wire delay to ``u_sram_b0_0``. The ECO's
+BUFx2 stands beside the SRAM pin and cuts that wire: it adds 27.7 ps of cell
+delay and takes away the 32.5 ps of wire, so the path became 2.5 ps faster.
+The ECO counts at least 10 ps for each buffer and does not time the
+endpoints again after its route.
 
 The figures against release-6, which passed, are given in the following
 table. Power and IR drop are estimates.

@@ -103,8 +103,10 @@ ASAP7 platform is read where it is installed and never copied.
     on its estimate and reached 0.48 ns on the routed wire. The repairs now
     hold every net to 40 loads (run grt-f1: +10.0 ps at global route with
     both changes).
-  - Hold: two SRAM address pins that the ECO buffered from +1.7 ps by its
-    own timing read -0.77 ps at sign-off, not yet explained.
+  - Hold: the ECO's buffer beside two SRAM address pins cut a long wire and
+    made each path 2.5 ps faster, from +1.7 to -0.77 ps. The ECO counts 10
+    ps for each buffer and does not time the endpoints again after its
+    route; that is not yet mended.
   The release build of the mended flow is the next work.
 - **LMS convergence.** Three update rules have missed the target, and the
   built rule meets 15 of the 20 targets (run lms-32). `signoff/pending`
