@@ -60,14 +60,24 @@ foreach inst [$block getInsts] {
 }
 
 # One buffer adds at least ECO_HOLD_DELAY at FF, so an endpoint gets as many
-# as bring it to the margin. Each new one goes between the last and the pin.
+# as bring it to the margin. Each new one goes between the last and the pin,
+# beside the net's driver. A buffer beside the pin cuts the wire from the
+# driver: in run release-7 one beside an SRAM address pin took away 32.5 ps
+# of wire delay for its own 27.7 ps, and the path became faster.
 set count 0
 dict for {pin slack} $endpoints {
   set needed [expr {max(1, int(ceil(($::env(ECO_HOLD_MARGIN) - $slack) / $::env(ECO_HOLD_DELAY))))}]
   for {set buffer 0} {$buffer < $needed} {incr buffer} {
     incr count
+    set driver [net_driver [[sta::sta_to_db_pin [get_pins $pin]] getNet]]
+    set place  {}
+    if {$driver ne "NULL"} {
+      lassign [[$driver getInst] getLocation] x y
+      set place [list -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+    }
     insert_buffer -load_pins [get_pins $pin] \
       -buffer_cell $::env(ECO_HOLD_CELL) \
+      {*}$place \
       -buffer_name eco_hold_$count \
       -net_name    eco_hold_net_$count
     puts [format "ECO: %s eco_hold_%d before %s (%.1f ps)" $::env(ECO_HOLD_CELL) $count $pin $slack]
