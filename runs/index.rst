@@ -202,4 +202,6 @@ candidate-3     detailed route    -       -      -      0         0     -       
 signoff-12      frozen, routing   -       -      -      -         0     -       release-1.4.rst
 grt-f1          repair            -2.8    -2.8   +35.3  -         -     10,088  release-1.4.rst
 grt-f1          global route      +10.0   0      +13.5  0         -     -       release-1.4.rst
+ci-1.4b         make ci           -       -      -      -         -     -       release-1.4.rst
+eco-8           ECO route         -       -      +6.4   -         0     -       release-1.4.rst
 ==============  ================  ======  =====  =====  ========  ====  ======  ==============

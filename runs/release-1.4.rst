@@ -377,3 +377,22 @@ Setup at global route, repaired     -91.1 ps    +10.0 ps
 Hold at FF at global route          +14.4 ps    +13.5 ps
 Largest net after global route      136 loads   40 loads
 ==================================  ==========  ==========
+
+Run eco-8: hold buffers beside the driver
+-----------------------------------------
+
+Run eco-8 ran the ECO on a copy of release-7's final database before its
+ECO, with each hold buffer placed beside its net's driver (4 threads). The
+ECO took the same three SRAM inputs, moved no other cell, routed the 61
+nets again in one try to 0 violations, and the project's timing at FF on
+the new extraction gave the following slacks, against release-7's
+sign-off.
+
+==================================  ==========  =========
+Endpoint, hold at FF                release-7   eco-8
+==================================  ==========  =========
+``u_sram_b0_0/u_macro/addr_in[5]``  -0.77 ps    +7.14 ps
+``u_sram_b0_1/u_macro/addr_in[5]``  -0.77 ps    +7.70 ps
+``u_sram_b1_0/u_macro/wd_in[5]``    met         +22.74 ps
+Worst hold, func mode               -0.77 ps    +6.37 ps
+==================================  ==========  =========

@@ -104,9 +104,10 @@ ASAP7 platform is read where it is installed and never copied.
     hold every net to 40 loads (run grt-f1: +10.0 ps at global route with
     both changes).
   - Hold: the ECO's buffer beside two SRAM address pins cut a long wire and
-    made each path 2.5 ps faster, from +1.7 to -0.77 ps. The ECO counts 10
-    ps for each buffer and does not time the endpoints again after its
-    route; that is not yet mended.
+    made each path 2.5 ps faster, from +1.7 to -0.77 ps. Each hold buffer
+    now stands beside its net's driver (run eco-8 on release-7's database:
+    +7.1 ps). The ECO still does not time its endpoints again after its
+    route.
   The release build of the mended flow is the next work.
 - **LMS convergence.** Three update rules have missed the target, and the
   built rule meets 15 of the 20 targets (run lms-32). `signoff/pending`
