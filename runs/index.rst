@@ -204,4 +204,10 @@ grt-f1          repair            -2.8    -2.8   +35.3  -         -     10,088  
 grt-f1          global route      +10.0   0      +13.5  0         -     -       release-1.4.rst
 ci-1.4b         make ci           -       -      -      -         -     -       release-1.4.rst
 eco-8           ECO route         -       -      +6.4   -         0     -       release-1.4.rst
+candidate-4     repair            -2.8    -2.8   +35.3  -         -     10,088  release-1.4.rst
+candidate-4     clock tree        +0.7    0      +11.0  -         -     -       release-1.4.rst
+candidate-4     global route      +10.0   0      +13.5  0         -     -       release-1.4.rst
+candidate-4     detailed route    -       -      -      0         0     -       release-1.4.rst
+candidate-4     ECO               -       -      -      -         0     -       release-1.4.rst
+candidate-4     sign-off          +29.1   0      +6.8   -         0     10,652  release-1.4.rst
 ==============  ================  ======  =====  =====  ========  ====  ======  ==============

@@ -396,3 +396,63 @@ Endpoint, hold at FF                release-7   eco-8
 ``u_sram_b1_0/u_macro/wd_in[5]``    met         +22.74 ps
 Worst hold, func mode               -0.77 ps    +6.37 ps
 ==================================  ==========  =========
+
+Run candidate-4: the mended flow
+--------------------------------
+
+Run candidate-4 built the mended flow (route stage with the last setup pass
+and the unit-safe limit, the fanout limit of 40, ECO buffers beside the
+driver; commit d16bcef) from release-7's scan database in the project
+checkout: repair, clock tree, route, finish, ECO and views as separate
+``make`` targets on the flow's 12 threads, then ``signoff run
+signoff/ncf.toml --record -j 8``. The synthesis, floorplan, spares,
+placement and scan stages are release-7's, whose inputs did not change. It
+is not a release build. The stages and their figures are given in the
+following table.
+
+==============  =======  ======================================================
+Stage           Minutes  Figures
+==============  =======  ======================================================
+repair          about 5  206 nets over 40 loads split, setup -2.8 ps, 10,088 um2
+clock tree      16.2     setup +0.7 ps at SS, hold +11.0 ps at FF
+route           53.1     global route +10.0 ps repaired, 406 and 69 hold
+                         buffers; detailed route 0 violations
+finish          2.7      fill, GDS
+ECO lists       5.7      2 endpoints under 6 ps at FF
+ECO             17.1     2 buffers beside their drivers, 66 nets routed again,
+                         1 try
+views           13.5     10 views, no shape above M7
+sign-off        26.8     ``SIGNOFF PASS``
+==============  =======  ======================================================
+
+The sign-off command gave::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        39 of 39 items passed
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ncf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup at SS is +29.1 ps, on a correlator product register
+(``g_product[6].u_product/product_carry_n[9]``, skew -0.7 ps), hold at FF
++6.8 ps, and the worst slew 0.268 ns at SS. ``runs/signoff.csv`` now holds
+candidate-4's figures, so that a release build of the mended flow is
+compared with them. The following table compares it with release-7 and
+release-6. Power and IR drop are estimates.
+
+=============================================  ============  ============  ============
+Figure                                         release-6     release-7     candidate-4
+=============================================  ============  ============  ============
+Cells, final, with spares                      84,589        85,756        86,098
+Cell area, final (um2), with spares            10,488.6      10,607.5      10,651.7
+Cell area, final (um2), without spares         10,488.6      10,515.9      10,560.1
+Utilization, final                             55.1%         55.6%         55.8%
+Setup at global route, repaired (ps)           -5.8          -91.1         +10.0
+Setup at sign-off, SS (ps)                     +45.1         -64.1         +29.1
+Hold at sign-off, FF (ps)                      +8.1          -0.77         +6.8
+Worst slew SS (ns)                             0.280         0.482         0.268
+Port skew, clock skew (ps)                     15.1, 77.2    24.1, 75.7    18.1, 77.5
+IR drop, worst rail (estimate)                 0.90%         0.76%         0.76%
+Power, of which clock (estimate, mW)           58.3, 6.9     58.8, 7.1     58.9, 7.1
+Wire (um), on M7                               385,896, 140  393,436, 398  394,985, 315
+DRC, LVS                                       0, pass       0, pass       0, pass
+=============================================  ============  ============  ============

@@ -19,29 +19,33 @@ e8f65e4) is the last release whose build gave `SIGNOFF PASS`, and it misses
 only the convergence target. The release build of release 1.4 (run
 release-7, commit c5d8026, one clean `make signoff` with an empty HOME) gave
 `SIGNOFF FAIL ncf: 25 passed; failed: slack, electrical, record`. The
-following table gives each target against both builds. Power, IR drop and
-the SRAM paths rest on the SRAM's typical-only view and are estimates.
+flow was then mended, and run candidate-4 built the mended flow of commit
+d16bcef from release-7's scan database (its repair, clock tree, route, ECO
+and views stages) and gave `SIGNOFF PASS ncf: 28 passed`. It is not a
+release build. The following table gives each target against the three
+builds. Power, IR drop and the SRAM paths rest on the SRAM's typical-only
+view and are estimates.
 
-| Target | Specification | Release 1.4, release-7 (c5d8026) | Release 1.3, release-6 (e8f65e4) |
-|---|---|---|---|
-| clk_mod setup, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, 30 ps uncertainty | **-64.1 ps, fail** (hold buffers on long correlator paths at global route) | +45.1 ps |
-| clk_fe setup | 500 MHz, 60 ps uncertainty | met at every corner and mode | met |
-| Hold, every corner and mode | 8 ps uncertainty | **-0.77 ps at FF, fail** (two SRAM address pins after the ECO) | +8.1 ps at FF |
-| Slew, capacitance | 0.32 ns | **0.48 ns at SS, fail** (104 pins of one 116-load net in slice 7) | 0.280 ns |
-| Throughput | at least 999 samples per 1,000 cycles | 1,000 in every bench run | 1,000 |
-| Tap update latency | at most 6 cycles, one edge | 6 cycles, one edge | the same |
-| LMS convergence (specification, section 3.5) | within 3 dB of the ideal taps after 4,000 updates, within 1 dB from them | **15 of 20 targets** (run lms-32, the same RTL) | 15 of 20 |
-| Cells and area at synthesis | about 50,000 (8 to 16 taps) | 78,659 cells, 9,139.0 um2 (run area-7) | the same |
-| Cells and cell area, final | reported | 85,756 and 10,607.5 um2, of which spares 821 and 91.6 um2 | 84,589 and 10,488.6 um2 |
-| Die, utilization | die area at most 24,964 um2; 50% at the start | 316 x 79 um (24,964 um2), 49.1% at the start, 55.6% final | the same die, 55.1% final |
-| Spare cells (specification, section 8.5) | no register over 33 um from a group | 37 groups, farthest register 29.6 um | none |
-| Port registers against mean arrival | within 30 ps | 24.1 ps | 15.1 ps |
-| Static IR drop | at most 3% per rail | 0.76% (5.33 mV), estimate | 0.90% |
-| Power | reported | 58.8 mW, of which clock 7.1 mW, estimate | 58.3 mW |
-| DRC, LVS, shapes above M7 | none beyond a stock block's | 0 violations, LVS passes, none above M7 | the same |
-| Coverage, mutants | 90% of lines and branches; 85% and 70% | 99.2% and 98.8%; 96.7% and 100% | the same |
-| Scan | 16 chains, none across a domain | 16 chains, shift passes (2,064 cycles each) | the same |
-| SLVT share | at most 32% | 0.4% (347 of 85,756 cells) | 0.5% |
+| Target | Specification | Mended flow, candidate-4 (d16bcef) | Release 1.4, release-7 (c5d8026) | Release 1.3, release-6 (e8f65e4) |
+|---|---|---|---|---|
+| clk_mod setup, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, 30 ps uncertainty | +29.1 ps | **-64.1 ps, fail** (hold buffers on long correlator paths at global route) | +45.1 ps |
+| clk_fe setup | 500 MHz, 60 ps uncertainty | met | met at every corner and mode | met |
+| Hold, every corner and mode | 8 ps uncertainty | +6.8 ps at FF | **-0.77 ps at FF, fail** (two SRAM address pins after the ECO) | +8.1 ps at FF |
+| Slew, capacitance | 0.32 ns | 0.268 ns at SS | **0.48 ns at SS, fail** (104 pins of one 116-load net in slice 7) | 0.280 ns |
+| Throughput | at least 999 samples per 1,000 cycles | 1,000 | 1,000 in every bench run | 1,000 |
+| Tap update latency | at most 6 cycles, one edge | the same RTL as release-7 | 6 cycles, one edge | the same |
+| LMS convergence (specification, section 3.5) | within 3 dB of the ideal taps after 4,000 updates, within 1 dB from them | 15 of 20 | **15 of 20 targets** (run lms-32, the same RTL) | 15 of 20 |
+| Cells and area at synthesis | about 50,000 (8 to 16 taps) | the same | 78,659 cells, 9,139.0 um2 (run area-7) | the same |
+| Cells and cell area, final | reported | 86,098 and 10,651.7 um2, of which spares 821 and 91.6 um2 | 85,756 and 10,607.5 um2, of which spares 821 and 91.6 um2 | 84,589 and 10,488.6 um2 |
+| Die, utilization | die area at most 24,964 um2; 50% at the start | the same die, 55.8% final | 316 x 79 um (24,964 um2), 49.1% at the start, 55.6% final | the same die, 55.1% final |
+| Spare cells (specification, section 8.5) | no register over 33 um from a group | 37 groups, as release-7 | 37 groups, farthest register 29.6 um | none |
+| Port registers against mean arrival | within 30 ps | 18.1 ps | 24.1 ps | 15.1 ps |
+| Static IR drop | at most 3% per rail | 0.76% (5.30 mV) | 0.76% (5.33 mV), estimate | 0.90% |
+| Power | reported | 58.9 mW, of which clock 7.1 mW | 58.8 mW, of which clock 7.1 mW, estimate | 58.3 mW |
+| DRC, LVS, shapes above M7 | none beyond a stock block's | 0, pass, none | 0 violations, LVS passes, none above M7 | the same |
+| Coverage, mutants | 90% of lines and branches; 85% and 70% | the same | 99.2% and 98.8%; 96.7% and 100% | the same |
+| Scan | 16 chains, none across a domain | own checks not finished in this session | 16 chains, shift passes (2,064 cycles each) | the same |
+| SLVT share | at most 32% | own checks not finished in this session | 0.4% (347 of 85,756 cells) | 0.5% |
 
 Every own check of release-7 passes but the listed `check-lms-convergence`.
 The trial metal-only change on a copy of release-7's routed database (run
@@ -108,7 +112,10 @@ ASAP7 platform is read where it is installed and never copied.
     now stands beside its net's driver (run eco-8 on release-7's database:
     +7.1 ps). The ECO still does not time its endpoints again after its
     route.
-  The release build of the mended flow is the next work.
+  Run candidate-4 built the mended flow from release-7's scan database and
+  gave `SIGNOFF PASS ncf: 28 passed` (setup +29.1 ps, hold +6.8 ps, slew
+  0.268 ns); `runs/signoff.csv` holds its figures. The release build of the
+  mended flow, one clean `make signoff`, is the next work.
 - **LMS convergence.** Three update rules have missed the target, and the
   built rule meets 15 of the 20 targets (run lms-32). `signoff/pending`
   gives each rule's best figures and what limits it; the findings F1 to F9
@@ -127,7 +134,10 @@ ASAP7 platform is read where it is installed and never copied.
   would be the deeper fix. The clock-tree, route and views stages take the
   port budgets from clock arrivals without wires (run eco-4). The
   correlator's gated branches arrive about 47 ps before the mean
-  (specification, section 9).
+  (specification, section 9). The back-end stamps name the repaired
+  placement by an absolute path and the placement stages by a relative
+  one, so a partial `make views` does not redo a changed repair stage;
+  `make signoff` names every stage and is not affected.
 - **Checks.** One mutant survivor (the tap-7 block sum's carry bit) rests
   on an argument by hand (`runs/release-1.1.rst`). Port skew is held only
   by the sign-off goal. The slew change at FF between release-4 and
