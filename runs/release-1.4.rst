@@ -456,3 +456,29 @@ Power, of which clock (estimate, mW)           58.3, 6.9     58.8, 7.1     58.9,
 Wire (um), on M7                               385,896, 140  393,436, 398  394,985, 315
 DRC, LVS                                       0, pass       0, pass       0, pass
 =============================================  ============  ============  ============
+
+Continuous integration
+----------------------
+
+Both runs ran ``.ci/run`` on a clean clone with an empty HOME. The commits
+after ci-1.4b change ``flow/eco.tcl``, which CI does not run, the records
+and ``runs/signoff.csv``, which CI does not compare.
+
+=======  =======  ====================  =======
+Run      Commit   Result                Seconds
+=======  =======  ====================  =======
+ci-1.4a  c5d8026  13 passed, 0 failed   1,736
+ci-1.4b  2620610  13 passed, 0 failed   1,685
+=======  =======  ====================  =======
+
+Not run or not met
+------------------
+
+- The release build of the mended flow. Release-7 failed, and candidate-4
+  is a rebuild from release-7's scan database, not a clean ``make signoff``.
+- ``--release`` on any build of release 1.4.
+- The own checks of candidate-4, which had not finished when the session
+  ended its work.
+- The trial rewire on candidate-4's database; rewire-1 ran on release-7's.
+- The ECO does not time its endpoints again after its route.
+- The convergence target (15 of 20, listed in ``signoff/pending``).
