@@ -432,7 +432,10 @@ The sign-off command gave::
     N/A   record       15 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS ncf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Setup at SS is +29.1 ps, on a correlator product register
+Every own check passed but the listed ``check-lms-convergence``: scan (16
+chains), reset-x, tap latency (6 cycles), SLVT (462 of 86,098 cells, 0.5%),
+utilization (55.8% final), GDS layers, tracks (M7 61.2% power, 0.1%
+signals), views and the long acquisition run. Setup at SS is +29.1 ps, on a correlator product register
 (``g_product[6].u_product/product_carry_n[9]``, skew -0.7 ps), hold at FF
 +6.8 ps, and the worst slew 0.268 ns at SS. ``runs/signoff.csv`` now holds
 candidate-4's figures, so that a release build of the mended flow is
@@ -477,8 +480,6 @@ Not run or not met
 - The release build of the mended flow. Release-7 failed, and candidate-4
   is a rebuild from release-7's scan database, not a clean ``make signoff``.
 - ``--release`` on any build of release 1.4.
-- The own checks of candidate-4, which had not finished when the session
-  ended its work.
 - The trial rewire on candidate-4's database; rewire-1 ran on release-7's.
 - The ECO does not time its endpoints again after its route.
 - The convergence target (15 of 20, listed in ``signoff/pending``).

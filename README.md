@@ -33,7 +33,7 @@ view and are estimates.
 | Hold, every corner and mode | 8 ps uncertainty | +6.8 ps at FF | **-0.77 ps at FF, fail** (two SRAM address pins after the ECO) | +8.1 ps at FF |
 | Slew, capacitance | 0.32 ns | 0.268 ns at SS | **0.48 ns at SS, fail** (104 pins of one 116-load net in slice 7) | 0.280 ns |
 | Throughput | at least 999 samples per 1,000 cycles | 1,000 | 1,000 in every bench run | 1,000 |
-| Tap update latency | at most 6 cycles, one edge | the same RTL as release-7 | 6 cycles, one edge | the same |
+| Tap update latency | at most 6 cycles, one edge | 6 cycles, one edge | 6 cycles, one edge | the same |
 | LMS convergence (specification, section 3.5) | within 3 dB of the ideal taps after 4,000 updates, within 1 dB from them | 15 of 20 | **15 of 20 targets** (run lms-32, the same RTL) | 15 of 20 |
 | Cells and area at synthesis | about 50,000 (8 to 16 taps) | the same | 78,659 cells, 9,139.0 um2 (run area-7) | the same |
 | Cells and cell area, final | reported | 86,098 and 10,651.7 um2, of which spares 821 and 91.6 um2 | 85,756 and 10,607.5 um2, of which spares 821 and 91.6 um2 | 84,589 and 10,488.6 um2 |
@@ -44,10 +44,11 @@ view and are estimates.
 | Power | reported | 58.9 mW, of which clock 7.1 mW | 58.8 mW, of which clock 7.1 mW, estimate | 58.3 mW |
 | DRC, LVS, shapes above M7 | none beyond a stock block's | 0, pass, none | 0 violations, LVS passes, none above M7 | the same |
 | Coverage, mutants | 90% of lines and branches; 85% and 70% | the same | 99.2% and 98.8%; 96.7% and 100% | the same |
-| Scan | 16 chains, none across a domain | own checks not finished in this session | 16 chains, shift passes (2,064 cycles each) | the same |
-| SLVT share | at most 32% | own checks not finished in this session | 0.4% (347 of 85,756 cells) | 0.5% |
+| Scan | 16 chains, none across a domain | 16 chains, shift passes | 16 chains, shift passes (2,064 cycles each) | the same |
+| SLVT share | at most 32% | 0.5% (462 of 86,098 cells) | 0.4% (347 of 85,756 cells) | 0.5% |
 
-Every own check of release-7 passes but the listed `check-lms-convergence`.
+Every own check of release-7 and of candidate-4 passes but the listed
+`check-lms-convergence`.
 The trial metal-only change on a copy of release-7's routed database (run
 rewire-1, `runs/release-1.4.rst`) used an inverter and a NAND of spare group
 14 and a spare flip-flop and inverter of group 15. It moved 7 pins, routed
