@@ -1490,8 +1490,8 @@ under its margin, as many as bring it to the margin at 10 ps each, and
 routes the cut nets again, every other net keeping its wires. Each buffer
 stands beside the driver of its net, so that it drives the old wire. One
 beside the load cuts that wire, and in run release-7 such a buffer at an
-SRAM address pin took away 32.5 ps of wire delay for its own 27.7 ps. In runs cts-3,
-release-4 and release-5 that route stopped on a pin without an access point
+SRAM address pin took away 32.5 ps of wire delay for its own 27.7 ps. In
+runs cts-3, release-4 and release-5 that route stopped on a pin without an access point
 (DRT-1231), each time on a cell that no buffer stood next to. The stopped
 cells had not moved, since the ECO holds every placed cell in place while it
 legalizes the buffers, and the router computed the same pin access as in the

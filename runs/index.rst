@@ -210,4 +210,5 @@ candidate-4     global route      +10.0   0      +13.5  0         -     -       
 candidate-4     detailed route    -       -      -      0         0     -       release-1.4.rst
 candidate-4     ECO               -       -      -      -         0     -       release-1.4.rst
 candidate-4     sign-off          +29.1   0      +6.8   -         0     10,652  release-1.4.rst
+spread-1        extracted route   +45.1   -      -      -         -     -       release-1.4.rst
 ==============  ================  ======  =====  =====  ========  ====  ======  ==============

@@ -460,6 +460,20 @@ Wire (um), on M7                               385,896, 140  393,436, 398  394,9
 DRC, LVS                                       0, pass       0, pass       0, pass
 =============================================  ============  ============  ============
 
+``runs/routed.png`` and ``runs/placed.png`` are candidate-4's own pictures
+of its routed and repaired databases, with the spare groups in place.
+
+Run spread-1: clock arrivals of release-6
+-----------------------------------------
+
+Run spread-1 is ``make clock-spread`` on release-6's final database and its
+extraction, at SS. It gave the early and late registers and the skew on the
+worst paths that the specification's section 9 gives. Two earlier tries of
+the script crashed OpenSTA (signal 11), because a pin's arrival started a
+new search, which freed the paths that the script was still reading; the
+script now reads the paths first. Run spread-2 is the same report on
+release-7's routed database before its ECO.
+
 Continuous integration
 ----------------------
 

@@ -10,7 +10,7 @@ eight 256x32 SRAMs. The block is one flat hardened level, `ncf`, on ASAP7
 with the metal stack cut to M7, and from release 1.4 on it carries 37
 groups of spare cells for metal-only fixes.
 
-![routed layout](runs/routed.png)
+![routed layout of run candidate-4](runs/routed.png)
 
 ## Targets and results
 
