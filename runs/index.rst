@@ -211,4 +211,15 @@ candidate-4     detailed route    -       -      -      0         0     -       
 candidate-4     ECO               -       -      -      -         0     -       release-1.4.rst
 candidate-4     sign-off          +29.1   0      +6.8   -         0     10,652  release-1.4.rst
 spread-1        extracted route   +45.1   -      -      -         -     -       release-1.4.rst
+release-8       placement         -10.4   -10.4  +10.3  -         -     9,993   release-1.4.rst
+release-8       repair            -2.8    -2.8   +35.3  -         -     10,088  release-1.4.rst
+release-8       clock tree        +0.7    0      +11.0  -         -     -       release-1.4.rst
+release-8       global route      +10.0   0      +13.5  0         -     -       release-1.4.rst
+release-8       detailed route    -       -      -      0         0     -       release-1.4.rst
+release-8       ECO               -       -      -      -         0     -       release-1.4.rst
+release-8       make signoff      +29.1   0      +6.8   -         0     10,652  release-1.4.rst
+signoff-13      release bars      +29.1   0      +6.8   -         0     10,652  release-1.4.rst
+signoff-14      record            +29.1   0      +6.8   -         0     10,652  release-1.4.rst
+rewire-2        ECO route         +221.9  0      +8.0   -         0     -       release-1.4.rst
+signoff-15      frozen, routing   -       -      -      -         0     -       release-1.4.rst
 ==============  ================  ======  =====  =====  ========  ====  ======  ==============

@@ -12,7 +12,12 @@ the metal layers alone. The RTL, the bench, the vectors and the model are
 those of release 1.3, and so is the die of 316 um by 79 um. Runs spares-1
 and spares-2 placed the first groups on release-6's floorplan, and run
 signoff-11 took the placed database through the function and logic checks.
-Run release-7 is the release build.
+Run release-7, the first release build, failed on setup, slew and hold. The
+flow was mended, run candidate-4 built the mended flow from release-7's scan
+database, and run release-8 is the release build of the mended flow (commit
+47e2b9a), which gave ``SIGNOFF PASS``. Runs signoff-13 and signoff-14 are
+the release bars and the record on its database, and rewire-2 the trial
+rewire on a copy of it.
 
 Run spares-1: a tie net named as its cell
 -----------------------------------------
@@ -238,10 +243,12 @@ Mutants, all and control                       96.7%, 100%         96.7%, 100%
 =============================================  ==================  ====================
 
 The spare flip-flops' clock pins and the tree's added branches put about
-0.2 mW on the clock power. The spare groups by unit, measured on release-7's
+0.2 mW on the clock power. The spare groups by unit, measured on release-8's
 repaired placement by ``make unit-picture``, are given in the following
 table (the share of cell area within 15 um of each group, shares under 10%
-left out). ``runs/units_release.png`` draws them.
+left out; on release-7's placement only group 24 differed, with 20% of the
+cancellation FIR). ``runs/units_release.png`` draws them on release-8's
+placement.
 
 =========  ==============  =====  ========================================================================
 Group      Centre (um)     Cells  Units within 15 um                                                      
@@ -270,7 +277,7 @@ spare_20    178.3,  27.8   22     cancellation FIR 100%
 spare_21    178.5,  46.5   22     cancellation FIR 99%
 spare_22    178.3,  67.5   23     cancellation FIR 99%
 spare_23    197.9,  67.5   23     cancellation FIR 90%
-spare_24    198.0,  12.7   22     stage-1 path 77%, cancellation FIR 20%
+spare_24    198.0,  12.7   22     stage-1 path 77%, cancellation FIR 19%
 spare_25    217.8,  12.7   22     stage-1 path 96%
 spare_26    217.8,  27.8   22     stage-1 path 74%, cancellation FIR 25%
 spare_27    217.8,  46.5   22     cancellation FIR 83%
@@ -463,6 +470,204 @@ DRC, LVS                                       0, pass       0, pass       0, pa
 ``runs/routed.png`` and ``runs/placed.png`` are candidate-4's own pictures
 of its routed and repaired databases, with the spare groups in place.
 
+Run release-8: the release build
+--------------------------------
+
+Run release-8 is ``make signoff`` of one clean clone of commit 47e2b9a with
+an empty HOME, started at 10:03 UTC, a minute into the session, and run
+once to its end (8,455 s, exit status 0), with no stage reused and nothing
+else running beside it. The back end ran on its 12
+threads. Its flow is candidate-4's: the commits after d16bcef change only
+documents and ``runs/signoff.csv``. Every stage report equals
+candidate-4's but for run times, and its final DEF differs from
+candidate-4's only in four net names that hold the clone's path, so every
+figure below is candidate-4's too. The stages are given in the following
+table, with minutes from the files' times.
+
+==============  =======  ======================================================
+Stage           Minutes  Figures
+==============  =======  ======================================================
+synthesis       3.4      78,659 cells, 9,139.0 um2 (the RTL of release 1.2);
+                         the minutes include the clone and the platform
+floorplan       0.4      316 x 79 um, start 49.1%
+spares          0.8      37 groups, 821 cells, 91.6 um2
+placement       12.1     setup -10.4 ps (estimated wires)
+scan            0.8      16 chains
+repair          5.7      206 nets over 40 loads split; setup -2.8 ps,
+                         10,088 um2
+clock tree      11.5     setup +0.7 ps at SS, hold +11.0 ps at FF
+route           45.4     global route: setup +10.0 ps repaired, hold +13.5 ps
+                         at FF, no overflow; detailed route 0 violations
+finish          3.2      fill, GDS and extraction
+ECO lists       3.6      2 endpoints under 6 ps at FF (+3.4 and +5.8 ps)
+ECO             14.2     2 buffers beside their drivers, 0 other cells moved,
+                         nets routed again to 0 violations in one try
+views           9.9      10 views, no shape above M7
+sign-off        18.1     ``SIGNOFF PASS`` (below)
+own checks      11.7     all pass but the listed ``check-lms-convergence``
+==============  =======  ======================================================
+
+The ECO's log gives its two buffers::
+
+    ECO: 2 hold endpoints
+    ECO: BUFx2_ASAP7_75t_R eco_hold_1 before u_aligner/mod_dither[3]$_SDFF_PP0_/SI (3.4 ps)
+    ECO: BUFx2_ASAP7_75t_R eco_hold_2 before u_correlator/u_sram_b1_0/u_macro/wd_in[5] (5.8 ps)
+    ECO: legalization moved 0 cells besides the 2 new buffers
+
+``make signoff`` ran ``signoff run signoff/ncf.toml -j 8`` on the database
+after the views (1,088 s), then the own checks, and ended with::
+
+    PASS  electrical   13 of 13 items passed, 278 s
+    PASS  slack        39 of 39 items passed, 285 s
+    PASS  drc          3 of 3 items passed, 1045 s
+    PASS  mutants      2 of 2 items passed, 1088 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ncf: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    Own checks passed but for the listed misses (signoff/pending): check-lms-convergence
+    make signoff: 8455 s
+
+The lock check is not applicable in the clone, which has no lock beside it;
+in the project's own checkout ``signoff lock`` gives ``LOCK PASS``. The
+goals check gives the die area as 24,964 um2 against the goal of at most
+24,964 um2 and the port skew as 18.1 ps against 30 ps. The record check
+compared the figures with candidate-4's in ``runs/signoff.csv`` and found
+all 17 within its tolerance. The worst paths at sign-off are::
+
+    setup/func/SS  +0.029122 ns  u_correlator/lane_unused[2]$_SDFF_PP1_/QN
+                                 to u_correlator/g_product[6].u_product/product_carry_n[9]$_SDFF_PP1_/D
+    hold/func/FF   +0.00679 ns   u_correlator/u_buffer_control/write_data[59]$_SDFF_PP0_/QN
+                                 to u_correlator/u_sram_b1_1/u_macro/wd_in[27]
+    slew/func/SS   0.2681 ns     u_correlator/u_buffer_control/_1854_/B (at most 0.32)
+
+The own checks: scan (16 chains, 2,064 shift cycles each), reset-x, tap
+latency (6 cycles), SLVT (462 of 86,098 cells, 0.5%), utilization (49.1% at
+the start, 55.8% final), GDS layers (no shape above M7), tracks (85,110
+routed signal nets), views (10), the long acquisition run (1,051,200 cycles)
+and the listed miss ``check-lms-convergence`` (15 of 20 targets, as in run
+lms-32).
+
+The figures of release 1.4 against release 1.3 are given in the following
+table. Power and IR drop are estimates. The spare cells are counted in the
+release-8 figures where the row says so; release-6 had none.
+
+=============================================  ==================  ====================
+Figure                                         release-6 (1.3)     release-8 (1.4)
+=============================================  ==================  ====================
+Cells, final, with spares                      84,589              86,098
+Cells, final, without spares                   84,589              85,277
+Cell area, final (um2), with spares            10,488.6            10,651.7
+Cell area, final (um2), without spares         10,488.6            10,560.1
+Utilization, start and final                   49.1%, 55.1%        49.1%, 55.8%
+Setup after placement's repair (ps)            -5.7                -2.8
+Setup after the tree (ps)                      +3.5                +0.7
+Setup at global route, repaired (ps)           -5.8                +10.0
+Setup at sign-off, SS (ps)                     +45.1               +29.1
+Hold at sign-off, FF (ps)                      +8.1                +6.8
+ECO                                            1 try, 6 buffers    1 try, 2 buffers
+Port skew, clock skew (ps)                     15.1, 77.2          18.1, 77.5
+Worst slew SS (ns)                             0.280               0.268
+IR drop, worst rail (estimate)                 0.90% (6.27 mV)     0.76% (5.30 mV)
+Power, of which clock (estimate, mW)           58.3, 6.9           58.9, 7.1
+Wire (um), on M7                               385,896, 140        394,985, 315
+M7 tracks, power and signals                   61.2%, 0.0%         61.2%, 0.1%
+DRC, LVS                                       0, pass             0, pass
+Coverage, lines and branches                   99.2%, 98.8%        99.2%, 98.8%
+Mutants, all and control                       96.7%, 100%         96.7%, 100%
+=============================================  ==================  ====================
+
+Release 1.4 spends 163 um2 more cell area than release 1.3: 91.6 um2 of
+spares, and 71.5 um2 more of the flow's own cells, among them the 347
+buffers that split the nets over 40 loads (31 um2) and more hold buffers at
+global route (406 and 69, against 268 and 62). Setup at sign-off is 16 ps
+lower than in release 1.3, on a correlator product register.
+
+``runs/routed.png`` and ``runs/placed.png`` are the stage reports' own
+pictures; release-8's are byte for byte those of candidate-4, which the
+repository already held. ``runs/units_release.png`` is ``make
+unit-picture`` on release-8's repaired placement, with the spares in
+magenta.
+
+Runs signoff-13 and signoff-14: release bars and record
+-------------------------------------------------------
+
+Run signoff-13 is ``signoff run signoff/ncf.toml --release -j 7`` on
+release-8's database, in the same clone with an output folder of its own
+(1,182 s, with the trial rewire running beside it)::
+
+    PASS  slack        39 of 39 items passed, 256 s
+    PASS  drc          3 of 3 items passed, 1134 s
+    PASS  mutants      2 of 2 items passed, 1182 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ncf: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The release bars pass with the ``lms_convergence`` row in the pending list,
+since that row names one of the project's own checks and not an item of the
+command. Run signoff-14 is ``signoff run signoff/ncf.toml --record -j 8``
+after it, in the same clone with its own output folder (1,156 s)::
+
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ncf: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+It wrote ``runs/signoff.csv`` with the same figures as candidate-4's, so
+the file in the repository is unchanged and now stands for release-8.
+
+Run rewire-2: the trial rewire on release-8
+-------------------------------------------
+
+Run rewire-2 applied ``eco/spare_trial.rewire`` to a copy of release-8's
+final database with ``flow/spare_rewire.tcl`` of the release commit (4
+threads, 32 minutes, with the release bars and the record running beside
+it). Like rewire-1, it ran by hand with the environment of ``make
+spare-rewire`` in a folder of its own, since the target first checks the
+back-end stamps of the clone. It then extracted the result and timed the rewired paths one session a
+corner (``flow/rewire_timing.tcl``). The change is rewire-1's. The stage's
+log gives::
+
+    Rewire: 7 pins moved, 11 nets changed
+    Rewire: 21 nets split on a pin's shape at a gcell line
+    Rewire: 32 nets to route again
+    Router violations: 0 in .../reports/8_rewire_final_drc.rpt, 0 in the router's record
+    Rewire: 7 pins moved, 32 nets routed again, wire +38.71 um on them, +32.60 um in all (395017.9 um)
+    Rewire: 0 cells added, removed or changed
+
+The worst slacks of the rewired paths, in ps, are given in the following
+table, with rewire-1's on release-7 beside them.
+
+=========================================  ===========  ==========  ===========  ==========
+Rewired path                               Setup, SS    Hold, FF    Setup, SS    Hold, FF
+                                           rewire-2     rewire-2    rewire-1     rewire-1
+=========================================  ===========  ==========  ===========  ==========
+into ``ctrl_value[1]`` (inverter, NAND)    +221.9       +31.8       +292.0       +31.5
+into the spare flip-flop's D               +332.5       +42.9       +390.8       +45.6
+spare flip-flop to ``status[0]``           +837.0       +8.0        +844.5       +3.6
+=========================================  ===========  ==========  ===========  ==========
+
+The setup path into ``ctrl_value[1]`` starts at the reset register
+``u_mod_reset_control/core_reset`` and lost 70 ps against rewire-1. In
+release-8 the repair's limit of 40 loads split the reset buffer
+``place5713`` (47 loads in release-7), and the path now passes one more
+buffer (``fanout6880``, BUFx2, 40 loads, 98.6 ps); its capture clock also
+arrives 7 ps earlier. The spare inverter and NAND take 34.8 ps of it, and
+the path keeps more than the 150 ps that the spare plan gives a rewire
+(specification, section 8.5). The short path from the spare flip-flop through one inverter
+keeps +8.0 ps of hold at FF, above the ECO's 6 ps margin this time.
+
+The sign-off command judged the rewired database against release-8's final
+one with ``signoff run signoff/ncf_rewire.toml -D stage=8_rewire_final
+--only frozen,routing -j 4`` (run signoff-15, in the release clone). The
+rewired database and its GDS were copied in first; the GDS was streamed
+with the command line of the flow's GDS rule::
+
+    PASS  frozen       5 of 5 items passed, 261 s
+    PASS  routing      7 of 7 items passed, 596 s
+
+Its frozen figures are 0 cells added, removed, resized or moved, and 152
+nets rerouted: the 32 that the stage routed again and the neighbours whose
+wires the router moved. The placement, base layers, ports, pins and outline
+are those of release-8.
+
 Run spread-1: clock arrivals of release-6
 -----------------------------------------
 
@@ -477,9 +682,10 @@ release-7's routed database before its ECO.
 Continuous integration
 ----------------------
 
-Both runs ran ``.ci/run`` on a clean clone with an empty HOME. The commits
-after ci-1.4b change ``flow/eco.tcl``, which CI does not run, the records
-and ``runs/signoff.csv``, which CI does not compare.
+Each run ran ``.ci/run`` on a clean clone with an empty HOME. The commits
+between ci-1.4b and the release commit change ``flow/eco.tcl``, which CI
+does not run, the records and ``runs/signoff.csv``, which CI does not
+compare. Run ci-1.4c is on the commit that records release-8.
 
 =======  =======  ====================  =======
 Run      Commit   Result                Seconds
@@ -491,9 +697,13 @@ ci-1.4b  2620610  13 passed, 0 failed   1,685
 Not run or not met
 ------------------
 
-- The release build of the mended flow. Release-7 failed, and candidate-4
-  is a rebuild from release-7's scan database, not a clean ``make signoff``.
-- ``--release`` on any build of release 1.4.
-- The trial rewire on candidate-4's database; rewire-1 ran on release-7's.
+- Release-7, the first release build, failed and was not taken through
+  ``--release``; release-8 replaces it.
+- The trial rewire and its GDS ran by hand with the flow's commands, not
+  through ``make spare-rewire``, whose back-end stamps name the repaired
+  placement by an absolute path (README, Open).
 - The ECO does not time its endpoints again after its route.
+- A metal-only fix cannot serve paths with less slack than a rewire takes,
+  and a used spare flip-flop cannot join a chain (design review, section 6,
+  S1 and S2).
 - The convergence target (15 of 20, listed in ``signoff/pending``).

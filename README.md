@@ -10,58 +10,56 @@ eight 256x32 SRAMs. The block is one flat hardened level, `ncf`, on ASAP7
 with the metal stack cut to M7, and from release 1.4 on it carries 37
 groups of spare cells for metal-only fixes.
 
-![routed layout of run candidate-4](runs/routed.png)
+![routed layout of run release-8](runs/routed.png)
 
 ## Targets and results
 
-The block is **not signed off**. Release 1.3 (run release-6, commit
-e8f65e4) is the last release whose build gave `SIGNOFF PASS`, and it misses
-only the convergence target. The release build of release 1.4 (run
-release-7, commit c5d8026, one clean `make signoff` with an empty HOME) gave
-`SIGNOFF FAIL ncf: 25 passed; failed: slack, electrical, record`. The
-flow was then mended, and run candidate-4 built the mended flow of commit
-d16bcef from release-7's scan database (its repair, clock tree, route, ECO
-and views stages) and gave `SIGNOFF PASS ncf: 28 passed`. It is not a
-release build. The following table gives each target against the three
-builds. Power, IR drop and the SRAM paths rest on the SRAM's typical-only
+Release 1.4 is **signed off**: its release build (run release-8, commit
+47e2b9a, one clean `make signoff` with an empty HOME) gave `SIGNOFF PASS
+ncf: 28 passed`, and so did the release bars (`--release`, run signoff-13).
+Every own check passes but the listed convergence check. The first build of
+release 1.4 (run release-7, commit c5d8026) failed on setup, slew and hold;
+`runs/release-1.4.rst` traces each failure and the flow's mends. The
+following table gives each target against release-8 and release 1.3's
+build. Power, IR drop and the SRAM paths rest on the SRAM's typical-only
 view and are estimates.
 
-| Target | Specification | Mended flow, candidate-4 (d16bcef) | Release 1.4, release-7 (c5d8026) | Release 1.3, release-6 (e8f65e4) |
-|---|---|---|---|---|
-| clk_mod setup, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, 30 ps uncertainty | +29.1 ps | **-64.1 ps, fail** (hold buffers on long correlator paths at global route) | +45.1 ps |
-| clk_fe setup | 500 MHz, 60 ps uncertainty | met | met at every corner and mode | met |
-| Hold, every corner and mode | 8 ps uncertainty | +6.8 ps at FF | **-0.77 ps at FF, fail** (two SRAM address pins after the ECO) | +8.1 ps at FF |
-| Slew, capacitance | 0.32 ns | 0.268 ns at SS | **0.48 ns at SS, fail** (104 pins of one 116-load net in slice 7) | 0.280 ns |
-| Throughput | at least 999 samples per 1,000 cycles | 1,000 | 1,000 in every bench run | 1,000 |
-| Tap update latency | at most 6 cycles, one edge | 6 cycles, one edge | 6 cycles, one edge | the same |
-| LMS convergence (specification, section 3.5) | within 3 dB of the ideal taps after 4,000 updates, within 1 dB from them | 15 of 20 | **15 of 20 targets** (run lms-32, the same RTL) | 15 of 20 |
-| Cells and area at synthesis | about 50,000 (8 to 16 taps) | the same | 78,659 cells, 9,139.0 um2 (run area-7) | the same |
-| Cells and cell area, final | reported | 86,098 and 10,651.7 um2, of which spares 821 and 91.6 um2 | 85,756 and 10,607.5 um2, of which spares 821 and 91.6 um2 | 84,589 and 10,488.6 um2 |
-| Die, utilization | die area at most 24,964 um2; 50% at the start | the same die, 55.8% final | 316 x 79 um (24,964 um2), 49.1% at the start, 55.6% final | the same die, 55.1% final |
-| Spare cells (specification, section 8.5) | no register over 33 um from a group | 37 groups, as release-7 | 37 groups, farthest register 29.6 um | none |
-| Port registers against mean arrival | within 30 ps | 18.1 ps | 24.1 ps | 15.1 ps |
-| Static IR drop | at most 3% per rail | 0.76% (5.30 mV) | 0.76% (5.33 mV), estimate | 0.90% |
-| Power | reported | 58.9 mW, of which clock 7.1 mW | 58.8 mW, of which clock 7.1 mW, estimate | 58.3 mW |
-| DRC, LVS, shapes above M7 | none beyond a stock block's | 0, pass, none | 0 violations, LVS passes, none above M7 | the same |
-| Coverage, mutants | 90% of lines and branches; 85% and 70% | the same | 99.2% and 98.8%; 96.7% and 100% | the same |
-| Scan | 16 chains, none across a domain | 16 chains, shift passes | 16 chains, shift passes (2,064 cycles each) | the same |
-| SLVT share | at most 32% | 0.5% (462 of 86,098 cells) | 0.4% (347 of 85,756 cells) | 0.5% |
+| Target | Specification | Release 1.4, release-8 (47e2b9a) | Release 1.3, release-6 (e8f65e4) |
+|---|---|---|---|
+| clk_mod setup, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, 30 ps uncertainty | +29.1 ps | +45.1 ps |
+| clk_fe setup | 500 MHz, 60 ps uncertainty | met at every corner and mode | met |
+| Hold, every corner and mode | 8 ps uncertainty | +6.8 ps at FF | +8.1 ps at FF |
+| Slew, capacitance | 0.32 ns | 0.268 ns at SS | 0.280 ns |
+| Throughput | at least 999 samples per 1,000 cycles | 1,000 in every bench run | 1,000 |
+| Tap update latency | at most 6 cycles, one edge | 6 cycles, one edge | the same |
+| LMS convergence (specification, section 3.5) | within 3 dB of the ideal taps after 4,000 updates, within 1 dB from them | **15 of 20 targets** (run lms-32, the same RTL) | 15 of 20 |
+| Cells and area at synthesis | about 50,000 (8 to 16 taps) | 78,659 cells, 9,139.0 um2 (run area-7) | the same |
+| Cells and cell area, final | reported | 86,098 and 10,651.7 um2, of which spares 821 and 91.6 um2 | 84,589 and 10,488.6 um2 |
+| Die, utilization | die area at most 24,964 um2; 50% at the start | 316 x 79 um (24,964 um2), 49.1% at the start, 55.8% final | the same die, 55.1% final |
+| Spare cells (specification, section 8.5) | no register over 33 um from a group | 37 groups, farthest register 29.6 um | none |
+| Port registers against mean arrival | within 30 ps | 18.1 ps | 15.1 ps |
+| Static IR drop | at most 3% per rail | 0.76% (5.30 mV), estimate | 0.90% |
+| Power | reported | 58.9 mW, of which clock 7.1 mW, estimate | 58.3 mW |
+| DRC, LVS, shapes above M7 | none beyond a stock block's | 0 violations, LVS passes, none above M7 | the same |
+| Coverage, mutants | 90% of lines and branches; 85% and 70% | 99.2% and 98.8%; 96.7% and 100% | the same |
+| Scan | 16 chains, none across a domain | 16 chains, shift passes (2,064 cycles each) | the same |
+| SLVT share | at most 32% | 0.5% (462 of 86,098 cells) | 0.5% (433 of 84,589) |
 
-Every own check of release-7 and of candidate-4 passes but the listed
-`check-lms-convergence`.
-The trial metal-only change on a copy of release-7's routed database (run
-rewire-1, `runs/release-1.4.rst`) used an inverter and a NAND of spare group
+The trial metal-only change on a copy of release-8's routed database (run
+rewire-2, `runs/release-1.4.rst`) used an inverter and a NAND of spare group
 14 and a spare flip-flop and inverter of group 15. It moved 7 pins, routed
-34 nets again to 0 violations with 38.5 um more wire, changed no cell, and
-left the rewired paths +292.0 ps of setup at SS and +3.6 ps of hold at FF.
-The sign-off command's frozen check found the placement, base layers, pins
-and outline unchanged (run signoff-12).
+32 nets again to 0 violations with 38.7 um more wire on them, changed no
+cell, and left the rewired paths +221.9 ps of setup at SS and +8.0 ps of
+hold at FF. The sign-off command's frozen check found the placement, base
+layers, ports, pins and outline unchanged, and its routing check passed
+(run signoff-15).
 
 ## Releases
 
 | Release | Commit | Build | Sign-off | Record |
 |---|---|---|---|---|
-| 1.4 | c5d8026 | release-7 | `SIGNOFF FAIL`: setup, slew, hold at two SRAM pins | `runs/release-1.4.rst` |
+| 1.4 | 47e2b9a | release-8 | `SIGNOFF PASS ncf: 28 passed`, also with `--release` (signoff-13) | `runs/release-1.4.rst` |
+| 1.4, first build | c5d8026 | release-7 | `SIGNOFF FAIL`: setup, slew, hold at two SRAM pins | `runs/release-1.4.rst` |
 | 1.3 | e8f65e4 | release-6 | `SIGNOFF PASS ncf: 28 passed`, also with `--release` (signoff-9) | `runs/release-1.3.rst` |
 | 1.2 | ecec87b | release-5 | `SIGNOFF PASS ncf: 28 passed`, also with `--release` (signoff-7) | `runs/release-1.2.rst` |
 | 1.1 | 552fce4 | release-3 | `SIGNOFF FAIL`: SRAM clock slew 0.337 ns against 0.32 ns | `runs/release-1.1.rst` |
@@ -97,26 +95,6 @@ ASAP7 platform is read where it is installed and never copied.
 
 ## Open
 
-- **Release 1.4's release build.** Run release-7 failed three checks, each
-  traced in `runs/release-1.4.rst`.
-  - Setup: the global route's hold passes put hold buffers on endpoints of
-    long correlator paths (-91.1 ps at global route, -64.1 ps extracted).
-    The route stage now repairs setup once more after its hold passes
-    (+10.1 ps at global route on release-7's tree, run grt-r1), and its
-    setup limit, which let -91.1 ps pass, now compares ps with ps.
-  - Slew: a 116-load net of slice 7, driven by one BUFx10, met the limit
-    on its estimate and reached 0.48 ns on the routed wire. The repairs now
-    hold every net to 40 loads (run grt-f1: +10.0 ps at global route with
-    both changes).
-  - Hold: the ECO's buffer beside two SRAM address pins cut a long wire and
-    made each path 2.5 ps faster, from +1.7 to -0.77 ps. Each hold buffer
-    now stands beside its net's driver (run eco-8 on release-7's database:
-    +7.1 ps). The ECO still does not time its endpoints again after its
-    route.
-  Run candidate-4 built the mended flow from release-7's scan database and
-  gave `SIGNOFF PASS ncf: 28 passed` (setup +29.1 ps, hold +6.8 ps, slew
-  0.268 ns); `runs/signoff.csv` holds its figures. The release build of the
-  mended flow, one clean `make signoff`, is the next work.
 - **LMS convergence.** Three update rules have missed the target, and the
   built rule meets 15 of the 20 targets (run lms-32). `signoff/pending`
   gives each rule's best figures and what limits it; the findings F1 to F9
@@ -129,6 +107,14 @@ ASAP7 platform is read where it is installed and never copied.
 - **RTL area.** The FIFOs, the alignment registers, the correlator's step
   logic and the decimator's widths could give more (`runs/area.rst`); each
   changes the function or needs a proof over the reset transient.
+- **ECO.** The ECO counts at least 10 ps for each hold buffer and does
+  not time its endpoints again after its route, so a buffer that makes its
+  path faster, as one did in release-7, is first seen at sign-off. Its
+  buffers now stand beside their nets' drivers. The fanout limit of 40 and
+  the last setup pass of the route stage mend release-7's slew and setup
+  failures at the repair's depth; the deeper causes are the estimates'
+  single mean layer resistance and hold buffers on endpoints that long
+  paths share (`runs/release-1.4.rst`).
 - **Flow.** The router leaves wires split on pins' M2 shapes, and the ECO
   routes all such nets again (DRT-1231, run eco-6). NAND5xp2 and NOR5xp2
   are barred at synthesis, where a placement rule for their M1 abutment
@@ -138,7 +124,9 @@ ASAP7 platform is read where it is installed and never copied.
   (specification, section 9). The back-end stamps name the repaired
   placement by an absolute path and the placement stages by a relative
   one, so a partial `make views` does not redo a changed repair stage;
-  `make signoff` names every stage and is not affected.
+  `make signoff` names every stage and is not affected. `make
+  spare-rewire` checks those stamps first, so run rewire-2 ran its
+  scripts by hand on a copy of the release build.
 - **Checks.** One mutant survivor (the tap-7 block sum's carry bit) rests
   on an argument by hand (`runs/release-1.1.rst`). Port skew is held only
   by the sign-off goal. The slew change at FF between release-4 and
