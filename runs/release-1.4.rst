@@ -476,9 +476,9 @@ Run release-8: the release build
 Run release-8 is ``make signoff`` of one clean clone of commit 47e2b9a with
 an empty HOME, started at 10:03 UTC, a minute into the session, and run
 once to its end (8,455 s, exit status 0), with no stage reused and nothing
-else running beside it. The back end ran on its 12
-threads. Its flow is candidate-4's: the commits after d16bcef change only
-documents and ``runs/signoff.csv``. Every stage report equals
+else running beside it. The back end ran on its 12 threads. Its flow is
+candidate-4's: the commits after d16bcef change only documents and
+``runs/signoff.csv``. Every stage report equals
 candidate-4's but for run times, and its final DEF differs from
 candidate-4's only in four net names that hold the clone's path, so every
 figure below is candidate-4's too. The stages are given in the following
@@ -621,8 +621,9 @@ final database with ``flow/spare_rewire.tcl`` of the release commit (4
 threads, 32 minutes, with the release bars and the record running beside
 it). Like rewire-1, it ran by hand with the environment of ``make
 spare-rewire`` in a folder of its own, since the target first checks the
-back-end stamps of the clone. It then extracted the result and timed the rewired paths one session a
-corner (``flow/rewire_timing.tcl``). The change is rewire-1's. The stage's
+back-end stamps of the clone. It then extracted the result and timed the
+rewired paths one session a corner (``flow/rewire_timing.tcl``). The
+change is rewire-1's. The stage's
 log gives::
 
     Rewire: 7 pins moved, 11 nets changed
@@ -651,8 +652,9 @@ release-8 the repair's limit of 40 loads split the reset buffer
 buffer (``fanout6880``, BUFx2, 40 loads, 98.6 ps); its capture clock also
 arrives 7 ps earlier. The spare inverter and NAND take 34.8 ps of it, and
 the path keeps more than the 150 ps that the spare plan gives a rewire
-(specification, section 8.5). The short path from the spare flip-flop through one inverter
-keeps +8.0 ps of hold at FF, above the ECO's 6 ps margin this time.
+(specification, section 8.5). The short path from the spare flip-flop
+through one inverter keeps +8.0 ps of hold at FF, above the ECO's 6 ps
+margin this time.
 
 The sign-off command judged the rewired database against release-8's final
 one with ``signoff run signoff/ncf_rewire.toml -D stage=8_rewire_final
