@@ -222,4 +222,5 @@ signoff-13      release bars      +29.1   0      +6.8   -         0     10,652  
 signoff-14      record            +29.1   0      +6.8   -         0     10,652  release-1.4.rst
 rewire-2        ECO route         +221.9  0      +8.0   -         0     -       release-1.4.rst
 signoff-15      frozen, routing   -       -      -      -         0     -       release-1.4.rst
+ci-1.4c         make ci           -       -      -      -         -     -       release-1.4.rst
 ==============  ================  ======  =====  =====  ========  ====  ======  ==============

@@ -687,13 +687,15 @@ Continuous integration
 Each run ran ``.ci/run`` on a clean clone with an empty HOME. The commits
 between ci-1.4b and the release commit change ``flow/eco.tcl``, which CI
 does not run, the records and ``runs/signoff.csv``, which CI does not
-compare. Run ci-1.4c is on the commit that records release-8.
+compare. Run ci-1.4c is on the commit that records release-8; the one
+after it changes only this record.
 
 =======  =======  ====================  =======
 Run      Commit   Result                Seconds
 =======  =======  ====================  =======
 ci-1.4a  c5d8026  13 passed, 0 failed   1,736
 ci-1.4b  2620610  13 passed, 0 failed   1,685
+ci-1.4c  5de4195  13 passed, 0 failed   1,676
 =======  =======  ====================  =======
 
 Not run or not met
