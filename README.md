@@ -17,7 +17,8 @@ groups of spare cells for metal-only fixes.
 Release 1.4 is **signed off**: its release build (run release-8, commit
 47e2b9a, one clean `make signoff` with an empty HOME) gave `SIGNOFF PASS
 ncf: 28 passed`, and so did the release bars (`--release`, run signoff-13).
-Every own check passes but the listed convergence check. The first build of
+Every own check passes but the listed convergence check: the block still
+misses one target, LMS convergence (Open). The first build of
 release 1.4 (run release-7, commit c5d8026) failed on setup, slew and hold;
 `runs/release-1.4.rst` traces each failure and the flow's mends. The
 following table gives each target against release-8 and release 1.3's
