@@ -478,11 +478,13 @@ an empty HOME, started at 10:03 UTC, a minute into the session, and run
 once to its end (8,455 s, exit status 0), with no stage reused and nothing
 else running beside it. The back end ran on its 12 threads. Its flow is
 candidate-4's: the commits after d16bcef change only documents and
-``runs/signoff.csv``. Every stage report equals
-candidate-4's but for run times, and its final DEF differs from
-candidate-4's only in four net names that hold the clone's path, so every
-figure below is candidate-4's too. The stages are given in the following
-table, with minutes from the files' times.
+``runs/signoff.csv``. Every stage report equals candidate-4's but for run
+times, and its final DEF differs from candidate-4's only in four net names
+that hold the clone's path, so every figure below is candidate-4's too. The
+floorplan check's script, run by hand on release-8's scan database, gives
+37 groups with the farthest register 29.6 um from a group, as in release-7.
+The stages are given in the following table, with minutes from the files'
+times.
 
 ==============  =======  ======================================================
 Stage           Minutes  Figures
@@ -650,8 +652,8 @@ The setup path into ``ctrl_value[1]`` starts at the reset register
 release-8 the repair's limit of 40 loads split the reset buffer
 ``place5713`` (47 loads in release-7), and the path now passes one more
 buffer (``fanout6880``, BUFx2, 40 loads, 98.6 ps); its capture clock also
-arrives 7 ps earlier. The spare inverter and NAND take 34.8 ps of it, and
-the path keeps more than the 150 ps that the spare plan gives a rewire
+arrives 7 ps earlier. The spare inverter and NAND add 34.8 ps to the path,
+which keeps more than the 150 ps that the spare plan gives a rewire
 (specification, section 8.5). The short path from the spare flip-flop
 through one inverter keeps +8.0 ps of hold at FF, above the ECO's 6 ps
 margin this time.
@@ -687,8 +689,8 @@ Continuous integration
 Each run ran ``.ci/run`` on a clean clone with an empty HOME. The commits
 between ci-1.4b and the release commit change ``flow/eco.tcl``, which CI
 does not run, the records and ``runs/signoff.csv``, which CI does not
-compare. Run ci-1.4c is on the commit that records release-8; the one
-after it changes only this record.
+compare. Run ci-1.4c is on the commit that records release-8; the commits
+after it change only the records and one README sentence.
 
 =======  =======  ====================  =======
 Run      Commit   Result                Seconds
