@@ -18,6 +18,11 @@ BACKEND_WORK      = $(PNR_RESULTS)/backend
 BACKEND_SRAM_LIB  = $(PNR_LIB_DIR)/$(PNR_SRAM_MASTER).lib
 BACKEND_SRAM_FAST = $(BACKEND_WORK)/$(PNR_SRAM_MASTER)_fast.lib
 
+# Make names each file of the build as the Makefile and pnr.mk do
+# (BUILD/...), so that a stage's database has one name and a partial make
+# finds the stage that builds it. The scripts get the full paths.
+build_name = $(patsubst $(PNR_RESULTS)/%,$(BUILD)/%,$(1))
+
 export BACKEND_LIBS_SLOW    = $(call lib_set,SS) $(BACKEND_SRAM_LIB)
 export BACKEND_LIBS_TYPICAL = $(call lib_set,TT) $(BACKEND_SRAM_LIB)
 export BACKEND_LIBS_FAST    = $(call lib_set,FF) $(BACKEND_SRAM_FAST)
@@ -113,25 +118,25 @@ BACKEND_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -threads $(BA
 BACKEND_INPUTS = $(PNR_SDC) $(BACKEND_LIBS_SLOW) $(BACKEND_LIBS_FAST) $(PNR_RC_TCL) \
                  $(PNR_FLOW)/stage_checks.tcl $(PNR_FLOW)/corners.tcl
 
-cts_INPUTS      = $(PNR_RESULTS)/3_dpl.odb $(BACKEND_INPUTS) $(PNR_FLOW)/cts.tcl
+cts_INPUTS      = $(BUILD)/3_dpl.odb $(BACKEND_INPUTS) $(PNR_FLOW)/cts.tcl
 cts_SETTINGS    = $(PNR_DONT_USE) $(PNR_SETUP_MARGIN) $(PNR_SLVT_MAX) $(BACKEND_SIGNAL_LAYERS) \
                   $(BACKEND_CLOCK_LAYERS) $(BACKEND_HOLD_MARGIN) $(BACKEND_SRAM_GATE) \
                   $(BACKEND_PORT_EARLY) $(BACKEND_PORT_DELAY)
-route_INPUTS    = $(PNR_RESULTS)/4_cts.odb $(BACKEND_INPUTS) $(PNR_FLOW)/route.tcl
+route_INPUTS    = $(BUILD)/4_cts.odb $(BACKEND_INPUTS) $(PNR_FLOW)/route.tcl
 route_SETTINGS  = $(PNR_DONT_USE) $(BACKEND_SIGNAL_LAYERS) $(BACKEND_CLOCK_LAYERS) \
                   $(BACKEND_HOLD_MARGIN) $(BACKEND_LAYER_ADJUSTMENT) $(BACKEND_ROUTE_SETUP_LIMIT) $(BACKEND_ROUTE_SETUP_MARGIN) \
                   $(BACKEND_SLEW_MARGIN) $(BACKEND_CAP_MARGIN) $(PNR_MAX_FANOUT)
-finish_INPUTS   = $(PNR_RESULTS)/5_route.odb $(BACKEND_INPUTS) $(PNR_FLOW)/finish.tcl $(BACKEND_GDS)
+finish_INPUTS   = $(BUILD)/5_route.odb $(BACKEND_INPUTS) $(PNR_FLOW)/finish.tcl $(BACKEND_GDS)
 finish_SETTINGS = $(BACKEND_FILL_CELLS)
 EXTRACT_INPUTS  = $(PNR_FLOW)/extract.tcl $(BACKEND_RCX_RULES) $(PNR_RC_TCL)
-extract6_INPUTS = $(PNR_RESULTS)/6_final.odb $(EXTRACT_INPUTS)
-extract7_INPUTS = $(PNR_RESULTS)/7_final.odb $(EXTRACT_INPUTS)
-eco_hold_INPUTS = $(PNR_RESULTS)/6_final.odb $(ECO_SPEF) $(BACKEND_INPUTS) $(PNR_FLOW)/eco_hold.tcl \
-                  $(ECO_SEQ_FAST) $(foreach mode,$(ECO_MODES),constraints/ncf_$(mode).sdc)
+extract6_INPUTS = $(BUILD)/6_final.odb $(EXTRACT_INPUTS)
+extract7_INPUTS = $(BUILD)/7_final.odb $(EXTRACT_INPUTS)
+eco_hold_INPUTS = $(BUILD)/6_final.odb $(call build_name,$(ECO_SPEF)) $(BACKEND_INPUTS) $(PNR_FLOW)/eco_hold.tcl \
+                  $(call build_name,$(ECO_SEQ_FAST)) $(foreach mode,$(ECO_MODES),constraints/ncf_$(mode).sdc)
 eco_hold_SETTINGS = $(ECO_HOLD_MARGIN)
-eco_INPUTS      = $(PNR_RESULTS)/6_final.odb $(BACKEND_INPUTS) $(PNR_FLOW)/eco.tcl $(PNR_FLOW)/reroute.tcl $(ECO_LISTS)
+eco_INPUTS      = $(BUILD)/6_final.odb $(BACKEND_INPUTS) $(PNR_FLOW)/eco.tcl $(PNR_FLOW)/reroute.tcl $(call build_name,$(ECO_LISTS))
 eco_SETTINGS    = $(BACKEND_FILL_CELLS) $(ECO_HOLD_CELL) $(ECO_HOLD_MARGIN) $(ECO_HOLD_DELAY) $(ECO_TRIES)
-views_INPUTS    = $(PNR_RESULTS)/7_final.odb $(PNR_RESULTS)/7_final.gds $(BACKEND_VIEW_SPEF) $(BACKEND_INPUTS) \
+views_INPUTS    = $(BUILD)/7_final.odb $(BUILD)/7_final.gds $(call build_name,$(BACKEND_VIEW_SPEF)) $(BACKEND_INPUTS) \
                   $(BACKEND_LIBS_TYPICAL) $(PNR_FLOW)/views.tcl \
                   constraints/ncf_func.sdc constraints/ncf_shift.sdc scripts/check_views.sh
 views_SETTINGS  = $(BACKEND_CORNERS) $(BACKEND_VIEW_MODES) $(BACKEND_VIEW_FILES)
@@ -145,38 +150,46 @@ endef
 
 .PHONY: cts route finish eco views
 
-cts:    $(PNR_RESULTS)/4_cts.odb
-route:  $(PNR_RESULTS)/5_route.odb
-finish: $(PNR_RESULTS)/6_final.gds
-eco:    $(PNR_RESULTS)/7_final.gds
-views:  $(BACKEND_VIEWS)/views.done
+cts:    $(BUILD)/4_cts.odb
+route:  $(BUILD)/5_route.odb
+finish: $(BUILD)/6_final.gds
+eco:    $(BUILD)/7_final.gds
+views:  $(call build_name,$(BACKEND_VIEWS))/views.done
 
-$(PNR_RESULTS)/cts.inputs.sha:    $(PNR_RESULTS)/3_dpl.odb $(BACKEND_SRAM_FAST)
-$(PNR_RESULTS)/route.inputs.sha:  $(PNR_RESULTS)/4_cts.odb $(BACKEND_SRAM_FAST)
-$(PNR_RESULTS)/finish.inputs.sha: $(PNR_RESULTS)/5_route.odb $(BACKEND_SRAM_FAST)
-$(PNR_RESULTS)/extract6.inputs.sha: $(PNR_RESULTS)/6_final.odb
-$(PNR_RESULTS)/extract7.inputs.sha: $(PNR_RESULTS)/7_final.odb
-$(PNR_RESULTS)/eco_hold.inputs.sha: $(ECO_SPEF) $(BACKEND_SRAM_FAST) $(ECO_SEQ_FAST)
-$(PNR_RESULTS)/eco.inputs.sha:    $(ECO_LISTS) $(BACKEND_SRAM_FAST)
-$(PNR_RESULTS)/views.inputs.sha:  $(PNR_RESULTS)/7_final.gds $(BACKEND_VIEW_SPEF) $(BACKEND_SRAM_FAST)
+$(BUILD)/cts.inputs.sha:      $(BUILD)/3_dpl.odb $(call build_name,$(BACKEND_SRAM_FAST))
+$(BUILD)/route.inputs.sha:    $(BUILD)/4_cts.odb $(call build_name,$(BACKEND_SRAM_FAST))
+$(BUILD)/finish.inputs.sha:   $(BUILD)/5_route.odb $(call build_name,$(BACKEND_SRAM_FAST))
+$(BUILD)/extract6.inputs.sha: $(BUILD)/6_final.odb
+$(BUILD)/extract7.inputs.sha: $(BUILD)/7_final.odb
+$(BUILD)/eco_hold.inputs.sha: $(call build_name,$(ECO_SPEF) $(BACKEND_SRAM_FAST) $(ECO_SEQ_FAST))
+$(BUILD)/eco.inputs.sha:      $(call build_name,$(ECO_LISTS) $(BACKEND_SRAM_FAST))
+$(BUILD)/views.inputs.sha:    $(BUILD)/7_final.gds $(call build_name,$(BACKEND_VIEW_SPEF) $(BACKEND_SRAM_FAST))
 
-$(BACKEND_SRAM_FAST): $(BACKEND_SRAM_LIB)
+# Files made from sources by a quick recipe keep their date while their
+# content stays, since a checkout gives the sources new dates
+define keep_same
+	if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
+endef
+
+$(call build_name,$(BACKEND_SRAM_FAST)): $(BACKEND_SRAM_LIB)
 	@mkdir -p $(BACKEND_WORK)
-	sed 's/^library *( *$(PNR_SRAM_MASTER) *)/library ($(PNR_SRAM_MASTER)_fast)/' $< > $@
-	grep -q '^library ($(PNR_SRAM_MASTER)_fast)' $@
+	sed 's/^library *( *$(PNR_SRAM_MASTER) *)/library ($(PNR_SRAM_MASTER)_fast)/' $< > $@.new
+	grep -q '^library ($(PNR_SRAM_MASTER)_fast)' $@.new
+	$(call keep_same,$@)
 
 # Every ICG of the library loses exactly that one condition
-$(BACKEND_WORK)/asap7sc7p5t_SEQ_%_FF_nldm_220123.lib: $(PNR_LIB_DIR)/asap7sc7p5t_SEQ_%_FF_nldm_220123.lib
+$(call build_name,$(BACKEND_WORK))/asap7sc7p5t_SEQ_%_FF_nldm_220123.lib: $(PNR_LIB_DIR)/asap7sc7p5t_SEQ_%_FF_nldm_220123.lib
 	@mkdir -p $(BACKEND_WORK)
-	sed '/timing_type : combinational_fall;/{n;/^ *when : "(ENA) + (!ENA \* SE)";$$/d}' $< > $@
+	sed '/timing_type : combinational_fall;/{n;/^ *when : "(ENA) + (!ENA \* SE)";$$/d}' $< > $@.new
 	test $$(grep -c '^ *cell (ICG' $<) -gt 0
-	test $$(( $$(wc -l < $<) - $$(wc -l < $@) )) -eq $$(grep -c '^ *cell (ICG' $<) || { rm -f $@; exit 1; }
+	test $$(( $$(wc -l < $<) - $$(wc -l < $@.new) )) -eq $$(grep -c '^ *cell (ICG' $<) || { rm -f $@.new; exit 1; }
+	$(call keep_same,$@)
 
-$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/cts.inputs.sha
+$(BUILD)/4_cts.odb: $(BUILD)/cts.inputs.sha
 	$(call backend_stage,cts.tcl,4_cts)
-$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/route.inputs.sha
+$(BUILD)/5_route.odb: $(BUILD)/route.inputs.sha
 	$(call backend_stage,route.tcl,5_route)
-$(PNR_RESULTS)/6_final.odb: $(PNR_RESULTS)/finish.inputs.sha
+$(BUILD)/6_final.odb: $(BUILD)/finish.inputs.sha
 	$(call backend_stage,finish.tcl,6_final)
 # ============================================================================
 # Extraction and ECO
@@ -190,16 +203,16 @@ define extract
 	  || { tail -20 $(PNR_RESULTS)/logs/$(1)_extract.log; rm -f $(2); exit 1; }
 endef
 
-$(ECO_SPEF): $(PNR_RESULTS)/extract6.inputs.sha
-	$(call extract,6_final,$@)
-$(BACKEND_VIEW_SPEF): $(PNR_RESULTS)/extract7.inputs.sha
-	$(call extract,7_final,$@)
+$(call build_name,$(ECO_SPEF)): $(BUILD)/extract6.inputs.sha
+	$(call extract,6_final,$(ECO_SPEF))
+$(call build_name,$(BACKEND_VIEW_SPEF)): $(BUILD)/extract7.inputs.sha
+	$(call extract,7_final,$(BACKEND_VIEW_SPEF))
 
 # One session a mode, each with the mode's own constraints
 eco_mode = $(patsubst eco_hold_%.txt,%,$(notdir $@))
-$(ECO_LISTS): $(PNR_RESULTS)/eco_hold.inputs.sha
+$(call build_name,$(ECO_LISTS)): $(BUILD)/eco_hold.inputs.sha
 	@mkdir -p $(BACKEND_WORK) $(PNR_RESULTS)/logs
-	ECO_MODE=$(eco_mode) ECO_SDC=constraints/ncf_$(eco_mode).sdc ECO_LIST=$@ BACKEND_LIBS_FAST="$(ECO_LIBS_FAST)" \
+	ECO_MODE=$(eco_mode) ECO_SDC=constraints/ncf_$(eco_mode).sdc ECO_LIST=$(abspath $@) BACKEND_LIBS_FAST="$(ECO_LIBS_FAST)" \
 	  $(BACKEND_RUN) $(PNR_FLOW)/eco_hold.tcl > $(PNR_RESULTS)/logs/7_eco_hold_$(eco_mode).log 2>&1 \
 	  || { tail -40 $(PNR_RESULTS)/logs/7_eco_hold_$(eco_mode).log; rm -f $@; exit 1; }
 
@@ -211,7 +224,7 @@ $(ECO_LISTS): $(PNR_RESULTS)/eco_hold.inputs.sha
 # Should it still stop, the pin is listed, its cell's nets lose their wires
 # in the next try, and the router reaches it afresh. After the last try the
 # routed database passes through unchanged, and sign-off judges it.
-$(PNR_RESULTS)/7_final.odb: $(PNR_RESULTS)/eco.inputs.sha
+$(BUILD)/7_final.odb: $(BUILD)/eco.inputs.sha
 	@mkdir -p $(PNR_REPORTS) $(PNR_RESULTS)/logs
 	rm -f $(ECO_ACCESS_PINS) $(PNR_RESULTS)/logs/7_final_failed_*.log
 	for try in $$(seq $(ECO_TRIES)); do \
@@ -238,18 +251,19 @@ $(PNR_RESULTS)/7_final.odb: $(PNR_RESULTS)/eco.inputs.sha
 # The layer map's LEF paths count from the DEF's folder, or the GDS loses
 # its vias with only a warning. The SRAM has no layout in the kit and stays
 # an empty cell of its abstract's name.
-$(BACKEND_LYT): $(PNR_PLATFORM_DIR)/KLayout/asap7.lyt $(PNR_TECH_LEF) $(PNR_LEFS)
+$(call build_name,$(BACKEND_LYT)): $(PNR_PLATFORM_DIR)/KLayout/asap7.lyt $(PNR_TECH_LEF) $(PNR_LEFS)
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $< --output $@ --reference-dir $(PNR_RESULTS) \
+	  --template $< --output $(BACKEND_LYT).new --reference-dir $(PNR_RESULTS) \
 	  --lef-files $(PNR_TECH_LEF) $(PNR_LEFS)
+	$(call keep_same,$@)
 
-$(PNR_RESULTS)/%_final.gds: $(PNR_RESULTS)/%_final.odb $(BACKEND_LYT)
+$(BUILD)/%_final.gds: $(BUILD)/%_final.odb $(call build_name,$(BACKEND_LYT))
 	GDS_ALLOW_EMPTY='$(PNR_SRAM_MASTER)' $(KLAYOUT) -zz \
 	  -rd design_name=$(DESIGN) \
 	  -rd in_def=$(PNR_RESULTS)/$*_final.def \
 	  -rd in_files="$(BACKEND_GDS)" \
 	  -rd seal_file= \
-	  -rd out_file=$@ \
+	  -rd out_file=$(abspath $@) \
 	  -rd tech_file=$(BACKEND_LYT) \
 	  -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(PNR_RESULTS)/logs/$*_gds.log 2>&1 \
@@ -261,15 +275,16 @@ $(PNR_RESULTS)/%_final.gds: $(PNR_RESULTS)/%_final.odb $(BACKEND_LYT)
 
 # Timing models are written without port drivers, whose delay would
 # otherwise count into every arc.
-$(BACKEND_VIEW_SDC): constraints/ncf_func.sdc
+$(call build_name,$(BACKEND_VIEW_SDC)): constraints/ncf_func.sdc
 	@mkdir -p $(BACKEND_WORK)
 	{ echo "# Generated by flow/backend.mk from $< without set_driving_cell"; \
-	  grep -v '^ *set_driving_cell' $<; } > $@
+	  grep -v '^ *set_driving_cell' $<; } > $@.new
+	$(call keep_same,$@)
 
 # Abstract and netlists, a timing model for each corner, and the hand-off
 # constraints of each mode, one session each. Views of an earlier run are
 # removed first, so that none can pass the check below.
-$(BACKEND_VIEWS)/views.done: $(PNR_RESULTS)/views.inputs.sha $(BACKEND_VIEW_SDC)
+$(call build_name,$(BACKEND_VIEWS))/views.done: $(BUILD)/views.inputs.sha $(call build_name,$(BACKEND_VIEW_SDC))
 	@mkdir -p $(BACKEND_VIEWS) $(PNR_RESULTS)/logs
 	rm -f $@ $(addprefix $(BACKEND_VIEWS)/,$(filter-out $(DESIGN).spef,$(BACKEND_VIEW_FILES)))
 	for view in abstract $(BACKEND_CORNERS) $(addprefix sdc_,$(BACKEND_VIEW_MODES)); do \
@@ -314,21 +329,21 @@ export REWIRE_LIST ?= $(PNR_ROOT)/eco/spare_trial.rewire
 export REWIRE_OUT  = $(PNR_RESULTS)/8_rewire_final.odb
 export REWIRE_SPEF = $(BACKEND_WORK)/8_rewire_final.spef
 
-rewire_INPUTS = $(REWIRE_DB) $(BACKEND_INPUTS) $(PNR_FLOW)/spare_rewire.tcl $(PNR_FLOW)/reroute.tcl $(REWIRE_LIST)
+rewire_INPUTS = $(call build_name,$(REWIRE_DB)) $(BACKEND_INPUTS) $(PNR_FLOW)/spare_rewire.tcl $(PNR_FLOW)/reroute.tcl $(REWIRE_LIST)
 
 .PHONY: spare-rewire
 
-$(PNR_RESULTS)/rewire.inputs.sha: $(REWIRE_DB)
+$(BUILD)/rewire.inputs.sha: $(call build_name,$(REWIRE_DB))
 
-$(REWIRE_OUT): $(PNR_RESULTS)/rewire.inputs.sha
+$(call build_name,$(REWIRE_OUT)): $(BUILD)/rewire.inputs.sha
 	@mkdir -p $(PNR_REPORTS) $(PNR_RESULTS)/logs
 	$(BACKEND_RUN) $(PNR_FLOW)/spare_rewire.tcl > $(PNR_RESULTS)/logs/8_rewire.log 2>&1 \
 	  || { tail -40 $(PNR_RESULTS)/logs/8_rewire.log; exit 1; }
 
-$(REWIRE_SPEF): $(REWIRE_OUT)
-	$(call extract,8_rewire_final,$@)
+$(call build_name,$(REWIRE_SPEF)): $(call build_name,$(REWIRE_OUT))
+	$(call extract,8_rewire_final,$(REWIRE_SPEF))
 
-spare-rewire: $(PNR_RESULTS)/8_rewire_final.gds $(REWIRE_SPEF)
+spare-rewire: $(BUILD)/8_rewire_final.gds $(call build_name,$(REWIRE_SPEF))
 	for corner in slow fast; do \
 	  REWIRE_CORNER=$$corner $(BACKEND_RUN) $(PNR_FLOW)/rewire_timing.tcl > $(PNR_RESULTS)/logs/8_rewire_timing_$$corner.log 2>&1 \
 	    || { tail -20 $(PNR_RESULTS)/logs/8_rewire_timing_$$corner.log; exit 1; }; \

@@ -94,13 +94,13 @@ floorplan_SETTINGS = $(PNR_DIE_HEIGHT) $(PNR_CORE_MARGIN) $(PNR_UTILIZATION) $(P
                      $(PNR_MIN_ROUTING_LAYER) $(PNR_MIN_CLOCK_LAYER) $(PNR_MAX_ROUTING_LAYER) \
                      $(PNR_PIN_LAYER_NS) $(PNR_PIN_LAYER_WEST) $(PNR_PIN_LENGTH) $(PNR_NORTH_PIN_SPAN) \
                      $(PNR_SUPPLY_PIN_LENGTH) $(PNR_TIE_SEPARATION)
-spares_INPUTS      = $(PNR_RESULTS)/2_floorplan.odb $(STAGE_INPUTS) $(PNR_FLOW)/spares.tcl
+spares_INPUTS      = $(BUILD)/2_floorplan.odb $(STAGE_INPUTS) $(PNR_FLOW)/spares.tcl
 spares_SETTINGS    = $(PNR_NORTH_PIN_SPAN)
-place_INPUTS       = $(PNR_RESULTS)/2_spares.odb $(STAGE_INPUTS) $(PNR_FLOW)/place.tcl
+place_INPUTS       = $(BUILD)/2_spares.odb $(STAGE_INPUTS) $(PNR_FLOW)/place.tcl
 place_SETTINGS     = $(PNR_PLACE_DENSITY) $(PNR_DONT_USE)
-scan_INPUTS        = $(PNR_RESULTS)/3_place.odb $(STAGE_INPUTS) $(PNR_FLOW)/scan_stitch.tcl
+scan_INPUTS        = $(BUILD)/3_place.odb $(STAGE_INPUTS) $(PNR_FLOW)/scan_stitch.tcl
 scan_SETTINGS      = $(PNR_DONT_USE)
-dpl_INPUTS         = $(PNR_RESULTS)/3_scan.odb $(STAGE_INPUTS) $(PNR_FLOW)/detail_place.tcl
+dpl_INPUTS         = $(BUILD)/3_scan.odb $(STAGE_INPUTS) $(PNR_FLOW)/detail_place.tcl
 dpl_SETTINGS       = $(PNR_DONT_USE) $(PNR_SETUP_MARGIN) $(PNR_SLVT_MAX) $(PNR_PORT_BUFFER) \
                      $(PNR_SLEW_MARGIN) $(PNR_CAP_MARGIN) $(PNR_MAX_FANOUT)
 
