@@ -919,3 +919,60 @@ listed in the following table.
 The read did not check that the tree builder stops on a don't-touch
 flip-flop, or that the repairs after the tree leave the fixed flip-flops
 alone, because no database after the tree held the spares at the time.
+
+7. Change request CR-1
+======================
+
+Change request CR-1 (specification, section 13.1) asks that an update be
+skipped when a write to the stage-1 path lands between the block's first
+captured sample and its update. It was worked through the skip rule of
+section 3.3, which answers R8, case by case. No independent read was made,
+and there is no finding: each case is skipped under section 3.3 as CR-1
+asks, and two kinds of write are skipped although CR-1 would let them
+apply. The cases are listed in the following table. Block ``k`` starts at
+input cycle ``512 k``, so its update falls in cycle ``512 k + 780``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 24 24
+
+   * - Case
+     - Writes
+     - Section 3.3 and CR-1
+     - Covered by
+   * - Capture
+     - stage-1 writes in frame cycles 200 and 712, in a block's capture
+     - both skip the block and the one before it, whose window is still
+       open
+     - ``check-skip-window``, case ``capture``
+   * - Correlation only
+     - ``S1_DELAY`` and ``S1_COEF0`` to ``S1_COEF3``, 378 cycles into a
+       block, after its capture
+     - both skip that block
+     - case ``correlation``
+   * - Overlap
+     - stage-1 writes in frame cycles 1008 and 496, 16 cycles after a
+       window opens and before the block's first capture cycle
+     - section 3.3 skips both blocks; CR-1 would skip only the earlier one
+     - case ``overlap``
+   * - Window edges
+     - stage-1 writes applied exactly in frame cycles 991, 992, 772, 773,
+       479, 480, 260, 261, 1023, 0, 511 and 512
+     - section 3.3 skips from 992 and 480 to 772 and 260; CR-1 would open
+       at 0 and 512
+     - case ``edges``, a directed bench that reads the cycle in which each
+       write is applied
+   * - ``freeze`` set
+     - stage-1 writes while ``freeze`` is set, released before a later
+       update
+     - both skip; each skipped update is counted once
+     - case ``freeze``
+   * - ``MU`` and ``CTRL``
+     - writes to ``MU``, and to ``CTRL`` (one of the same value)
+     - section 3.3 skips (R8); CR-1 adds nothing
+     - cases ``mu`` and ``ctrl``
+   * - Reset
+     - a stage-1 write, then ``rst_mod_n`` inside the block's window
+     - both: reset clears the windows, and the first block after it is
+       applied
+     - case ``reset``

@@ -1525,3 +1525,80 @@ to -5.4 ps at FF, because its long wire from the north centre was routed
 anew, and a margin large enough to cover that move (about 20 ps) would have
 listed 4,625 endpoints of run release-4, which the route stage repairs to
 15 ps on estimated wires.
+
+13. Change requests
+===================
+
+13.1 CR-1, stage-1 changes during calibration
+---------------------------------------------
+
+A write to ``S1_DELAY`` or to ``S1_COEF0`` to ``S1_COEF3`` changes the
+stage-1 path and with it the residual. Written while a block is captured or
+correlated, it leaves a transient in that block's sums, and the one update
+made from them moves every tap. CR-1 asks that the update then be skipped
+and counted in ``UPDATES[30:16]``: it is skipped when such a write was
+applied (section 4.3) from the block's first captured sample to the block's
+update cycle. Writes to the other registers add nothing to CR-1. The
+windows of two blocks overlap, since the buffers alternate, and a write in
+both skips both updates. A reset clears what CR-1 adds.
+
+The windows in frame cycles, as sections 3.1 and 3.4 count them, are given
+in the following table, both ends inclusive. The first captured sample of
+a block reaches the correlator in its first capture cycle, eight cycles
+after its input cycle was at the pins.
+
+========  ====================  ============  ============================  ==============================
+Block     First capture cycle   Update cycle  CR-1 window                   Skip window of section 3.3
+========  ====================  ============  ============================  ==============================
+Buffer 0  0                     772           0 to 772                      992 of the frame before to 772
+Buffer 1  512                   260, next     512 to 260 of the next frame  480 to 260 of the next frame
+========  ====================  ============  ============================  ==============================
+
+Section 3.3 already skips every such update, and release 1.4 carries the
+rule. It came from the design review of the architecture (finding R8),
+before the RTL was written: an update is skipped when a write to ``CTRL``,
+``MU``, ``S1_DELAY``, ``S1_COEF0`` to ``S1_COEF3``, ``TAP_STAGE`` or
+``COMMIT`` was applied in its skip window. That window holds CR-1's and
+starts 32 cycles earlier, to cover the pins-to-correlator delay, the commit
+broadcast and the stage-1 delay line. A write with ``freeze`` set is
+applied and counted in the same way, and an update skipped for ``freeze``
+and for a write is counted once. Reset clears both windows' flags. The
+logic that decides is the following, with ``W`` a counted write applied in
+the block's skip window, up to and including the update cycle.
+
+======  ===  ====  =======
+freeze  W    held  Update
+======  ===  ====  =======
+0       0    0     applied
+1       any  any   skipped
+any     1    any   skipped
+any     any  1     skipped
+======  ===  ====  =======
+
+CR-1 therefore changes no RTL, model, netlist or layout, and needs no
+metal-only change on the spare cells. Section 3.3 skips more than CR-1 asks
+in two cases, and keeps them:
+
+* a write to ``S1_DELAY`` or ``S1_COEF0`` to ``S1_COEF3`` in the 32 cycles
+  before a block's first capture cycle (frame cycles 992 to 1023 for
+  buffer 0, 480 to 511 for buffer 1), whose transient still reaches the
+  block through the pins-to-correlator delay and the delay line;
+* a write to ``CTRL``, ``MU``, ``TAP_STAGE`` or ``COMMIT`` in the window,
+  since ``mu`` sets the update's shift, ``freeze`` and ``dither_en`` change
+  what the block holds, and a commit changes the taps that filtered it
+  (finding R8).
+
+A change that let either update apply would narrow section 3.3 and reopen
+R8, and is not part of CR-1.
+
+``make check-skip-window`` runs CR-1's cases against this rule: stage-1
+writes in a capture, in a correlation only, where two windows overlap and
+with ``freeze`` set, writes to ``MU`` and ``CTRL``, and a reset inside a
+window on the locked testbench, each case with its own scenario and the
+model's vectors; and a directed bench that applies stage-1 writes exactly
+in the first and last cycles of both windows and one cycle outside them.
+On the release 1.4 RTL all eight cases pass (run skip-1). With the stage-1
+writes taken out of the rule, five fail (``check-skip-window-bad``). The
+``freeze``, ``MU`` and ``CTRL`` cases pass on that fault: each block whose
+window holds a stage-1 write under ``freeze`` also holds the ``CTRL`` write
+that sets or clears it, and the other two hold no stage-1 write.

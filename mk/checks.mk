@@ -7,7 +7,7 @@ CHECK_TCL   = openroad -no_init -exit -threads 1
 KLAYOUT_PY ?= $(or $(PYTHON_EXE),python3)
 
 OWN_CHECKS  = check-scan check-reset-x check-tap-latency check-slvt check-utilization check-gds-layers \
-              check-tracks check-views check-lms-convergence check-acquisition-long
+              check-tracks check-views check-lms-convergence check-acquisition-long check-skip-window
 
 # Checks of the flow's stages that are seen to fail on bad inputs only
 STAGE_CHECKS_BAD = check-router-markers-bad
@@ -42,7 +42,7 @@ DERIVED_LYT  = build/platform/asap7_m7/KLayout/asap7.lyt
 define run_check
 	@mkdir -p $(CHECKS)
 	@$(2) > $(CHECKS)/$(1).log 2>&1; status=$$?; \
-	  grep -E '^(SCAN|RESET X|TAP LATENCY|SLVT|UTILIZATION|GDS LAYERS|TRACKS|VIEWS|LMS CONVERGENCE|ACQUISITION)[ :]|^(chain|[0-9]+|-6 dBFS|-20 dBFS|freeze|miss) ' $(CHECKS)/$(1).log \
+	  grep -E '^(SCAN|RESET X|TAP LATENCY|SLVT|UTILIZATION|GDS LAYERS|TRACKS|VIEWS|LMS CONVERGENCE|ACQUISITION|SKIP WINDOW)[ :]|^(chain|[0-9]+|-6 dBFS|-20 dBFS|freeze|miss) ' $(CHECKS)/$(1).log \
 	    || tail -20 $(CHECKS)/$(1).log; \
 	  exit $$status
 endef
@@ -273,3 +273,20 @@ own-checks-bad:
 	done; \
 	if [ -n "$$failed" ]; then echo "Bad-input checks failed:$$failed"; exit 1; fi; \
 	echo "Every check failed on its bad input"
+
+# ============================================================================
+# Update skip windows
+# ============================================================================
+
+.PHONY: check-skip-window check-skip-window-bad
+
+# Stage-1, MU and CTRL writes inside skip windows, a reset inside one, and
+# stage-1 writes in the first and last cycles of the windows and just outside
+check-skip-window:
+	$(call run_check,skip_window,THREADS=$(THREADS) scripts/check_skip_window.sh build/bench/skip_window/check)
+
+# Stage-1 writes left out of the rule must fail every case that holds one,
+# but for the freeze case, whose skipped blocks all hold a CTRL write too
+check-skip-window-bad:
+	$(call expect_failure,skip_window,THREADS=$(THREADS) scripts/check_skip_window.sh build/bench/skip_window/bad \
+	  tests/faults/no_stage1_skip.patch,^SKIP WINDOW FAIL: 5 of 8 cases failed \(capture correlation overlap edges reset\))

@@ -31,6 +31,8 @@ step vectors           python3 -B model/gen_vectors.py --check
 step lms-short         make check-lms-convergence-short
 step tap-latency       scripts/check_tap_latency.sh
 step tap-latency-bad   scripts/check_tap_latency.sh fault
+step skip-window       make check-skip-window
+step skip-window-bad   make check-skip-window-bad
 
 # Kit and flow through placement
 step platform          make platform
