@@ -223,4 +223,13 @@ signoff-14      record            +29.1   0      +6.8   -         0     10,652  
 rewire-2        ECO route         +221.9  0      +8.0   -         0     -       release-1.4.rst
 signoff-15      frozen, routing   -       -      -      -         0     -       release-1.4.rst
 ci-1.4c         make ci           -       -      -      -         -     -       release-1.4.rst
+release-9       global route      +10.0   0      +13.5  0         -     -       stamps.rst
+release-9       detailed route    -       -      -      0         0     -       stamps.rst
+release-9       make signoff      +28.8   0      +6.8   -         0     10,652  stamps.rst
+stamps-1        ECO route         +221.9  0      +8.0   -         0     -       stamps.rst
+signoff-16      frozen, routing   -       -      -      -         0     -       stamps.rst
+skip-1          bench             -       -      -      -         -     -       skip-window.rst
+trace-1         detailed route    -       -      -      0         0     -       stamps.rst
+trace-3         global route      -       -      -      -         -     -       stamps.rst
+ci-1.5a         make ci           -       -      -      -         -     -       stamps.rst
 ==============  ================  ======  =====  =====  ========  ====  ======  ==============

@@ -23,7 +23,16 @@ release 1.4 (run release-7, commit c5d8026) failed on setup, slew and hold;
 `runs/release-1.4.rst` traces each failure and the flow's mends. The
 following table gives each target against release-8 and release 1.3's
 build. Power, IR drop and the SRAM paths rest on the SRAM's typical-only
-view and are estimates.
+view and are estimates. Run release-9, a clean `make signoff` of commit
+cb1a8be, rebuilt the same design on the mended stamps of the make files
+(`runs/stamps.rst`) and gave `SIGNOFF PASS ncf: 28 passed` with the
+listed convergence miss alone. Its stages matched release-8's up to the
+global route. There the hold repair inserted its buffers at five endpoints
+in another order, which the six net names that hold the clone's folder
+most likely decide (runs trace-1 to trace-3), so the detailed route
+differs a little: setup +28.8 ps at SS, hold +6.8 ps at FF, 394,939 um of
+wire and port skew 18.4 ps; the other figures of the table equal
+release-8's or differ only in their last digit.
 
 | Target | Specification | Release 1.4, release-8 (47e2b9a) | Release 1.3, release-6 (e8f65e4) |
 |---|---|---|---|
@@ -55,11 +64,21 @@ hold at FF. The sign-off command's frozen check found the placement, base
 layers, ports, pins and outline unchanged, and its routing check passed
 (run signoff-15).
 
+Change request CR-1 (specification, section 13.1) asks that an update be
+skipped when a write to `S1_DELAY` or `S1_COEF0` to `S1_COEF3` lands
+between its block's first captured sample and the update. Section 3.3 has
+done so since the design review (finding R8), over a wider window, so
+release 1.4 meets CR-1 with no change to the RTL or the layout. `make
+check-skip-window` runs CR-1's eight cases: all pass on release 1.4's RTL,
+and five fail with the stage-1 writes taken out of the rule (run skip-1,
+`runs/skip-window.rst`).
+
 ## Releases
 
 | Release | Commit | Build | Sign-off | Record |
 |---|---|---|---|---|
 | 1.4 | 47e2b9a | release-8 | `SIGNOFF PASS ncf: 28 passed`, also with `--release` (signoff-13) | `runs/release-1.4.rst` |
+| 1.4, rebuilt on the mended make files | cb1a8be | release-9 | `SIGNOFF PASS ncf: 28 passed` | `runs/stamps.rst` |
 | 1.4, first build | c5d8026 | release-7 | `SIGNOFF FAIL`: setup, slew, hold at two SRAM pins | `runs/release-1.4.rst` |
 | 1.3 | e8f65e4 | release-6 | `SIGNOFF PASS ncf: 28 passed`, also with `--release` (signoff-9) | `runs/release-1.3.rst` |
 | 1.2 | ecec87b | release-5 | `SIGNOFF PASS ncf: 28 passed`, also with `--release` (signoff-7) | `runs/release-1.2.rst` |
@@ -84,11 +103,13 @@ known miss.
 | `git checkout COMMIT && make signoff` | rebuilds a release of the table above |
 | `signoff run signoff/ncf.toml --release` | the release bars on a finished build |
 | `make spare-rewire` | the trial metal-only change of `eco/spare_trial.rewire` on a copy of the final database, timed at SS and FF; `signoff run signoff/ncf_rewire.toml -D stage=8_rewire_final` then judges it |
+| `make check-skip-window` | the update skip rule's cases, CR-1's among them, on the locked bench and a directed bench for the window edges |
 | `make unit-picture`, `unit-area`, `flow-area`, `unit-slack`, `clock-spread` | placement by unit, area by unit and by flow step, slack by unit, clock arrivals |
 
 The stages are `make platform synth floorplan spares place scan dpl cts
-route finish eco views`, and each is redone only when the content of its
-inputs changes.
+route finish eco views`. Each is redone only when the content of its
+inputs changes, and a partial `make` of a later stage redoes the earlier
+ones whose inputs changed (run stamps-1).
 
 Tools needed: the `signoff` command, OpenROAD and OpenROAD-flow-scripts,
 Yosys, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy. The
@@ -122,12 +143,18 @@ ASAP7 platform is read where it is installed and never copied.
   would be the deeper fix. The clock-tree, route and views stages take the
   port budgets from clock arrivals without wires (run eco-4). The
   correlator's gated branches arrive about 47 ps before the mean
-  (specification, section 9). The back-end stamps name the repaired
-  placement by an absolute path and the placement stages by a relative
-  one, so a partial `make views` does not redo a changed repair stage;
-  `make signoff` names every stage and is not affected. `make
-  spare-rewire` checks those stamps first, so run rewire-2 ran its
-  scripts by hand on a copy of the release build.
+  (specification, section 9).
+- **Clone-dependent names.** Six nets of the FIFO crossings are named
+  after the RTL's full path, so a build in another folder can order the
+  global-route hold repair differently and route a little differently
+  (release-9 against release-8, `runs/stamps.rst`).
+- **CR-1's reading.** Taken literally, CR-1 would let an update apply after
+  a write to `MU` or `CTRL`, or after a stage-1 write in the 32 cycles
+  before the block's first capture cycle. Section 3.3 skips both and keeps
+  doing so (finding R8); the release 1.4 RTL fails that literal reading's
+  vectors, as it should (run skip-1). The `freeze` case of
+  `check-skip-window` cannot fail on its bad input, since the `CTRL` writes
+  that set and clear `freeze` count too.
 - **Checks.** One mutant survivor (the tap-7 block sum's carry bit) rests
   on an argument by hand (`runs/release-1.1.rst`). Port skew is held only
   by the sign-off goal. The slew change at FF between release-4 and
