@@ -98,7 +98,7 @@ known miss.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks that `.ci/run` calls: the function checks of `signoff`, the model's checks, the kit derivation, the flow through scan stitching, the early sign-off and the floorplan check |
+| `make ci` | the landing checks that `.ci/run` calls: the function checks of `signoff`, the model's checks, the skip-window check, the kit derivation, the flow through scan stitching, the early sign-off and the floorplan check |
 | `make signoff` | every stage from synthesis to the hand-off views in `build/ncf/views`, then `signoff run signoff/ncf.toml` and the own checks |
 | `git checkout COMMIT && make signoff` | rebuilds a release of the table above |
 | `signoff run signoff/ncf.toml --release` | the release bars on a finished build |
