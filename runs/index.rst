@@ -230,6 +230,8 @@ stamps-1        ECO route         +221.9  0      +8.0   -         0     -       
 signoff-16      frozen, routing   -       -      -      -         0     -       stamps.rst
 skip-1          bench             -       -      -      -         -     -       skip-window.rst
 trace-1         detailed route    -       -      -      0         0     -       stamps.rst
+trace-2         detailed route    -       -      -      -         -     -       stamps.rst
 trace-3         global route      -       -      -      -         -     -       stamps.rst
 ci-1.5a         make ci           -       -      -      -         -     -       stamps.rst
+ci-1.5b         make ci           -       -      -      -         -     -       stamps.rst
 ==============  ================  ======  =====  =====  ========  ====  ======  ==============

@@ -169,3 +169,6 @@ CI run ci-1.5a
 ``.ci/run`` on commit 6bbc79e in a clean clone with an empty HOME: ``ci:
 15 passed, 0 failed`` in 1,397 s, the skip-window check and its bad input
 among them.
+
+Run ci-1.5b, the same on commit 3eb9e4f, which adds only records and the
+README: ``ci: 15 passed, 0 failed`` in 1,652 s.
