@@ -87,13 +87,15 @@ check-derive-bad-fails:
 # not clear (run candidate-1).
 DONT_USE_CELLS = *x1p*_ASAP7* *5xp2_ASAP7* SDF* ICG* DFFHQx4*
 
+# Yosys names a function's result net after the source file, so the RTL is
+# given relative to the checkout and no name depends on the checkout's path.
 ORFS_WORK    = $(abspath $(BUILD))/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/asap7/$(DESIGN)/base
 ORFS_VARIABLES = DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
                  WORK_HOME=$(ORFS_WORK) \
                  FLOW_VARIANT=base \
                  NUM_CORES=$(THREADS) \
-                 VERILOG_FILES="$(abspath $(RTL))" \
+                 VERILOG_FILES="$(RTL)" \
                  DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
 # The flow reads the functional constraints with scan_en free.
