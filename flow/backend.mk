@@ -118,7 +118,7 @@ BACKEND_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -threads $(BA
 BACKEND_INPUTS = $(PNR_SDC) $(BACKEND_LIBS_SLOW) $(BACKEND_LIBS_FAST) $(PNR_RC_TCL) \
                  $(PNR_FLOW)/stage_checks.tcl $(PNR_FLOW)/corners.tcl
 
-cts_INPUTS      = $(BUILD)/3_dpl.odb $(BACKEND_INPUTS) $(PNR_FLOW)/cts.tcl
+cts_INPUTS      = $(BUILD)/3_dpl.odb $(BACKEND_INPUTS) $(PNR_FLOW)/cts.tcl $(PNR_FLOW)/mirror.tcl
 cts_SETTINGS    = $(PNR_DONT_USE) $(PNR_SETUP_MARGIN) $(PNR_SLVT_MAX) $(BACKEND_SIGNAL_LAYERS) \
                   $(BACKEND_CLOCK_LAYERS) $(BACKEND_HOLD_MARGIN) $(BACKEND_SRAM_GATE) \
                   $(BACKEND_PORT_EARLY) $(BACKEND_PORT_DELAY)
@@ -187,6 +187,7 @@ $(call build_name,$(BACKEND_WORK))/asap7sc7p5t_SEQ_%_FF_nldm_220123.lib: $(PNR_L
 
 $(BUILD)/4_cts.odb: $(BUILD)/cts.inputs.sha
 	$(call backend_stage,cts.tcl,4_cts)
+	$(call backend_stage,mirror.tcl,4_cts_mirror)
 $(BUILD)/5_route.odb: $(BUILD)/route.inputs.sha
 	$(call backend_stage,route.tcl,5_route)
 $(BUILD)/6_final.odb: $(BUILD)/finish.inputs.sha

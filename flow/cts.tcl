@@ -124,21 +124,11 @@ repair_timing -setup -setup_margin $::env(PNR_SETUP_MARGIN) -verbose
 repair_timing -hold  -hold_margin  $::env(BACKEND_HOLD_MARGIN) -verbose
 
 detailed_placement
-optimize_mirroring
-if {[catch {check_placement -verbose} message]} {
-  fail_check "Placement: $message"
-}
-
-# ============================================================================
-# Checks
-# ============================================================================
-
-estimate_parasitics -placement
-check_macros
-check_supplies
-check_constraints
-check_slvt_share
-report_backend_stage 4_cts "clock tree built, repaired"
 report_cts -out_file $::env(PNR_REPORTS)/4_cts_tree.rpt
 
-finish_stage $::env(PNR_RESULTS)/4_cts.odb
+# Mirroring and the stage's checks run in a session of their own
+# (mirror.tcl). In this one, the cells and nets that the tree and the
+# repairs created lie at addresses that change from run to run, and
+# optimize_mirroring takes nets of equal wire length in address order, so
+# the same placement came out with 23,265 to 23,267 cells mirrored.
+finish_stage $::env(PNR_RESULTS)/4_cts_placed.odb
