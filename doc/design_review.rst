@@ -976,3 +976,72 @@ input cycle ``512 k``, so its update falls in cycle ``512 k + 780``.
      - both: reset clears the windows, and the first block after it is
        applied
      - case ``reset``
+
+8. Change request CR-2
+======================
+
+Change request CR-2 (specification, sections 13.2 and 13.3) makes a
+standing ``packet_error`` a disturbance of the skip rule. It was worked
+through the rule and the layout case by case. No independent read was made.
+One point was decided by the layout: the flag counts up to the cycle before
+the update cycle, because the path from the address decode through
+``disturb`` into the decision and the central register's clock-gate enables
+keeps too little slack for a spare gate (specification, section 13.3). The
+cases are listed in the following table. Block ``k`` starts at input cycle
+``512 k``, so its update falls in cycle ``512 k + 780``. The directed bench
+is ``tests/cr2/cr2_tb.sv``; the stand-ins run on the locked bench in place of
+its workload scenario, with the patched model's vectors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 22 22
+
+   * - Case
+     - Stimulus
+     - CR-2 and release 1.4
+     - Covered by
+   * - Each source of section 4.2
+     - a stray data word, header counts of 0 and 17, a packet cut short, a
+       write to a read-only and to an unmapped address, a read of an
+       unmapped address, each left set across updates and then cleared
+     - CR-2 skips every update whose window holds a set cycle; 1.4 applies
+       them
+     - directed case 1; stand-ins ``readonly`` and ``unmapped``
+   * - Set and cleared in one window
+     - an error and its clear in one block's correlation
+     - that block alone is skipped, although the flag is clear at its
+       update
+     - directed case 2; stand-in ``inside``
+   * - Clear at a window's start
+     - a clear applied one cycle before a window opens, and one in its
+       first cycle
+     - the first applies, the second skips
+     - directed case 3; stand-in ``clear_edge`` as near as the locked bench
+       lands writes
+   * - Flag at the window's end
+     - the flag rising in the cycle before the update cycle, in the update
+       cycle and one cycle later
+     - the first skips that update; the others apply it and skip the next
+     - directed case 4; stand-in ``update_edge``
+   * - Overlap
+     - a flag set in the 292 cycles shared by two windows
+     - both updates skipped
+     - directed case 5; stand-in ``overlap``
+   * - ``freeze`` set
+     - the flag standing while ``freeze`` is set
+     - one decision, counted once in ``UPDATES``
+     - directed case 6; stand-in ``freeze``
+   * - Other flags, link reset
+     - ``tap_write_dropped``, ``out_overflow``, ``out_underflow``, and a
+       link reset alone
+     - no update skipped in either release
+     - directed case 7; stand-in ``dropped``
+   * - Reset in a window
+     - ``rst_mod_n`` while the flag is set inside a window
+     - reset clears the flag and both windows; the updates after it apply
+     - directed case 8; stand-in ``reset``
+   * - Locked cases
+     - the locked bench's runs with the ECO's vectors
+     - ``config`` and ``freeze_commit`` change by design, since both leave
+       the flag set across updates; the others match bit for bit
+     - ``check-cr2``

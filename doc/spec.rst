@@ -1600,5 +1600,121 @@ in the first and last cycles of both windows and one cycle outside them.
 On the release 1.4 RTL all eight cases pass (run skip-1). With the stage-1
 writes taken out of the rule, five fail (``check-skip-window-bad``). The
 ``freeze``, ``MU`` and ``CTRL`` cases pass on that fault: each block whose
-window holds a stage-1 write under ``freeze`` also holds the ``CTRL`` write
-that sets or clears it, and the other two hold no stage-1 write.
+window holds a stage-1 write under ``freeze`` has ``freeze`` set at its
+update, and the other two hold no stage-1 write. With ``freeze`` taken out
+of the rule, the ``freeze`` case fails, because two of its blocks are
+skipped for ``freeze`` alone.
+
+13.2 CR-2, calibration while a packet error stands
+--------------------------------------------------
+
+A packet error (section 4.2) means that the front end's configuration
+stream broke: a data word was dropped, a packet was cut short by a header,
+or a write or read hit a wrong address. A stage-1 write that the front end
+meant may then be lost, or applied to the wrong register, and the block
+cannot tell which. The update decision of section 3.3 reads ``freeze``, the
+counted writes and ``held``, but not ``STATUS``, so in release 1.4 an update
+applies on a block captured under a broken configuration, and that one
+update moves every tap.
+
+CR-2 makes a standing ``packet_error`` a disturbance. In every cycle in
+which ``STATUS[3]`` is set, it counts as a counted write does in section
+3.3, and an update is skipped, and counted in ``UPDATES[30:16]``, when the
+flag was set in any cycle of its block's skip window. For the flag the
+window starts where section 3.3's does and ends with the cycle before the
+update cycle, since the metal fix cannot reach the decision of the update
+cycle itself (section 13.3). The flag register is written at the edge that
+ends a cycle, so the cycles in which it is set are the following.
+
+* An error found in cycle ``c`` sets the flag from cycle ``c + 1`` on. The
+  parser finds a stray data word, a bad count and a cut packet when it
+  takes the word, and the register file finds a write to a read-only or
+  unmapped address, and a read of an unmapped address, in the cycle in
+  which it would apply the access.
+* A write of 1 to ``STATUS[3]`` applied in cycle ``c`` leaves the flag set in
+  cycle ``c`` and clear from cycle ``c + 1`` on, unless an error is found in
+  cycle ``c`` as well (section 4.3). The first update whose skip window
+  starts after cycle ``c`` applies again. The ``STATUS`` write itself is not a
+  counted write.
+
+The cycles in which a set flag skips each buffer's update are given in the
+following table, in frame cycles and both ends inclusive, beside the errors
+and clears that lead to them.
+
+========  ============================  ===============================  ==============================
+Block     Flag set in                   Error found in                   Clear applied in, applies again
+========  ============================  ===============================  ==============================
+Buffer 0  992 of the frame before       991 of the frame before to 770   991 of the frame before
+          to 771
+Buffer 1  480 to 259 of the next frame  479 to 258 of the next frame     479
+========  ============================  ===============================  ==============================
+
+A flag that rises in the cycle before the update cycle (an error found two
+cycles before it) skips that update. One that rises in the update cycle
+does not, and it skips the update of the other buffer, whose window holds
+that cycle, and every later one while it stands. A flag that is set and
+cleared inside one window skips that window's update. Because the windows
+of the two buffers overlap by 292 cycles, a flag set in the overlap skips
+both updates.
+
+The other ``STATUS`` bits change nothing. A link reset (section 6) drops
+data words without setting the flag (section 4.2), so it skips nothing by
+itself, and it leaves a flag that is already set as it was. A reset of
+``rst_mod_n`` clears the flag and both windows, so nothing that CR-2 adds
+outlasts it. An update skipped both for ``freeze`` and for the flag is one
+decision, and it is counted once.
+
+The decision of section 13.1 becomes the following, with ``W`` a counted
+write applied in the block's skip window up to and including the update
+cycle, and ``E`` the flag set in a cycle of the window up to the cycle
+before the update cycle.
+
+======  ===  ===  ====  =======
+freeze  W    E    held  Update
+======  ===  ===  ====  =======
+0       0    0    0     applied
+1       any  any  any   skipped
+any     1    any  any   skipped
+any     any  1    any   skipped
+any     any  any  1     skipped
+======  ===  ===  ====  =======
+
+13.3 CR-2 in the RTL and in metal
+---------------------------------
+
+In the RTL patch (``eco/cr2/rtl.patch``) the configuration unit sends the
+flag to the correlator as ``packet_error``, and the correlator ORs it into
+the next state of both window registers (``buffer0_disturbed`` and
+``buffer1_disturbed``). The decision of the update cycle reads those
+registers, so the last cycle in which the flag counts is the one before the
+update cycle. Nothing else changes, and the flag register and the windows
+keep their reset.
+
+The flag cannot join the decision itself. In the layout of release 1.4,
+``disturb`` runs from the configuration unit's address decode into the
+decision gate and from there into the clock-gate enables of the central tap
+register, and that path keeps only a few picoseconds at SS, against the
+150 ps that a rewire takes (section 8.5). The path into the window
+registers' next state keeps over 300 ps. The figures of the base build are
+given in its run record.
+
+That layout joins ``disturb`` through an inverter to the next-state gates of
+the two window registers. The flag register is a scan flip-flop whose
+``QN`` pin carries the inverted flag. The metal fix adds two spare gates of
+one group near the window registers. A NAND2 takes the inverter's output
+and the flag register's ``QN``, so its output is ``disturb`` or the flag,
+and an INV after it gives the inverse. Both next-state gates move from the
+inverter to the INV. The truth table of the fix against the RTL patch is
+the following.
+
+=======  ====  ===========  ============  =============  ==============  ==================
+disturb  flag  QN of flag   Inverter out  NAND2 out      INV out, gates  RTL patch, OR term
+=======  ====  ===========  ============  =============  ==============  ==================
+0        0     1            1             0              1               0
+0        1     0            1             1              0               1
+1        0     1            0             1              0               1
+1        1     0            0             1              0               1
+=======  ====  ===========  ============  =============  ==============  ==================
+
+The fix adds no register and no clock-tree leaf, and both gates lie between
+scan flip-flops, so scan reaches their faults.

@@ -42,7 +42,7 @@ DERIVED_LYT  = build/platform/asap7_m7/KLayout/asap7.lyt
 define run_check
 	@mkdir -p $(CHECKS)
 	@$(2) > $(CHECKS)/$(1).log 2>&1; status=$$?; \
-	  grep -E '^(SCAN|RESET X|TAP LATENCY|SLVT|UTILIZATION|GDS LAYERS|TRACKS|VIEWS|LMS CONVERGENCE|ACQUISITION|SKIP WINDOW)[ :]|^(chain|[0-9]+|-6 dBFS|-20 dBFS|freeze|miss) ' $(CHECKS)/$(1).log \
+	  grep -E '^(SCAN|RESET X|TAP LATENCY|SLVT|UTILIZATION|GDS LAYERS|TRACKS|VIEWS|LMS CONVERGENCE|ACQUISITION|SKIP WINDOW|CR2|CR2 EDGES)[ :]|^(chain|[0-9]+|-6 dBFS|-20 dBFS|freeze|miss) ' $(CHECKS)/$(1).log \
 	    || tail -20 $(CHECKS)/$(1).log; \
 	  exit $$status
 endef
@@ -286,7 +286,10 @@ check-skip-window:
 	$(call run_check,skip_window,THREADS=$(THREADS) scripts/check_skip_window.sh build/bench/skip_window/check)
 
 # Stage-1 writes left out of the rule must fail every case that holds one,
-# but for the freeze case, whose skipped blocks all hold a CTRL write too
+# but for the freeze case, whose blocks with a stage-1 write have freeze set
+# at their updates. Freeze left out of the rule must fail the freeze case.
 check-skip-window-bad:
 	$(call expect_failure,skip_window,THREADS=$(THREADS) scripts/check_skip_window.sh build/bench/skip_window/bad \
 	  tests/faults/no_stage1_skip.patch,^SKIP WINDOW FAIL: 5 of 8 cases failed \(capture correlation overlap edges reset\))
+	$(call expect_failure,skip_window_freeze,THREADS=$(THREADS) scripts/check_skip_window.sh build/bench/skip_window/bad_freeze \
+	  tests/faults/no_freeze_skip.patch,^SKIP WINDOW FAIL: 1 of 8 cases failed \(freeze\))
