@@ -33,6 +33,7 @@ step tap-latency       scripts/check_tap_latency.sh
 step tap-latency-bad   scripts/check_tap_latency.sh fault
 step skip-window       make check-skip-window
 step skip-window-bad   make check-skip-window-bad
+step cr2               make check-cr2
 
 # Kit and flow through placement
 step platform          make platform
