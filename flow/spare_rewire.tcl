@@ -62,7 +62,8 @@ proc net_of {iterm} {
 
 # Each line 'connect LOAD NET' moves the input pin LOAD onto the net that the
 # pin NET is on at that point, in the order given. Every change has a spare
-# cell at one end.
+# cell at one end. Lines 'time PIN' name further pins for the timing report
+# alone.
 global_route -start_incremental
 
 set rerouted [dict create]
@@ -71,6 +72,7 @@ set file [open $::env(REWIRE_LIST)]
 foreach line [split [read $file] \n] {
   set fields [regexp -all -inline {\S+} $line]
   if {[llength $fields] == 0 || [string match "#*" [lindex $fields 0]]} continue
+  if {[llength $fields] == 2 && [lindex $fields 0] eq "time"} continue
   if {[llength $fields] != 3 || [lindex $fields 0] ne "connect"} {
     utl::error FLW 92 "Rewire: unparsed line '$line'."
   }
