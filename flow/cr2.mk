@@ -19,9 +19,9 @@ CR2_MODES     = func shift
 CR2_SIGNOFF   = build/signoff/ncf_cr2
 CR2_RELEASE   = build/signoff/ncf_cr2_release
 
-.PHONY: cr2 cr2-sources cr2-vectors cr2-synth cr2-rewire cr2-base-timing cr2-timing cr2-views cr2-signoff
+.PHONY: cr2 cr2-sources cr2-vectors cr2-synth cr2-rewire cr2-base-timing cr2-timing cr2-views cr2-picture cr2-signoff
 
-cr2: cr2-vectors cr2-synth cr2-base-timing cr2-timing cr2-views
+cr2: cr2-vectors cr2-synth cr2-base-timing cr2-timing cr2-views cr2-picture
 
 # ============================================================================
 # Patched sources
@@ -93,10 +93,11 @@ check-cr2-bad:
 
 # The netlist that equivalence compares the layout with. The layout itself
 # is not made from it.
-cr2-synth: $(CR2_BUILD)/synth/1_synth.v
+cr2-synth: $(CR2_BUILD)/synth.done
 
-$(CR2_BUILD)/synth/1_synth.v: $(CR2_BUILD)/sources.done build/platform/platform.done
-	$(MAKE) --no-print-directory synth BUILD=$(CR2_BUILD)/synth RTL="$$(ls $(CR2_BUILD)/rtl/*.v)"
+$(CR2_BUILD)/synth.done: $(CR2_BUILD)/sources.done build/platform/platform.done
+	$(MAKE) --no-print-directory synth BUILD=$(CR2_BUILD)/synth RTL="$$(echo $(CR2_BUILD)/rtl/*.v)"
+	touch $@
 
 # ============================================================================
 # Rewire
@@ -147,6 +148,24 @@ cr2-timing: $(BUILD)/$(CR2_STAGE).gds $(call build_name,$(CR2_SPEF) $(ECO_SEQ_FA
 	$(foreach corner,$(CR2_CORNERS),$(foreach mode,$(CR2_MODES), \
 	  $(call rewire_timing,$(corner),$(mode),$(CR2_OUT),$(CR2_SPEF),0)))
 	grep -h '^REWIRE' $(foreach corner,$(CR2_CORNERS),$(foreach mode,$(CR2_MODES),$(PNR_REPORTS)/$(CR2_STAGE)_timing_$(corner)_$(mode).rpt))
+	REWIRE_OUT=$(CR2_OUT) REWIRE_LIST=$(abspath $(CR2_REWIRE)) $(BACKEND_RUN) scripts/spare_legs.tcl \
+	  > $(PNR_REPORTS)/$(CR2_STAGE)_legs.rpt 2>&1 || { tail -20 $(PNR_REPORTS)/$(CR2_STAGE)_legs.rpt; exit 1; }
+	grep -h '^SPARE\|^LEG' $(PNR_REPORTS)/$(CR2_STAGE)_legs.rpt
+
+# ============================================================================
+# Pictures
+# ============================================================================
+
+# The routed block, and its placement with the used spares and their legs
+# marked, for the run record
+CR2_PICTURE ?= runs/cr2_spares.png
+CR2_ROUTED  ?= runs/cr2_routed.png
+
+cr2-picture: $(BUILD)/$(CR2_STAGE).gds
+	REWIRE_OUT=$(CR2_OUT) REWIRE_LIST=$(abspath $(CR2_REWIRE)) ECO_BOXES=$(PNR_REPORTS)/$(CR2_STAGE)_boxes.txt \
+	  ECO_ROUTED=$(abspath $(CR2_ROUTED)) $(BACKEND_RUN) scripts/eco_picture.tcl > $(PNR_RESULTS)/logs/$(CR2_STAGE)_picture.log 2>&1 \
+	  || { tail -20 $(PNR_RESULTS)/logs/$(CR2_STAGE)_picture.log; exit 1; }
+	$(KLAYOUT_PY) scripts/eco_picture.py $(PNR_REPORTS)/$(CR2_STAGE)_boxes.txt $(CR2_PICTURE) --title "$(CR2_STAGE)"
 
 # ============================================================================
 # Views
