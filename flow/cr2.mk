@@ -75,7 +75,7 @@ $(CR2_BUILD)/vectors/vectors.done: $(CR2_BUILD)/cr2_vectors.inputs.sha
 # Checks of the change
 # ============================================================================
 
-.PHONY: check-cr2 check-cr2-bad
+.PHONY: check-cr2 check-cr2-bad check-cr2-faults check-cr2-faults-bad
 
 # Stand-in scenarios on the locked testbench, the locked runs with the
 # ECO's vectors, the directed bench at the window edges and the mutants,
@@ -86,6 +86,15 @@ check-cr2:
 # The flag taken out of both windows must fail every case that it skips
 check-cr2-bad:
 	$(call expect_failure,cr2,THREADS=$(THREADS) scripts/check_cr2.sh build/bench/cr2/bad tests/faults/cr2_no_flag.patch,^CR2 FAIL: )
+
+# Stuck-at faults on the rewired pins, each detected in one capture cycle
+# from scan-loaded flip-flops. The base database, whose spare pins are tied,
+# must fail.
+check-cr2-faults: $(BUILD)/$(CR2_STAGE).odb
+	$(call run_check,cr2_faults,scripts/check_cr2_faults.sh $(CR2_OUT) build build/cr2_faults/$(CR2_STAGE))
+
+check-cr2-faults-bad: $(BUILD)/7_final.odb
+	$(call expect_failure,cr2_faults,scripts/check_cr2_faults.sh $(PNR_RESULTS)/7_final.odb build build/cr2_faults/7_final,^CR2 FAULTS CHECK FAIL: )
 
 # ============================================================================
 # Synthesis of the patched RTL
@@ -206,6 +215,6 @@ cr2-signoff: cr2
 	wait
 	tail -12 build/signoff/ncf_cr2.log
 	tail -4 build/signoff/ncf_cr2_release.log
-	$(MAKE) --no-print-directory -k check-cr2 check-cr2-bad; echo $$? > $(CR2_BUILD)/checks.status
+	$(MAKE) --no-print-directory -k check-cr2 check-cr2-bad check-cr2-faults check-cr2-faults-bad; echo $$? > $(CR2_BUILD)/checks.status
 	test "$$(cat build/signoff/ncf_cr2.status)" = 0 && test "$$(cat build/signoff/ncf_cr2_release.status)" = 0 \
 	  && test "$$(cat $(CR2_BUILD)/checks.status)" = 0
