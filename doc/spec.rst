@@ -1690,13 +1690,12 @@ registers, so the last cycle in which the flag counts is the one before the
 update cycle. Nothing else changes, and the flag register and the windows
 keep their reset.
 
-The flag cannot join the decision itself. In the layout of release 1.4,
-``disturb`` runs from the configuration unit's address decode into the
-decision gate and from there into the clock-gate enables of the central tap
-register, and that path keeps only a few picoseconds at SS, against the
-150 ps that a rewire takes (section 8.5). The path into the window
-registers' next state keeps over 300 ps. The figures of the base build are
-given in its run record.
+The flag cannot join the decision itself. In the base layout, ``disturb``
+runs from the configuration unit's address decode into the decision gate
+and from there into the clock-gate enables of the central tap register, and
+that path keeps 84.4 ps at SS (run release-11), under the 150 ps that a
+rewire takes (section 8.5). The path into the window registers' next state
+keeps 390.2 ps, and 318.4 ps with the fix in place.
 
 That layout joins ``disturb`` through an inverter to the next-state gates of
 the two window registers. The flag register is a scan flip-flop whose
