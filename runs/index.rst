@@ -234,4 +234,20 @@ trace-2         detailed route    -       -      -      -         -     -       
 trace-3         global route      -       -      -      -         -     -       stamps.rst
 ci-1.5a         make ci           -       -      -      -         -     -       stamps.rst
 ci-1.5b         make ci           -       -      -      -         -     -       stamps.rst
+fold-1          clock tree        -       -      -      -         -     -       release-1.5.rst
+cts-exp-a       clock tree        -       -      -      -         -     -       release-1.5.rst
+cts-exp-b       clock tree        -       -      -      -         -     -       release-1.5.rst
+mirror-1        mirroring         -       -      -      -         -     -       release-1.5.rst
+release-11      clock tree        +0.7    0      +6.0   -         -     -       release-1.5.rst
+release-11      global route      +10.0   0      +13.5  0         -     -       release-1.5.rst
+fold-2          global route      +10.0   0      +13.5  0         -     -       release-1.5.rst
+release-11      make signoff      +28.8   0      +6.8   -         0     10,652  release-1.5.rst
+cr2-rewire-1    ECO route         +318.4  0      +68.4  -         0     -       release-1.5.rst
+signoff-17      record            +28.9   0      +6.8   -         0     10,652  release-1.5.rst
+signoff-18      sign-off          +28.9   0      +6.8   -         0     10,652  release-1.5.rst
+signoff-19      release bars      +28.9   0      +6.8   -         0     10,652  release-1.5.rst
+cr2-1           CR-2 checks       -       -      -      -         -     -       release-1.5.rst
+faults-1        stuck-at          -       -      -      -         -     -       release-1.5.rst
+ci-1.5c         make ci           -       -      -      -         -     -       release-1.5.rst
+ci-1.5d         make ci           -       -      -      -         -     -       release-1.5.rst
 ==============  ================  ======  =====  =====  ========  ====  ======  ==============
