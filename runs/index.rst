@@ -250,4 +250,5 @@ cr2-1           CR-2 checks       -       -      -      -         -     -       
 faults-1        stuck-at          -       -      -      -         -     -       release-1.5.rst
 ci-1.5c         make ci           -       -      -      -         -     -       release-1.5.rst
 ci-1.5d         make ci           -       -      -      -         -     -       release-1.5.rst
+ci-1.5e         make ci           -       -      -      -         -     -       release-1.5.rst
 ==============  ================  ======  =====  =====  ========  ====  ======  ==============
