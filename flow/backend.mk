@@ -346,8 +346,8 @@ $(call build_name,$(REWIRE_SPEF)): $(call build_name,$(REWIRE_OUT))
 
 spare-rewire: $(BUILD)/8_rewire_final.gds $(call build_name,$(REWIRE_SPEF))
 	for corner in slow fast; do \
-	  REWIRE_CORNER=$$corner $(BACKEND_RUN) $(PNR_FLOW)/rewire_timing.tcl > $(PNR_RESULTS)/logs/8_rewire_timing_$$corner.log 2>&1 \
+	  REWIRE_CORNER=$$corner REWIRE_MODE=func $(BACKEND_RUN) $(PNR_FLOW)/rewire_timing.tcl > $(PNR_RESULTS)/logs/8_rewire_timing_$$corner.log 2>&1 \
 	    || { tail -20 $(PNR_RESULTS)/logs/8_rewire_timing_$$corner.log; exit 1; }; \
 	done
 	grep -h '^Rewire:' $(PNR_REPORTS)/8_rewire_final.rpt
-	grep -h '^REWIRE' $(PNR_REPORTS)/8_rewire_final_timing_slow.rpt $(PNR_REPORTS)/8_rewire_final_timing_fast.rpt
+	grep -h '^REWIRE' $(PNR_REPORTS)/8_rewire_final_timing_slow_func.rpt $(PNR_REPORTS)/8_rewire_final_timing_fast_func.rpt

@@ -8,17 +8,7 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-
-def add_layer(view, layout, number, fill, frame, dither, width=1):
-    index = layout.layer(number, 0)
-    node = lay.LayerPropertiesNode()
-    node.source = f"{number}/0@1"
-    node.fill_color = fill
-    node.frame_color = frame
-    node.dither_pattern = dither
-    node.width = width
-    view.insert_layer(view.end_layers(), node)
-    return index
+from unit_picture import add_layer
 
 
 def main():

@@ -2,6 +2,7 @@
 # eco_picture.tcl  Routed picture and boxes of a spare rewire
 # ----------------------------------------------------------------------------
 
+source [file join [file dirname [info script]] rewire_spares.tcl]
 read_db $::env(REWIRE_OUT)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -16,19 +17,7 @@ proc box_line {kind box} {
 }
 
 # Used spares, from the list
-set file [open $::env(REWIRE_LIST)]
-set used {}
-foreach line [split [read $file] \n] {
-  set fields [regexp -all -inline {\S+} $line]
-  if {[lindex $fields 0] ne "connect"} continue
-  foreach name [lrange $fields 1 2] {
-    set cell [string range $name 0 [string last / $name]-1]
-    if {[string match spare_* $cell] && $cell ni $used} {
-      lappend used $cell
-    }
-  }
-}
-close $file
+set used [rewire_spares $::env(REWIRE_LIST)]
 
 # Die, SRAMs, cells, spares, and the legs from each used spare's pins to
 # the other pins of their nets

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. flow corners.tcl]
+source [file join [file dirname [info script]] rewire_spares.tcl]
 read_db $::env(REWIRE_OUT)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -18,19 +19,7 @@ proc pin_xy {iterm} {
 }
 
 # Spare cells that the list names
-set spares {}
-set file [open $::env(REWIRE_LIST)]
-foreach line [split [read $file] \n] {
-  set fields [regexp -all -inline {\S+} $line]
-  if {[lindex $fields 0] ne "connect"} continue
-  foreach name [lrange $fields 1 2] {
-    set cell [string range $name 0 [string last / $name]-1]
-    if {[string match spare_* $cell] && $cell ni $spares} {
-      lappend spares $cell
-    }
-  }
-}
-close $file
+set spares [rewire_spares $::env(REWIRE_LIST)]
 if {![llength $spares]} {
   utl::error FLW 96 "Spare legs: the list names no spare cell."
 }
