@@ -234,6 +234,10 @@ trace-2         detailed route    -       -      -      -         -     -       
 trace-3         global route      -       -      -      -         -     -       stamps.rst
 ci-1.5a         make ci           -       -      -      -         -     -       stamps.rst
 ci-1.5b         make ci           -       -      -      -         -     -       stamps.rst
+paths-1         synthesis         -       -      -      -         -     -       release-1.5.rst
+release-10      ECO               -       -      -      -         0     -       release-1.5.rst
+trial-1         ECO route         +318.4  0      +68.4  -         0     -       release-1.5.rst
+trial-2         sign-off          +28.9   0      +6.8   -         0     10,652  release-1.5.rst
 fold-1          clock tree        -       -      -      -         -     -       release-1.5.rst
 cts-exp-a       clock tree        -       -      -      -         -     -       release-1.5.rst
 cts-exp-b       clock tree        -       -      -      -         -     -       release-1.5.rst

@@ -39,6 +39,10 @@ netlists of two clones at ``/var/cache/pt_a`` and
 ``/var/cache/pathtest_bb_longer`` were then equal byte for byte, and so
 were their databases and SDC, and no name holds a folder.
 
+The two-clone synthesis was run paths-1. Run release-10, the first build of
+commit e1c8d43, was stopped after its ECO stage once fold-1 had shown that
+its tree would not repeat; its final database served the trials below.
+
 Run fold-1: the names were not the whole cause
 ----------------------------------------------
 
@@ -371,6 +375,24 @@ The ``freeze`` case of ``check-skip-window`` now sets ``freeze`` in block
 
 The stage-1 fault still fails the same five cases.
 
+Trials on release-10
+--------------------
+
+Before release-11 finished, the CR-2 stages ran on release-10's final
+database (commit e1c8d43's layout, built in one session with its mirroring),
+with 4 threads. Run trial-1 (``make cr2-rewire cr2-timing cr2-views``) gave
+the same rewire, wire and path slacks as cr2-rewire-1 to the last digit,
+and its views passed. Run trial-2, a full ``signoff run
+signoff/ncf_cr2.toml`` on it, passed 28 checks and failed one::
+
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for ncf-cr2: run once with --record, and commit it
+
+That is why the release ran ``--record`` (signoff-17) before the full run.
+A first try of the patched synthesis in the trial clone stopped because
+make passed the RTL list with newlines and both make files owned the
+netlist; ``make cr2-synth`` now passes it on one line through a done file.
+
 Continuous integration
 ----------------------
 
@@ -394,6 +416,10 @@ Not done
 The folder comparison stopped fold-2 after its global route; the detailed
 route, finish, ECO and views were run once. Release 1.4 was not rebuilt
 from its commit (47e2b9a) in this session; that commit's files are
-untouched, so it stays buildable as it was. The picture of the change is
+untouched, so it stays buildable as it was. ``make spare-rewire`` (the
+trial change of release 1.4) now passes the functional mode to the timing
+script that CR-2 extended; it was not run again. The directed bench
+``tests/cr2/cr2_tb.sv`` repeats the clock, reset and port scaffolding of the
+other directed benches, which have no shared include. The picture of the change is
 ``runs/cr2_spares.png`` (used spares in magenta, with legs to the pins they
 join) and the routed block is ``runs/cr2_routed.png``.
