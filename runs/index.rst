@@ -255,4 +255,5 @@ faults-1        stuck-at          -       -      -      -         -     -       
 ci-1.5c         make ci           -       -      -      -         -     -       release-1.5.rst
 ci-1.5d         make ci           -       -      -      -         -     -       release-1.5.rst
 ci-1.5e         make ci           -       -      -      -         -     -       release-1.5.rst
+ci-1.5f         make ci           -       -      -      -         -     -       release-1.5.rst
 ==============  ================  ======  =====  =====  ========  ====  ======  ==============

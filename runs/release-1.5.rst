@@ -399,8 +399,9 @@ Continuous integration
 ``.ci/run`` in a clean clone with an empty HOME. Run ci-1.5c, on commit
 d79ea68, failed the CR-2 step: two mutant patches no longer applied
 exactly after the RTL patch's comment grew by a line. Commit 24033e4
-rebased them. Run ci-1.5e is on the commit that records this release; the
-commits after it change only records.
+rebased them. Run ci-1.5e is on the commit that records this release, and
+ci-1.5f on the one after the review mend; the commit after it changes only
+records.
 
 =======  =======  =====================  =======
 Run      Commit   Result                 Seconds
@@ -408,6 +409,7 @@ Run      Commit   Result                 Seconds
 ci-1.5c  d79ea68  15 passed, 1 failed    1,084
 ci-1.5d  24033e4  16 passed, 0 failed    1,016
 ci-1.5e  b4d104d  16 passed, 0 failed    1,191
+ci-1.5f  cfb3328  16 passed, 0 failed    1,120
 =======  =======  =====================  =======
 
 Not done
