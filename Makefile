@@ -125,7 +125,6 @@ $(BUILD)/1_synth.v: $(BUILD)/synth.inputs.sha build/platform/platform.done
 -include flow/pnr.mk
 -include flow/backend.mk
 -include mk/checks.mk
--include flow/cr2.mk
 
 ifeq ($(wildcard flow/pnr.mk),)
 floorplan spares place cts route finish:

@@ -7,7 +7,8 @@ CHECK_TCL   = openroad -no_init -exit -threads 1
 KLAYOUT_PY ?= $(or $(PYTHON_EXE),python3)
 
 OWN_CHECKS  = check-scan check-reset-x check-tap-latency check-slvt check-utilization check-gds-layers \
-              check-tracks check-views check-lms-convergence check-acquisition-long check-skip-window
+              check-tracks check-views check-lms-convergence check-acquisition-long check-skip-window \
+              check-cr2
 
 # Checks of the flow's stages that are seen to fail on bad inputs only
 STAGE_CHECKS_BAD = check-router-markers-bad
@@ -293,3 +294,18 @@ check-skip-window-bad:
 	  tests/faults/no_stage1_skip.patch,^SKIP WINDOW FAIL: 5 of 8 cases failed \(capture correlation overlap edges reset\))
 	$(call expect_failure,skip_window_freeze,THREADS=$(THREADS) scripts/check_skip_window.sh build/bench/skip_window/bad_freeze \
 	  tests/faults/no_freeze_skip.patch,^SKIP WINDOW FAIL: 1 of 8 cases failed \(freeze\))
+
+# ============================================================================
+# Packet-error skips
+# ============================================================================
+
+.PHONY: check-cr2 check-cr2-bad
+
+# Stand-in scenarios on the testbench, the config run's flag spans, the
+# directed bench at the window edges and the mutants of the CR-2 lines
+check-cr2:
+	$(call run_check,cr2,THREADS=$(THREADS) scripts/check_cr2.sh build/bench/cr2/check)
+
+# The flag taken out of both windows must fail every case that it skips
+check-cr2-bad:
+	$(call expect_failure,cr2,THREADS=$(THREADS) scripts/check_cr2.sh build/bench/cr2/bad tests/faults/cr2_no_flag.patch,^CR2 FAIL: )

@@ -203,6 +203,8 @@ class Timeline:
         self.staged = [0] * taps
         self.status = 0
         self.disturb = []
+        self.errors = []
+        self.clears = []
         self.commits = []
         self.outcomes = []
 
@@ -223,6 +225,7 @@ class Timeline:
         # read-only and unmapped addresses
         if self.not_writable(address):
             self.status |= STATUS_PACKET_ERROR
+            self.errors.append(cycle)
             self.outcomes.append((cycle, address, value, "dropped, packet_error"))
             return
 
@@ -243,6 +246,8 @@ class Timeline:
         # status flags, write one to clear
         if address == ADDR_STATUS:
             self.status &= ~value & 0xF
+            if value & STATUS_PACKET_ERROR:
+                self.clears.append(cycle)
             self.outcomes.append((cycle, address, value, "applied"))
             return
 
@@ -258,8 +263,23 @@ class Timeline:
         self.disturb.append(cycle)
         self.outcomes.append((cycle, address, value, "applied"))
 
+    def add_flag(self, first, last):
+        # Testbench traffic that the writes do not hold: an error found in
+        # cycle first - 1 and a clear applied in cycle last
+        self.errors.append(first - 1)
+        self.clears.append(last)
 
-def build_timeline(writes, cycles, taps):
+    def packet_error(self):
+        # STATUS[3] in each cycle, an error found in a cycle winning over a
+        # clear applied in it
+        flag = np.zeros(self.cycles + 1, dtype=bool)
+        errors = set(self.errors)
+        for cycle in sorted(errors | set(self.clears)):
+            flag[cycle + 1:] = cycle in errors
+        return flag
+
+
+def build_timeline(writes, cycles, taps, flags=()):
     timeline = Timeline(cycles, taps)
     previous = -1
     for cycle, address, value in sorted(writes, key=lambda write: write[0]):
@@ -271,6 +291,10 @@ def build_timeline(writes, cycles, taps):
             raise ValueError("address 0x%x exceeds the 8-bit address field" % address)
         timeline.apply(cycle, address, value)
         previous = cycle
+    for first, last in flags:
+        if not 0 <= first <= last < cycles:
+            raise ValueError("flag %d %d lies outside the run of %d cycles" % (first, last, cycles))
+        timeline.add_flag(first, last)
     return timeline
 
 
@@ -426,7 +450,7 @@ def block_step(e_block, s2_block, weights, rule="subspace", dither_block=None):
     return acc
 
 
-def run(s1, s2, writes=(), taps=8, rule="subspace"):
+def run(s1, s2, writes=(), taps=8, rule="subspace", flags=()):
     s1 = np.asarray(s1, dtype=np.int64).reshape(-1, LANES)
     s2 = np.asarray(s2, dtype=np.int64).reshape(-1, LANES)
     cycles = s1.shape[0]
@@ -437,7 +461,7 @@ def run(s1, s2, writes=(), taps=8, rule="subspace"):
     if s1.min() < -8 or s1.max() > 7 or s2.min() < -8 or s2.max() > 7:
         raise ValueError("input samples exceed 4 bits")
 
-    timeline = build_timeline(writes, cycles, taps)
+    timeline = build_timeline(writes, cycles, taps, flags)
     result = Result()
     result.outcomes = timeline.outcomes
     result.dither = gated_dither(timeline)
@@ -481,6 +505,7 @@ def run(s1, s2, writes=(), taps=8, rule="subspace"):
     applied = 0
     skipped = 0
     disturb = np.array(timeline.disturb, dtype=np.int64)
+    packet_error = timeline.packet_error()
 
     def filter_segment(first, last, weights):
         if last <= first:
@@ -518,11 +543,16 @@ def run(s1, s2, writes=(), taps=8, rule="subspace"):
         captured = [weights for change, weights in history if change <= last_input][-1]
 
         # update decision
-        window = (disturb >= first + CAPTURE_DELAY - SKIP_GUARD) & (disturb <= cycle)
+        # The flag counts up to the cycle before the update cycle only,
+        # since the metal fix reaches the window registers and not the
+        # decision itself.
+        opened = first + CAPTURE_DELAY - SKIP_GUARD
+        window = (disturb >= opened) & (disturb <= cycle)
+        flagged = packet_error[max(opened, 0):cycle].any()
         frozen = timeline.ctrl[cycle] & FREEZE
         power = block_power(s2_block, taps)
         held = rule in ("subspace", "filtered") and not HOLD_LOW <= power < HOLD_HIGH
-        if frozen or window.any() or held:
+        if frozen or window.any() or flagged or held:
             skipped += 1
             decided = False
         else:
@@ -570,7 +600,8 @@ def run(s1, s2, writes=(), taps=8, rule="subspace"):
     registers[ADDR_S1_DELAY] = timeline.delay[last]
     for i in range(4):
         registers[ADDR_S1_COEF + i] = timeline.coef[last, i] & 0xFF
-    registers[ADDR_STATUS] = timeline.status
+    registers[ADDR_STATUS] = (timeline.status & ~STATUS_PACKET_ERROR) | \
+        (STATUS_PACKET_ERROR if packet_error[last] else 0)
     registers[ADDR_UPDATES] = ((skipped & 0x7FFF) << 16) | (applied & 0xFFFF)
     registers[ADDR_PARAMS] = taps
     for k in range(taps):

@@ -132,6 +132,7 @@ module ncf #(
     wire                freeze;
     wire [4:0]          mu;
     wire                disturb;
+    wire                packet_error;
     wire                commit;
     wire [TAP_BITS-1:0] stage_taps;
     wire [TAP_BITS-1:0] central_taps;
@@ -157,6 +158,7 @@ module ncf #(
         .freeze         (freeze),
         .mu             (mu),
         .disturb        (disturb),
+        .packet_error   (packet_error),
         .commit         (commit),
         .stage_taps     (stage_taps),
         .tap_bus        (tap_bus),
@@ -190,6 +192,7 @@ module ncf #(
         .s1_delay       (s1_delay),
         .s1_coef        (s1_coef),
         .disturb        (disturb),
+        .packet_error   (packet_error),
         .commit         (commit),
         .stage_taps     (stage_taps)
     );

@@ -30,6 +30,7 @@ module ncf_config #(
     output wire [4:0]         s1_delay,
     output wire [31:0]        s1_coef,
     output wire               disturb,
+    output wire               packet_error,
     output wire               commit,
     output wire [TAPS*14-1:0] stage_taps
 );
@@ -345,6 +346,8 @@ module ncf_config #(
         else
             status <= (status & ~status_clear) | status_set;
     end
+
+    assign packet_error = status[3];
 
     always @(posedge clk) begin
         if (rst) begin

@@ -13,6 +13,7 @@ module ncf_correlator #(
     input  wire               freeze,
     input  wire [4:0]         mu,
     input  wire               disturb,
+    input  wire               packet_error,
     input  wire               commit,
     input  wire [TAPS*14-1:0] stage_taps,
     output wire [TAPS*14-1:0] tap_bus,
@@ -389,7 +390,9 @@ module ncf_correlator #(
     // Disturbances from 32 cycles before each buffer's first capture cycle
     // on, which covers the pins-to-correlator delay, the commit broadcast and
     // the stage-1 delay line. Before the first clear after reset the window
-    // starts at reset.
+    // starts at reset. A standing packet error enters the windows alone, so
+    // it counts up to the cycle before the update cycle: the layout's path
+    // into the decision has no room for a spare gate.
     reg buffer0_disturbed;
     reg buffer1_disturbed;
 
@@ -398,8 +401,8 @@ module ncf_correlator #(
             buffer0_disturbed <= 1'b0;
             buffer1_disturbed <= 1'b0;
         end else begin
-            buffer0_disturbed <= disturb | (buffer0_disturbed & (frame != 10'd992));
-            buffer1_disturbed <= disturb | (buffer1_disturbed & (frame != 10'd480));
+            buffer0_disturbed <= disturb | packet_error | (buffer0_disturbed & (frame != 10'd992));
+            buffer1_disturbed <= disturb | packet_error | (buffer1_disturbed & (frame != 10'd480));
         end
     end
 

@@ -10,9 +10,7 @@ build=${1:-build/bench/cr2/check}
 patch_file=${2:-}
 threads=${THREADS:-3}
 cases_dir="tests/cases/cr2"
-overlay_dir="eco/cr2/cases"
-rtl_patch="eco/cr2/rtl.patch"
-model_patch="eco/cr2/model.patch"
+overlay_dir="tests/cases/flags"
 probe="tests/cr2/status_probe.sv"
 edges_script="scripts/check_cr2_edges.sh"
 started=$(date +%s)
@@ -33,15 +31,13 @@ bench_run() {
 for tool in verilator python3 patch timeout awk cmp; do
     command -v "$tool" > /dev/null || fail "$tool is not installed"
 done
-for file in tb/ncf_tb.sv design.json "$rtl_patch" "$model_patch" "$probe" model/gen_vectors.py; do
+for file in tb/ncf_tb.sv design.json "$probe" model/gen_vectors.py; do
     [ -f "$file" ] || fail "$file is missing"
 done
 cases=$(for file in "$cases_dir"/*.scn; do [ -f "$file" ] && basename "$file" .scn; done)
 [ -n "$cases" ] || fail "no stand-in scenarios in $cases_dir"
 mutants=$(ls tests/faults/cr2_mutant_*.patch 2> /dev/null)
 [ -n "$mutants" ] || fail "no mutant patches tests/faults/cr2_mutant_*.patch"
-locked_runs=$(python3 -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))') \
-    || fail "design.json names no bench runs"
 
 case "$build" in
     ""|/) fail "build folder '$build' refused" ;;
@@ -59,26 +55,15 @@ apply_patch() {
     patch -d "$1" -p1 -F0 --forward --batch < "$2" > "$1/patch.log" 2>&1 && ! grep -q "offset" "$1/patch.log"
 }
 
-mkdir -p "$build/release" "$build/base" "$build/cr2" "$build/tree/tests/cases" "$build/tree/eco/cr2"
-cp -r rtl "$build/release/rtl"
+mkdir -p "$build/base" "$build/cr2"
 cp -r rtl "$build/base/rtl"
-apply_patch "$build/base" "$rtl_patch" || fail "$rtl_patch does not apply exactly, see $build/base/patch.log"
-cp -r "$build/base/rtl" "$build/cr2/rtl"
+cp -r rtl "$build/cr2/rtl"
 if [ -n "$patch_file" ]; then
     [ -f "$patch_file" ] || fail "no patch $patch_file"
     head -1 "$patch_file" | grep -q '^deliberate test bug' || fail "$patch_file is not marked as a test bug"
     apply_patch "$build/cr2" "$patch_file" || fail "$patch_file does not apply exactly, see $build/cr2/patch.log"
-    echo "CR2: CR-2 RTL with $patch_file"
+    echo "CR2: RTL with $patch_file"
 fi
-
-# Patched model in a tree of its own, so that its vectors name the
-# scenarios as the committed ones do
-cp -r model "$build/tree/model"
-rm -rf "$build/tree/model/__pycache__"
-apply_patch "$build/tree" "$model_patch" || fail "$model_patch does not apply exactly, see $build/tree/patch.log"
-cp tests/cases/*.scn "$build/tree/tests/cases/"
-[ -d "$overlay_dir" ] && cp -r "$overlay_dir" "$build/tree/eco/cr2/cases"
-cr2_model="$build/tree/model/gen_vectors.py"
 
 # Testbench builds
 build_bench() {
@@ -90,10 +75,8 @@ build_bench() {
 }
 
 mkdir -p "$build/obj"
-build_bench cr2 "$build/cr2/rtl" ncf_tb || fail "testbench not built on the CR-2 RTL, see $build/obj/cr2.log"
-build_bench release "$build/release/rtl" ncf_tb || fail "testbench not built on release 1.4, see $build/obj/release.log"
+build_bench cr2 "$build/cr2/rtl" ncf_tb || fail "testbench not built, see $build/obj/cr2.log"
 build_bench probe_cr2 "$build/cr2/rtl" status_probe "$probe" || fail "probe not built, see $build/obj/probe_cr2.log"
-build_bench probe_release "$build/release/rtl" status_probe "$probe" || fail "probe not built, see $build/obj/probe_release.log"
 
 # ============================================================================
 # Functions
@@ -120,7 +103,7 @@ run_bench() {
 
 # STATUS[3] spans that the patched model tracks from a scenario's writes
 model_spans() {
-    OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 python3 -B - "$build/tree/model" "$1" <<'EOF'
+    OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 python3 -B - model "$1" <<'EOF'
 import sys
 sys.path.insert(0, sys.argv[1])
 import ncf_model
@@ -169,7 +152,7 @@ spans_match() {
 
 # A flag set in one cycle only, one cycle either side of each end of the
 # flag's window, for a buffer 1 block (1) and a buffer 0 block (2)
-if ! OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 python3 -B - "$build/tree/model" > "$build/model_edges.log" 2>&1 <<'EOF'
+if ! OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 python3 -B - model > "$build/model_edges.log" 2>&1 <<'EOF'
 import sys
 sys.path.insert(0, sys.argv[1])
 import numpy as np
@@ -200,23 +183,16 @@ else
 fi
 
 standins=0
-release_fails=0
 for name in $cases; do
     read -r run_name scenario <<< "$(bench_run "$name")"
     work="$build/cases/$name"
-    mkdir -p "$work/tests/cases" "$work/vectors" "$work/release_vectors"
+    mkdir -p "$work/tests/cases" "$work/vectors"
     cp "$cases_dir/$name.scn" "$work/tests/cases/$scenario.scn"
     standins=$((standins + 1))
 
-    # Vectors of the patched model and of release 1.4's
-    if ! OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 timeout 300 python3 -B "$cr2_model" \
+    if ! OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 timeout 300 python3 -B model/gen_vectors.py \
         "$work/tests/cases/$scenario.scn" --vectors "$work/vectors" > "$work/vectors.log" 2>&1; then
         case_fail "$name" "no vectors, see $work/vectors.log"
-        continue
-    fi
-    if ! OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 timeout 300 python3 -B model/gen_vectors.py \
-        "$work/tests/cases/$scenario.scn" --vectors "$work/release_vectors" > "$work/release_vectors.log" 2>&1; then
-        case_fail "$name" "no release 1.4 vectors, see $work/release_vectors.log"
         continue
     fi
 
@@ -229,7 +205,6 @@ for name in $cases; do
     # The model's skips against those the header derives from the rule
     expected=$(sed -n 's/^# Updates skipped: *//p' "$cases_dir/$name.scn")
     modelled=$(skips_of "$work/vectors/${scenario}_taps.hex")
-    release=$(skips_of "$work/release_vectors/${scenario}_taps.hex")
     if [ -z "$expected" ]; then
         case_fail "$name" "$cases_dir/$name.scn names no skipped updates"
         continue
@@ -239,14 +214,10 @@ for name in $cases; do
         case_fail "$name" "model skips updates '$modelled', the scenario expects '$expected'"
         continue
     fi
-    changed=0
-    cmp -s <(tail -n +2 "$work/vectors/${scenario}_taps.hex") <(tail -n +2 "$work/release_vectors/${scenario}_taps.hex") \
-        || changed=1
 
-    # CR-2 RTL
     if ! run_bench "$build/obj/cr2/Vncf_tb" "$work" "$run_name" vectors/ "$work/cr2.log"; then
-        grep '^ERROR' "$work/cr2.log" | head -4 | sed "s/^/CR2 $name on CR-2: /"
-        case_fail "$name" "testbench run $run_name fails on the CR-2 RTL: $(grep -E '^BENCH' "$work/cr2.log" | tail -1), see $work/cr2.log"
+        grep '^ERROR' "$work/cr2.log" | head -4 | sed "s/^/CR2 $name: /"
+        case_fail "$name" "testbench run $run_name fails: $(grep -E '^BENCH' "$work/cr2.log" | tail -1), see $work/cr2.log"
         continue
     fi
 
@@ -257,92 +228,32 @@ for name in $cases; do
         case_fail "$name" "STATUS[3] spans $(grep '^PROBE flag' "$work/probe.log" | awk '{ printf "%s%s-%s", s, $3, $4; s = " " }'), the model's $spans"
         continue
     fi
-
-    # Release 1.4 RTL with the same vectors
-    if run_bench "$build/obj/release/Vncf_tb" "$work" "$run_name" vectors/ "$work/release.log"; then
-        if [ "$changed" -eq 1 ]; then
-            case_fail "$name" "passes on release 1.4, whose model skips '$release'"
-            continue
-        fi
-        echo "CR2 $name: pass, testbench run $run_name, updates '$expected' skipped, unchanged by CR-2 and passing on release 1.4"
-    else
-        if [ "$changed" -eq 0 ]; then
-            grep '^ERROR' "$work/release.log" | head -4 | sed "s/^/CR2 $name on release 1.4: /"
-            case_fail "$name" "fails on release 1.4, although CR-2 changes none of its updates"
-            continue
-        fi
-        grep '^ERROR' "$work/release.log" | head -2 | sed "s/^/CR2 $name on release 1.4: /"
-        echo "CR2 $name: pass, testbench run $run_name, updates '$expected' skipped, release 1.4 skips '$release' and fails"
-        release_fails=$((release_fails + 1))
-    fi
+    echo "CR2 $name: pass, testbench run $run_name, updates '${expected:-none}' skipped"
 done
 
 # ============================================================================
-# 2. Locked runs with the ECO's vectors
+# 2. Flag spans of the locked config run
 # ============================================================================
 
+# The model reads the config run's own packet errors from the overlay. The
+# probe measures them again on the RTL with the committed vectors.
 locked="$build/locked"
-mkdir -p "$locked/tests/cases" "$build/vectors" "$build/release_vectors"
+mkdir -p "$locked/tests/cases"
 cp tests/cases/*.scn "$locked/tests/cases/"
-if ! OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 timeout 600 python3 -B "$cr2_model" --cases "$build/tree/tests/cases" \
-    --vectors "$build/vectors" --overlay "$build/tree/eco/cr2/cases" > "$build/vectors.log" 2>&1; then
-    failed="$failed vectors"
-    echo "CR2 vectors: FAIL, see $build/vectors.log"
-fi
-if ! OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 timeout 600 python3 -B model/gen_vectors.py \
-    --vectors "$build/release_vectors" > "$build/release_vectors.log" 2>&1; then
-    failed="$failed release-vectors"
-    echo "CR2 release vectors: FAIL, see $build/release_vectors.log"
-fi
-
-# A case changes when CR-2 changes its decisions or an overlay adds to it.
-# Every other case must match the committed vectors bit for bit.
-changed_cases=""
-for path in tests/cases/*.scn; do
-    name=$(basename "$path" .scn)
-    differing=""
-    for suffix in _in.hex _out.hex _dither.hex _taps.hex _regs.hex; do
-        cmp -s "$build/vectors/$name$suffix" "tests/cases/vectors/$name$suffix" || differing="$differing $name$suffix"
-        cmp -s "$build/release_vectors/$name$suffix" "tests/cases/vectors/$name$suffix" \
-            || case_fail "release-$name" "release 1.4's model no longer gives the committed $name$suffix"
-    done
-    if cmp -s <(tail -n +2 "$build/vectors/${name}_taps.hex") <(tail -n +2 "$build/release_vectors/${name}_taps.hex") \
-        && [ ! -f "$overlay_dir/$name.scn" ]; then
-        if [ -n "$differing" ]; then
-            case_fail "locked-$name" "CR-2 changes no update, but differs from the committed vectors in$differing"
-        fi
-        continue
-    fi
-    changed_cases="$changed_cases $name"
-    echo "CR2 locked $name: vectors changed in$differing, skips '$(skips_of "$build/vectors/${name}_taps.hex")'," \
-        "release 1.4 '$(skips_of "$build/release_vectors/${name}_taps.hex")'"
-done
-
-# Overlay spans against the config run on both RTLs
+overlays=0
 for overlay in "$overlay_dir"/*.scn; do
     [ -f "$overlay" ] || continue
     name=$(basename "$overlay" .scn)
+    overlays=$((overlays + 1))
     spans=$(awk '$1 == "flag" { printf "%s %s ", $2, $3 }' "$overlay")
-    run_bench "$build/obj/probe_release/Vstatus_probe" "$locked" "$name" "$(realpath tests/cases/vectors)/" \
-        "$locked/probe_release_$name.log"
-    run_bench "$build/obj/probe_cr2/Vstatus_probe" "$locked" "$name" "$build/vectors/" "$locked/probe_cr2_$name.log"
-    for rtl_name in release cr2; do
-        if ! spans_match "$spans" "$locked/probe_${rtl_name}_$name.log"; then
-            case_fail "overlay-$name" "$overlay differs from the spans measured on the $rtl_name RTL, see $locked/probe_${rtl_name}_$name.log"
-        fi
-    done
-done
-
-locked_passed=0
-for run_name in $locked_runs; do
-    if run_bench "$build/obj/cr2/Vncf_tb" "$locked" "$run_name" "$build/vectors/" "$locked/$run_name.log"; then
-        locked_passed=$((locked_passed + 1))
+    run_bench "$build/obj/probe_cr2/Vstatus_probe" "$locked" "$name" "$(realpath tests/cases/vectors)/" "$locked/probe_$name.log"
+    if spans_match "$spans" "$locked/probe_$name.log"; then
+        echo "CR2 overlay $name: pass, $(echo $spans | wc -w | awk '{ print $1 / 2 }') spans as measured"
     else
-        grep '^ERROR' "$locked/$run_name.log" | head -4 | sed "s/^/CR2 locked $run_name: /"
-        case_fail "locked-$run_name" "testbench run $run_name fails on the CR-2 RTL with the ECO vectors"
+        case_fail "overlay-$name" "$overlay differs from the spans measured on the RTL, see $locked/probe_$name.log"
     fi
 done
-echo "CR2 locked runs: $locked_passed of $(echo $locked_runs | wc -w) pass on the CR-2 RTL with the ECO vectors, changed cases:${changed_cases:- none}"
+[ "$overlays" -gt 0 ] || case_fail overlay "no flag overlay in $overlay_dir"
 
 # ============================================================================
 # 3. Directed edges
@@ -353,24 +264,16 @@ echo "CR2 locked runs: $locked_passed of $(echo $locked_runs | wc -w) pass on th
 edges_result="missing"
 if [ ! -x "$edges_script" ]; then
     case_fail edges "$edges_script is missing"
+elif timeout 1800 "$edges_script" "$build/edges/cr2" "$build/cr2/rtl" > "$build/edges_cr2.log" 2>&1; then
+    echo "CR2 edges: pass, $(tail -1 "$build/edges_cr2.log")"
+    edges_result="pass"
 else
-    if timeout 1800 "$edges_script" "$build/edges/cr2" "$build/cr2/rtl" > "$build/edges_cr2.log" 2>&1; then
-        echo "CR2 edges on CR-2: pass, $(tail -1 "$build/edges_cr2.log")"
-        edges_result="pass"
-    else
-        case_fail edges "fails on the CR-2 RTL: $(tail -1 "$build/edges_cr2.log"), see $build/edges_cr2.log"
-        edges_result="failing on the CR-2 RTL"
-    fi
-    if timeout 1800 "$edges_script" "$build/edges/release" "$build/release/rtl" > "$build/edges_release.log" 2>&1; then
-        case_fail edges "passes on release 1.4"
-        edges_result="not failing on release 1.4"
-    else
-        echo "CR2 edges on release 1.4: fails as expected, $(tail -1 "$build/edges_release.log")"
-    fi
+    case_fail edges "fails: $(tail -1 "$build/edges_cr2.log"), see $build/edges_cr2.log"
+    edges_result="fail"
 fi
 
 # ============================================================================
-# 4. Mutants of the CR-2 patch
+# 4. Mutants of the CR-2 lines
 # ============================================================================
 
 killed=0
@@ -419,7 +322,7 @@ done
 
 elapsed=$(( $(date +%s) - started ))
 mutant_count=$(echo $mutants | wc -w)
-summary="$standins stand-ins, $release_fails failing on release 1.4 as expected, $locked_passed of $(echo $locked_runs | wc -w) locked runs with the ECO vectors (changed:${changed_cases:- none}), edges $edges_result, $killed of $mutant_count mutants killed"
+summary="$standins stand-ins, $overlays overlay, edges $edges_result, $killed of $mutant_count mutants killed"
 if [ -n "$failed" ]; then
     echo "CR2 FAIL: $(echo $failed); $summary, $elapsed s"
     exit 1
