@@ -80,6 +80,13 @@ export ECO_SPEF         = $(BACKEND_WORK)/6_final.spef
 export ECO_ACCESS_PINS  = $(BACKEND_WORK)/eco_access_pins.txt
 ECO_TRIES               = 4
 
+# The ECO re-timed after its route: 12 sessions, six at a time with two
+# threads each
+ECO_RETIME          = $(BACKEND_WORK)/retime
+ECO_RETIME_REPORT   = $(PNR_REPORTS)/7_eco_retime.rpt
+ECO_RETIME_JOBS     = 6
+ECO_RETIME_THREADS  = 2
+
 # Global route
 export BACKEND_LAYER_ADJUSTMENT  ?= 0.25
 export BACKEND_ROUTE_SETUP_LIMIT ?= 50
@@ -136,6 +143,10 @@ eco_hold_INPUTS = $(BUILD)/6_final.odb $(call build_name,$(ECO_SPEF)) $(BACKEND_
 eco_hold_SETTINGS = $(ECO_HOLD_MARGIN)
 eco_INPUTS      = $(BUILD)/6_final.odb $(BACKEND_INPUTS) $(PNR_FLOW)/eco.tcl $(PNR_FLOW)/reroute.tcl $(call build_name,$(ECO_LISTS))
 eco_SETTINGS    = $(BACKEND_FILL_CELLS) $(ECO_HOLD_CELL) $(ECO_HOLD_MARGIN) $(ECO_HOLD_DELAY) $(ECO_TRIES)
+eco_retime_INPUTS   = $(BUILD)/6_final.odb $(BUILD)/7_final.odb $(call build_name,$(ECO_SPEF) $(BACKEND_VIEW_SPEF) $(ECO_LISTS)) \
+                      $(BACKEND_INPUTS) $(PNR_FLOW)/eco_retime.tcl $(PNR_FLOW)/eco_retime_check.tcl \
+                      $(call build_name,$(ECO_SEQ_FAST) $(BACKEND_SRAM_FAST)) $(foreach mode,$(ECO_MODES),constraints/ncf_$(mode).sdc)
+eco_retime_SETTINGS = $(BACKEND_CORNERS) $(ECO_MODES) $(ECO_HOLD_MARGIN) $(ECO_RETIME_JOBS) $(ECO_RETIME_THREADS)
 views_INPUTS    = $(BUILD)/7_final.odb $(BUILD)/7_final.gds $(call build_name,$(BACKEND_VIEW_SPEF)) $(BACKEND_INPUTS) \
                   $(BACKEND_LIBS_TYPICAL) $(PNR_FLOW)/views.tcl \
                   constraints/ncf_func.sdc constraints/ncf_shift.sdc scripts/check_views.sh
@@ -153,7 +164,7 @@ endef
 cts:    $(BUILD)/4_cts.odb
 route:  $(BUILD)/5_route.odb
 finish: $(BUILD)/6_final.gds
-eco:    $(BUILD)/7_final.gds
+eco:    $(BUILD)/7_final.gds $(call build_name,$(ECO_RETIME_REPORT))
 views:  $(call build_name,$(BACKEND_VIEWS))/views.done
 
 $(BUILD)/cts.inputs.sha:      $(BUILD)/3_dpl.odb $(call build_name,$(BACKEND_SRAM_FAST))
@@ -163,6 +174,7 @@ $(BUILD)/extract6.inputs.sha: $(BUILD)/6_final.odb
 $(BUILD)/extract7.inputs.sha: $(BUILD)/7_final.odb
 $(BUILD)/eco_hold.inputs.sha: $(call build_name,$(ECO_SPEF) $(BACKEND_SRAM_FAST) $(ECO_SEQ_FAST))
 $(BUILD)/eco.inputs.sha:      $(call build_name,$(ECO_LISTS) $(BACKEND_SRAM_FAST))
+$(BUILD)/eco_retime.inputs.sha: $(BUILD)/7_final.odb $(call build_name,$(ECO_SPEF) $(BACKEND_VIEW_SPEF) $(ECO_LISTS) $(ECO_SEQ_FAST) $(BACKEND_SRAM_FAST))
 $(BUILD)/views.inputs.sha:    $(BUILD)/7_final.gds $(call build_name,$(BACKEND_VIEW_SPEF) $(BACKEND_SRAM_FAST))
 
 # Files made from sources by a quick recipe keep their date while their
@@ -244,6 +256,59 @@ $(BUILD)/7_final.odb: $(BUILD)/eco.inputs.sha
 	echo "ECO route failed $(ECO_TRIES) times, the routed database passes through unchanged"; \
 	ECO_APPLY=0 NCF_SCAN_EN_FREE=1 $(BACKEND_RUN) $(PNR_FLOW)/eco.tcl > $(PNR_RESULTS)/logs/7_final.log 2>&1 \
 	  || { tail -40 $(PNR_RESULTS)/logs/7_final.log; exit 1; }
+
+# ============================================================================
+# ECO re-timed
+# ============================================================================
+
+# eco_retime BEFORE_DB BEFORE_SPEF AFTER_DB AFTER_SPEF FOLDER REPORT LISTS:
+# every endpoint's setup and hold slack on both databases, one session for
+# each corner, mode and database, then the comparison
+define eco_retime
+	@mkdir -p $(5) $(dir $(6))
+	rm -f $(5)/*.txt $(5)/*.log $(6)
+	for corner in $(BACKEND_CORNERS); do for mode in $(ECO_MODES); do \
+	  echo "$$corner $$mode before $(1) $(2)"; echo "$$corner $$mode after $(3) $(4)"; \
+	done; done | xargs -P $(ECO_RETIME_JOBS) -L 1 sh -c \
+	  'RETIME_CORNER=$$0 RETIME_MODE=$$1 RETIME_DB=$$3 RETIME_SPEF=$$4 RETIME_SDC=constraints/ncf_$$1.sdc \
+	   RETIME_OUT=$(5)/$${0}_$${1}_$$2.txt BACKEND_LIBS_FAST="$(ECO_LIBS_FAST)" BACKEND_THREADS=$(ECO_RETIME_THREADS) \
+	   QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -threads $(ECO_RETIME_THREADS) $(PNR_FLOW)/eco_retime.tcl \
+	     > $(5)/$${0}_$${1}_$$2.log 2>&1 || { tail -20 $(5)/$${0}_$${1}_$$2.log; exit 255; }'
+	tclsh $(PNR_FLOW)/eco_retime_check.tcl $(5) $(ECO_HOLD_MARGIN) $(6) $(7)
+endef
+
+# Every endpoint whose slack the ECO moved, at every corner in both modes.
+# The stage fails on a negative slack, on a buffered endpoint that lost hold
+# slack, and on any endpoint whose hold the ECO took below its margin.
+$(call build_name,$(ECO_RETIME_REPORT)): $(BUILD)/eco_retime.inputs.sha
+	$(call eco_retime,$(PNR_RESULTS)/6_final.odb,$(ECO_SPEF),$(PNR_RESULTS)/7_final.odb,$(BACKEND_VIEW_SPEF),$(ECO_RETIME),$(ECO_RETIME_REPORT),$(ECO_LISTS))
+
+# Bad input: the ECO run again on a copy with eleven buffers forced before
+# the endpoint of least setup slack at SS in func mode, which the re-timing
+# must refuse
+ECO_BAD = $(abspath $(BUILD))/eco_retime_bad
+
+.PHONY: check-eco-retime-bad
+check-eco-retime-bad: $(call build_name,$(ECO_RETIME_REPORT))
+	rm -rf $(ECO_BAD)
+	mkdir -p $(ECO_BAD)/reports $(ECO_BAD)/logs
+	cp $(PNR_RESULTS)/6_final.odb $(ECO_BAD)/
+	cp $(ECO_LISTS) $(ECO_BAD)/
+	pin=$$(grep -v '^#' $(ECO_RETIME)/slow_func_before.txt | grep -v ' none ' | grep '/D ' | sort -g -k2 | head -1 | cut -d' ' -f1); \
+	  test -n "$$pin" && echo "$$pin -100.0" >> $(ECO_BAD)/eco_hold_func.txt && echo "ECO bad input: 11 buffers before $$pin"
+	PNR_RESULTS=$(ECO_BAD) PNR_REPORTS=$(ECO_BAD)/reports ECO_LISTS="$(addprefix $(ECO_BAD)/,$(notdir $(ECO_LISTS)))" \
+	  ECO_ACCESS_PINS=$(ECO_BAD)/access_pins.txt ECO_APPLY=1 NCF_SCAN_EN_FREE=1 \
+	  $(BACKEND_RUN) $(PNR_FLOW)/eco.tcl > $(ECO_BAD)/logs/7_final.log 2>&1 || { tail -20 $(ECO_BAD)/logs/7_final.log; exit 1; }
+	EXTRACT_DB=$(ECO_BAD)/7_final.odb EXTRACT_SPEF=$(ECO_BAD)/7_final.spef \
+	  $(BACKEND_RUN) $(PNR_FLOW)/extract.tcl > $(ECO_BAD)/logs/extract.log 2>&1 || { tail -20 $(ECO_BAD)/logs/extract.log; exit 1; }
+	@if $(MAKE) --no-print-directory eco-retime-bad-compare > $(ECO_BAD)/logs/retime.log 2>&1; then \
+	  cat $(ECO_BAD)/logs/retime.log; echo "check-eco-retime-bad: the re-timing passed on a bad input"; exit 1; fi
+	grep -E '^ECO RETIME FAIL: |^  slow func: setup at ' $(ECO_BAD)/logs/retime.log
+	@echo "eco_retime: failed as expected"
+
+.PHONY: eco-retime-bad-compare
+eco-retime-bad-compare:
+	$(call eco_retime,$(PNR_RESULTS)/6_final.odb,$(ECO_SPEF),$(ECO_BAD)/7_final.odb,$(ECO_BAD)/7_final.spef,$(ECO_BAD)/retime,$(ECO_BAD)/reports/7_eco_retime.rpt,$(addprefix $(ECO_BAD)/,$(notdir $(ECO_LISTS))))
 
 # ============================================================================
 # GDS

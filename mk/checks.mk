@@ -11,7 +11,7 @@ OWN_CHECKS  = check-scan check-reset-x check-tap-latency check-slvt check-utiliz
               check-cr2
 
 # Checks of the flow's stages that are seen to fail on bad inputs only
-STAGE_CHECKS_BAD = check-router-markers-bad
+STAGE_CHECKS_BAD = check-router-markers-bad check-eco-retime-bad
 OWN_CHECKS_BAD   = $(addsuffix -bad,$(OWN_CHECKS)) $(STAGE_CHECKS_BAD)
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(OWN_CHECKS_BAD)
