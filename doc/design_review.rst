@@ -981,16 +981,24 @@ input cycle ``512 k``, so its update falls in cycle ``512 k + 780``.
 ======================
 
 Change request CR-2 (specification, sections 13.2 and 13.3) makes a
-standing ``packet_error`` a disturbance of the skip rule. It was worked
-through the rule and the layout case by case. No independent read was made.
-One point was decided by the layout: the flag counts up to the cycle before
-the update cycle, because the path from the address decode through
-``disturb`` into the decision and the central register's clock-gate enables
-keeps too little slack for a spare gate (specification, section 13.3). The
-cases are listed in the following table. Block ``k`` starts at input cycle
-``512 k``, so its update falls in cycle ``512 k + 780``. The directed bench
-is ``tests/cr2/cr2_tb.sv``; the stand-ins run on the locked bench in place of
-its workload scenario, with the patched model's vectors.
+standing ``packet_error`` a disturbance of the skip rule, which is part of
+the specification's section 3.3 from release 1.6 on. It was worked through
+the rule and the layout case by case. No independent read was made. One
+point was decided by the layout of release 1.5: the flag counts up to the
+cycle before the update cycle, because the path from the address decode
+through ``disturb`` into the decision and the central register's clock-gate
+enables keeps too little slack for a spare gate (specification, section
+13.3). The RTL keeps that cycle, so the function is that of release 1.5.
+
+The cases are listed in the following table. Block ``k`` starts at input
+cycle ``512 k``, so its update falls in cycle ``512 k + 780``. The
+stand-ins, the directed bench, the overlay and the mutants are the parts of
+``make check-cr2``, which runs on the RTL in CI and in the own checks, and
+``make check-cr2-bad`` must fail. The directed bench is
+``tests/cr2/cr2_tb.sv``, and the stand-ins (``tests/cases/cr2/``) run on
+the locked bench in place of its workload scenario, with the model's
+vectors. That the same cases fail on release 1.4's RTL is recorded by run
+cr2-1.
 
 .. list-table::
    :header-rows: 1
@@ -998,14 +1006,13 @@ its workload scenario, with the patched model's vectors.
 
    * - Case
      - Stimulus
-     - CR-2 and release 1.4
+     - Outcome
      - Covered by
    * - Each source of section 4.2
      - a stray data word, header counts of 0 and 17, a packet cut short, a
        write to a read-only and to an unmapped address, a read of an
        unmapped address, each left set across updates and then cleared
-     - CR-2 skips every update whose window holds a set cycle; 1.4 applies
-       them
+     - every update whose window holds a set cycle is skipped
      - directed case 1; stand-ins ``readonly`` and ``unmapped``
    * - Set and cleared in one window
      - an error and its clear in one block's correlation
@@ -1034,14 +1041,56 @@ its workload scenario, with the patched model's vectors.
    * - Other flags, link reset
      - ``tap_write_dropped``, ``out_overflow``, ``out_underflow``, and a
        link reset alone
-     - no update skipped in either release
+     - no update skipped
      - directed case 7; stand-in ``dropped``
    * - Reset in a window
      - ``rst_mod_n`` while the flag is set inside a window
      - reset clears the flag and both windows; the updates after it apply
      - directed case 8; stand-in ``reset``
    * - Locked cases
-     - the locked bench's runs with the ECO's vectors
-     - ``config`` and ``freeze_commit`` change by design, since both leave
-       the flag set across updates; the others match bit for bit
-     - ``check-cr2``
+     - ``config`` and ``freeze_commit`` leave the flag set across updates.
+       In ``config`` the bench's own traffic also sets and clears it,
+       which the scenario does not hold
+     - both skip more updates than in release 1.4. The model reads the
+       bench's spans from ``tests/cases/flags/config.scn``, and the probe
+       must measure the same spans on the RTL
+     - overlay ``config``, and the locked bench runs of sign-off with the
+       committed vectors
+   * - Mutants of the CR-2 lines
+     - the flag term taken out of one window or the other, the flag stuck
+       at 1, inverted, or read from ``STATUS[2]``
+     - each must be killed by a stand-in or the directed bench
+     - ``tests/faults/cr2_mutant_*.patch``
+   * - The check itself
+     - the flag taken out of both windows (``tests/faults/cr2_no_flag.patch``)
+     - ``check-cr2`` fails
+     - ``check-cr2-bad``
+
+The metal fix of release 1.5 (commit 24033e4) was covered by that
+release's runs in the following table. Its stages are not part of the
+mainline, and the fix is rebuilt only from that commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 22 22
+
+   * - Case
+     - Stimulus
+     - Outcome
+     - Covered by
+   * - Spare gates
+     - a NAND2 and an INV of spare group 10 join the flag register's ``QN``
+       to the window registers' next state
+     - 5 pins moved, and no cell added, removed or moved. The window
+       registers' path keeps +318.4 ps of setup at SS and +68.4 ps of hold
+       at FF
+     - run cr2-rewire-1
+   * - Stuck-at faults
+     - the 14 stuck-at faults on the change's pins, 8 after collapsing
+     - all 14 detected in one capture cycle through scan
+     - run faults-1 (``check-cr2-faults``)
+   * - Sign-off of the change
+     - the rewired layout against the patched RTL, with the placement, base
+       layers and clock tree frozen
+     - ``SIGNOFF PASS ncf-cr2: 29 passed``, in full and with ``--release``
+     - runs signoff-18 and signoff-19

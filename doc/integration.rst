@@ -488,10 +488,13 @@ of a block whose first input cycle is ``M`` apply from input cycle
 3.4). An update is skipped when ``freeze`` is set in its update cycle, or
 when a write to ``CTRL``, ``MU``, ``S1_DELAY``, ``S1_COEF0`` to
 ``S1_COEF3``, ``TAP_STAGE`` or ``COMMIT`` was applied from 32 cycles before
-the block's first capture cycle to its update cycle, or when the block is
-held (below). For the first block after reset the window starts at reset. ``UPDATES`` counts the applied
-updates in bits [15:0] and the skipped ones in bits [30:16], so the front
-end can see when the update runs.
+the block's first capture cycle to its update cycle, or when ``STATUS[3]``
+(``packet_error``) was set in that window before the update cycle, or when
+the block is held (below). For the first block after reset the window
+starts at reset. A packet error therefore stops the update until the front
+end clears the flag, and a block whose window saw it set is never used.
+``UPDATES`` counts the applied updates in bits [15:0] and the skipped ones
+in bits [30:16], so the front end can see when the update runs.
 
 ``TAP`` reads the taps in effect, formed from the central tap register's
 running sums one ``clk_mod`` cycle before the slices load them. A read of

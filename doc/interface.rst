@@ -333,6 +333,10 @@ given in the following table. Where the order is free, the table says so.
        or from 32 cycles before the block's first capture cycle on
      - The write is applied and the update is skipped (the specification,
        section 3.3).
+   * - ``packet_error`` set in a cycle of a block's skip window before its
+       update cycle
+     - The update is skipped (the specification, section 3.3, with the
+       cycles in section 13.2).
    * - A flag set and cleared (``STATUS`` written with 1) in one cycle
      - The flag stays set.
    * - Two events of different flags in one cycle

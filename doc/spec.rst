@@ -273,22 +273,37 @@ and its steps are biased.
 
 The update cycle of a buffer 0 block is frame cycle 772 and that of a buffer 1
 block frame cycle 260 of the next frame; ``R_k`` is written at its end. A
-write is applied in the cycle at whose end its register changes. The update of
-a block is skipped when ``freeze`` is set in its update cycle, when the block
-is held, or when a write to ``CTRL``, ``MU``, ``S1_DELAY``, ``S1_COEF0`` to
-``S1_COEF3``, ``TAP_STAGE`` or ``COMMIT`` was applied in a cycle from 32
-cycles before the first capture cycle of the block to its update cycle,
-inclusive: from frame cycle 992 of the frame before for buffer 0, and from
-frame cycle 480 for buffer 1. The 32 cycles cover the 8 cycles from the pins
-to the correlator, the commit broadcast and the stage-1 delay line, so no
-block is updated from samples that an earlier setting or tap set filtered. For
-the first block after reset the window starts at reset. A write that was
-dropped (sections 4.2 and 4.4) is not counted. Every applied and skipped
-update increments its count in the ``UPDATES`` register; a held block counts
-as skipped. A skipped update leaves ``R_k`` as it was and sends no load strobe
-to the slices. In the first frame after reset buffer 1 holds no block, and it
-has no update and no count. The first update is that of input cycles 0 to
-255, with ``v_j = 0`` and so no correction term.
+write is applied in the cycle at whose end its register changes. The skip
+window of a block runs from 32 cycles before its first capture cycle to its
+update cycle, inclusive: from frame cycle 992 of the frame before for buffer
+0, and from frame cycle 480 for buffer 1. The 32 cycles cover the 8 cycles
+from the pins to the correlator, the commit broadcast and the stage-1 delay
+line, so no block is updated from samples that an earlier setting or tap set
+filtered. For the first block after reset the window starts at reset. The
+update of a block is skipped when any of the following holds:
+
+* ``freeze`` is set in its update cycle
+* the block is held
+* a counted write, to ``CTRL``, ``MU``, ``S1_DELAY``, ``S1_COEF0`` to
+  ``S1_COEF3``, ``TAP_STAGE`` or ``COMMIT``, was applied in a cycle of its
+  skip window
+* ``STATUS[3]`` (``packet_error``) was set in a cycle of its skip window
+  before the update cycle
+
+A write that was dropped (sections 4.2 and 4.4) is not counted. The flag's
+part of the window ends a cycle before that of the writes because release
+1.5 joined the flag in metal to the window registers alone (section 13.3),
+and the RTL keeps that rule so that the function stays that of release 1.5.
+Section 13.2 gives the cycles in which an error sets the flag and a clear
+ends it, the frame cycles in which a set flag skips each buffer's update,
+and the decision table.
+
+Every applied and skipped update increments its count in the ``UPDATES``
+register, once for each decision whatever its causes, and a held block
+counts as skipped. A skipped update leaves ``R_k`` as it was and sends no
+load strobe to the slices. In the first frame after reset buffer 1 holds no
+block, and it has no update and no count. The first update is that of input
+cycles 0 to 255, with ``v_j = 0`` and so no correction term.
 
 The taps ``v_j`` differ from the central register at the update: the other
 buffer's update lands between a block's capture and its update. The
@@ -576,7 +591,8 @@ with its data words. A header that arrives while data words are still expected
 ends the open packet, whose words already received stay written, and starts
 the new packet. A write to a read-only or unmapped address is dropped. A read
 of an unmapped address returns 0. After a link reset (section 6) the parser
-drops data words until the next header without setting the flag.
+drops data words until the next header without setting the flag. A set flag
+skips LMS updates as section 3.3 gives.
 
 4.3 Registers
 -------------
@@ -602,8 +618,9 @@ Addr     Name        Access  Reset       Fields
 =======  ==========  ======  ==========  ==============================================
 
 Writes take effect in ``clk_mod``. A ``STATUS`` bit is cleared by writing 1.
-When a flag is set and cleared in one cycle, it stays set. The counts of
-``UPDATES`` wrap.
+When a flag is set and cleared in one cycle, it stays set. ``UPDATES[30:16]``
+counts the updates skipped for any cause of section 3.3, ``packet_error``
+included. The counts of ``UPDATES`` wrap.
 
 4.4 Tap writes
 --------------
@@ -1612,17 +1629,17 @@ A packet error (section 4.2) means that the front end's configuration
 stream broke: a data word was dropped, a packet was cut short by a header,
 or a write or read hit a wrong address. A stage-1 write that the front end
 meant may then be lost, or applied to the wrong register, and the block
-cannot tell which. The update decision of section 3.3 reads ``freeze``, the
-counted writes and ``held``, but not ``STATUS``, so in release 1.4 an update
-applies on a block captured under a broken configuration, and that one
-update moves every tap.
+cannot tell which. The update decision of release 1.4 read ``freeze``, the
+counted writes and ``held``, but not ``STATUS``, so an update applied on a
+block captured under a broken configuration, and that one update moved every
+tap.
 
 CR-2 makes a standing ``packet_error`` a disturbance. In every cycle in
 which ``STATUS[3]`` is set, it counts as a counted write does in section
 3.3, and an update is skipped, and counted in ``UPDATES[30:16]``, when the
 flag was set in any cycle of its block's skip window. For the flag the
 window starts where section 3.3's does and ends with the cycle before the
-update cycle, since the metal fix cannot reach the decision of the update
+update cycle, since the metal fix could not reach the decision of the update
 cycle itself (section 13.3). The flag register is written at the edge that
 ends a cycle, so the cycles in which it is set are the following.
 
@@ -1682,20 +1699,28 @@ any     any  any  1     skipped
 13.3 CR-2 in the RTL and in metal
 ---------------------------------
 
-In the RTL patch (``eco/cr2/rtl.patch``) the configuration unit sends the
-flag to the correlator as ``packet_error``, and the correlator ORs it into
-the next state of both window registers (``buffer0_disturbed`` and
-``buffer1_disturbed``). The decision of the update cycle reads those
-registers, so the last cycle in which the flag counts is the one before the
-update cycle. Nothing else changes, and the flag register and the windows
-keep their reset.
+In the RTL the configuration unit sends the flag to the correlator as
+``packet_error``, and the correlator ORs it into the next state of both
+window registers (``buffer0_disturbed`` and ``buffer1_disturbed``). The
+decision of the update cycle reads those registers, so the last cycle in
+which the flag counts is the one before the update cycle. Nothing else
+changes, and the flag register and the windows keep their reset.
 
-The flag cannot join the decision itself. In the base layout, ``disturb``
-runs from the configuration unit's address decode into the decision gate
-and from there into the clock-gate enables of the central tap register, and
-that path keeps 84.4 ps at SS (run release-11), under the 150 ps that a
-rewire takes (section 8.5). The path into the window registers' next state
-keeps 390.2 ps, and 318.4 ps with the fix in place.
+Release 1.5 (commit 24033e4) carried these lines as a patch over release
+1.4's RTL and model and made the change in metal on its base layout.
+Release 1.6 has the same lines in the RTL and model, so its function is
+exactly that of release 1.5, and its layout is built from that RTL with no
+metal stage. The patches and the metal stage are not part of the mainline.
+Release 1.5 is rebuilt from its commit with ``make signoff`` followed by
+``make cr2-signoff``.
+
+In release 1.5 the flag could not join the decision itself. In the base
+layout, ``disturb`` runs from the configuration unit's address decode into
+the decision gate and from there into the clock-gate enables of the central
+tap register, and that path keeps 84.4 ps at SS (run release-11), under the
+150 ps that a rewire takes (section 8.5). The path into the window
+registers' next state keeps 390.2 ps, and 318.4 ps with the fix in place
+(run cr2-rewire-1).
 
 That layout joins ``disturb`` through an inverter to the next-state gates of
 the two window registers. The flag register is a scan flip-flop whose
@@ -1703,17 +1728,17 @@ the two window registers. The flag register is a scan flip-flop whose
 one group near the window registers. A NAND2 takes the inverter's output
 and the flag register's ``QN``, so its output is ``disturb`` or the flag,
 and an INV after it gives the inverse. Both next-state gates move from the
-inverter to the INV. The truth table of the fix against the RTL patch is
-the following.
+inverter to the INV. The truth table of the fix against the RTL is the
+following.
 
-=======  ====  ===========  ============  =============  ==============  ==================
-disturb  flag  QN of flag   Inverter out  NAND2 out      INV out, gates  RTL patch, OR term
-=======  ====  ===========  ============  =============  ==============  ==================
+=======  ====  ===========  ============  =============  ==============  ============
+disturb  flag  QN of flag   Inverter out  NAND2 out      INV out, gates  RTL, OR term
+=======  ====  ===========  ============  =============  ==============  ============
 0        0     1            1             0              1               0
 0        1     0            1             1              0               1
 1        0     1            0             1              0               1
 1        1     0            0             1              0               1
-=======  ====  ===========  ============  =============  ==============  ==================
+=======  ====  ===========  ============  =============  ==============  ============
 
 The fix adds no register and no clock-tree leaf, and both gates lie between
-scan flip-flops, so scan reaches their faults.
+scan flip-flops, so scan reaches their faults (run faults-1).
