@@ -311,6 +311,25 @@ eco-retime-bad-compare:
 	$(call eco_retime,$(PNR_RESULTS)/6_final.odb,$(ECO_SPEF),$(ECO_BAD)/7_final.odb,$(ECO_BAD)/7_final.spef,$(ECO_BAD)/retime,$(ECO_BAD)/reports/7_eco_retime.rpt,$(addprefix $(ECO_BAD)/,$(notdir $(ECO_LISTS))))
 
 # ============================================================================
+# Update skip paths
+# ============================================================================
+
+# The paths into the skip window registers and through disturb on the final
+# database, one session a corner, in func mode: shift's setup has nanoseconds
+.PHONY: window-paths
+window-paths: $(BUILD)/7_final.odb $(call build_name,$(BACKEND_VIEW_SPEF) $(ECO_SEQ_FAST) $(BACKEND_SRAM_FAST))
+	@mkdir -p $(PNR_REPORTS) $(PNR_RESULTS)/logs
+	for corner in $(BACKEND_CORNERS); do \
+	  WINDOW_CORNER=$$corner WINDOW_MODE=func WINDOW_DB=$(PNR_RESULTS)/7_final.odb WINDOW_SPEF=$(BACKEND_VIEW_SPEF) \
+	    WINDOW_SDC=constraints/ncf_func.sdc WINDOW_OUT=$(PNR_REPORTS)/window_paths_$$corner.txt PNR_FLOW=$(PNR_FLOW) \
+	    BACKEND_LIBS_FAST="$(ECO_LIBS_FAST)" BACKEND_THREADS=$(ECO_RETIME_THREADS) \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -threads $(ECO_RETIME_THREADS) $(PNR_ROOT)/scripts/window_paths.tcl \
+	    > $(PNR_RESULTS)/logs/window_paths_$$corner.log 2>&1 & \
+	done; \
+	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	grep -h '^WINDOW' $(PNR_RESULTS)/logs/window_paths_*.log; test $$failed = 0
+
+# ============================================================================
 # GDS
 # ============================================================================
 
