@@ -125,6 +125,7 @@ $(BUILD)/1_synth.v: $(BUILD)/synth.inputs.sha build/platform/platform.done
 -include flow/pnr.mk
 -include flow/backend.mk
 -include mk/checks.mk
+-include mk/power.mk
 
 ifeq ($(wildcard flow/pnr.mk),)
 floorplan spares place cts route finish:
