@@ -146,7 +146,7 @@ eco_SETTINGS    = $(BACKEND_FILL_CELLS) $(ECO_HOLD_CELL) $(ECO_HOLD_MARGIN) $(EC
 eco_retime_INPUTS   = $(BUILD)/6_final.odb $(BUILD)/7_final.odb $(call build_name,$(ECO_SPEF) $(BACKEND_VIEW_SPEF) $(ECO_LISTS)) \
                       $(BACKEND_INPUTS) $(PNR_FLOW)/eco_retime.tcl $(PNR_FLOW)/eco_retime_check.tcl \
                       $(call build_name,$(ECO_SEQ_FAST) $(BACKEND_SRAM_FAST)) $(foreach mode,$(ECO_MODES),constraints/ncf_$(mode).sdc)
-eco_retime_SETTINGS = $(BACKEND_CORNERS) $(ECO_MODES) $(ECO_HOLD_MARGIN) $(ECO_RETIME_JOBS) $(ECO_RETIME_THREADS)
+eco_retime_SETTINGS = $(BACKEND_CORNERS) $(ECO_MODES) $(ECO_HOLD_MARGIN) $(BACKEND_ROUTE_SETUP_MARGIN) $(ECO_RETIME_JOBS) $(ECO_RETIME_THREADS)
 views_INPUTS    = $(BUILD)/7_final.odb $(BUILD)/7_final.gds $(call build_name,$(BACKEND_VIEW_SPEF)) $(BACKEND_INPUTS) \
                   $(BACKEND_LIBS_TYPICAL) $(PNR_FLOW)/views.tcl \
                   constraints/ncf_func.sdc constraints/ncf_shift.sdc scripts/check_views.sh
@@ -274,12 +274,13 @@ define eco_retime
 	   RETIME_OUT=$(5)/$${0}_$${1}_$$2.txt BACKEND_LIBS_FAST="$(ECO_LIBS_FAST)" BACKEND_THREADS=$(ECO_RETIME_THREADS) \
 	   QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -threads $(ECO_RETIME_THREADS) $(PNR_FLOW)/eco_retime.tcl \
 	     > $(5)/$${0}_$${1}_$$2.log 2>&1 || { tail -20 $(5)/$${0}_$${1}_$$2.log; exit 255; }'
-	tclsh $(PNR_FLOW)/eco_retime_check.tcl $(5) $(ECO_HOLD_MARGIN) $(6) $(7)
+	tclsh $(PNR_FLOW)/eco_retime_check.tcl $(5) $(ECO_HOLD_MARGIN) $(BACKEND_ROUTE_SETUP_MARGIN) $(6) $(7)
 endef
 
 # Every endpoint whose slack the ECO moved, at every corner in both modes.
 # The stage fails on a negative slack, on a buffered endpoint that lost hold
-# slack, and on any endpoint whose hold the ECO took below its margin.
+# slack, and on any endpoint that the ECO took below its hold margin or
+# below the route stage's setup margin.
 $(call build_name,$(ECO_RETIME_REPORT)): $(BUILD)/eco_retime.inputs.sha
 	$(call eco_retime,$(PNR_RESULTS)/6_final.odb,$(ECO_SPEF),$(PNR_RESULTS)/7_final.odb,$(BACKEND_VIEW_SPEF),$(ECO_RETIME),$(ECO_RETIME_REPORT),$(ECO_LISTS))
 

@@ -2,9 +2,9 @@
 # eco_retime_check.tcl  Hold ECO slacks after its route against before
 # ----------------------------------------------------------------------------
 
-# tclsh eco_retime_check.tcl FOLDER MARGIN REPORT LIST...
-lassign $argv folder margin report
-set lists [lrange $argv 3 end]
+# tclsh eco_retime_check.tcl FOLDER HOLD_MARGIN SETUP_MARGIN REPORT LIST...
+lassign $argv folder margin setup_margin report
+set lists [lrange $argv 4 end]
 set corners {slow typical fast}
 set modes   {func shift}
 
@@ -48,7 +48,10 @@ foreach list $lists {
 # An endpoint counts as touched at a corner and mode when either of its
 # slacks moved. Every touched endpoint must keep non-negative slacks, a
 # buffered endpoint must not lose hold slack, and no touched endpoint may
-# lose hold slack below the ECO's margin.
+# lose slack below the ECO's hold margin or the route stage's setup margin.
+# A buffer's own delay comes off its endpoint's setup, and the nets that the
+# ECO routes again move thousands of slacks by a few picoseconds either way,
+# so a loss above the margins is reported and allowed.
 set failures {}
 set lines {}
 lappend lines [format "%-8s %-6s %8s %8s %8s %8s %8s %8s %9s %9s" \
@@ -86,6 +89,9 @@ foreach corner $corners {
       }
       if {$setup0 ne "none" && $setup1 ne "none"} {
         set setup_loss [expr {max($setup_loss, $setup0 - $setup1)}]
+        if {$setup1 < $setup0 && $setup1 < $setup_margin && $setup1 >= 0} {
+          lappend failures "$corner $mode: setup at $pin fell from $setup0 to $setup1 ps, under the $setup_margin ps margin"
+        }
       }
       if {$hold0 eq "none" || $hold1 eq "none"} continue
       set hold_loss [expr {max($hold_loss, $hold0 - $hold1)}]
@@ -111,7 +117,7 @@ foreach corner $corners {
 
 set file [open $report w]
 puts $file "# Hold ECO re-timed at every corner in both modes, from flow/eco_retime_check.tcl"
-puts $file "# [dict size $buffered] buffered endpoints, hold margin $margin ps"
+puts $file "# [dict size $buffered] buffered endpoints, hold margin $margin ps, setup margin $setup_margin ps"
 foreach line $lines {
   puts $file $line
 }
