@@ -80,6 +80,16 @@ export ECO_SPEF         = $(BACKEND_WORK)/6_final.spef
 export ECO_ACCESS_PINS  = $(BACKEND_WORK)/eco_access_pins.txt
 ECO_TRIES               = 4
 
+# A register clock pin over this slew at TT, in ps, gets a clock buffer
+# with the net's other pins over it. Sign-off's limit is 60 ps. The net's
+# near pins also read high, from the far load, and fall once it is split
+# off: in run release-12 six registers beside the leaf buffer read 50.3 to
+# 51.9 ps behind four spare flip-flops at 64.1 to 81.5 ps, so the margin
+# lies between the two.
+export ECO_CLOCK_SLEW   ?= 55
+export ECO_CLOCK_CELL   ?= BUFx4f_ASAP7_75t_L
+export ECO_CLOCK_LIST    = $(BACKEND_WORK)/eco_clock.txt
+
 # The ECO re-timed after its route: 12 sessions, six at a time with two
 # threads each
 ECO_RETIME          = $(BACKEND_WORK)/retime
@@ -141,8 +151,12 @@ extract7_INPUTS = $(BUILD)/7_final.odb $(EXTRACT_INPUTS)
 eco_hold_INPUTS = $(BUILD)/6_final.odb $(call build_name,$(ECO_SPEF)) $(BACKEND_INPUTS) $(PNR_FLOW)/eco_hold.tcl \
                   $(call build_name,$(ECO_SEQ_FAST)) $(foreach mode,$(ECO_MODES),constraints/ncf_$(mode).sdc)
 eco_hold_SETTINGS = $(ECO_HOLD_MARGIN)
-eco_INPUTS      = $(BUILD)/6_final.odb $(BACKEND_INPUTS) $(PNR_FLOW)/eco.tcl $(PNR_FLOW)/reroute.tcl $(call build_name,$(ECO_LISTS))
-eco_SETTINGS    = $(BACKEND_FILL_CELLS) $(ECO_HOLD_CELL) $(ECO_HOLD_MARGIN) $(ECO_HOLD_DELAY) $(ECO_TRIES)
+eco_clock_INPUTS = $(BUILD)/6_final.odb $(call build_name,$(ECO_SPEF)) $(BACKEND_INPUTS) $(BACKEND_LIBS_TYPICAL) \
+                   $(PNR_FLOW)/eco_clock.tcl constraints/ncf_func.sdc
+eco_clock_SETTINGS = $(ECO_CLOCK_SLEW)
+eco_INPUTS      = $(BUILD)/6_final.odb $(BACKEND_INPUTS) $(PNR_FLOW)/eco.tcl $(PNR_FLOW)/reroute.tcl \
+                  $(call build_name,$(ECO_LISTS) $(ECO_CLOCK_LIST))
+eco_SETTINGS    = $(BACKEND_FILL_CELLS) $(ECO_HOLD_CELL) $(ECO_HOLD_MARGIN) $(ECO_HOLD_DELAY) $(ECO_TRIES) $(ECO_CLOCK_CELL)
 eco_retime_INPUTS   = $(BUILD)/6_final.odb $(BUILD)/7_final.odb $(call build_name,$(ECO_SPEF) $(BACKEND_VIEW_SPEF) $(ECO_LISTS)) \
                       $(BACKEND_INPUTS) $(PNR_FLOW)/eco_retime.tcl $(PNR_FLOW)/eco_retime_check.tcl \
                       $(call build_name,$(ECO_SEQ_FAST) $(BACKEND_SRAM_FAST)) $(foreach mode,$(ECO_MODES),constraints/ncf_$(mode).sdc)
@@ -173,7 +187,8 @@ $(BUILD)/finish.inputs.sha:   $(BUILD)/5_route.odb $(call build_name,$(BACKEND_S
 $(BUILD)/extract6.inputs.sha: $(BUILD)/6_final.odb
 $(BUILD)/extract7.inputs.sha: $(BUILD)/7_final.odb
 $(BUILD)/eco_hold.inputs.sha: $(call build_name,$(ECO_SPEF) $(BACKEND_SRAM_FAST) $(ECO_SEQ_FAST))
-$(BUILD)/eco.inputs.sha:      $(call build_name,$(ECO_LISTS) $(BACKEND_SRAM_FAST))
+$(BUILD)/eco_clock.inputs.sha: $(call build_name,$(ECO_SPEF))
+$(BUILD)/eco.inputs.sha:      $(call build_name,$(ECO_LISTS) $(ECO_CLOCK_LIST) $(BACKEND_SRAM_FAST))
 $(BUILD)/eco_retime.inputs.sha: $(BUILD)/7_final.odb $(call build_name,$(ECO_SPEF) $(BACKEND_VIEW_SPEF) $(ECO_LISTS) $(ECO_SEQ_FAST) $(BACKEND_SRAM_FAST))
 $(BUILD)/views.inputs.sha:    $(BUILD)/7_final.gds $(call build_name,$(BACKEND_VIEW_SPEF) $(BACKEND_SRAM_FAST))
 
@@ -228,6 +243,14 @@ $(call build_name,$(ECO_LISTS)): $(BUILD)/eco_hold.inputs.sha
 	ECO_MODE=$(eco_mode) ECO_SDC=constraints/ncf_$(eco_mode).sdc ECO_LIST=$(abspath $@) BACKEND_LIBS_FAST="$(ECO_LIBS_FAST)" \
 	  $(BACKEND_RUN) $(PNR_FLOW)/eco_hold.tcl > $(PNR_RESULTS)/logs/7_eco_hold_$(eco_mode).log 2>&1 \
 	  || { tail -40 $(PNR_RESULTS)/logs/7_eco_hold_$(eco_mode).log; rm -f $@; exit 1; }
+
+# Clock pins over the slew margin, in func mode at TT
+$(call build_name,$(ECO_CLOCK_LIST)): $(BUILD)/eco_clock.inputs.sha
+	@mkdir -p $(BACKEND_WORK) $(PNR_RESULTS)/logs
+	ECO_SDC=constraints/ncf_func.sdc \
+	  $(BACKEND_RUN) $(PNR_FLOW)/eco_clock.tcl > $(PNR_RESULTS)/logs/7_eco_clock.log 2>&1 \
+	  || { tail -40 $(PNR_RESULTS)/logs/7_eco_clock.log; rm -f $@; exit 1; }
+	grep -h '^ECO' $(PNR_RESULTS)/logs/7_eco_clock.log
 
 # The ECO's incremental route stopped on pins without an access point
 # (DRT-1231) on cells that it did not touch (runs cts-3, release-4 and

@@ -31,11 +31,23 @@ foreach list $::env(ECO_LISTS) {
 }
 puts "ECO: [dict size $endpoints] hold endpoints"
 
+# Register clock pins over the slew margin from flow/eco_clock.tcl, by net
+set clock_loads [dict create]
+set file [open $::env(ECO_CLOCK_LIST)]
+foreach line [split [read $file] \n] {
+  if {$line eq "" || [string match "#*" $line]} continue
+  lassign $line pin slew net
+  dict lappend clock_loads $net $pin
+}
+close $file
+puts "ECO: [dict size $clock_loads] clock nets with pins over the slew margin"
+
 # With nothing to mend, or when the make recipe falls back after a failed
 # route (ECO_APPLY = 0), the routed database passes through unchanged
-if {[dict size $endpoints] == 0 || $::env(ECO_APPLY) == 0} {
-  if {[dict size $endpoints] > 0} {
-    puts "ECO: not applied, the routed database passes through with [dict size $endpoints] endpoints under the margin"
+set mends [expr {[dict size $endpoints] + [dict size $clock_loads]}]
+if {$mends == 0 || $::env(ECO_APPLY) == 0} {
+  if {$mends > 0} {
+    puts "ECO: not applied, the routed database passes through with [dict size $endpoints] endpoints under the margin and [dict size $clock_loads] clock nets over it"
   }
   write_def $::env(PNR_RESULTS)/7_final.def
   finish_stage $::env(PNR_RESULTS)/7_final.odb
@@ -57,6 +69,39 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+}
+
+# A clock net's far pins get a buffer of their own at their centre. The
+# tree builder joined four spare flip-flops 60 to 130 um east of a crossing
+# FIFO's registers to one leaf of clk_fe, and they saw 81.5 ps of slew at TT
+# (run release-12, sign-off).
+set clock_count 0
+set clock_nets {}
+dict for {net pins} $clock_loads {
+  incr clock_count
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin [get_pins $pin]] getInst] getLocation] pin_x pin_y
+    set x [expr {$x + $pin_x / double($dbu) / [llength $pins]}]
+    set y [expr {$y + $pin_y / double($dbu) / [llength $pins]}]
+  }
+  insert_buffer -load_pins [get_pins $pins] \
+    -buffer_cell $::env(ECO_CLOCK_CELL) \
+    -location    [list $x $y] \
+    -buffer_name eco_clock_$clock_count \
+    -net_name    eco_clock_net_$clock_count
+
+  # The tool appends a number to the buffer's name, so the buffer is found
+  # from its loads
+  set clock_buffer [[net_driver [[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getNet]] getInst]
+  foreach term [$clock_buffer getITerms] {
+    if {[$term getNet] ne "NULL" && [$term getSigType] ne "POWER" && [$term getSigType] ne "GROUND"} {
+      lappend clock_nets [$term getNet]
+    }
+  }
+  puts [format "ECO: %s %s at %.1f, %.1f um on %s before %d pins" \
+    $::env(ECO_CLOCK_CELL) [$clock_buffer getName] $x $y $net [llength $pins]]
 }
 
 # One buffer adds at least ECO_HOLD_DELAY at FF, so an endpoint gets as many
@@ -117,6 +162,16 @@ puts "ECO: legalization moved [dict size $moved] cells besides the [llength $buf
 set rerouted [dict create]
 foreach inst $buffers {
   unroute_cell $inst
+}
+
+# A clock net keeps its wires through unroute_cell, which takes signal nets
+# only, so the split clock nets lose theirs here
+foreach net $clock_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  dict set rerouted [$net getName] 1
 }
 
 # A pin that the router found without an access point in an earlier try
