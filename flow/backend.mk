@@ -349,9 +349,10 @@ window-paths: $(BUILD)/7_final.odb $(call build_name,$(BACKEND_VIEW_SPEF) $(ECO_
 	    BACKEND_LIBS_FAST="$(ECO_LIBS_FAST)" BACKEND_THREADS=$(ECO_RETIME_THREADS) \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -threads $(ECO_RETIME_THREADS) $(PNR_ROOT)/scripts/window_paths.tcl \
 	    > $(PNR_RESULTS)/logs/window_paths_$$corner.log 2>&1 & \
+	  jobs="$$jobs $$!"; \
 	done; \
-	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
-	grep -h '^WINDOW' $(PNR_RESULTS)/logs/window_paths_*.log; test $$failed = 0
+	failed=0; for job in $$jobs; do wait $$job || failed=1; done; \
+	grep -h '^WINDOW' $(PNR_RESULTS)/logs/window_paths_*.log && test $$failed = 0
 
 # ============================================================================
 # GDS
