@@ -29,12 +29,17 @@ def main():
         target.parent.mkdir(parents=True, exist_ok=True)
         target.symlink_to(source)
 
-    # Cut in the middle of a line, as a copy stopped part way would leave it
+    # Cut inside a line's braced figures, as a copy stopped part way would
+    # leave it, at the first brace after 12 MB so that the cut falls in the
+    # same kind of place in any run's file
     if args.spoil == "truncated-activity":
         target = args.bad / "activity" / "activity.tcl"
         target.unlink()
-        with open(signoff / "activity" / "activity.tcl", "rb") as handle:
-            target.write_bytes(handle.read(12_000_000))
+        data = (signoff / "activity" / "activity.tcl").read_bytes()
+        brace = data.find(b"{", 12_000_000)
+        if brace < 0:
+            raise SystemExit("spoil_signoff: the activity file has no brace after 12 MB")
+        target.write_bytes(data[:brace + 3])
 
     # The check's total one percent higher than it measured
     if args.spoil == "wrong-total":
