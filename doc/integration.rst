@@ -215,25 +215,35 @@ drop inside the block above the figures of section 3.3.
 ----------------------------
 
 The static drop and the power of one copy are given in the following table
-(release-6, sign-off). Both rest on the SRAM's typical-only view and the
-specification's added 1.5 mW for each SRAM, and are estimates. Power is that
-of the testbench's workload run in func mode at the typical corner.
+(release-13, sign-off, with the split of the power from run power-r12b,
+whose sign-off inputs equal release-13's byte for byte).
+Both rest on the SRAM's typical-only view and the specification's added
+1.5 mW for each SRAM, and are estimates. Power is that of the testbench's
+workload run in func mode at the typical corner, with the sign-off's
+extracted parasitics.
 
 ====================================  =======================================
 Item                                  Value (estimate)
 ====================================  =======================================
-Drop on ``VDD``                       6.27 mV, 0.90% of 0.7 V
-Drop on ``VSS``                       5.15 mV, 0.74% of 0.7 V
-Total power                           58.34 mW
-  of which SRAMs                      23.75 mW, with the 8 x 1.5 mW added
-  of which clock network              6.92 mW
-  of which leakage                    1.09 mW
+Drop on ``VDD``                       6.23 mV, 0.89% of 0.7 V
+Drop on ``VSS``                       5.17 mV, 0.74% of 0.7 V
+Total power                           58.92 mW
+  of which SRAMs                      22.71 mW, 10.71 mW of access and the
+                                      8 x 1.5 mW added
+  of which clock tree and gates       7.11 mW
+  of which register clock pins        8.68 mW
+  of which registers' data            4.95 mW
+  of which combinational cells        14.37 mW
+  of which leakage                    1.10 mW, 1.03 mW of it in the SRAMs
 ====================================  =======================================
 
-The limit of 3% (21 mV) holds from the chip's supply to every cell, and the
-drops of the two levels add. The block takes 0.90%, so 2.10% (14.7 mV) of
-each rail remains for the chip's grid between its supply and the strap ends
-of each copy. The four copies draw about 233 mW together.
+The clock network, with the register clock pins, takes 15.79 mW, and 6,894
+of the 9,500 flip-flops are clocked on every cycle (run power-r12b). The
+limit of 3% (21 mV) holds from the chip's supply to every cell, and the
+drops of the two levels add. The block takes 0.89% on ``VDD`` and 0.74% on
+``VSS``, so at least 2.11% (14.8 mV) of each rail remains for the chip's
+grid between its supply and the strap ends of each copy. The four copies
+draw about 236 mW together.
 
 4. Clocks
 =========

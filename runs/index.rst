@@ -256,4 +256,15 @@ ci-1.5c         make ci           -       -      -      -         -     -       
 ci-1.5d         make ci           -       -      -      -         -     -       release-1.5.rst
 ci-1.5e         make ci           -       -      -      -         -     -       release-1.5.rst
 ci-1.5f         make ci           -       -      -      -         -     -       release-1.5.rst
+release-12      make signoff      +48.6   0      +6.1   -         0     10,672  release-1.6.rst
+clock-eco-1     ECO route         -       -      -      -         0     -       release-1.6.rst
+release-12b     make signoff      +48.3   0      +6.3   -         0     10,672  release-1.6.rst
+retime-1        ECO re-timing     +28.8   0      +6.8   -         -     -       release-1.6.rst
+retime-bad-1    ECO re-timing     -305.3  -      +6.8   -         -     -       release-1.6.rst
+retime-bad-2    ECO re-timing     -265.8  -      +6.3   -         0     -       release-1.6.rst
+power-r11       power             -       -      -      -         -     -       power.rst
+power-r12b      power             -       -      -      -         -     -       power.rst
+release-13      make signoff      +48.3   0      +6.3   -         0     10,672  release-1.6.rst
+ci-1.6a         make ci           -       -      -      -         -     -       release-1.6.rst
+ci-1.6b         make ci           -       -      -      -         -     -       release-1.6.rst
 ==============  ================  ======  =====  =====  ========  ====  ======  ==============

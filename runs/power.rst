@@ -19,9 +19,12 @@ the testbench's workload from the check's gate-level run (12,028 cycles of
 corner (``TT.spef``), its port loads and its routed database
 (``layout/final.odb``), in func mode. No sign-off check was run again.
 
-Run release-13, the clean build of record at the same commit, is expected
-to give the same database. Its figures are to be compared with these once
-it has ended, and this breakdown was not run on it.
+Run release-13, the clean build of record at the same commit, gave the
+same final database, and its sign-off folder holds the same activity file
+and per-instance power (``activity/activity.tcl`` and
+``power/instances.tsv`` equal byte for byte) and the same power figures.
+This breakdown therefore holds for release-13, and it was not run on that
+folder again.
 
 The total, the shares and every SRAM figure below rest on the SRAM's
 typical-only view, whose access energy and leakage are fixed numbers, and
@@ -433,9 +436,8 @@ expected::
 
 * No change was tried. Every recovery above is an estimate from the
   figures, and none was checked against the testbench.
-* Run release-13, the build of record, had not ended, and this breakdown
-  was not run on its sign-off folder. Its figures are to be compared with
-  those of run release-12b.
+* The breakdown was not run on release-13's sign-off folder, whose inputs
+  equal release-12b's byte for byte.
 * The workload is 12,028 cycles after reset. The configuration writes and
   the first frame, in which buffer 1 holds no data, weigh more in it than in
   steady operation, so the quiet groups and the SRAM duty of a longer run

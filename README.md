@@ -10,71 +10,68 @@ eight 256x32 SRAMs. The block is one flat hardened level, `ncf`, on ASAP7
 with the metal stack cut to M7, and from release 1.4 on it carries 37
 groups of spare cells for metal-only fixes.
 
-![routed layout of run release-11 with CR-2](runs/cr2_routed.png)
+![routed layout of run release-13 at the finish stage](runs/routed.png)
 
 ## Targets and results
 
-Release 1.5 is **signed off**. Its base (run release-11, commit 2c6c1b1,
-one clean `make signoff` with an empty HOME) gave `SIGNOFF PASS ncf: 28
-passed`, with every own check passing but the listed convergence check
-(Open). It is release 1.4's design, built so that it repeats in any
-folder: a second clean clone at another path (run fold-2) gave the same
-databases byte for byte through global route (`runs/release-1.5.rst`).
-Change request CR-2 was then made on that layout in metal alone, with two
-spare gates (below). The following table gives each target against
-release-11 and release 1.4's build, release-8. Power, IR drop and the
-SRAM paths rest on the SRAM's typical-only view and are estimates.
+Release 1.6 is **signed off**. It takes change request CR-2 into the RTL
+and model with release 1.5's function, and run release-13 (commit
+dcfbbd6, one clean `make signoff` with an empty HOME) gave `SIGNOFF PASS
+ncf: 28 passed`, also with `--release`, with every own check passing but
+the listed convergence check (Open). The following table gives each target
+against release-13 and release 1.5's base, release-11. Power, IR drop and
+the SRAM paths rest on the SRAM's typical-only view and are estimates.
 
-| Target | Specification | Release 1.5 base, release-11 (2c6c1b1) | Release 1.4, release-8 (47e2b9a) |
+| Target | Specification | Release 1.6, release-13 (dcfbbd6) | Release 1.5 base, release-11 (2c6c1b1) |
 |---|---|---|---|
-| clk_mod setup, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, 30 ps uncertainty | +28.8 ps | +29.1 ps |
+| clk_mod setup, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, 30 ps uncertainty | +48.3 ps | +28.8 ps |
 | clk_fe setup | 500 MHz, 60 ps uncertainty | met at every corner and mode | met |
-| Hold, every corner and mode | 8 ps uncertainty | +6.8 ps at FF | +6.8 ps at FF |
-| Slew, capacitance | 0.32 ns | 0.268 ns at SS | 0.268 ns |
+| Hold, every corner and mode | 8 ps uncertainty | +6.3 ps at FF | +6.8 ps at FF |
+| Slew, capacitance | 0.32 ns | 0.269 ns at SS | 0.268 ns |
+| Clock slew at registers | 60 ps at TT | 49.4 ps | 35.0 ps |
 | Throughput | at least 999 samples per 1,000 cycles | 1,000 in every bench run | 1,000 |
 | Tap update latency | at most 6 cycles, one edge | 6 cycles, one edge | the same |
-| LMS convergence (specification, section 3.5) | within 3 dB of the ideal taps after 4,000 updates, within 1 dB from them | **15 of 20 targets** (run lms-32, the same RTL) | 15 of 20 |
-| Cells and area at synthesis | about 50,000 (8 to 16 taps) | 78,659 cells, 9,139.0 um2 (run area-7) | the same |
-| Cells and cell area, final | reported | 86,098 and 10,651.7 um2, of which spares 821 and 91.6 um2 | the same |
+| LMS convergence (specification, section 3.5) | within 3 dB of the ideal taps after 4,000 updates, within 1 dB from them | **15 of 20 targets** (run lms-32, the same update rule) | 15 of 20 |
+| Cells and area at synthesis | about 50,000 (8 to 16 taps) | 78,726 cells, 9,141.6 um2 | 78,659 cells, 9,139.0 um2 |
+| Cells and cell area, final | reported | 86,498 and 10,672.0 um2, of which spares 821 and 91.6 um2 | 86,098 and 10,651.7 um2 |
 | Die, utilization | die area at most 24,964 um2; 50% at the start | 316 x 79 um (24,964 um2), 49.1% at the start, 55.8% final | the same |
-| Spare cells (specification, section 8.5) | no register over 33 um from a group | 37 groups, farthest register 29.6 um (release-8) | the same |
-| Port registers against mean arrival | within 30 ps | 18.4 ps | 18.1 ps |
-| Static IR drop | at most 3% per rail | 0.76% (5.31 mV), estimate | 0.76% (5.30 mV) |
-| Power | reported | 58.9 mW, of which clock 7.1 mW, estimate | the same |
+| Spare cells (specification, section 8.5) | no register over 33 um from a group | 37 groups, all whole, farthest register 29.6 um | 37 groups, 29.5 um |
+| Port registers against mean arrival | within 30 ps | 12.6 ps | 18.4 ps |
+| Static IR drop | at most 3% per rail | 0.89% (6.23 mV), estimate | 0.76% (5.31 mV) |
+| Power | reported | 58.9 mW, of which clock 7.1 mW, estimate (`runs/power.rst`) | 58.9 mW |
 | DRC, LVS, shapes above M7 | none beyond a stock block's | 0 violations, LVS passes, none above M7 | the same |
 | Coverage, mutants | 90% of lines and branches; 85% and 70% | 99.2% and 98.8%; 96.7% and 100% | the same |
 | Scan | 16 chains, none across a domain | 16 chains, shift passes | the same |
-| SLVT share | at most 32% | 0.5% (462 of 86,098 cells) | the same |
+| SLVT share | at most 32% | 0.5% (413 of 86,498 cells) | 0.5% (462 of 86,098 cells) |
 
-Change request CR-2 (specification, sections 13.2 and 13.3) makes a
+Change request CR-2 (specification, sections 3.3 and 13.2) makes a
 standing `packet_error` skip every update whose window holds a cycle in
-which the flag is set, up to the cycle before the update cycle. The update
-decision's own path keeps 84.4 ps at SS, under the 150 ps that a rewire
-takes, so the flag enters the two window registers. The RTL and model
-changes are patches in `eco/cr2/`, and the layout change is a NAND2 and an
-INV of spare group 10 rewired on a copy of release-11's final database
-(`make cr2`, run cr2-rewire-1): 5 pins moved, 28 nets routed again to 0
-violations with 100.7 um more wire on them (159 nets rerouted in all, with
-the neighbours the router moved), no cell added, removed, resized
-or moved, and the window registers' path at +318.4 ps of setup at SS and
-+68.4 ps of hold at FF. `signoff run signoff/ncf_cr2.toml` gave `SIGNOFF
-PASS ncf-cr2: 29 passed`, in full and with `--release` (runs signoff-18
-and signoff-19), with equivalence against a synthesis of the patched RTL
-and the frozen placement, base layers and clock tree. `make check-cr2` runs nine
-stand-in scenarios on the locked bench, the locked runs with the ECO's
-vectors (`config` and `freeze_commit` change by design), a directed bench
-at the exact window cycles and five mutants; every case that CR-2 changes
-fails on release 1.4's RTL (run cr2-1). All 14 stuck-at faults of the
-rewired pins are detected in one capture cycle through scan (run
-faults-1). The record is `runs/release-1.5.rst`.
+which the flag is set, up to the cycle before the update cycle. Release
+1.5 made it in metal on spare cells over a patched copy of the RTL; release
+1.6 has the patch's lines in `rtl/` and `model/`, and the synthesized
+netlist equals release 1.5's synthesis of the patched RTL. All 55 vector
+files equal release 1.5's ECO vectors below their header line, and the 45
+locked ones are unchanged. `make check-cr2` runs its nine stand-ins, the
+config run's measured flag spans (`tests/cases/flags/config.scn`), the
+directed bench at the window edges and five mutants on the RTL, in CI and
+in the own checks. With the flag in the RTL, the window registers' path
+keeps +338.9 ps at SS and the decision path +91.2 ps (`make window-paths`).
+The first build, run release-12, failed sign-off's clock slew on four spare
+flip-flops (81.5 ps at TT), which the ECO now mends with a clock buffer.
+The ECO also times every endpoint again after its route. The record is
+`runs/release-1.6.rst`, and the workload's power by part, unit and clock,
+with estimates of what a bit-exact change could recover, is
+`runs/power.rst`.
 
-Change request CR-1 (specification, section 13.1) is met by release 1.4's
-skip rule with no change (run skip-1, `runs/skip-window.rst`).
+Change request CR-1 (specification, section 13.1) is met by the skip rule
+of section 3.3 with no change (run skip-1, `runs/skip-window.rst`).
 
 ## Releases
 
 | Release | Commit | Build | Sign-off | Record |
 |---|---|---|---|---|
+| 1.6, CR-2 in the RTL | dcfbbd6 | release-13 | `SIGNOFF PASS ncf: 28 passed`, also with `--release` (signoff-20) | `runs/release-1.6.rst` |
+| 1.6, first build | bf8dcc4 | release-12 | `SIGNOFF FAIL`: clock slew 81.5 ps at four spare flip-flops | `runs/release-1.6.rst` |
 | 1.5, CR-2 in metal | 24033e4 (stages from d79ea68) | release-11, `make cr2` | `SIGNOFF PASS ncf-cr2: 29 passed`, also with `--release` (signoff-18, -19) | `runs/release-1.5.rst` |
 | 1.5 base | 2c6c1b1 | release-11 | `SIGNOFF PASS ncf: 28 passed` | `runs/release-1.5.rst` |
 | 1.4 | 47e2b9a | release-8 | `SIGNOFF PASS ncf: 28 passed`, also with `--release` (signoff-13) | `runs/release-1.4.rst` |
@@ -102,17 +99,20 @@ known miss.
 | `make signoff` | every stage from synthesis to the hand-off views in `build/ncf/views`, then `signoff run signoff/ncf.toml` and the own checks |
 | `git checkout COMMIT && make signoff` | rebuilds a release of the table above |
 | `signoff run signoff/ncf.toml --release` | the release bars on a finished build |
+| `git checkout 24033e4 && make signoff && make cr2-signoff` | rebuilds release 1.5 with CR-2 in metal; its metal stage (`make cr2`) is not in the mainline, since its patches no longer apply |
 | `make spare-rewire` | the trial metal-only change of `eco/spare_trial.rewire` on a copy of the final database, timed at SS and FF; `signoff run signoff/ncf_rewire.toml -D stage=8_rewire_final` then judges it |
-| `make cr2` | CR-2 on the final database: patched copies of the RTL and model in `build/cr2`, the ECO's vectors, a synthesis of the patched RTL, the spare rewire (`build/ncf/8_cr2_final.odb`), slack of the joined pins before and after at every corner in both modes, the spares' legs, pictures and the views in `build/cr2/views` |
-| `make cr2-signoff` | `make cr2`, then `signoff run signoff/ncf_cr2.toml` in full and with `--release`, and CR-2's own checks (`check-cr2`, `check-cr2-faults` and their bad inputs) |
-| `make check-skip-window` | the update skip rule's cases, CR-1's among them, on the locked bench and a directed bench for the window edges |
+| `make check-skip-window`, `check-cr2` | the update skip rule's cases, CR-1's and CR-2's, on the locked bench and the directed benches for the window edges |
+| `make check-eco-retime-bad` | the ECO run again with eleven hold buffers forced onto the least-setup path, which its re-timing must refuse |
+| `make power-breakdown` | the sign-off power check's workload power by part, unit and clock, with duties and recovery estimates (`runs/power.rst`) |
+| `make window-paths` | slack of the update skip paths at each corner on the final database |
 | `make unit-picture`, `unit-area`, `flow-area`, `unit-slack`, `clock-spread` | placement by unit, area by unit and by flow step, slack by unit, clock arrivals |
 
 The stages are `make platform synth floorplan spares place scan dpl cts
 route finish eco views`. Each is redone only when the content of its
 inputs changes, and a partial `make` of a later stage redoes the earlier
-ones whose inputs changed (run stamps-1). The clock-tree stage mirrors cells in a session of its
-own, so that a build repeats in any folder (run fold-2).
+ones whose inputs changed (run stamps-1). The clock-tree stage mirrors
+cells in a session of its own, so that a build repeats in any folder (runs
+fold-2, release-12 and release-13).
 
 Tools needed: the `signoff` command, OpenROAD and OpenROAD-flow-scripts,
 Yosys, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy. The
@@ -132,14 +132,18 @@ ASAP7 platform is read where it is installed and never copied.
 - **RTL area.** The FIFOs, the alignment registers, the correlator's step
   logic and the decimator's widths could give more (`runs/area.rst`); each
   changes the function or needs a proof over the reset transient.
-- **ECO.** The ECO counts at least 10 ps for each hold buffer and does
-  not time its endpoints again after its route, so a buffer that makes its
-  path faster, as one did in release-7, is first seen at sign-off. Its
-  buffers now stand beside their nets' drivers. The fanout limit of 40 and
-  the last setup pass of the route stage mend release-7's slew and setup
-  failures at the repair's depth; the deeper causes are the estimates'
-  single mean layer resistance and hold buffers on endpoints that long
-  paths share (`runs/release-1.4.rst`).
+- **ECO.** The ECO counts at least 10 ps for each hold buffer. After its
+  route it times every endpoint again at every corner in both modes and
+  fails on a negative slack, on lost hold at a buffered endpoint, and on
+  any loss below its margins; a setup loss above the 10 ps margin is
+  allowed, because the nets that it routes again move thousands of slacks
+  by a few picoseconds (run retime-1). Its clock-slew step buffers the pins
+  over 55 ps at TT, a figure set from run release-12's single case, and
+  the deeper cause, the tree builder's leaf across 130 um, is not mended.
+  The fanout limit of 40 and the last setup pass of the route stage mend
+  release-7's slew and setup failures at the repair's depth; the deeper
+  causes are the estimates' single mean layer resistance and hold buffers
+  on endpoints that long paths share (`runs/release-1.4.rst`).
 - **Flow.** The router leaves wires split on pins' M2 shapes, and the ECO
   routes all such nets again (DRT-1231, run eco-6). NAND5xp2 and NOR5xp2
   are barred at synthesis, where a placement rule for their M1 abutment
@@ -147,19 +151,19 @@ ASAP7 platform is read where it is installed and never copied.
   port budgets from clock arrivals without wires (run eco-4). The
   correlator's gated branches arrive about 47 ps before the mean
   (specification, section 9).
-- **CR-2.** The flag does not count in the update cycle itself, because
-  the decision's path has no room for a spare gate (specification, section
+- **CR-2.** The flag does not count in the update cycle itself, the rule
+  of release 1.5's layout, which the RTL keeps (specification, section
   13.3). The locked bench lands writes on every other cycle, so the exact
   window cycles rest on the directed bench alone. The `config` case's own
   packet errors reach the model as measured cycle spans
-  (`eco/cr2/cases/config.scn`). The stuck-at check holds `test_mode` at 0
-  and models one capture cycle; transition faults on the new legs are not
-  counted. The spare flip-flops still cannot join a chain (S2); CR-2 uses
-  none.
+  (`tests/cases/flags/config.scn`), not derived ones.
+- **Power.** The breakdown reads the sign-off check's activity file, whose
+  format it matches exactly, and its recovery estimates were not tried
+  (`runs/power.rst`).
 - **Repeatable builds.** The placement stage still mirrors in the session
-  of its repairs; its databases were equal in every pair of runs here. The
-  folder comparison ran through global route; the detailed route rests on
-  run trace-1, which repeated it from one input.
+  of its repairs; its databases were equal in every pair of runs here.
+  Runs release-12 and release-13, in two folders, gave the same databases
+  through the final one; only the GDS records' dates differ.
 - **Checks.** One mutant survivor (the tap-7 block sum's carry bit) rests
   on an argument by hand (`runs/release-1.1.rst`). Port skew is held only
   by the sign-off goal. The slew change at FF between release-4 and
