@@ -265,6 +265,10 @@ retime-bad-2    ECO re-timing     -265.8  -      +6.3   -         0     -       
 power-r11       power             -       -      -      -         -     -       power.rst
 power-r12b      power             -       -      -      -         -     -       power.rst
 release-13      make signoff      +48.3   0      +6.3   -         0     10,672  release-1.6.rst
+signoff-20      release bars      +48.3   0      +6.3   -         0     10,672  release-1.6.rst
+signoff-21      record            +48.3   0      +6.3   -         0     10,672  release-1.6.rst
+cr2-bad-2       CR-2 checks       -       -      -      -         -     -       release-1.6.rst
 ci-1.6a         make ci           -       -      -      -         -     -       release-1.6.rst
 ci-1.6b         make ci           -       -      -      -         -     -       release-1.6.rst
+ci-1.6c         make ci           -       -      -      -         -     -       release-1.6.rst
 ==============  ================  ======  =====  =====  ========  ====  ======  ==============

@@ -74,10 +74,14 @@ edges and the five mutants. In run release-13's own checks::
 
     CR2 PASS: 9 stand-ins, 1 overlay, edges pass, 5 of 5 mutants killed, 236 s
 
-``check-cr2-bad`` (the flag taken out of both windows) fails as expected:
-eight stand-ins, the overlay and the directed bench fail, and ``dropped``,
-which skips no update, passes. That the same cases fail on release 1.4's RTL
-stays as run cr2-1's record (``runs/release-1.5.rst``); that comparison is
+``check-cr2-bad`` (the flag taken out of both windows) fails as expected
+in release-13's clone (run cr2-bad-2): eight stand-ins, the overlay and the
+directed bench fail, and ``dropped``, which skips no update, passes::
+
+    CR2 FAIL: clear_edge freeze inside overlap readonly reset unmapped update_edge overlay-config edges; 9 stand-ins, 1 overlay, edges fail, 5 of 5 mutants killed, 249 s
+    cr2: failed as expected
+
+That the same cases fail on release 1.4's RTL stays as run cr2-1's record (``runs/release-1.5.rst``); that comparison is
 no longer made. ``check-skip-window`` and its bad inputs are unchanged and
 pass (``SKIP WINDOW PASS: 8 of 8 cases``).
 
@@ -349,18 +353,30 @@ Sign-off runs
 Run signoff-20 is ``signoff run signoff/ncf.toml --release`` and run
 signoff-21 ``signoff run signoff/ncf.toml --record``, side by side in
 release-13's clone with 7 threads each, after its ``make signoff``.
-Signoff-21 writes the ``ncf`` rows of ``runs/signoff.csv``.
+Signoff-21 writes the ``ncf`` rows of ``runs/signoff.csv``. They ended
+with (1,026 s and 1,018 s)::
+
+    SIGNOFF PASS ncf: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ncf: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The recorded rows move from release-8's figures to release-13's: setup
++48.3 ps, hold +6.3 ps, 78,726 cells at synthesis, 10,672 um2, 398,418 um
+of wire and 58.92 mW. The ``ncf-cr2`` rows stay as release 1.5's record.
 
 Continuous integration
 ======================
 
-``.ci/run`` in a clean clone with an empty HOME.
+``.ci/run`` in a clean clone with an empty HOME. Run ci-1.6c is on the
+commit that records this release; the commit after it changes only
+records.
 
 =======  =======  =====================  =======
 Run      Commit   Result                 Seconds
 =======  =======  =====================  =======
 ci-1.6a  04bfb6e  16 passed, 0 failed    1,206
 ci-1.6b  455a117  16 passed, 0 failed    1,215
+ci-1.6c  88778d5  16 passed, 0 failed    1,100
 =======  =======  =====================  =======
 
 Not done
