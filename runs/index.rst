@@ -256,6 +256,7 @@ ci-1.5c         make ci           -       -      -      -         -     -       
 ci-1.5d         make ci           -       -      -      -         -     -       release-1.5.rst
 ci-1.5e         make ci           -       -      -      -         -     -       release-1.5.rst
 ci-1.5f         make ci           -       -      -      -         -     -       release-1.5.rst
+release-12      placement         -       -      -      -         -     -       release-1.6.rst
 release-12      make signoff      +48.6   0      +6.1   -         0     10,672  release-1.6.rst
 clock-eco-1     ECO route         -       -      -      -         0     -       release-1.6.rst
 release-12b     make signoff      +48.3   0      +6.3   -         0     10,672  release-1.6.rst
@@ -265,6 +266,8 @@ retime-bad-2    ECO re-timing     -265.8  -      +6.3   -         0     -       
 power-r11       power             -       -      -      -         -     -       power.rst
 power-r12b      power             -       -      -      -         -     -       power.rst
 release-13      make signoff      +48.3   0      +6.3   -         0     10,672  release-1.6.rst
+window-r11      skip paths        +84.4   -      -      -         -     -       release-1.6.rst
+window-1        skip paths        +91.2   -      +79.7  -         -     -       release-1.6.rst
 signoff-20      release bars      +48.3   0      +6.3   -         0     10,672  release-1.6.rst
 signoff-21      record            +48.3   0      +6.3   -         0     10,672  release-1.6.rst
 cr2-bad-2       CR-2 checks       -       -      -      -         -     -       release-1.6.rst

@@ -20,7 +20,9 @@ Run release-13 is the build of record: a clean clone of commit dcfbbd6 at
 pinned thread counts (4 for synthesis and placement, 12 for the back end).
 Run release-12, the first clean build of the folded RTL at commit
 bf8dcc4, failed sign-off on clock slew, and its fix is the only change to
-the flow (below).
+the flow (below). Its first start, at commit 5f170a9 before the ECO's
+re-timing was added, was stopped after placement and started again in a
+fresh clone at bf8dcc4.
 
 The fold
 ========
@@ -316,7 +318,10 @@ Update skip paths
 -----------------
 
 ``make window-paths`` times the paths that the skip rule depends on, with
-the extracted parasitics at each corner in func mode. Their slacks are
+the extracted parasitics at each corner in func mode. Run window-1 ran it
+in release-12b's clone, whose final database and parasitics equal
+release-13's; run window-r11 ran the same script at SS on release-11's
+final database, and gave release 1.5's recorded +396.1, +390.2 and +84.4 ps. Their slacks are
 given in the following table against release 1.5's base and metal fix
 (release-11 and cr2-rewire-1, from ``runs/release-1.5.rst``), in ps.
 

@@ -38,7 +38,7 @@ the SRAM paths rest on the SRAM's typical-only view and are estimates.
 | Spare cells (specification, section 8.5) | no register over 33 um from a group | 37 groups, all whole, farthest register 29.6 um | 37 groups, 29.5 um |
 | Port registers against mean arrival | within 30 ps | 12.6 ps | 18.4 ps |
 | Static IR drop | at most 3% per rail | 0.89% (6.23 mV), estimate | 0.76% (5.31 mV) |
-| Power | reported | 58.9 mW, of which clock 7.1 mW, estimate (`runs/power.rst`) | 58.9 mW |
+| Power | reported | 58.9 mW, of which clock 7.1 mW, estimate (split in run power-r12b, `runs/power.rst`) | 58.9 mW |
 | DRC, LVS, shapes above M7 | none beyond a stock block's | 0 violations, LVS passes, none above M7 | the same |
 | Coverage, mutants | 90% of lines and branches; 85% and 70% | 99.2% and 98.8%; 96.7% and 100% | the same |
 | Scan | 16 chains, none across a domain | 16 chains, shift passes | the same |
@@ -55,7 +55,8 @@ locked ones are unchanged. `make check-cr2` runs its nine stand-ins, the
 config run's measured flag spans (`tests/cases/flags/config.scn`), the
 directed bench at the window edges and five mutants on the RTL, in CI and
 in the own checks. With the flag in the RTL, the window registers' path
-keeps +338.9 ps at SS and the decision path +91.2 ps (`make window-paths`).
+keeps +338.9 ps at SS and the decision path +91.2 ps (`make window-paths`,
+run window-1 on release-13's layout).
 The first build, run release-12, failed sign-off's clock slew on four spare
 flip-flops (81.5 ps at TT), which the ECO now mends with a clock buffer.
 The ECO also times every endpoint again after its route. The record is
