@@ -120,7 +120,11 @@ if {$scan_en_free} {
 
 # Each reset asserts at once and is released through its two-flop reset
 # synchronizer. A bound of one period of the domain covers the clear of the
-# synchronizer and the link outputs that the reset forces low.
+# synchronizer and the link outputs that the reset forces low. On clk_mod it
+# also covers the paths from the synchronizer's output into the reset
+# controller's flops, which can change a flop only in the last cycle of the
+# core reset. The minimum high time of rst_mod_n keeps its fall out of that
+# cycle.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_mod_n]
 set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_fe_n]
 

@@ -423,18 +423,17 @@ release-6 and 4.2 ps in run eco-1), inside this margin.
 
 ``rst_mod_n`` and ``rst_fe_n`` are asynchronous, active low, and each is
 released through a two-stage synchronizer of its domain. The clock of a
-reset's domain must run while the reset is low. The minimum low time is
-40 ns for ``rst_mod_n`` and 4 ns for ``rst_fe_n`` (the interface, section
-7.3). The resets may be asserted and released in any order, because either
-one starts a link reset that each side leaves only after a handshake with
-the other. At power-up both are held low with both clocks running and
-released in either order. Input cycle 0 is the set of samples at the pins at
-the fourth rising edge of ``clk_mod`` after ``rst_mod_n`` rises. The
-configuration link opens (``fe_cfg_ready`` high) about 8 to 11 ns after
-``rst_mod_n`` rises, or 12 to 17 ns after ``rst_fe_n`` rises, and the output
-stream starts 20 to 25 ns after the link opens (the interface, section 7.5,
-times derived from the structure and confirmed by the testbench). The effect
-of each reset alone is given in the interface, section 7.
+reset's domain must run while the reset is low. The minimum low times, and
+the time that ``rst_mod_n`` must stay high after either reset rises, are
+given in the interface, section 7.3. Within those limits the resets may be
+asserted and released in any order, because either one starts a link reset
+that each side leaves only after a handshake with the other. At power-up
+both are held low with both clocks running and released in either order.
+Input cycle 0 is the set of samples at the pins at the fourth rising edge of
+``clk_mod`` after ``rst_mod_n`` rises. The times at which the configuration
+link opens (``fe_cfg_ready`` high), also when both resets were low, and the
+output stream starts are given in the interface, section 7.5, and the
+effect of each reset alone in section 7.
 
 6.2 Test
 --------

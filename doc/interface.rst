@@ -234,7 +234,8 @@ Bits       Field
 =========  ===========================================================
 
 A write header is followed by N data words, each carrying a register value in
-bits [30:0], for N consecutive addresses. A read header has no data words.
+bits [30:0], for N consecutive addresses. Addresses past 0xFF run on to
+0x100 and up, which are unmapped. A read header has no data words.
 Packets are executed in the order in which they are taken, and a packet's
 words in address order, with at most one register access per ``clk_mod``
 cycle.
@@ -346,12 +347,16 @@ given in the following table. Where the order is free, the table says so.
        the flag.
    * - An event between a ``STATUS`` read and the write that clears it
      - The write clears the flag, and the event is merged with the one read.
+   * - A ``STATUS`` clear of a flag, then an error of a later word
+     - The flag is set. Clears and errors take effect in packet order.
    * - An output FIFO event and a ``STATUS`` read a few cycles apart
      - The order is free. An underflow event reaches ``clk_mod`` a few
        ``clk_mod`` cycles after the empty read, so a read close to it may or
        may not show the flag. A later read shows it.
-   * - An ``UPDATES`` read in the cycle of an update decision
-     - The read returns the counts before the decision.
+   * - An ``UPDATES`` or ``TAP`` read at an update
+     - An ``UPDATES`` read in the update cycle or in the cycle after it
+       returns the counts before the decision. ``TAP`` shows the new taps
+       from the cycle after the update cycle.
    * - A ``TAP`` read during an update
      - Each word shows the central tap register in the cycle in which it is
        read. A read of several ``TAP`` words can straddle an update and
@@ -378,7 +383,8 @@ synchronizers and the packet parser. ``fe_cfg_ready``, ``fe_rsp_valid`` and
 ``fe_out_valid`` are driven by ``clk_fe`` registers and are low while the
 ``clk_fe`` side is in link reset. A port closes before the logic behind it
 is reset and stays closed until the link opens again. The effect of each
-reset alone, as seen at the ports, is given in the following table.
+reset alone, as seen at the ports, is given in the following table for
+resets that keep the limits of section 7.3.
 
 .. list-table::
    :header-rows: 1
@@ -449,8 +455,10 @@ masked until the link opens again, so neither reset sets a flag.
 After ``rst_fe_n`` alone the first output word holds ``o[2i]`` and
 ``o[2i+1]`` for the first even index ``2i`` produced after the ``clk_mod``
 side leaves link reset. The samples produced in between are lost. After
-``rst_mod_n`` the first word holds the first even pair produced after the
-link reset ends, counted from ``o[0]``.
+``rst_mod_n`` the words pair the samples from ``o[0]``. The decimator's
+slots before ``o[0]`` count as ``o[-1]``, ``o[-2]`` and so on, and hold zero.
+The first word holds the first such even pair produced after the link reset
+ends, so up to seven zero words can come before ``o[0]`` and ``o[1]``.
 
 7.3 Reset pulse width
 ---------------------
@@ -467,6 +475,11 @@ Reset          Minimum low time                 Reason
 ``rst_fe_n``   4 ns (2 ``clk_fe`` cycles)       at least one ``clk_fe`` edge while
                                                 low, which closes the ports
 =============  ===============================  ===================================
+
+``rst_mod_n`` must stay high for at least 20 ns after it rises, and must not
+fall within 20 ns after ``rst_fe_n`` rises. By then the link has opened
+(section 7.5). An earlier fall can open the link ports for 2 to 3 ``clk_fe``
+edges, or open them while the ``clk_mod`` logic is held in reset.
 
 A pulse of the minimum width or longer has the effect of section 7.1, and
 input cycle 0 follows the rule of the specification, section 1.
@@ -567,3 +580,5 @@ in simulation by the testbench run named in the last column.
      - rise of that reset
      - 40 ns for ``rst_mod_n``, 4 ns for ``rst_fe_n`` (section 7.3)
      - run ``reset_pulse``
+
+When both resets were low, the link opens by the later of the two times.

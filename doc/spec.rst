@@ -72,10 +72,11 @@ rising edge of ``clk_mod``. The dither generator is a Fibonacci LFSR of degree
 reset. One step computes ``b = q[22] ^ q[17]``, shifts ``q`` left by one and
 puts ``b`` into ``q[0]``. The generator takes eight steps on every edge from
 input cycle 0 on, and the k-th new bit (k from 0) is dither bit ``k`` of that
-cycle. ``mod_dither`` is registered. It holds the eight bits of cycle ``j``
-gated by ``dither_en`` in the cycle after the edge that captures input cycle
-``j``, and zero while ``clk_mod`` logic is in reset. The generator runs
-whether or not ``dither_en`` is set.
+cycle. ``mod_dither`` is registered. In the cycle after the edge that
+captures input cycle ``j``, it holds the eight bits of cycle ``j`` gated by
+the ``dither_en`` of the cycle that ends at that edge. It is zero while
+``clk_mod`` logic is in reset. The generator runs whether or not
+``dither_en`` is set.
 
 2.3 Stage-1 path
 ----------------
@@ -86,7 +87,8 @@ filters it with a 4-tap FIR.
     y1[n] = c_0 s1[n-D] + c_1 s1[n-D-1] + c_2 s1[n-D-2] + c_3 s1[n-D-3]
 
 The sum cannot overflow 14 bits. The delay is a lane rotation over the current
-and the four previous input cycles.
+and the four previous input cycles. A new ``D`` or ``c_i`` applies to whole
+input cycles, from the one captured at the edge that ends the write's cycle.
 
 2.4 Cancellation FIR
 --------------------
@@ -151,8 +153,9 @@ prints the ripple and attenuation that the quantized cascade reaches.
 
 The frame index of input cycle ``m`` is ``F = m mod 1024``. The correlator
 works on frame cycles, and frame cycle ``f`` is the ``clk_mod`` cycle in which
-the residual of an input cycle with ``F = f`` reaches the correlator, eight
-cycles after that input cycle was captured at the pins. Buffer 0 captures
+the residual of an input cycle with ``F = f`` reaches the correlator, which
+is the ``clk_mod`` cycle that begins at the eighth edge after the edge that
+captured that input cycle. Buffer 0 captures
 ``e[n]`` and ``s2[n]`` of input cycles with ``F`` from 0 to 255, and buffer 1
 those with ``F`` from 512 to 767. SRAM ``j`` of a buffer holds lanes ``2j``
 and ``2j+1`` of one input cycle per row, in the order ``e[2j]`` in bits

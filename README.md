@@ -14,13 +14,19 @@ groups of spare cells for metal-only fixes.
 
 ## Targets and results
 
-Release 1.6 is **signed off**. It takes change request CR-2 into the RTL
-and model with release 1.5's function, and run release-13 (commit
-dcfbbd6, one clean `make signoff` with an empty HOME) gave `SIGNOFF PASS
-ncf: 28 passed`, also with `--release`, with every own check passing but
-the listed convergence check (Open). The following table gives each target
-against release-13 and release 1.5's base, release-11. Power, IR drop and
-the SRAM paths rest on the SRAM's typical-only view and are estimates.
+Release 1.6 is **not signed off**. One target is missed: the LMS
+convergence check meets 15 of its 20 targets (run lms-32), after three
+update rules missed it, and stands as the one row of `signoff/pending`
+(Open). Every other check passes. Release 1.6 takes change request CR-2
+into the RTL and model with release 1.5's function, and run release-13
+(commit dcfbbd6, one clean `make signoff` with an empty HOME) gave the
+sign-off command's `SIGNOFF PASS ncf: 28 passed`, also with `--release`,
+and every own check but the convergence check passed. The following table
+gives each target against release-13 and release 1.5's base, release-11.
+Power, IR drop and the SRAM paths rest on the SRAM's typical-only view and
+are estimates. The commits after dcfbbd6 change records, documents and one
+comment of the func-mode constraints, and the block was not built again
+after them.
 
 | Target | Specification | Release 1.6, release-13 (dcfbbd6) | Release 1.5 base, release-11 (2c6c1b1) |
 |---|---|---|---|
@@ -90,9 +96,10 @@ figures against the one before.
 ## Build, rebuild and sign off
 
 Sign-off is the installed `signoff` command, configured in
-`signoff/ncf.toml` with the specification's locked limits. Only its
-`SIGNOFF PASS` signs the block off, and `signoff/pending` lists the one
-known miss.
+`signoff/ncf.toml` with the specification's locked limits. The block is
+signed off only when one `make signoff` gives its `SIGNOFF PASS` and every
+own check passes. `signoff/pending` lists the one known miss, which keeps
+release 1.6 from sign-off.
 
 | Command | What it does |
 |---|---|
@@ -158,6 +165,10 @@ ASAP7 platform is read where it is installed and never copied.
   window cycles rest on the directed bench alone. The `config` case's own
   packet errors reach the model as measured cycle spans
   (`tests/cases/flags/config.scn`), not derived ones.
+- **Resets.** The link handshake needs `rst_mod_n` to stay high for 20 ns
+  after either reset rises (interface, section 7.3), since an earlier fall
+  can open the link ports briefly. The RTL keeps the handshake, and no
+  testbench run checks the limit.
 - **Power.** The breakdown reads the sign-off check's activity file, whose
   format it matches exactly, and its recovery estimates were not tried
   (`runs/power.rst`).
