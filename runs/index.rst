@@ -274,4 +274,5 @@ cr2-bad-2       CR-2 checks       -       -      -      -         -     -       
 ci-1.6a         make ci           -       -      -      -         -     -       release-1.6.rst
 ci-1.6b         make ci           -       -      -      -         -     -       release-1.6.rst
 ci-1.6c         make ci           -       -      -      -         -     -       release-1.6.rst
+ci-1.7a         make ci           -       -      -      -         -     -       release-1.6.rst
 ==============  ================  ======  =====  =====  ========  ====  ======  ==============

@@ -373,8 +373,9 @@ Continuous integration
 ======================
 
 ``.ci/run`` in a clean clone with an empty HOME. Run ci-1.6c is on the
-commit that records this release; the commit after it changes only
-records.
+commit that records this release. Run ci-1.7a is on a454f13, which changes
+the documents and one comment of the func-mode constraints, and the layout
+was not built again for it.
 
 =======  =======  =====================  =======
 Run      Commit   Result                 Seconds
@@ -382,6 +383,7 @@ Run      Commit   Result                 Seconds
 ci-1.6a  04bfb6e  16 passed, 0 failed    1,206
 ci-1.6b  455a117  16 passed, 0 failed    1,215
 ci-1.6c  88778d5  16 passed, 0 failed    1,100
+ci-1.7a  a454f13  16 passed, 0 failed    1,122
 =======  =======  =====================  =======
 
 Not done
