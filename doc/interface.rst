@@ -353,13 +353,13 @@ given in the following table. Where the order is free, the table says so.
      - The order is free. An underflow event reaches ``clk_mod`` a few
        ``clk_mod`` cycles after the empty read, so a read close to it may or
        may not show the flag. A later read shows it.
-   * - An ``UPDATES`` or ``TAP`` read at an update
-     - An ``UPDATES`` read in the update cycle or in the cycle after it
-       returns the counts before the decision. ``TAP`` shows the new taps
-       from the cycle after the update cycle.
+   * - An ``UPDATES`` read at an update
+     - A read in the update cycle or in the cycle after it returns the
+       counts before the decision.
    * - A ``TAP`` read during an update
      - Each word shows the central tap register in the cycle in which it is
-       read. A read of several ``TAP`` words can straddle an update and
+       read, which holds the new taps from the cycle after the update cycle.
+       A read of several ``TAP`` words can straddle an update and
        return words of both sets. Set ``freeze`` first to read a consistent
        set.
    * - A write to the output FIFO when it is full
