@@ -275,4 +275,5 @@ ci-1.6a         make ci           -       -      -      -         -     -       
 ci-1.6b         make ci           -       -      -      -         -     -       release-1.6.rst
 ci-1.6c         make ci           -       -      -      -         -     -       release-1.6.rst
 ci-1.7a         make ci           -       -      -      -         -     -       release-1.6.rst
+ci-1.7b         make ci           -       -      -      -         -     -       release-1.6.rst
 ==============  ================  ======  =====  =====  ========  ====  ======  ==============

@@ -373,9 +373,9 @@ Continuous integration
 ======================
 
 ``.ci/run`` in a clean clone with an empty HOME. Run ci-1.6c is on the
-commit that records this release. Run ci-1.7a is on a454f13, which changes
-the documents and one comment of the func-mode constraints, and the layout
-was not built again for it.
+commit that records this release. Runs ci-1.7a and ci-1.7b are on a454f13 and
+69fe416, which change the documents and one comment of the func-mode
+constraints, and the layout was not built again for them.
 
 =======  =======  =====================  =======
 Run      Commit   Result                 Seconds
@@ -384,6 +384,7 @@ ci-1.6a  04bfb6e  16 passed, 0 failed    1,206
 ci-1.6b  455a117  16 passed, 0 failed    1,215
 ci-1.6c  88778d5  16 passed, 0 failed    1,100
 ci-1.7a  a454f13  16 passed, 0 failed    1,122
+ci-1.7b  69fe416  16 passed, 0 failed    1,173
 =======  =======  =====================  =======
 
 Not done
